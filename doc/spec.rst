@@ -1,0 +1,86 @@
+Magdalena-CDM specification
+===========================
+
+Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety controller. Once in every 8 kHz servo cycle it turns the seven joint angles of the arm into world-frame capsules for its eight links, for the current pose and for seven predicted braking poses. Four solver tiles then compute the clearance between every link capsule and up to 128 obstacle capsules. A min tree keeps the smallest clearance of each link and raises slow and stop flags for the lockstep safety MCU to the east.
+
+The block is hardened in IHP SG13G2 at 136 MHz. It has two levels: the solver tile ``cdm_tile``, hardened once and placed four times, and the top ``cdm_top``, which holds the nine SRAMs, the kinematics, the feeder, the min tree and the interfaces. The ports, registers and the outcome of every collision of requests are specified in the interface document (doc/interface.rst). This document gives the function, the arithmetic, the floorplan and the clocking.
+
+Servo cycle
+-----------
+
+A servo cycle starts at ``joint_tick``. In normal operation the cycle runs as follows.
+
+#. Before the tick the MCU sends the joint set over the joint interface: seven words of angle and rate, and four words of link speeds. The tick copies the set into shadow registers. A configuration that was committed over AHB before the tick takes effect at the same edge.
+#. The kinematics computes sine and cosine of each angle and walks the chain of joints. It writes the eight link capsules of pose 0 into the link capsule buffer first, because the current-pose flags are due early.
+#. It then computes the seven braking poses. Pose k uses each angle advanced by its joint rate times a programmed coefficient C_k.
+#. For each pose the feeder loads the eight link capsules into the tiles (tile i takes links 2i and 2i+1) and then streams the active obstacles to all four tiles at once.
+#. Each tile computes two pairs per obstacle and returns one clearance per pair, tagged with its link and pose.
+#. The min tree keeps, for each link, the running minimum over pose 0 and over all poses, and compares both against its slow and stop thresholds.
+#. The east registers update after pose 0 (current pose) and after pose 7 (all poses), and hold their values until the next update.
+
+The servo period is 17,000 cycles of ``clk``. The tiles are idle for the rest of the period, and their clocks are gated off.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budget below is for ``MULTIPLIERS`` = 6 and 128 obstacles. A tile retires one pair every 5 cycles, so one obstacle (two pairs) every 10 cycles and a pose every 1,280 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles of ``clk``
+   * - Pose 0 kinematics, tick to last capsule written
+     - 180 at most
+   * - Link load into the tiles
+     - about 10
+   * - Obstacle stream, 128 obstacles
+     - 1,280
+   * - Tile drain, min tree and east registers
+     - 70 at most
+   * - Current-pose flags after the tick (limit 1,800)
+     - about 1,540
+   * - Poses 1 to 7, kinematics overlapped with solving
+     - 7 x 1,290
+   * - All-pose flags after the tick (limit 16,000)
+     - about 10,600
+
+The kinematics of each joint frame waits on the frame before it, so pipelining cannot shorten pose 0. At 5 multipliers the stream takes 1,536 cycles and leaves only 184 cycles for pose 0 kinematics, so 5 is acceptable only when the workload run shows the current-pose flags within 1,800 cycles. At 8 multipliers the stream takes 1,024 cycles. The measured figures are in the README with their runs.
+
+Arithmetic
+----------
+
+Positions are signed 16-bit numbers with an LSB of 0.25 mm, so the reach is about plus or minus 8.2 m. Angles are unsigned 16-bit fractions of a turn. Rotation terms are signed Q2.14, and the clamp parameters s and t of the solver carry 12 fraction bits. Every product is rounded to nearest with ties away from zero into its destination format. The Python model in model/ is bit-exact with the RTL, and the testbenches compare the two.
+
+.. include:: spec/kinematics.rst
+
+.. include:: spec/tile.rst
+
+.. include:: spec/top.rst
+
+Clocking and resets
+-------------------
+
+``clk`` (136 MHz, 7.3529 ns) drives the compute logic of the top, the compute ports of all nine SRAMs and the four tiles. ``hclk`` (50 MHz, 20 ns) drives only the AHB side and port A of the four obstacle SRAMs. The two clocks are asynchronous. In the shift mode both run at 50 ns and every scan chain stays within one clock.
+
+The insertion delay of ``clk`` must stay within 4.6 ns through both levels, to match the safety MCU and the encoder interface, and its skew within 0.7 ns over the registers of both levels. We budget about 1.5 ns for the tree inside a tile and about 3.0 ns for the top, so the top's tree reaches each tile's ``clk`` pin about 1.5 ns after the root. The SRAM clock pins are clocked early inside the skew window, because their inputs need 0.70 to 0.99 ns of hold at the slow corner, which is more than a flip-flop's clock-to-output. Delay cells cover the rest of the hold.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in the top. The tiles take the top's synchronized compute reset. In ``test_mode`` the synchronizers are bypassed so that scan controls the resets. Registers that drive SRAM pins take no asynchronous reset. They are cleared by a copy of the reset that is asserted and released on the port's own clock, so a write that has been issued completes whole.
+
+Clock gates are explicit in the RTL, through a wrapper around ``sg13g2_slgcp_1`` whose test enable is ``test_mode`` or ``scan_en``. Every flip-flop is a scan flip-flop. Chains are stitched by location after global placement, hold at most 400 flip-flops each, stay within one clock and never end on a synchronizer's first stage. The SRAMs are not in the chains, but their capture registers are.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is high. The four tiles sit in a row along the south edge, west to east, with channels of at most 25 um between them. The band north of the tiles holds the SRAMs and the top's logic. Tiles route signals on Metal1 to Metal4 and use Metal5 for power. The top routes signals on Metal1 to Metal5 and builds its grid on Metal5 and TopMetal1. TopMetal2 belongs to the chip.
+
+The SRAMs have their pins on Metal2 along one edge, so they stand in rows whose pin edges face logic channels. Row A holds ``u_obs0``, ``u_obs1`` and ``u_link0`` with pins south. Row B holds ``u_obs2``, ``u_obs3`` and ``u_link1``, mirrored with pins north. Row C holds ``u_geom``, ``u_link2`` and ``u_link3`` with pins south. Channel 1, between rows A and B, holds the obstacle capture registers and the port A write registers. Channel 2, between row C and the tiles, holds the AHB slave, the joint interface, the kinematics, the feeder, the min tree and the east registers. Rows B and C stand back to back, and about 460 signals must cross them on Metal2 and Metal4 through aligned gaps. At a pitch of 0.48 um on two layers and 75% use, this needs at least 150 um of gap in total.
+
+The feeder sits over the middle of the tile row. Its broadcast register drives a second register stage for each half of the row, so no wire runs more than about 700 um in one cycle.
+
+In each tile the operand registers and the multiplier pipeline registers are placed by a script in bit-ordered slices before global placement, and the rest of the logic is placed around them. These registers must stay within 2 um of their sites after routing.
+
+Main sizes
+~~~~~~~~~~
+
+The plan started from about 3,000 scan flip-flops a tile at 63.5 um2 and about 10 um2 for every other cell, or about 20 um2 a cell. At 58% that gives a tile core of 16,000 x 20 / 0.58 = 552,000 um2 (about 690 x 800 um). The utilization of the tile is its standard-cell area over its core. The utilization of the top is its standard-cell area plus the SRAM area over the core less the tile footprints, with a target of 52%. The first synthesis gives the real areas, and the derived outlines are in the physical design notes (doc/physical.rst).
