@@ -1,0 +1,365 @@
+Solver tile
+===========
+
+The solver tile (``cdm_tile``) computes the clearance between two link
+capsules and every obstacle capsule that the feeder broadcasts. Each tile
+keeps the links 2i and 2i+1 of a pose (i = ``tile_id``), turns every
+obstacle word into two pairs, and returns one 16-bit clearance per pair.
+The four tiles are identical and see the same feed, so they run in
+lockstep.
+
+A pair is solved with the clamped segment-segment closest-point method.
+All terms that depend on one capsule alone are computed when its word is
+loaded. Each pair then needs 28 products on a pool of ``MULTIPLIERS``
+18 x 18 signed multipliers, three divisions on one pipelined divider,
+three squares on a dedicated squarer and one integer square root. Two more
+pool slots a pair compute the squared length of the obstacle. The pool
+takes a new pair every II cycles:
+
+===============  ====  ===================  ====================
+``MULTIPLIERS``  II    Pool slots per pair  One obstacle every
+===============  ====  ===================  ====================
+5                6     30                   12 cycles
+6                5     30                   10 cycles
+7                5     35                   10 cycles
+8                4     32                   8 cycles
+===============  ====  ===================  ====================
+
+The squares of the distance run on their own squarer because the robust
+form of the arithmetic (see below) fills the pool.
+
+Ports
+-----
+
+Every functional input and output is registered at the pin inside the
+tile. The test inputs go straight to the clock gates and, once stitched,
+to the scan chains.
+
+=====================  =====  ==========================================================
+Port                   Dir    Description
+=====================  =====  ==========================================================
+``clk``                in     Compute clock, 136 MHz
+``rst_n``              in     Asynchronous reset, active low (the top's synchronized reset)
+``tile_id[1:0]``       in     Instance number, tied at the top
+``feed_valid``         in     One word on ``feed_data`` this cycle
+``feed_kind``          in     0 link word, 1 obstacle word
+``feed_data[127:0]``   in     Capsule word
+``feed_ready``         out    One-cycle pulse for every input entry freed (one credit)
+``res_valid``          out    One-cycle pulse with a result
+``res_link[2:0]``      out    Link of the result (2 x ``tile_id`` + slot)
+``res_pose[2:0]``      out    Pose of the link register that the pair used
+``res_clear[15:0]``    out    Clearance, signed, 1 LSB = 0.25 mm
+``test_mode``          in     Scan test mode
+``scan_en``            in     Scan shift enable
+``scan_in[9:0]``       in     Scan chain inputs
+``scan_out[9:0]``      out    Scan chain outputs, tied low until the chains are stitched
+=====================  =====  ==========================================================
+
+``res_link``, ``res_pose`` and ``res_clear`` are held between results and
+are only meaningful while ``res_valid`` is high.
+
+Capsule words
+-------------
+
+A capsule word carries the first endpoint P = (x0, y0, z0) in bits
+[47:0], the second endpoint Q = (x1, y1, z1) in bits [95:48], each
+coordinate signed 16-bit, and the radius in bits [111:96]. On a link word
+bits [114:112] hold the link and bits [117:115] the pose. The tile uses
+radius bits [110:0] only, so a radius above 32767 (a configuration out of
+range, which the top reports) is read modulo 32768.
+
+Normal operation
+----------------
+
+After reset the tile holds two input entries, so the top starts with two
+credits. A word that arrives is written into the input buffer, and
+``feed_ready`` pulses once when its entry is freed. A link word whose link
+bits [2:1] differ from ``tile_id`` is dropped as soon as it reaches the
+head of the buffer. A kept link word is written into link register set
+pose[0], slot link[0], and also selects that set for the obstacles that
+follow. An obstacle word leaves the buffer after both of its pairs have
+entered the pipeline, slot 0 first.
+
+The pipeline takes a job at the start of every window of II cycles. A job
+is a pair, or a kept link word, which spends one window on its own
+precompute. Per pose a tile therefore spends 2 windows on its links and 2
+windows on each obstacle, and with 128 obstacles a pose takes 258 windows
+(1,290 cycles at II = 5).
+
+Every pair carries its set bit, and the link terms are read from the link
+registers as the pair goes along. A kept link word waits at the head of the
+buffer while any pair of its set is still in flight, because the link
+registers are overwritten in place. This wait only shows when a pose has
+fewer obstacles than the pipeline is deep, and never when the set being
+loaded is not the one in use, so links for pose p+1 load while the pairs
+of pose p drain.
+
+Results leave in the order in which the pairs entered. There is no
+back-pressure on the results.
+
+Latency
+-------
+
+The latency is counted from the cycle in which ``feed_valid`` is high at the
+pin to the cycle in which ``res_valid`` is high, for an obstacle word that
+finds the buffer and the pipeline empty and both links loaded. A pair
+starts at the next window boundary, so its latency varies by up to II - 1
+cycles with the phase of the arrival.
+
+===============  =====================  =====================
+``MULTIPLIERS``  Slot 0 result, cycles  Slot 1 result, cycles
+===============  =====================  =====================
+5                99 to 104              105 to 110
+6                91 to 95               96 to 100
+7                91 to 95               96 to 100
+8                97 to 100              101 to 104
+===============  =====================  =====================
+
+At 6 multipliers the tile adds about 95 cycles to the end of a pose, which
+the current-pose budget of the specification has to carry.
+
+Arithmetic
+----------
+
+We write the link as P1 + s d1 and the obstacle as P2 + t d2, with
+d1 = Q1 - P1, d2 = Q2 - P2 and r = P2 - P1, and s and t in [0, 1].
+Coordinates of d1, d2 and r are exact 17-bit signed integers. The tile
+solves for t first, in the plane normal to the link, and then for s.
+Every rounding below is to nearest with ties away from zero, written
+round(), and >> k on a rounded value means round(x / 2^k).
+
+Normalization
+~~~~~~~~~~~~~
+
+A vector of integers is normalized with one shared exponent. The length
+of a component x is the bit length of x for x >= 0 and of -x - 1 for
+x < 0, which needs no adder. With w the largest length in the vector, the
+shift is k = max(0, w - 16) and every component becomes round(x / 2^k).
+The result is at most 65536 in magnitude and fits an 18-bit signed
+operand, so products of normalized values are exact on the multipliers.
+
+Link terms
+~~~~~~~~~~
+
+When a link word is kept, the tile picks the major axis m of d1 (the
+largest magnitude, the first one on a tie) and the two axes that follow it
+cyclically, i = m + 1 and j = m + 2 (mod 3). A cyclic order keeps the sign
+of the cross product. It then computes:
+
+============  =====================================  ==========================
+Term          Value                                  Format
+============  =====================================  ==========================
+a             d1x^2 + d1y^2 + d1z^2                   34-bit unsigned, exact
+H             [d1m^2 + d1i^2, d1i d1j, d1m^2 + d1j^2]  three terms, normalized
+bound1        (abs sum + largest abs of d1 + 1) >> 1  18-bit unsigned, >= abs(d1)
+============  =====================================  ==========================
+
+H is the metric of the plane normal to d1 in the coordinates i, j of a
+cross product. For a vector u, the components u_i and u_j of u x d1 fix u
+x d1, because it is normal to d1, and
+
+   d1m^2 (u x d1) . (v x d1) = [u_i, u_j] H [v_i, v_j]^T.
+
+The eigenvalues of H are d1m^2 and a, and d1m^2 >= a/3, so H is well
+conditioned and normalizing it costs no accuracy. The four products (three
+squares and d1i d1j) use pool slots 0 to 3 in the link word's own window.
+
+Obstacle terms
+~~~~~~~~~~~~~~
+
+For an obstacle the tile keeps P2, d2, its radius, bound2 (formed like
+bound1) and e = d2x^2 + d2y^2 + d2z^2 (34-bit unsigned, exact). The three
+squares of e use the two spare pool slots of the obstacle's two pairs.
+
+Pair
+~~~~
+
+#. Cross products (8 products, exact, 34-bit signed):
+   y = ((d2 x d1)_i, (d2 x d1)_j) and z = ((r x d1)_i, (r x d1)_j).
+#. Normalize y to g with shift kg, and z to q with shift kq.
+#. p = H g (4 products), then normalized to p'.
+#. den = g . p' and num = q . p' (4 products). den is zero exactly when
+   d1 x d2 = 0 (parallel segments, or a point on either side), and
+   positive otherwise.
+#. t0 = div(-num, kq - kg, den) is the parameter on the obstacle of the
+   closest points of the two lines, clamped to [0, 1].
+#. The obstacle point in half-LSB units: v = 2r + (t0 d2 >> 11) (3
+   products, 18-bit signed).
+#. s = div(v . d1, -1, a) (3 products). If the quotient is clamped, or
+   a = 0, the link endpoint E is P1 (clamped at 0, or a = 0) or Q1
+   (clamped at 1), and the pair takes the endpoint branch.
+#. Endpoint branch: w = E - P2 and t2 = div(w . d2, 0, e) (3 products),
+   the closest point of the obstacle to E.
+#. Difference of the closest points in half-LSB units (3 products):
+   c = v - (s d1 >> 11), or in the endpoint branch c = (t2 d2 >> 11) - 2w.
+   Every component of c fits 18-bit signed.
+#. D = c_x^2 + c_y^2 + c_z^2 (squarer, 36 bits, exact) is four times the
+   squared distance, and root = floor(sqrt(D)) (18 bits), so
+   distance = root >> 1 (truncated) is floor of the distance in LSB.
+#. clearance = distance - r_link - r_obstacle - margin, saturated to
+   [-32768, 32767].
+
+The products of a step are exact and their sums are exact, so the only
+roundings are the normalizations, the divider and the >> 11 of steps 6
+and 9.
+
+Divider
+~~~~~~~
+
+div(N, k, D) returns round(4096 N 2^k / D) clamped to [0, 4096], together
+with a flag for each clamp. The tile uses one divider for all three
+divisions, with these rules:
+
+* D = 0 gives 0 and no clamp flag.
+* N < 0 gives 0 and the low clamp.
+* Otherwise D is shifted by sd = bitlen(D) - 18 to Dm in [2^17, 2^18),
+  and N by k - sd, with the bits shifted out on the right dropped, to X.
+  X >= Dm gives 4096 and the high clamp.
+* Otherwise 13 restoring steps give the quotient bits of 2^13 X / Dm,
+  and the result is (quotient + 1) >> 1 truncated, which lies in
+  [0, 4096].
+
+N = 0 is not a clamp, so a point that projects exactly onto P1 stays in
+the main branch.
+
+Special cases
+~~~~~~~~~~~~~
+
+* Parallel segments (den = 0): t0 = 0, so s is the projection of P2 on the
+  link. If it falls outside the link, the endpoint branch finds the
+  obstacle point closest to the nearer link endpoint. Both lines are
+  solved exactly, so the result is the true distance up to rounding.
+* Link of zero length (a = 0): y = z = 0, so t0 = 0, s = 0 and the
+  endpoint branch gives the distance from P1 to the obstacle.
+* Obstacle of zero length (e = 0): y = 0, so t0 = 0, s is the projection
+  of P2 on the link, and t2 = 0 in the endpoint branch.
+* Both of zero length: the distance from P1 to P2.
+
+Why the normalized products are safe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The textbook form s = (b f - c e) / (a e - b^2) with b = d1.d2, c = d1.r
+and f = d2.r cancels badly for near-parallel segments, since both
+products of the numerator and of the denominator are nearly equal. With
+each product rounded to 18-bit operands the error of s grows like
+1/sin^2 of the angle, and the distance error like 1/sin. We measured
+overestimates of up to 227 LSB with that form on near-parallel and crossing
+pairs. The cross products y and z above are exact integers and normal to
+d1 by construction, so the link direction drops out before anything is
+rounded. After that every rounding is relative to a well-conditioned
+quantity, and the error of t0 stays of the order 2^-15 of the offset
+between the segments, whatever the angle.
+
+Margin
+~~~~~~
+
+Any s and t in [0, 1] give two points on the segments, so the distance
+between them is never below the true distance. The arithmetic can only
+read too far, and the margin makes up for that. It is
+
+   margin = ((bound1 + bound2) >> 13, truncated) + 2
+
+with bound = ceil((|dx| + |dy| + |dz| + max(|dx|, |dy|, |dz|)) / 2),
+which is never below the segment length L, because for sorted magnitudes
+u >= v >= w we have u (v + w) >= v^2 + w^2. It ranges from 2 to 33 LSB.
+The terms that it covers are:
+
+* t0 is rounded to a step of 1/4096, so the obstacle point is up to
+  L2/8192 away from where it should be, and the distance can grow by that
+  much.
+* s and t2 are rounded the same way, which adds at most L1/8192 (main
+  branch) or L2/8192 (endpoint branch). Both are optimal for the other
+  point, so the first-order term is along the segment and the growth is
+  at most that step.
+* The closest points are rounded to half an LSB in each coordinate
+  (steps 6 and 9), so the difference moves by at most sqrt(3)/2 LSB.
+* The normalizations and the divider add an error of t0 of the order
+  2^-15 of the offset between the segments divided by L2, which is below
+  one LSB of distance at full range.
+
+The first two terms give (L1 + L2)/8192 and the last two stay under 2 LSB
+including the truncation of the shift. The review case of a long link on
+the x axis, (-32768,0,0) to (32767,0,0), against the obstacle (8,-400,0)
+to (8,400,0), reads 7 LSB before the margin of 10, as the L/8192 term
+predicts.
+
+Below the true clearance the tile reads at most the margin plus 2 LSB,
+because the square root is truncated (less than 1 LSB) and the rounded
+points can also move closer (less than sqrt(3)/2 LSB).
+
+The reference model applies the same rules. On 180,000 pairs (random,
+short, parallel, near-parallel, crossing, full-range, zero-length and the
+review cases) and a local search for the worst near-parallel and crossing
+pairs, every reported clearance lay between the exact clearance minus the
+margin minus 2 LSB and the exact clearance, with at least 1.37 LSB to
+spare above. The bound of the normalization term is argued, not proven,
+so the testbench keeps checking it.
+
+Pipeline
+--------
+
+The pool slots are numbered 0 to 29. Slot n runs on multiplier n mod
+``MULTIPLIERS`` in phase n div ``MULTIPLIERS`` of every window.
+
+======  ==================================  ======
+Slots   Products                            Step
+======  ==================================  ======
+0-7     y and z (link word: a and H)        1
+8-9     squares of e                        obstacle
+10-13   p = H g                             3
+14-17   den and num                         4
+18-20   t0 d2                               6
+21-23   v . d1                              7
+24-26   w . d2                              8
+27-29   s d1 or t2 d2                       9
+======  ==================================  ======
+
+A step issues its products in the first window after its operands are
+registered, collects them three cycles after each issue, sums them in the
+cycle after the last one, and normalizes in the next. The divider takes
+one division per cycle, and the three divisions of a pair fall on
+different phases of the window. The squarer takes the three components of
+c in consecutive cycles.
+
+Each multiplier ``u_mul<k>`` has two pipeline stages after its operand
+registers: ``op_a_reg`` and ``op_b_reg`` (18 bits each), ``stage1_reg``
+(the two 18 x 9 half products of the low and the high nine bits of
+``op_b_reg``, 54 bits) and ``stage2_reg`` (the 36-bit product). The squarer ``u_square`` is the same module. The divider
+``u_div`` resolves three quotient bits a cycle and has a latency of 7
+cycles, and the square root ``u_sqrt`` three root bits a cycle with a
+latency of 6.
+
+Registers
+---------
+
+============================  ====================================================
+Register                      Contents
+============================  ====================================================
+Input buffer                  Two 128-bit entries with their kind
+Link set 0 and 1, slot 0, 1   P1, d1, radius, pose, major axis, a, H, bound1
+Obstacle ring                 P2, d2, radius, bound2 and e of the obstacles in flight
+Pair pipeline                 Valid, set, slot and ring index of each pair in flight
+============================  ====================================================
+
+After reset both link sets hold a zero-length link at the origin with
+radius 0 and pose 0, and set 0 is selected. An obstacle that arrives
+before any link is solved against them.
+
+Clock gating
+------------
+
+Three clock gates (``cdm_clock_gate``) feed the tile. The datapath gate is
+open while the input buffer holds a word or any job is in flight. The
+link gate is open in the cycles in which a link set is written, and the
+obstacle gate in the cycles in which the obstacle ring is written. The
+pin registers, the input buffer and the control run on ``clk``. The test
+enable of every gate is ``test_mode | scan_en``.
+
+Reset
+-----
+
+``rst_n`` clears every register of the tile. The input buffer is emptied,
+so after a reset the top must start again with two credits, and any pair
+in flight is lost without a result. ``feed_ready`` and ``res_valid`` are
+low during reset and in the first cycle after it. The minimum reset length
+is one ``clk`` cycle of the tile, and the top's synchronizer gives two.
