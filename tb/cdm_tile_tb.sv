@@ -1,0 +1,335 @@
+// Self-checking testbench of one solver tile, driven from tests/cases/
+`timescale 1ns/1ps
+
+module cdm_tile_tb;
+
+  localparam int MAX_WORDS   = 4096;
+  localparam int MAX_RESULTS = 8192;
+  localparam int CREDITS     = 2;
+  localparam int PAIR_CYCLES = 5;
+
+  // Generous bound on the time from a word's entry to its last result, so the
+  // watchdog never fires on a slow but working tile.
+  localparam int DRAIN_CYCLES = 400;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [1:0]   tile_id = 2'd0;
+  logic         feed_valid = 1'b0;
+  logic         feed_kind = 1'b0;
+  logic [127:0] feed_data = '0;
+  logic         feed_ready;
+  logic         res_valid;
+  logic [2:0]   res_link;
+  logic [2:0]   res_pose;
+  logic [15:0]  res_clear;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [9:0]   scan_in = '0;
+  logic [9:0]   scan_out;
+
+  cdm_tile dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .tile_id    (tile_id),
+    .feed_valid (feed_valid),
+    .feed_kind  (feed_kind),
+    .feed_data  (feed_data),
+    .feed_ready (feed_ready),
+    .res_valid  (res_valid),
+    .res_link   (res_link),
+    .res_pose   (res_pose),
+    .res_clear  (res_clear),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // case files
+  // feed entry: [127:0] data, [128] kind, [135:132] idle cycles before the word
+  // result entry: [15:0] clearance, [18:16] pose, [21:19] link
+  // entry 0 of each file is a header: word or result count in [15:0],
+  // and in the feed file the tile number in [17:16]
+  logic [135:0] feed_words [MAX_WORDS + 1];
+  logic [23:0]  expected [MAX_RESULTS + 1];
+
+  string test_name;
+  int    seed;
+  real   period_ns;
+  int    word_count;
+  int    result_count;
+  int    errors;
+  int    credits;
+  int    words_sent;
+  int    ready_pulses;
+  int    results_seen;
+  int    result_base;
+  bit    checking;
+  bit    in_reset;
+  longint cycle;
+  longint first_word_cycle;
+  longint last_result_cycle;
+  longint first_result_cycle;
+  int    obstacle_words;
+  int    kept_links;
+
+  // clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 7.3529;
+    end
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Inputs change shortly after the edge, so the design never races the bench
+  task automatic clk_edge();
+    @(posedge clk);
+    #0.5;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s (test %s, cycle %0d)", message, test_name, cycle);
+    if (errors >= 10) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endtask
+
+  // result and credit monitor
+  always @(posedge clk) begin
+    if (scan_out !== 10'd0) begin
+      fail($sformatf("scan_out is %h, expected tied low", scan_out));
+    end
+    // flip-flops take the reset at the first edge, so the check starts after it
+    if (in_reset && cycle > 1) begin
+      if (res_valid !== 1'b0 || feed_ready !== 1'b0 || {res_link, res_pose, res_clear} !== '0) begin
+        fail($sformatf("outputs not cleared around the reset: res_valid %b feed_ready %b link %0d pose %0d clearance %0d",
+                       res_valid, feed_ready, res_link, res_pose, $signed(res_clear)));
+      end
+    end else if (!in_reset) begin
+      if (feed_ready === 1'b1) begin
+        ready_pulses++;
+        if (credits >= CREDITS) begin
+          fail("feed_ready returned a credit for a word that was never sent");
+        end else begin
+          credits++;
+        end
+      end else if (feed_ready !== 1'b0) begin
+        fail($sformatf("feed_ready is %b", feed_ready));
+      end
+      if (res_valid === 1'b1) begin
+        check_result();
+      end else if (res_valid !== 1'b0) begin
+        fail($sformatf("res_valid is %b", res_valid));
+      end else begin
+        check_quiet();
+      end
+    end
+  end
+
+  task automatic check_result();
+    logic [23:0] want;
+    quiet_value = {res_link, res_pose, res_clear};
+    if (!checking) begin
+      return;
+    end
+    if (results_seen >= result_count) begin
+      fail($sformatf("extra result link %0d pose %0d clearance %0d", res_link, res_pose, $signed(res_clear)));
+      return;
+    end
+    want = expected[results_seen + 1];
+    if ({res_link, res_pose, res_clear} !== want[21:0]) begin
+      fail($sformatf("result %0d: got link %0d pose %0d clearance %0d, model link %0d pose %0d clearance %0d",
+                     results_seen, res_link, res_pose, $signed(res_clear),
+                     want[21:19], want[18:16], $signed(want[15:0])));
+    end
+    if (results_seen == 0) begin
+      first_result_cycle = cycle;
+    end
+    results_seen++;
+    last_result_cycle = cycle;
+  endtask
+
+  // Result fields hold between results and clear with the reset, so a
+  // stray change is seen even when no result is claimed.
+  logic [21:0] quiet_value;
+  task automatic check_quiet();
+    if ({res_link, res_pose, res_clear} !== quiet_value) begin
+      fail($sformatf("result outputs changed without res_valid: link %0d pose %0d clearance %0d",
+                     res_link, res_pose, $signed(res_clear)));
+    end
+  endtask
+
+  // word driver
+  task automatic send_word(input int index);
+    logic [135:0] entry;
+    entry = feed_words[index + 1];
+    repeat (int'(entry[135:132])) begin
+      clk_edge();
+    end
+    while (credits == 0) begin
+      clk_edge();
+    end
+    feed_valid <= 1'b1;
+    feed_kind  <= entry[128];
+    feed_data  <= entry[127:0];
+    credits--;
+    words_sent++;
+    if (entry[128] && obstacle_words == 0) begin
+      first_word_cycle = cycle;
+    end
+    if (entry[128]) begin
+      obstacle_words++;
+    end else if (entry[114:113] == tile_id) begin
+      kept_links++;
+    end
+    clk_edge();
+    feed_valid <= 1'b0;
+    feed_kind  <= 1'b0;
+    feed_data  <= '0;
+  endtask
+
+  task automatic apply_reset(input int cycles);
+    in_reset = 1'b1;
+    quiet_value = '0;
+    rst_n <= 1'b0;
+    repeat (cycles) begin
+      clk_edge();
+    end
+    @(negedge clk);
+    rst_n <= 1'b1;
+    // outputs stay low in the first cycle after the release
+    clk_edge();
+    clk_edge();
+    #0.1;
+    in_reset = 1'b0;
+    credits = CREDITS;
+  endtask
+
+  task automatic wait_for_drain(input int expected_total);
+    int idle;
+    idle = 0;
+    while (results_seen < expected_total && idle < DRAIN_CYCLES) begin
+      clk_edge();
+      idle++;
+    end
+    if (results_seen < expected_total) begin
+      fail($sformatf("only %0d of %0d results arrived", results_seen, expected_total));
+    end
+    // no extra results after the stream
+    repeat (DRAIN_CYCLES / 4) begin
+      clk_edge();
+    end
+    if (credits != CREDITS) begin
+      fail($sformatf("%0d of %0d credits returned after the stream", credits, CREDITS));
+    end
+  endtask
+
+  task automatic stream(input int from, input int to);
+    for (int index = from; index < to; index++) begin
+      send_word(index);
+    end
+  endtask
+
+  // Sustained throughput: every pair and every kept link word takes one
+  // window of PAIR_CYCLES, and the latency is left out by counting from the
+  // first result.
+  task automatic check_throughput(input bit strict);
+    longint span;
+    longint bound;
+    span = last_result_cycle - first_result_cycle;
+    bound = longint'(PAIR_CYCLES) * (result_count + kept_links);
+    if (strict) begin
+      $display("FIGURE cycles %0d", last_result_cycle - first_word_cycle);
+    end
+    $display("tile: first result %0d cycles after the first obstacle word, %0d results in %0d cycles",
+             first_result_cycle - first_word_cycle, result_count, span);
+    if (strict && span > bound) begin
+      fail($sformatf("%0d results took %0d cycles, at most %0d expected", result_count, span, bound));
+    end
+  endtask
+
+  initial begin
+    errors = 0;
+    credits = 0;
+    words_sent = 0;
+    ready_pulses = 0;
+    results_seen = 0;
+    checking = 1'b0;
+    in_reset = 1'b1;
+    cycle = 0;
+    obstacle_words = 0;
+    kept_links = 0;
+    quiet_value = '0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $readmemh({"tests/cases/tile_", test_name, "_feed.hex"}, feed_words);
+    $readmemh({"tests/cases/tile_", test_name, "_results.hex"}, expected);
+    if ($isunknown(feed_words[0]) || $isunknown(expected[0])) begin
+      fail("case files missing or without header");
+      $finish;
+    end
+    word_count = int'(feed_words[0][15:0]);
+    result_count = int'(expected[0][15:0]);
+    tile_id = feed_words[0][17:16];
+    $display("tile: test %s, tile %0d, %0d words, %0d results", test_name, tile_id, word_count, result_count);
+
+    apply_reset(4);
+    checking = 1'b1;
+
+    if (test_name == "reset") begin
+      // part of the stream, a reset with pairs in flight, then the whole stream again
+      int cut;
+      int wait_cycles;
+      cut = word_count / 2 + int'($urandom_range(0, 7));
+      stream(0, cut);
+      wait_cycles = int'($urandom_range(0, 40));
+      repeat (wait_cycles) begin
+        clk_edge();
+      end
+      $display("tile: reset after %0d words and %0d results", cut, results_seen);
+      checking = 1'b0;
+      apply_reset(3);
+      results_seen = 0;
+      quiet_value = '0;
+      check_quiet();
+      checking = 1'b1;
+      obstacle_words = 0;
+      kept_links = 0;
+    end
+
+    stream(0, word_count);
+    wait_for_drain(result_count);
+    if (test_name == "workload" || test_name == "poses") begin
+      check_throughput(test_name == "workload");
+    end
+    $display("tile: %0d words sent, %0d ready pulses, %0d results checked", words_sent, ready_pulses, results_seen);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(period_ns * 200000.0);
+    $display("BENCH FAIL watchdog: test %s did not finish", test_name);
+    $finish;
+  end
+
+endmodule
