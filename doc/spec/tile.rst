@@ -109,14 +109,14 @@ cycles with the phase of the arrival.
 ===============  =====================  =====================
 ``MULTIPLIERS``  Slot 0 result, cycles  Slot 1 result, cycles
 ===============  =====================  =====================
-5                99 to 104              105 to 110
-6                91 to 95               96 to 100
-7                91 to 95               96 to 100
-8                97 to 100              101 to 104
+5                129 to 134             135 to 140
+6                133 to 137             138 to 142
+7                133 to 137             138 to 142
+8                133 to 136             137 to 140
 ===============  =====================  =====================
 
-At 6 multipliers the tile adds about 95 cycles to the end of a pose, which
-the current-pose budget of the specification has to carry.
+At 6 multipliers the tile adds about 140 cycles to the end of a pose,
+which the current-pose budget of the specification has to carry.
 
 Arithmetic
 ----------
@@ -321,13 +321,16 @@ one division per cycle, and the three divisions of a pair fall on
 different phases of the window. The squarer takes the three components of
 c in consecutive cycles.
 
-Each multiplier ``u_mul<k>`` has two pipeline stages after its operand
-registers: ``op_a_reg`` and ``op_b_reg`` (18 bits each), ``stage1_reg``
-(the two 18 x 9 half products of the low and the high nine bits of
-``op_b_reg``, 54 bits) and ``stage2_reg`` (the 36-bit product). The squarer ``u_square`` is the same module. The divider
-``u_div`` resolves three quotient bits a cycle and has a latency of 7
-cycles, and the square root ``u_sqrt`` three root bits a cycle with a
-latency of 6.
+Multiplier k of the pool is the instance ``g_mul[k].u_mul``. It has two
+pipeline stages after its operand registers ``op_a_reg`` and ``op_b_reg``
+(18 bits each). The first stage recodes ``op_b_reg`` in radix-4 Booth
+digits and reduces the nine partial products with carry-save adders to a
+sum row and a carry row, which ``stage1_reg`` (72 bits) holds. The second
+stage adds the two rows into ``stage2_reg`` (36 bits). The squarer
+``u_square`` is the same module. The divider ``u_div`` aligns its operands
+in three cycles and then resolves one quotient bit a cycle, with a latency
+of 16 cycles. The square root ``u_sqrt`` resolves one root bit a cycle,
+with a latency of 18 cycles.
 
 Registers
 ---------

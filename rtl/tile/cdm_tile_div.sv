@@ -1,6 +1,6 @@
 // Pipelined clamped divider: quotient = round(4096 * numerator * 2^exponent / divisor) in [0, 4096].
 // The divisor is cut to 18 significant bits and the numerator aligned to it, then 13 restoring
-// steps run one to a cycle. The result appears 15 cycles after the operands.
+// steps run one to a cycle. The result appears 16 cycles after the operands.
 module cdm_tile_div (
   input  logic               clk,
   input  logic               rst_n,
@@ -60,28 +60,55 @@ module cdm_tile_div (
     end
   end
 
-  // alignment of both operands
+  // alignment of both operands, shift amounts first
   logic signed [7:0] divisor_shift;
   logic signed [7:0] align;
-  logic              overflow;
   logic [17:0]       divisor_mantissa;
-  logic [18:0]       dividend;
 
   always_comb begin
     divisor_shift = $signed({2'b00, a_divisor_length}) - 8'sd18;
     align = 8'(a_exponent) - divisor_shift;
-    overflow = ($signed({2'b00, a_numerator_length}) + align) > 8'sd18;
     if (divisor_shift >= 0) begin
       divisor_mantissa = 18'(a_divisor >> divisor_shift);
     end else begin
       divisor_mantissa = 18'(a_divisor << (-divisor_shift));
     end
-    if (align > 8'sd18) begin
-      dividend = '0;
-    end else if (align >= 0) begin
-      dividend = 19'(a_numerator << align);
+  end
+
+  logic signed [37:0] s_numerator;
+  logic signed [7:0]  s_align;
+  logic               s_overflow;
+  logic [17:0]        s_divisor;
+  logic               s_zero;
+  logic               s_negative;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_numerator <= '0;
+      s_align <= '0;
+      s_overflow <= 1'b0;
+      s_divisor <= '0;
+      s_zero <= 1'b0;
+      s_negative <= 1'b0;
     end else begin
-      dividend = 19'(a_numerator >>> (-align));
+      s_numerator <= a_numerator;
+      s_align <= align;
+      s_overflow <= ($signed({2'b00, a_numerator_length}) + align) > 8'sd18;
+      s_divisor <= divisor_mantissa;
+      s_zero <= a_zero;
+      s_negative <= a_negative;
+    end
+  end
+
+  logic [18:0] dividend;
+
+  always_comb begin
+    if (s_align > 8'sd18) begin
+      dividend = '0;
+    end else if (s_align >= 0) begin
+      dividend = 19'(s_numerator << s_align);
+    end else begin
+      dividend = 19'(s_numerator >>> (-s_align));
     end
   end
 
@@ -100,10 +127,10 @@ module cdm_tile_div (
       b_above <= 1'b0;
     end else begin
       b_remainder <= dividend;
-      b_divisor <= divisor_mantissa;
-      b_zero <= a_zero;
-      b_negative <= a_negative;
-      b_above <= overflow | (dividend >= 19'(divisor_mantissa));
+      b_divisor <= s_divisor;
+      b_zero <= s_zero;
+      b_negative <= s_negative;
+      b_above <= s_overflow;
     end
   end
 
@@ -120,7 +147,7 @@ module cdm_tile_div (
   assign stage_divisor[0] = b_divisor;
   assign stage_zero[0] = b_zero;
   assign stage_negative[0] = b_negative;
-  assign stage_above[0] = b_above;
+  assign stage_above[0] = b_above | (b_remainder >= 19'(b_divisor));
 
   for (genvar g = 0; g < 12; g++) begin : g_stage
     logic [18:0] shifted;

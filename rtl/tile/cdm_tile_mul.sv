@@ -11,46 +11,64 @@ module cdm_tile_mul (
 
   logic signed [17:0] op_a_reg;
   logic signed [17:0] op_b_reg;
-  logic signed [71:0] stage1_reg;
+  logic [71:0]        stage1_reg;
   logic signed [35:0] stage2_reg;
 
+  // three rows to two, modulo 2^36
+  function automatic logic [71:0] compress(logic [35:0] a, logic [35:0] b, logic [35:0] c);
+    logic [35:0] sum;
+    logic [35:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
   // Booth digits
-  logic [18:0]        recoded;
-  logic signed [35:0] partial [0:8];
-  logic [35:0]        row [0:13];
+  logic [18:0] recoded;
+  logic [35:0] partial [0:8];
+  logic [35:0] negation;
 
   assign recoded = {op_b_reg, 1'b0};
 
   for (genvar i = 0; i < 9; i++) begin : g_digit
     logic [2:0]         digit;
-    logic signed [18:0] multiple;
+    logic signed [18:0] magnitude;
+    logic               negative;
 
     assign digit = recoded[2 * i +: 3];
+    assign negative = digit[2] & ~(digit[1] & digit[0]);
 
     always_comb begin
       case (digit)
-        3'b001, 3'b010: multiple = 19'(op_a_reg);
-        3'b011: multiple = 19'(op_a_reg) <<< 1;
-        3'b100: multiple = -(19'(op_a_reg) <<< 1);
-        3'b101, 3'b110: multiple = -19'(op_a_reg);
-        default: multiple = '0;
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 19'(op_a_reg);
+        3'b011, 3'b100: magnitude = 19'(op_a_reg) <<< 1;
+        default: magnitude = '0;
       endcase
     end
 
-    assign partial[i] = 36'(multiple) <<< (2 * i);
+    // a negative digit takes the inverted row here and its +1 in the negation row
+    assign partial[i] = (negative ? ~36'(magnitude) : 36'(magnitude)) << (2 * i);
+    assign negation[2 * i] = negative;
+    assign negation[2 * i + 1] = 1'b0;
   end
 
-  // carry-save tree, nine rows to two
-  for (genvar i = 0; i < 9; i++) begin : g_row
-    assign row[i] = partial[i];
-  end
+  assign negation[35:18] = '0;
 
-  for (genvar i = 0; i < 7; i++) begin : g_compress
-    localparam int A = (i < 3) ? 3 * i : ((i < 5) ? 9 + 2 * (i - 3) : ((i == 5) ? 13 : 15));
-    if (i < 3) begin : g_first
-      cdm_tile_mul_csa u_csa (.a(row[A]), .b(row[A + 1]), .c(row[A + 2]), .sum(row[9 + 2 * i - 0]), .carry(row[10 + 2 * i]));
-    end
-  end
+  // carry-save tree, ten rows to seven, five, four, three and two
+  logic [71:0] level1 [0:2];
+  logic [71:0] level2 [0:1];
+  logic [71:0] level3;
+  logic [71:0] level4;
+  logic [71:0] level5;
+
+  assign level1[0] = compress(partial[0], partial[1], partial[2]);
+  assign level1[1] = compress(partial[3], partial[4], partial[5]);
+  assign level1[2] = compress(partial[6], partial[7], partial[8]);
+  assign level2[0] = compress(level1[0][35:0], level1[0][71:36], level1[1][35:0]);
+  assign level2[1] = compress(level1[1][71:36], level1[2][35:0], level1[2][71:36]);
+  assign level3 = compress(level2[0][35:0], level2[0][71:36], negation);
+  assign level4 = compress(level2[1][35:0], level2[1][71:36], level3[35:0]);
+  assign level5 = compress(level4[35:0], level4[71:36], level3[71:36]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,8 +79,8 @@ module cdm_tile_mul (
     end else begin
       op_a_reg <= operand_a;
       op_b_reg <= operand_b;
-      stage1_reg <= {high_sum, low_sum};
-      stage2_reg <= stage1_reg[71:36] + stage1_reg[35:0];
+      stage1_reg <= level5;
+      stage2_reg <= $signed(stage1_reg[71:36] + stage1_reg[35:0]);
     end
   end
 
