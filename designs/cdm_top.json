@@ -68,10 +68,14 @@
     "plusargs": [
       "+test=workload",
       "+test=traffic",
-      "+test=commit",
-      "+test=reset_compute",
-      "+test=reset_fabric",
-      "+test=reset_both",
+      "+test=commit +seed=1",
+      "+test=commit +seed=2",
+      "+test=reset_compute +seed=1",
+      "+test=reset_compute +seed=2",
+      "+test=reset_fabric +seed=1",
+      "+test=reset_fabric +seed=2",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2",
       "+test=faults",
       "+test=obstacles"
     ]

@@ -4,7 +4,7 @@
 module cdm_top_tb;
 
   // case file layout, shared with tests/gen_cases.py
-  localparam int CONFIGURATIONS = 8;
+  localparam int CONFIGURATIONS = 10;
   localparam int CONFIG_WORDS   = 1024;
   localparam int OBSTACLE_BASE  = 512;
   localparam int JOINT_SETS     = 9;
@@ -20,6 +20,8 @@ module cdm_top_tb;
   localparam int CONFIG_RANGE    = 5;
   localparam int CONFIG_SMALL_A  = 6;
   localparam int CONFIG_SMALL_B  = 7;
+  localparam int CONFIG_BOUNDARY = 8;
+  localparam int CONFIG_BOUNDARY_ALL = 9;
   localparam int JOINTS_MIXED    = 8;
   localparam int INCOMPLETE_WORDS = 6;
 
@@ -689,14 +691,40 @@ module cdm_top_tb;
 
   // joint interface
 
-  int joint_words_taken = 0;
+  // At most 11 words between registered ticks. The tick is registered at
+  // the pin, so it restarts the count one edge after the bench drives it.
+  int  words_in_set = 0;
+  logic tick_registered = 1'b0;
   always @(posedge clk) begin
-    if (joint_valid && joint_ready === 1'b1 && !in_compute_reset) begin
-      joint_words_taken <= joint_words_taken + 1;
+    if (in_compute_reset) begin
+      words_in_set = 0;
+      tick_registered = 1'b0;
+    end else begin
+      if (tick_registered) begin
+        words_in_set = (joint_valid && joint_ready === 1'b1) ? 1 : 0;
+      end else if (joint_valid && joint_ready === 1'b1) begin
+        if (words_in_set >= 11) begin
+          fail("a twelfth joint word was taken before the tick");
+        end
+        words_in_set++;
+      end
+      tick_registered = joint_tick;
     end
   end
 
-  task automatic send_joint_words(input int set, input int count);
+  // A word beyond the set, offered straight after the last one, which the
+  // block must not take.
+  task automatic offer_extra_word(input int cycles);
+    joint_valid <= 1'b1;
+    joint_data  <= 32'hDEAD_BEEF;
+    repeat (cycles) begin
+      clk_edge();
+    end
+    joint_valid <= 1'b0;
+    joint_data  <= '0;
+  endtask
+
+  task automatic send_joint_words(input int set, input int count, input bit hold = 1'b0);
     int waits;
     logic ready;
     clk_edge();
@@ -714,8 +742,10 @@ module cdm_top_tb;
         fail("joint_ready stayed low");
       end
     end
-    joint_valid <= 1'b0;
-    joint_data  <= '0;
+    if (!hold) begin
+      joint_valid <= 1'b0;
+      joint_data  <= '0;
+    end
   endtask
 
   // A tick at the pin; tick_cycle is the edge that registers it.
@@ -724,7 +754,6 @@ module cdm_top_tb;
     clk_edge();
     tick_cycle = cycle - 1;
     joint_tick <= 1'b0;
-    joint_words_taken = 0;
   endtask
 
   // Expected outcome of an accepted tick, for the bench's own model
@@ -1632,8 +1661,10 @@ module cdm_top_tb;
     check_status("after an overrun");
     tick_and_wait(2);
 
-    // incomplete joint set
-    servo_cycle(4);
+    // a twelfth word waits for the tick, then the incomplete joint set
+    send_joint_words(4, 11, 1'b1);
+    offer_extra_word(30);
+    tick_and_wait(4);
     send_joint_words(5, INCOMPLETE_WORDS);
     repeat (3) begin
       clk_edge();
@@ -1723,6 +1754,13 @@ module cdm_top_tb;
     servo_cycle(4);
     wait_commit_done();
     check_readback(-1, last_expect);
+    // thresholds that equal a minimum: no flag at equality
+    configure(CONFIG_BOUNDARY);
+    servo_cycle(0);
+    wait_commit_done();
+    configure(CONFIG_BOUNDARY_ALL);
+    servo_cycle(0);
+    wait_commit_done();
     check_status("after extreme capsules");
   endtask
 

@@ -469,7 +469,9 @@ CONFIG_EXTREME = 4
 CONFIG_RANGE = 5
 CONFIG_SMALL_A = 6
 CONFIG_SMALL_B = 7
-CONFIGURATIONS = 8
+CONFIG_BOUNDARY = 8
+CONFIG_BOUNDARY_ALL = 9
+CONFIGURATIONS = 10
 JOINT_SETS = 8
 INCOMPLETE_WORDS = 6
 
@@ -502,10 +504,30 @@ def write_top_cases(rng):
     out_of_range[kinematics.JOINT_WORD + 4] = pack_halves(2047, 2048)
     configurations[CONFIG_RANGE] = make_configuration(rng, scene_obstacles(rng, 4, span=3000), geometry=out_of_range)
     joint_sets = [make_joint_set(rng) for _ in range(JOINT_SETS - 1)] + [make_joint_set(rng, still=True)]
+
+    # Thresholds equal to a minimum of joint set 0, so a flag compare that
+    # sets at equality shows. With t_stop zero, the first configuration puts
+    # base_slow at the current-pose minimum of link 0 and base_stop at the
+    # all-pose minimum of link 1, the second the other way round on links 2
+    # and 3.
+    small = configurations[CONFIG_SMALL_A]
+    probe = servo.servo_cycle(servo.Configuration(geometry=small.geometry, obstacles=small.obstacles,
+                                                  tool=small.tool, brake_coef=small.brake_coef), joint_sets[0])
+    configurations[CONFIG_BOUNDARY] = make_configuration(rng, small.obstacles, tool=small.tool, geometry=small.geometry,
+                                                         base_slow=probe.cur_dist[0], base_stop=probe.all_dist[1],
+                                                         t_stop=0)
+    configurations[CONFIG_BOUNDARY_ALL] = make_configuration(rng, small.obstacles, tool=small.tool,
+                                                             geometry=small.geometry,
+                                                             base_slow=probe.all_dist[2], base_stop=probe.cur_dist[3],
+                                                             t_stop=0)
     # set 8 is what the block holds after set 4 and the first words of set 5
     mixed = joint_sets[4].words()[:]
     mixed[:INCOMPLETE_WORDS] = joint_sets[5].words()[:INCOMPLETE_WORDS]
     joint_sets.append(joint_set_from_words(mixed))
+
+    # only the range configuration raises the range fault
+    for number, configuration in configurations.items():
+        assert servo.out_of_range(configuration) == (number == CONFIG_RANGE), number
 
     # (geometry, registers, obstacles, joint set) of every servo cycle that a run checks
     keys = []

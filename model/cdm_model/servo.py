@@ -92,3 +92,30 @@ def pack_distances(values):
 
 def pack_flags(values):
     return sum(bit << link for link, bit in enumerate(values))
+
+
+# east_fault bits
+FAULT_OVERRUN = 0
+FAULT_INCOMPLETE = 1
+FAULT_RANGE = 2
+FAULT_UNCONFIGURED = 3
+MAX_OBSTACLES = 128
+
+
+def out_of_range(configuration, obstacle_count=None):
+    """The configuration check behind east_fault[2]."""
+    count = len(configuration.obstacles) if obstacle_count is None else obstacle_count
+    if count > MAX_OBSTACLES:
+        return True
+    if kinematics.range_faults(configuration.geometry):
+        return True
+    for word in configuration.obstacles[:min(count, MAX_OBSTACLES)]:
+        if (word >> 96) & 0xFFFF > 32767 or word >> 112:
+            return True
+    return False
+
+
+def fault_bits(overrun=False, incomplete=False, range_fault=False, unconfigured=False):
+    """The east_fault value for the given conditions."""
+    return ((int(overrun) << FAULT_OVERRUN) | (int(incomplete) << FAULT_INCOMPLETE)
+            | (int(range_fault) << FAULT_RANGE) | (int(unconfigured) << FAULT_UNCONFIGURED))
