@@ -5,7 +5,7 @@ module cdm_tile_tb;
 
   localparam int MAX_WORDS   = 4096;
   localparam int MAX_RESULTS = 8192;
-  localparam int CREDITS     = 2;
+  localparam int CREDITS     = 4;
   localparam int PAIR_CYCLES = 5;
 
   // Generous bound on the time from a word's entry to its last result, so the

@@ -129,6 +129,8 @@ module cdm_tile #(
   logic [15:0]  res_clear_q;
 
   logic         pop;
+  logic [2:0]   credits_owed;
+  logic [2:0]   credits_due;
   logic         result_fire;
   logic [2:0]   result_link;
   logic [2:0]   result_pose;
@@ -150,7 +152,7 @@ module cdm_tile #(
       feed_kind_q <= feed_kind;
       feed_data_q <= feed_data[117:0];
       tile_id_q <= tile_id;
-      feed_ready_q <= pop;
+      feed_ready_q <= (credits_due != 3'd0);
       res_valid_q <= result_fire;
       if (result_fire) begin
         res_link_q <= result_link;
@@ -169,32 +171,56 @@ module cdm_tile #(
   // chains are stitched after placement
   assign scan_out = '0;
 
-  // Input buffer, two entries
+  // Input buffer
 
-  logic [118:0] buffer_entry [0:1];
-  logic         buffer_head;
-  logic         buffer_tail;
-  logic [1:0]   buffer_count;
+  // Link words of the other tiles are dropped at the pin register and give
+  // their credit back at once, so they never cost a window. Four entries hide
+  // the credit round trip through the feeder.
+  localparam int ENTRIES = 4;
+
+  logic foreign;
+  logic push;
+
+  assign foreign = feed_valid_q & ~feed_kind_q & (feed_data_q[114:113] != tile_id_q);
+  assign push = feed_valid_q & ~foreign;
+
+  // A pop and a dropped word can fall in one cycle, so credits wait in a
+  // counter and leave one a cycle.
+  assign credits_due = credits_owed + 3'(pop) + 3'(foreign);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits_owed <= '0;
+    end else begin
+      credits_owed <= credits_due - 3'(credits_due != 3'd0);
+    end
+  end
+
+  logic [118:0] buffer_entry [0:ENTRIES-1];
+  logic [1:0]   buffer_head;
+  logic [1:0]   buffer_tail;
+  logic [2:0]   buffer_count;
   logic [118:0] head;
 
   assign head = buffer_entry[buffer_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_entry[0] <= '0;
-      buffer_entry[1] <= '0;
-      buffer_head <= 1'b0;
-      buffer_tail <= 1'b0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        buffer_entry[k] <= '0;
+      end
+      buffer_head <= '0;
+      buffer_tail <= '0;
       buffer_count <= '0;
     end else begin
-      if (feed_valid_q) begin
+      if (push) begin
         buffer_entry[buffer_tail] <= {feed_kind_q, feed_data_q};
-        buffer_tail <= ~buffer_tail;
+        buffer_tail <= buffer_tail + 2'd1;
       end
       if (pop) begin
-        buffer_head <= ~buffer_head;
+        buffer_head <= buffer_head + 2'd1;
       end
-      buffer_count <= buffer_count + 2'(feed_valid_q) - 2'(pop);
+      buffer_count <= buffer_count + 3'(push) - 3'(pop);
     end
   end
 
@@ -204,9 +230,7 @@ module cdm_tile #(
   logic        boundary;
   logic        head_valid;
   logic        head_obstacle;
-  logic        head_kept;
   logic        head_set;
-  logic        drop;
   logic        dispatch_link;
   logic        dispatch_pair;
   logic        second_pair;
@@ -215,15 +239,13 @@ module cdm_tile #(
   logic [RING_BITS-1:0] ring_write;
 
   assign boundary = (phase == 3'(II - 1));
-  assign head_valid = (buffer_count != 2'd0);
+  assign head_valid = (buffer_count != 3'd0);
   assign head_obstacle = head[118];
-  assign head_kept = (head[114:113] == tile_id_q);
   assign head_set = head[115];
-  assign drop = head_valid & ~head_obstacle & ~head_kept;
-  assign dispatch_link = boundary & head_valid & ~head_obstacle & head_kept
+  assign dispatch_link = boundary & head_valid & ~head_obstacle
                        & (in_flight[head_set] == 8'd0);
   assign dispatch_pair = boundary & head_valid & head_obstacle;
-  assign pop = drop | dispatch_link | (dispatch_pair & second_pair);
+  assign pop = dispatch_link | (dispatch_pair & second_pair);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,7 +258,7 @@ module cdm_tile #(
       if (dispatch_pair) begin
         second_pair <= ~second_pair;
       end
-      if (drop | dispatch_link) begin
+      if (dispatch_link) begin
         current_set <= head_set;
       end
       if (dispatch_pair & second_pair) begin

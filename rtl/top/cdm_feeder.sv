@@ -49,14 +49,14 @@ module cdm_feeder (
   logic [1:0] settle;
   logic [7:0] item;
   logic [7:0] last_obstacle;
-  logic [1:0] credit [4];
+  logic [2:0] credit [4];
   logic       credits_ok;
   logic       issue;
   logic       link_issue;
   logic       pose_ready;
 
   assign last_obstacle = (obstacle_count > 8'd128) ? 8'd127 : obstacle_count - 8'd1;
-  assign credits_ok    = (credit[0] != 2'd0) & (credit[1] != 2'd0) & (credit[2] != 2'd0) & (credit[3] != 2'd0);
+  assign credits_ok    = (credit[0] != 3'd0) & (credit[1] != 3'd0) & (credit[2] != 3'd0) & (credit[3] != 3'd0);
   assign link_issue    = (state == LINKS) & credits_ok & ~link_wr;
   assign issue         = link_issue | ((state == OBSTACLES) & credits_ok);
   assign pose_ready    = (settle == 2'd0) & pose_done[feeder_pose[2:0]];
@@ -110,13 +110,13 @@ module cdm_feeder (
     end
   end
 
-  // credits, two per tile after reset
+  // credits, four per tile after reset
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       if (!srst_n) begin
-        credit[t] <= 2'd2;
+        credit[t] <= 3'd4;
       end else begin
-        credit[t] <= credit[t] - {1'b0, issue} + {1'b0, feed_ready[t]};
+        credit[t] <= credit[t] - {2'b0, issue} + {2'b0, feed_ready[t]};
       end
     end
   end
