@@ -3,7 +3,7 @@ Magdalena-CDM specification
 
 Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety controller. Once in every 8 kHz servo cycle it turns the seven joint angles of the arm into world-frame capsules for its eight links, for the current pose and for seven predicted braking poses. Four solver tiles then compute the clearance between every link capsule and up to 128 obstacle capsules. A min tree keeps the smallest clearance of each link and raises slow and stop flags for the lockstep safety MCU to the east.
 
-The block is hardened in IHP SG13G2 at 136 MHz. It has two levels: the solver tile ``cdm_tile``, hardened once and placed four times, and the top ``cdm_top``, which holds the nine SRAMs, the kinematics, the feeder, the min tree and the interfaces. The ports, registers and the outcome of every collision of requests are specified in the interface document (doc/interface.rst). This document gives the function, the arithmetic, the floorplan and the clocking.
+The block is hardened in IHP SG13G2 at 136 MHz. It has two levels: the solver tile ``cdm_tile``, hardened once and placed four times, and the top ``cdm_top``, which holds the nine SRAMs, the kinematics, the feeder, the min tree and the interfaces. The ports, registers and the outcome of every collision of requests are specified in the Magdalena-CDM interface document. This document gives the function, the arithmetic, the floorplan and the clocking.
 
 Servo cycle
 -----------
@@ -65,9 +65,9 @@ Clocking and resets
 
 The insertion delay of ``clk`` must stay within 4.6 ns through both levels, to match the safety MCU and the encoder interface, and its skew within 0.7 ns over the registers of both levels. We budget about 1.5 ns for the tree inside a tile and about 3.0 ns for the top, so the top's tree reaches each tile's ``clk`` pin about 1.5 ns after the root. The SRAM clock pins are clocked early inside the skew window, because their inputs need 0.70 to 0.99 ns of hold at the slow corner, which is more than a flip-flop's clock-to-output. Delay cells cover the rest of the hold.
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in the top. The tiles take the top's synchronized compute reset. In ``test_mode`` the synchronizers are bypassed so that scan controls the resets. Registers that drive SRAM pins take no asynchronous reset. They are cleared by a copy of the reset that is asserted and released on the port's own clock, so a write that has been issued completes whole.
+Each reset is asserted asynchronously and released through a two-flop synchronizer in the top. The tiles take the top's synchronized compute reset. Registers that drive SRAM pins take no asynchronous reset. They are cleared by a copy of the reset that is asserted and released on the port's own clock, so a write that has been issued completes whole.
 
-Clock gates are explicit in the RTL, through a wrapper around ``sg13g2_slgcp_1`` whose test enable is ``test_mode`` or ``scan_en``. Every flip-flop is a scan flip-flop. Chains are stitched by location after global placement, hold at most 400 flip-flops each, stay within one clock and never end on a synchronizer's first stage. The SRAMs are not in the chains, but their capture registers are.
+Clock gates are explicit in the RTL, and the scan chains are stitched after placement. Both are described with the test ports in the interface document.
 
 Floorplan
 ---------
@@ -83,4 +83,4 @@ In each tile the operand registers and the multiplier pipeline registers are pla
 Main sizes
 ~~~~~~~~~~
 
-The plan started from about 3,000 scan flip-flops a tile at 63.5 um2 and about 10 um2 for every other cell, or about 20 um2 a cell. At 58% that gives a tile core of 16,000 x 20 / 0.58 = 552,000 um2 (about 690 x 800 um). The utilization of the tile is its standard-cell area over its core. The utilization of the top is its standard-cell area plus the SRAM area over the core less the tile footprints, with a target of 52%. The first synthesis gives the real areas, and the derived outlines are in the physical design notes (doc/physical.rst).
+The plan started from about 3,000 scan flip-flops a tile at 63.5 um2 and about 10 um2 for every other cell, or about 20 um2 a cell. At 58% that gives a tile core of 16,000 x 20 / 0.58 = 552,000 um2 (about 690 x 800 um). The utilization of the tile is its standard-cell area over its core. The utilization of the top is its standard-cell area plus the SRAM area over the core less the tile footprints, with a target of 52%. The first synthesis gives the real areas, and the derived outlines are given in the physical design notes.

@@ -28,63 +28,23 @@ takes a new pair every II cycles:
 The squares of the distance run on their own squarer because the robust
 form of the arithmetic (see below) fills the pool.
 
-Ports
------
+The ports, the feed and result protocol, the latency and the reset
+behaviour of the tile are given in the Magdalena-CDM interface document.
 
-Every functional input and output is registered at the pin inside the
-tile. The test inputs go straight to the clock gates and, once stitched,
-to the scan chains.
+Windows
+-------
 
-=====================  =====  ==========================================================
-Port                   Dir    Description
-=====================  =====  ==========================================================
-``clk``                in     Compute clock, 136 MHz
-``rst_n``              in     Asynchronous reset, active low (the top's synchronized reset)
-``tile_id[1:0]``       in     Instance number, tied at the top
-``feed_valid``         in     One word on ``feed_data`` this cycle
-``feed_kind``          in     0 link word, 1 obstacle word
-``feed_data[127:0]``   in     Capsule word
-``feed_ready``         out    One-cycle pulse for every input entry freed (one credit)
-``res_valid``          out    One-cycle pulse with a result
-``res_link[2:0]``      out    Link of the result (2 x ``tile_id`` + slot)
-``res_pose[2:0]``      out    Pose of the link register that the pair used
-``res_clear[15:0]``    out    Clearance, signed, 1 LSB = 0.25 mm
-``test_mode``          in     Scan test mode
-``scan_en``            in     Scan shift enable
-``scan_in[9:0]``       in     Scan chain inputs
-``scan_out[9:0]``      out    Scan chain outputs, tied low until the chains are stitched
-=====================  =====  ==========================================================
-
-``res_link``, ``res_pose`` and ``res_clear`` are held between results and
-are only meaningful while ``res_valid`` is high.
-
-Capsule words
--------------
-
-A capsule word carries the first endpoint P = (x0, y0, z0) in bits
-[47:0], the second endpoint Q = (x1, y1, z1) in bits [95:48], each
-coordinate signed 16-bit, and the radius in bits [111:96]. On a link word
-bits [114:112] hold the link and bits [117:115] the pose. The tile uses
-radius bits [110:0] only, so a radius above 32767 (a configuration out of
-range, which the top reports) is read modulo 32768.
-
-Normal operation
-----------------
-
-After reset the tile holds two input entries, so the top starts with two
-credits. A word that arrives is written into the input buffer, and
-``feed_ready`` pulses once when its entry is freed. A link word whose link
-bits [2:1] differ from ``tile_id`` is dropped as soon as it reaches the
-head of the buffer. A kept link word is written into link register set
-pose[0], slot link[0], and also selects that set for the obstacles that
-follow. An obstacle word leaves the buffer after both of its pairs have
-entered the pipeline, slot 0 first.
+A word that arrives is written into the two-entry input buffer. A link word
+of another tile is dropped as soon as it reaches the head of the buffer. An
+obstacle word leaves the buffer after both of its pairs have entered the
+pipeline.
 
 The pipeline takes a job at the start of every window of II cycles. A job
 is a pair, or a kept link word, which spends one window on its own
 precompute. Per pose a tile therefore spends 2 windows on its links and 2
 windows on each obstacle, and with 128 obstacles a pose takes 258 windows
-(1,290 cycles at II = 5).
+(1,290 cycles at II = 5). A pair starts at the next window boundary, which
+is why its latency varies with the phase of its arrival.
 
 Every pair carries its set bit, and the link terms are read from the link
 registers as the pair goes along. A kept link word waits at the head of the
@@ -93,27 +53,6 @@ registers are overwritten in place. This wait only shows when a pose has
 fewer obstacles than the pipeline is deep, and never when the set being
 loaded is not the one in use, so links for pose p+1 load while the pairs
 of pose p drain.
-
-Results leave in the order in which the pairs entered. There is no
-back-pressure on the results.
-
-Latency
--------
-
-The latency is counted from the cycle in which ``feed_valid`` is high at the
-pin to the cycle in which ``res_valid`` is high, for an obstacle word that
-finds the buffer and the pipeline empty and both links loaded. A pair
-starts at the next window boundary, so its latency varies by up to II - 1
-cycles with the phase of the arrival.
-
-===============  =====================  =====================
-``MULTIPLIERS``  Slot 0 result, cycles  Slot 1 result, cycles
-===============  =====================  =====================
-5                129 to 134             135 to 140
-6                133 to 137             138 to 142
-7                133 to 137             138 to 142
-8                133 to 136             137 to 140
-===============  =====================  =====================
 
 At 6 multipliers the tile adds about 140 cycles to the end of a pose,
 which the current-pose budget of the specification has to carry.
@@ -146,13 +85,13 @@ largest magnitude, the first one on a tie) and the two axes that follow it
 cyclically, i = m + 1 and j = m + 2 (mod 3). A cyclic order keeps the sign
 of the cross product. It then computes:
 
-============  =====================================  ==========================
-Term          Value                                  Format
-============  =====================================  ==========================
-a             d1x^2 + d1y^2 + d1z^2                   34-bit unsigned, exact
-H             [d1m^2 + d1i^2, d1i d1j, d1m^2 + d1j^2]  three terms, normalized
-bound1        (abs sum + largest abs of d1 + 1) >> 1  18-bit unsigned, >= abs(d1)
-============  =====================================  ==========================
+============  ========================================  ==========================
+Term          Value                                     Format
+============  ========================================  ==========================
+a             d1x^2 + d1y^2 + d1z^2                     34-bit unsigned, exact
+H             [d1m^2 + d1i^2, d1i d1j, d1m^2 + d1j^2]   three terms, normalized
+bound1        (abs sum + largest abs of d1 + 1) >> 1    18-bit unsigned, >= abs(d1)
+============  ========================================  ==========================
 
 H is the metric of the plane normal to d1 in the coordinates i, j of a
 cross product. For a vector u, the components u_i and u_j of u x d1 fix u
@@ -259,7 +198,7 @@ read too far, and the margin makes up for that. It is
 
    margin = ((bound1 + bound2) >> 13, truncated) + 2
 
-with bound = ceil((|dx| + |dy| + |dz| + max(|dx|, |dy|, |dz|)) / 2),
+with bound = ``ceil((|dx| + |dy| + |dz| + max(|dx|, |dy|, |dz|)) / 2)``,
 which is never below the segment length L, because for sorted magnitudes
 u >= v >= w we have u (v + w) >= v^2 + w^2. It ranges from 2 to 33 LSB.
 The terms that it covers are:
@@ -338,31 +277,17 @@ Registers
 ============================  ====================================================
 Register                      Contents
 ============================  ====================================================
-Input buffer                  Two 128-bit entries with their kind
+Input buffer                  Four entries of 118 data bits and the kind
 Link set 0 and 1, slot 0, 1   P1, d1, radius, pose, major axis, a, H, bound1
 Obstacle ring                 P2, d2, radius, bound2 and e of the obstacles in flight
 Pair pipeline                 Valid, set, slot and ring index of each pair in flight
 ============================  ====================================================
 
-After reset both link sets hold a zero-length link at the origin with
-radius 0 and pose 0, and set 0 is selected. An obstacle that arrives
-before any link is solved against them.
-
 Clock gating
 ------------
 
 Three clock gates (``cdm_clock_gate``) feed the tile. The datapath gate is
-open while the input buffer holds a word or any job is in flight. The
+open while any job is in flight. The
 link gate is open in the cycles in which a link set is written, and the
 obstacle gate in the cycles in which the obstacle ring is written. The
-pin registers, the input buffer and the control run on ``clk``. The test
-enable of every gate is ``test_mode | scan_en``.
-
-Reset
------
-
-``rst_n`` clears every register of the tile. The input buffer is emptied,
-so after a reset the top must start again with two credits, and any pair
-in flight is lost without a result. ``feed_ready`` and ``res_valid`` are
-low during reset and in the first cycle after it. The minimum reset length
-is one ``clk`` cycle of the tile, and the top's synchronizer gives two.
+pin registers, the input buffer and the control run on ``clk``.
