@@ -1,0 +1,151 @@
+# Magdalena-CDM physical flow: cdm_tile, then cdm_top, through placement
+
+SHELL := /bin/bash
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+THREADS := 6
+YOSYS := yosys
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# save_image runs without a display
+export QT_QPA_PLATFORM := offscreen
+
+include flow/cdm_tile.mk
+include flow/cdm_top.mk
+
+# Kit macros: the LEF from the platform where it has one, else from the
+# kit's SRAM folder. Liberty always comes from the kit's SRAM folder: the
+# platform's copy of the 64x64 views gives DOUT a max_capacitance of
+# 6.4e-14 pF, which stops repair_design (RSZ-0169), where the kit has 0.064.
+macro_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef $(SRAM_DIR)/lef/$(1).lef))
+macro_lib = $(firstword $(wildcard $(SRAM_DIR)/lib/$(1)_$(2)_*.lib))
+
+# The top reads the placed tile through its abstract and timing views.
+TILE_VIEWS := build/cdm_tile/views
+cdm_tile_VIEW_LEFS =
+cdm_top_VIEW_LEFS = $(TILE_VIEWS)/cdm_tile.lef
+cdm_tile_VIEW_LIBS =
+cdm_top_VIEW_LIBS = $(TILE_VIEWS)/cdm_tile_slow.lib $(TILE_VIEWS)/cdm_tile_typ.lib $(TILE_VIEWS)/cdm_tile_fast.lib
+
+cdm_tile_PLACE_INPUT = 5_slice.odb
+cdm_top_PLACE_INPUT = 4_pdn.odb
+
+# Environment of every stage of level $(1)
+level_env = DESIGN=$(1) OUT=build/$(1) THREADS=$(THREADS) SDC="$($(1)_SDC)" \
+	RTL_FILES="$($(1)_RTL)" KEEP_MODULES="$($(1)_KEEP_MODULES)" BLACKBOX="$($(1)_BLACKBOX)" \
+	MACRO_LEFS="$(foreach m,$($(1)_MACROS),$(call macro_lef,$(m))) $($(1)_VIEW_LEFS)" \
+	MACRO_LIBS="$(foreach m,$($(1)_MACROS),$(call macro_lib,$(m),slow))" \
+	LIBS_slow="$(foreach m,$($(1)_MACROS),$(call macro_lib,$(m),slow)) $(filter %_slow.lib,$($(1)_VIEW_LIBS))" \
+	LIBS_typ="$(foreach m,$($(1)_MACROS),$(call macro_lib,$(m),typ)) $(filter %_typ.lib,$($(1)_VIEW_LIBS))" \
+	LIBS_fast="$(foreach m,$($(1)_MACROS),$(call macro_lib,$(m),fast)) $(filter %_fast.lib,$($(1)_VIEW_LIBS))" \
+	SCAN_CHAINS="$($(1)_SCAN_CHAINS)" UTILIZATION="$($(1)_UTILIZATION)" PLACE_GROWTH="$($(1)_PLACE_GROWTH)" \
+	ASPECT="$($(1)_ASPECT)" CORE_MARGIN="$($(1)_CORE_MARGIN)" TILE_CHANNEL="$($(1)_TILE_CHANNEL)" \
+	MACRO_SPACING="$($(1)_MACRO_SPACING)" MACRO_HALO="$($(1)_MACRO_HALO)" ROW_GAP="$($(1)_ROW_GAP)" MIN_CHANNEL="$($(1)_MIN_CHANNEL)" \
+	SIGNAL_LAYERS="$($(1)_SIGNAL_LAYERS)" PLACE_DENSITY="$($(1)_PLACE_DENSITY)"
+
+# The settings of each stage go into a stamp file that changes only when
+# they do, so that a changed setting reruns only the stages that read it.
+stamp = $(shell mkdir -p build/$(1) && printf '%s\n' '$(strip $(3))' > build/$(1)/.$(2).new && \
+	{ cmp -s build/$(1)/.$(2).new build/$(1)/$(2).settings || mv build/$(1)/.$(2).new build/$(1)/$(2).settings; })
+$(foreach level,cdm_tile cdm_top, \
+	$(call stamp,$(level),synth,$($(level)_RTL) $($(level)_KEEP_MODULES) $($(level)_BLACKBOX) $($(level)_MACROS)) \
+	$(call stamp,$(level),floorplan,$($(level)_UTILIZATION) $($(level)_PLACE_GROWTH) $($(level)_ASPECT) \
+		$($(level)_CORE_MARGIN) $($(level)_TILE_CHANNEL) $($(level)_MACRO_SPACING) $($(level)_MACRO_HALO) $($(level)_ROW_GAP) $($(level)_MIN_CHANNEL)) \
+	$(call stamp,$(level),scan,$($(level)_SCAN_CHAINS)) \
+	$(call stamp,$(level),place,$($(level)_SIGNAL_LAYERS) $($(level)_PLACE_DENSITY)))
+
+# Each stage appends its wall time and peak memory to logs/times.txt.
+stage_time = /usr/bin/time -a -o build/$(2)/logs/times.txt -f "$(1) %e s %M kB"
+run_openroad = mkdir -p build/$(3)/logs && $(call level_env,$(3)) $(4) $(call stage_time,$(2),$(3)) $(OPENROAD) -log build/$(3)/logs/$(2).log $(1)
+
+# The check-flow-, check-floorplan- and early- targets are pattern rules
+# and must stay off the phony list, which make would not search rules for.
+.PHONY: all ci-flow check-floorplan \
+	synth-tile scan-tile floorplan-tile pdn-tile slice-tile place-tile views-tile \
+	synth-top scan-top floorplan-top pdn-top place-top \
+	clean-tile clean-top
+
+all: place-top
+
+# cdm_tile
+synth-tile: build/cdm_tile/synth.v
+scan-tile: build/cdm_tile/2_scan.odb
+floorplan-tile: build/cdm_tile/3_floorplan.odb
+pdn-tile: build/cdm_tile/4_pdn.odb
+slice-tile: build/cdm_tile/5_slice.odb
+place-tile: build/cdm_tile/8_placed.odb
+views-tile: $(cdm_top_VIEW_LEFS) $(cdm_top_VIEW_LIBS)
+
+# cdm_top
+synth-top: build/cdm_top/synth.v
+scan-top: build/cdm_top/2_scan.odb
+floorplan-top: build/cdm_top/3_floorplan.odb
+pdn-top: build/cdm_top/4_pdn.odb
+place-top: build/cdm_top/8_placed.odb
+
+# checks
+ci-flow: check-flow-tile check-floorplan-tile
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+# The functional constraints are checked as the flow reads them (test
+# controls free) and as sign-off reads them, and the shift ones as well.
+check-flow-%: build/cdm_$$*/8_placed.odb scripts/check_flow.tcl
+	$(call run_openroad,scripts/check_flow.tcl,check_flow_free,cdm_$*,CHECK_SDC=constraints/cdm_$*_func.sdc CHECK_FREE=1)
+	$(call run_openroad,scripts/check_flow.tcl,check_flow_func,cdm_$*,CHECK_SDC=constraints/cdm_$*_func.sdc CHECK_FREE=0)
+	$(call run_openroad,scripts/check_flow.tcl,check_flow_shift,cdm_$*,CHECK_SDC=constraints/cdm_$*_shift.sdc CHECK_FREE=0)
+
+# FLOORPLAN_SETTINGS replaces the level's settings file, for example with a
+# deliberately wrong one from tests/cases.
+check-floorplan-%: build/cdm_$$*/8_placed.odb scripts/check_floorplan.tcl
+	$(eval level := cdm_$*)
+	mkdir -p build/$(level)/logs
+	$(call level_env,$(level)) SETTINGS=$(or $(FLOORPLAN_SETTINGS),flow/$(level).mk) \
+		$(OPENROAD) -log build/$(level)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+early-%: build/cdm_$$*/8_placed.odb
+	signoff run signoff/cdm_$*.toml --early $<
+
+# stages
+build/%/synth.v: $$($$*_RTL) flow/synth.tcl build/%/synth.settings
+	mkdir -p build/$*/logs
+	$(call level_env,$*) SYNTH_PERIOD_PS=7353 $(call stage_time,1_synth,$*) $(YOSYS) -q -l build/$*/logs/1_synth.log -c flow/synth.tcl
+
+build/%/2_scan.odb: build/%/synth.v flow/scan.tcl flow/platform.tcl $$($$*_VIEW_LEFS) $$($$*_VIEW_LIBS)
+	$(call run_openroad,flow/scan.tcl,2_scan,$*)
+
+build/%/3_floorplan.odb: build/%/2_scan.odb flow/floorplan_$$(subst cdm_,,$$*).tcl flow/pins_$$(subst cdm_,,$$*).tcl flow/platform.tcl build/%/floorplan.settings $$($$*_SDC)
+	$(call run_openroad,flow/floorplan_$(subst cdm_,,$*).tcl,3_floorplan,$*)
+
+build/%/4_pdn.odb: build/%/3_floorplan.odb flow/pdn_$$(subst cdm_,,$$*).tcl
+	$(call run_openroad,flow/pdn_$(subst cdm_,,$*).tcl,4_pdn,$*)
+
+build/cdm_tile/5_slice.odb: build/cdm_tile/4_pdn.odb flow/slice.tcl
+	$(call run_openroad,flow/slice.tcl,5_slice,cdm_tile)
+
+build/%/6_global.odb: build/%/$$($$*_PLACE_INPUT) flow/global_place.tcl flow/pins_$$(subst cdm_,,$$*).tcl flow/platform.tcl build/%/place.settings $$($$*_SDC)
+	$(call run_openroad,flow/global_place.tcl,6_global,$*)
+
+build/%/7_stitched.odb: build/%/6_global.odb flow/scan_stitch.tcl build/%/scan.settings
+	$(call run_openroad,flow/scan_stitch.tcl,7_stitched,$*)
+
+build/%/8_placed.odb: build/%/7_stitched.odb flow/detail_place.tcl flow/platform.tcl build/%/place.settings $$($$*_SDC)
+	$(call run_openroad,flow/detail_place.tcl,8_placed,$*)
+
+# One session a corner, so that each view gets its own corner's delays.
+$(TILE_VIEWS)/cdm_tile.lef: build/cdm_tile/8_placed.odb flow/views.tcl
+	$(call run_openroad,flow/views.tcl,views_abstract,cdm_tile)
+
+$(TILE_VIEWS)/cdm_tile_%.lib: build/cdm_tile/8_placed.odb flow/views.tcl constraints/cdm_tile_func.sdc
+	mkdir -p build/cdm_tile/logs
+	$(call level_env,cdm_tile) VIEW_CORNER=$* $(call stage_time,views_$*,cdm_tile) $(OPENROAD) -log build/cdm_tile/logs/views_$*.log flow/views.tcl
+
+clean-tile:
+	rm -rf build/cdm_tile
+clean-top:
+	rm -rf build/cdm_top

@@ -1,0 +1,87 @@
+# cdm_top, scan shift mode
+source /opt/signoff/sdc.tcl
+
+# compute clock, shift rate
+create_clock -name clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# fabric clock, shift rate
+create_clock -name hclk -period 50.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+# Shift holds test mode and the scan enable on.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# port electrical
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.030 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_load 0.010 [get_ports joint_ready]
+set_load 0.020 [get_ports east_*]
+set_load 0.010 [get_ports scan_out*]
+
+# AHB-Lite slave
+set fabric [at_mean_arrival hclk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric -max 9.0 $ahb_inputs
+set_input_delay {*}$fabric -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric -max 9.0 $ahb_outputs
+set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+
+# joint interface
+# joint_ready has no budget in the requirements. It goes to the same MCU
+# as the east outputs and gets their 3.7 ns.
+set compute [at_mean_arrival clk]
+set joint_inputs [get_ports {joint_valid joint_data* joint_tick}]
+set_input_delay {*}$compute -max 2.9 $joint_inputs
+set_input_delay {*}$compute -min 0.0 $joint_inputs
+set_output_delay {*}$compute -max 3.7 [get_ports joint_ready]
+set_output_delay {*}$compute -min 0.0 [get_ports joint_ready]
+
+# results to the safety MCU
+set_output_delay {*}$compute -max 3.7 [get_ports east_*]
+set_output_delay {*}$compute -min 0.0 [get_ports east_*]
+
+# scan ports
+# The tester drives and samples every chain 10 ns from its clock. Chains 0
+# to 53 shift on clk and chains 54 and 55 on hclk.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 54} {incr chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_scan_inputs [concat [get_ports $clk_scan_in] [get_ports {test_mode scan_en}]]
+set_input_delay {*}$compute -max 10.0 $clk_scan_inputs
+set_input_delay {*}$compute -min 0.0 $clk_scan_inputs
+set_output_delay {*}$compute -max 10.0 [get_ports $clk_scan_out]
+set_output_delay {*}$compute -min 0.0 [get_ports $clk_scan_out]
+set_input_delay {*}$fabric -max 10.0 [get_ports {scan_in[54] scan_in[55]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[54] scan_in[55]}]
+set_output_delay {*}$fabric -max 10.0 [get_ports {scan_out[54] scan_out[55]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[54] scan_out[55]}]
+
+# resets
+# In test mode the synchronizers are bypassed and the tester drives both
+# resets on their own clocks, like the scan inputs.
+set_input_delay {*}$compute -max 10.0 [get_ports rst_n]
+set_input_delay {*}$compute -min 0.0 [get_ports rst_n]
+set_input_delay {*}$fabric -max 10.0 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
+
+# crossings between clk and hclk
+# As in the functional mode: the clocks stay asynchronous in shift.
+set_max_delay 7.3529 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 7.3529 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

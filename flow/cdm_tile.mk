@@ -1,0 +1,34 @@
+# cdm_tile settings
+
+# synthesis
+cdm_tile_RTL = rtl/lib/cdm_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+cdm_tile_KEEP_MODULES = cdm_tile_*
+cdm_tile_BLACKBOX =
+cdm_tile_MACROS =
+
+# constraints
+cdm_tile_SDC = constraints/cdm_tile_func.sdc
+
+# scan: one clock, chains fed from scan_in[0] to scan_in[9]
+cdm_tile_SCAN_CHAINS = clk 0 9
+
+# floorplan
+# Placement grows the scan netlist's cell area by repair buffers and
+# timing-driven sizing. The growth is the ratio measured on the last placed
+# run, so that utilization comes out at its target.
+# The tile's shape follows the top: with the top's own cells and SRAMs at
+# 52% beside them, four tiles and three channels must span the core of a
+# die twice as wide as high. With the areas of the last runs (tile core
+# 2.17 mm2, top cells and SRAMs 1.21 mm2) that gives a top die of about
+# 4750 x 2380 um and tile cores of 1159 um across, so the height over width
+# is 1.62.
+cdm_tile_UTILIZATION = 58
+cdm_tile_PLACE_GROWTH = 1.16
+cdm_tile_ASPECT = 1.62
+cdm_tile_CORE_MARGIN = 4.80 7.56
+
+# routing layers
+cdm_tile_SIGNAL_LAYERS = Metal1 Metal4
+
+# placement
+cdm_tile_PLACE_DENSITY = 0.66

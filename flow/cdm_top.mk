@@ -1,0 +1,33 @@
+# cdm_top settings
+
+# synthesis
+cdm_top_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/kin/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+cdm_top_KEEP_MODULES =
+cdm_top_BLACKBOX = cdm_tile
+cdm_top_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# constraints
+cdm_top_SDC = constraints/cdm_top_func.sdc
+
+# scan: scan_in[39:0] go straight to the tiles
+cdm_top_SCAN_CHAINS = clk 40 53 hclk 54 55
+
+# floorplan
+# Placement grows the scan netlist's cell area by repair buffers and
+# timing-driven sizing. The growth is the ratio measured on the last
+# placed run, so that utilization comes out at its target.
+cdm_top_UTILIZATION = 52
+cdm_top_PLACE_GROWTH = 1.16
+cdm_top_CORE_MARGIN = 9.60 11.34
+cdm_top_TILE_CHANNEL = 20
+cdm_top_MACRO_SPACING = 20
+cdm_top_MACRO_HALO = 5
+cdm_top_ROW_GAP = 150
+# narrowest logic channel above or below an SRAM row
+cdm_top_MIN_CHANNEL = 40
+
+# routing layers
+cdm_top_SIGNAL_LAYERS = Metal1 Metal5
+
+# placement
+cdm_top_PLACE_DENSITY = 0.60

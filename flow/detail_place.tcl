@@ -1,0 +1,62 @@
+# Electrical repair and detailed placement, with the placed timing reports
+set out $::env(OUT)
+source flow/platform.tcl
+read_db $out/7_stitched.odb
+set flow_test_free 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Clock gates, the hold latch, antenna cells, fill and decap stay out of
+# sizing and buffering.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# Metal1 is left to the cells' pins.
+set_routing_layers -signal Metal2-[lindex $::env(SIGNAL_LAYERS) end]
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports at the slow corner
+estimate_parasitics -placement
+set reports $out/reports
+file mkdir $reports
+report_design_area
+report_design_area > $reports/8_area.rpt
+group_path -name in2reg -from [all_inputs] -to [all_registers]
+group_path -name reg2out -from [all_registers] -to [all_outputs]
+group_path -name in2out -from [all_inputs] -to [all_outputs]
+group_path -name reg2reg -from [all_registers] -to [all_registers]
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max -digits 3 > $reports/8_timing.rpt
+report_tns -digits 3 >> $reports/8_timing.rpt
+report_worst_slack -min -digits 3 >> $reports/8_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $reports/8_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 1 -digits 3 >> $reports/8_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_electrical.rpt
+
+# supplies of the new buffers
+global_connect
+
+write_db $out/8_placed.odb
+
+# A picture of the placement: drawn at about a pixel a micron, so that the
+# viewer shows the standard cells, then cut down to about 120,000 pixels
+# and 32 colours to stay small.
+set die [$block getDieArea]
+set full_width [expr {min(3000, round([ord::dbu_to_microns [$die dx]]))}]
+save_image -width $full_width -display_option {Layers/* false} -display_option {Nets/* false} $out/8_placed_full.png
+set width [expr {round(sqrt(120000.0 * [$die dx] / [$die dy]))}]
+exec convert $out/8_placed_full.png -resize ${width}x -colors 32 $out/8_placed.png
+file delete $out/8_placed_full.png

@@ -1,0 +1,79 @@
+# Synthesis with Yosys (yosys -c), settings from the Makefile's environment
+yosys -import
+set design $env(DESIGN)
+set out $env(OUT)
+set period_ps $env(SYNTH_PERIOD_PS)
+
+# libraries
+set std_lib $env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -lib $std_lib
+foreach lib $env(MACRO_LIBS) {
+    read_liberty -lib $lib
+}
+
+# Cells that are only instantiated by hand (clock gates, hold cells) or that
+# have no use in logic are kept away from mapping.
+set dont_use {}
+foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+              sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*} {
+    lappend dont_use -dont_use $cell
+}
+
+# elaboration
+# The hardened tile enters the top as a black box. Slang flattens on reading
+# unless told to keep the hierarchy, which the tile needs for its datapath.
+set slang_args [list --top $design --threads $env(THREADS)]
+foreach module $env(BLACKBOX) {
+    lappend slang_args --blackboxed-module $module
+}
+if {$env(KEEP_MODULES) ne ""} {
+    lappend slang_args --keep-hierarchy
+}
+read_slang {*}$slang_args {*}$env(RTL_FILES)
+hierarchy -check -top $design
+
+# A hardened block keeps its default parameters, and the netlist readers
+# downstream take no parameters on a black box instance.
+foreach module $env(BLACKBOX) {
+    set cells [tee -q -s result.string dump t:$module]
+    foreach {match parameter} [regexp -all -inline {parameter \\(\S+)} $cells] {
+        setparam -unset $parameter t:$module
+    }
+}
+
+# The tile's datapath modules stay whole so that their registers keep
+# their instance paths for slice placement.
+if {$env(KEEP_MODULES) ne ""} {
+    setattr -mod -set keep_hierarchy 1 {*}$env(KEEP_MODULES)
+}
+
+# generic synthesis
+synth -top $design -flatten -run :fine
+opt -full
+synth -top $design -flatten -run fine:check
+yosys rename -wire
+opt -purge
+
+# registers
+dfflibmap -liberty $std_lib {*}$dont_use
+opt
+setundef -zero
+
+# logic mapping, without buffering, which repair_design does with placement
+set constraint_file $out/abc.constr
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell sg13g2_buf_4"
+puts $handle "set_load 6.0"
+close $handle
+abc -liberty $std_lib {*}$dont_use -constr $constraint_file -D $period_ps \
+    -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+opt_clean -purge
+
+# reports and netlist
+tee -o $out/synth_check.rpt check
+tee -o $out/synth_stat.rpt stat -liberty $std_lib {*}[concat {*}[lmap lib $env(MACRO_LIBS) {list -liberty $lib}]]
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
