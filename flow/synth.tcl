@@ -48,8 +48,13 @@ if {$env(KEEP_MODULES) ne ""} {
 }
 
 # generic synthesis
-synth -top $design -flatten -run :fine
+# Booth multipliers and Sklansky carry trees, because the default array
+# multiplier and ripple carry miss the slow corner on the kinematics products
+# and the tile's wide sums.
+synth -top $design -flatten -booth -run :fine
 opt -full
+techmap -map +/techmap.v -map +/choices/sklansky.v
+opt -fast
 synth -top $design -flatten -run fine:check
 yosys rename -wire
 opt -purge

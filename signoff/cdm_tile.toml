@@ -21,3 +21,48 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so the RTL ties the scan outputs low"
+
+# Port budgets of the tile, from the interface document. Inputs come
+# from the feeder's last register stage and outputs go to the min tree.
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
