@@ -1,0 +1,69 @@
+Physical design notes
+=====================
+
+Magdalena-CDM is hardened in two levels. The solver tile ``cdm_tile`` is placed and routed once, and the top ``cdm_top`` places four copies of it beside its nine SRAMs and its own logic. The flow is our own Yosys and OpenROAD Tcl, one script per stage in flow/, driven by the Makefile. Each stage reads the checkpoint of the stage before and writes its own, so a changed setting reruns only the stages that read it (the settings of each stage go into a stamp file under build/).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+   * - Synthesis (slow Liberty, Booth multipliers, Sklansky carry trees, no buffering in ABC)
+     - flow/synth.tcl
+     - build/LEVEL/synth.v
+   * - Scan replacement, before the power grid
+     - flow/scan.tcl
+     - 2_scan.odb
+   * - Outline, rows, tracks, pins and macros
+     - flow/floorplan_tile.tcl, flow/floorplan_top.tcl, flow/pins_*.tcl
+     - 3_floorplan.odb
+   * - Power grid
+     - flow/pdn_tile.tcl, flow/pdn_top.tcl
+     - 4_pdn.odb
+   * - Slice placement (tile only)
+     - flow/slice.tcl
+     - 5_slice.odb
+   * - Global placement and design repair
+     - flow/global_place.tcl
+     - 6_global.odb
+   * - Scan stitching by location
+     - flow/scan_stitch.tcl
+     - 7_stitched.odb
+   * - Detailed placement, timing report and picture
+     - flow/detail_place.tcl
+     - 8_placed.odb
+   * - Tile views for the top, one session a corner
+     - flow/views.tcl
+     - build/cdm_tile/views/
+
+Clock tree, routing, fill, GDS and the hand-off views follow the same pattern and are not built yet.
+
+Outlines
+--------
+
+The outlines are derived from the measured cell areas, not from the plan's estimate. Placement adds repair buffers and upsized cells to the area of the scan netlist, and the growth measured on the last placed run (1.16 at both levels) is applied when the core is sized, so that the placed utilization lands on its target. The utilization of the tile is its standard-cell area over its core (target 58%). The utilization of the top is its standard-cell area plus the SRAM area over the core less the four tile footprints (target 52%). ``scripts/check_floorplan.tcl`` measures both on the placed database.
+
+The top's die is twice as wide as high. Four tiles and three channels of 20 um span its core, so the tile's width is fixed by the top's width, and the tile's height then follows from its area. With the areas of the first placement this gives a top die of 4808.64 x 2404.08 um and a tile die of 1178.88 x 1908.90 um (core height over width 1.62). The band above the tiles is about 470 um high. The tile is far larger than planned (see the first synthesis record in runs/), so the band is narrow against the plan's, and most of the top's logic is placed east of the SRAM rows.
+
+Tile floorplan
+--------------
+
+Every signal pin of the tile is on its north edge, with ``clk`` at the middle, because the feeder and the min tree sit north of the tile row. Signals route on Metal1 to Metal4. The grid is Metal1 rails, Metal4 straps of 2 um at a pitch of 96 um, and Metal5 horizontal straps of 2 um at a pitch of 30.24 um, which are the tile's power pins.
+
+The operand registers and the two pipeline stages of each pool multiplier (``g_mul[k].u_mul``) and of the squarer (``u_square``) are placed by ``flow/slice.tcl`` in bit-ordered columns, one column a multiplier, and fixed before global placement. The script finds them by name and writes their sites to build/cdm_tile/slice_sites.csv, so that the floorplan check can hold them within 2 um of their sites.
+
+Top floorplan
+-------------
+
+The tiles sit in a row along the south edge, west to east, 20 um apart. The SRAMs are pins-down macros and stand in rows whose pin edges face logic channels: row A (``u_obs0``, ``u_obs1``, ``u_link0``) with pins south, row B (``u_obs2``, ``u_obs3``, ``u_link1``) mirrored with pins north, and row C (``u_geom``, ``u_link2``, ``u_link3``) with pins south. Rows B and C stand back to back with an aligned gap of 150 um for the signals between the channels. The AHB and joint pins are on the west edge in the band, ``clk`` at the middle of the west edge, and the east outputs on the east edge.
+
+The top routes signals on Metal1 to Metal5. Its grid is Metal1 rails, TopMetal1 vertical straps of 2.2 um at a pitch of 75.6 um over the whole outline (its power pins), and Metal5 straps over each SRAM, which reach the SRAM's Metal4 supply pins. TopMetal1 joins each tile's Metal5 pins directly. TopMetal2 is left to the chip.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin before the power grid is built, because the tool's scan replacement fails once the grid exists. After global placement the chains are stitched by location, one clock per chain and never ending on a synchronizer's first stage. The floorplan check holds every chain to 400 flip-flops.
