@@ -34,10 +34,12 @@ behaviour of the tile are given in the Magdalena-CDM interface document.
 Windows
 -------
 
-A word that arrives is written into the two-entry input buffer. A link word
-of another tile is dropped as soon as it reaches the head of the buffer. An
-obstacle word leaves the buffer after both of its pairs have entered the
-pipeline.
+A link word of another tile is dropped at the pin register and gives its
+credit back at once, so it never takes a window. Every other word is
+written into the four-entry input buffer, with its direction Q - P and the
+major axis of the direction already formed. A kept link word leaves the
+buffer when it enters the pipeline, and an obstacle word leaves it after
+both of its pairs have entered.
 
 The pipeline takes a job at the start of every window of II cycles. A job
 is a pair, or a kept link word, which spends one window on its own
@@ -54,7 +56,7 @@ fewer obstacles than the pipeline is deep, and never when the set being
 loaded is not the one in use, so links for pose p+1 load while the pairs
 of pose p drain.
 
-At 6 multipliers the tile adds about 140 cycles to the end of a pose,
+At 6 multipliers the tile adds about 95 cycles to the end of a pose,
 which the current-pose budget of the specification has to carry.
 
 Arithmetic
@@ -106,9 +108,12 @@ squares and d1i d1j) use pool slots 0 to 3 in the link word's own window.
 Obstacle terms
 ~~~~~~~~~~~~~~
 
-For an obstacle the tile keeps P2, d2, its radius, bound2 (formed like
-bound1) and e = d2x^2 + d2y^2 + d2z^2 (34-bit unsigned, exact). The three
-squares of e use the two spare pool slots of the obstacle's two pairs.
+For an obstacle the tile keeps P2, d2, its radius and
+e = d2x^2 + d2y^2 + d2z^2 (34-bit unsigned, exact). The three squares of e
+use the two spare pool slots of the obstacle's two pairs. The bounds bound1
+and bound2 depend on one capsule each, but they are only needed for the
+margin, so they are formed from d1 and d2 in the cycles before step 9
+instead of being stored.
 
 Pair
 ~~~~
@@ -254,22 +259,61 @@ Slots   Products                            Step
 ======  ==================================  ======
 
 A step issues its products in the first window after its operands are
-registered, collects them three cycles after each issue, sums them in the
-cycle after the last one, and normalizes in the next. The divider takes
-one division per cycle, and the three divisions of a pair fall on
-different phases of the window. The squarer takes the three components of
-c in consecutive cycles.
+registered. A product leaves ``stage2_reg`` three cycles after its issue,
+and every sum of a step is formed as its products leave the pool, so no
+product is held in a register of its own. At 6 and 8 multipliers all
+products of a sum leave in one cycle, and the sum is written in that
+cycle. Where the slots of a sum fall on two phases (slots 4 and 5, 14 and
+15, and 24 to 26 at 5 multipliers, slots 6 and 7 at 7), the first product
+starts the sum and the next one adds to it.
+
+The sums of step 1 are normalized over the two cycles after they are
+complete, the shifts in the first and the rounding in the second. The
+sums of step 3 are normalized in the cycle after they are complete,
+because their products can arrive four cycles apart, and a second cycle
+would let the next pair overwrite the earlier sum. The rounded products t0 d2, s d1 and t2 d2 are registered as
+they arrive and combined into v or c in the next cycle. The endpoint
+offset w is formed again from P1, d1 and P2 wherever it is used, so the
+pair only carries the clamp flag that selects E.
+
+The divider takes one division per cycle, and the three divisions of a
+pair fall on different phases of the window. The squarer takes the three
+components of c in consecutive cycles, and D is summed as the squares
+arrive. The margin is formed over three cycles before the closest points:
+the magnitudes of d1 and d2, then their sums and largest values, then
+bound1 and bound2.
 
 Multiplier k of the pool is the instance ``g_mul[k].u_mul``. It has two
 pipeline stages after its operand registers ``op_a_reg`` and ``op_b_reg``
 (18 bits each). The first stage recodes ``op_b_reg`` in radix-4 Booth
 digits and reduces the nine partial products with carry-save adders to a
-sum row and a carry row, which ``stage1_reg`` (72 bits) holds. The second
-stage adds the two rows into ``stage2_reg`` (36 bits). The squarer
-``u_square`` is the same module. The divider ``u_div`` aligns its operands
-in three cycles and then resolves one quotient bit a cycle, with a latency
-of 16 cycles. The square root ``u_sqrt`` resolves one root bit a cycle,
-with a latency of 18 cycles.
+sum row and a carry row, which ``stage1_reg`` (72 bits) holds. Each
+partial product is kept to its 19 bits with the sign bit inverted, and a
+constant row (0xAAAAC0000) adds the -2^18 of every row once, so no row is
+sign-extended to the full 36 bits. The second stage adds the two rows
+into ``stage2_reg`` (36 bits). The squarer ``u_square`` is the same
+module.
+
+The divider ``u_div`` registers its operands with their bit lengths, then
+aligns both in one cycle and resolves two quotient bits a cycle in six
+stages. The last quotient bit and the rounding are taken on the way into
+the output register, so a quotient appears 9 cycles after its operands.
+The square root ``u_sqrt`` resolves two root bits a cycle in nine stages.
+After k root bits the remainder is at most twice the root, so each stage
+keeps only k + 1 remainder bits.
+
+The depth of the pipeline sets how many obstacles and pairs are in
+flight, and so the length of the obstacle ring and of the chains that
+carry per-pair values from window to window:
+
+===============  ==========================  ===============  ====================
+``MULTIPLIERS``  Result after start, cycles  Ring entries     Control chain, windows
+===============  ==========================  ===============  ====================
+5                97                          8                17
+6                89                          8                18
+7                89                          8                18
+8                95                          11               24
+===============  ==========================  ===============  ====================
 
 Registers
 ---------
@@ -277,17 +321,46 @@ Registers
 ============================  ====================================================
 Register                      Contents
 ============================  ====================================================
-Input buffer                  Four entries of 118 data bits and the kind
-Link set 0 and 1, slot 0, 1   P1, d1, radius, pose, major axis, a, H, bound1
-Obstacle ring                 P2, d2, radius, bound2 and e of the obstacles in flight
-Pair pipeline                 Valid, set, slot and ring index of each pair in flight
+Input buffer                  Four entries of P1 or P2, d, radius, slot, pose, kind
+                              and the major axis of d
+Link set 0 and 1, slot 0, 1   P1, d1, radius, pose, major axis, a, H
+Obstacle ring                 P2, d2, radius and e of the obstacles in flight
+Control chain                 Valid, link job, set, slot and ring index of each job
+Pair chains                   g, q and kq - kg, p', v, s with its branch and clamp
+                              flags, the sum of the radii and the margin
+Step registers                The sums of each step, t0, t2, the rounded t0 d2,
+                              s d1 or t2 d2 products, c, D and the margin terms
 ============================  ====================================================
+
+A step register holds one pair and is written at a fixed phase of the
+window. A value that a later window reads moves along a chain that shifts
+once per window.
 
 Clock gating
 ------------
 
-Three clock gates (``cdm_clock_gate``) feed the tile. The datapath gate is
-open while any job is in flight. The
-link gate is open in the cycles in which a link set is written, and the
-obstacle gate in the cycles in which the obstacle ring is written. The
-pin registers, the input buffer and the control run on ``clk``.
+Almost every register of the tile is written in only one cycle of a
+window, or only when its entry is chosen. Such a register runs on a clock
+gate (``cdm_clock_gate``) that is open in exactly those cycles, instead of
+holding its value through an enable multiplexer. The tile has these gates:
+
+============================  ==================================================
+Gate                          Open while
+============================  ==================================================
+``u_gate_datapath``           Any job is in flight (multipliers, divider,
+                              square root)
+``g_phase[p].u_gate``         A job is in flight and the window is at phase p
+``u_gate_control``            The window is at its last phase (control chain)
+``g_entry[k].u_gate``         A word is written into input entry k
+``g_link[l].u_gate_word``     A kept link word is written into link register l
+``g_link[l].u_gate_terms``    The terms a and H of link register l are written
+``g_ring[o].u_gate_word``     An obstacle word is written into ring entry o
+``g_ring[o].u_gate_square``   The squared length e of ring entry o is written
+``g_sum[s].u_gate``           The products of sum s arrive, for a sum whose
+                              products fall on two phases
+``u_gate_distance``           The three squares of D arrive
+============================  ==================================================
+
+The pin registers and the control counters run on ``clk``. The test enable
+of every gate is ``test_mode | scan_en``, so every gate is open during
+scan shift.

@@ -1,8 +1,9 @@
 // Solver tile: clearance of two link capsules against every broadcast obstacle capsule.
 // A job (a pair, or a kept link word) enters the pipeline at the start of every window of II
-// cycles. Each step of a pair issues its products on fixed slots of the multiplier pool, slot n on
-// multiplier n mod MULTIPLIERS in phase n div MULTIPLIERS, and every later event of the job
-// happens at a fixed offset from its start, so all control is a compare of the window phase.
+// cycles. Each step issues its products on fixed slots of the multiplier pool, slot n on
+// multiplier n mod MULTIPLIERS in phase n div MULTIPLIERS, and sums them as they leave the
+// multipliers. Every later event of the job happens at a fixed offset from its start, so a
+// register that is written at one phase of the window runs on the clock gate of that phase.
 module cdm_tile #(
   parameter int MULTIPLIERS = 6
 ) (
@@ -19,30 +20,46 @@ module cdm_tile #(
   output logic [15:0]  res_clear,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [9:0]   scan_in,
-  output logic [9:0]   scan_out
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out
 );
 
   // Schedule
 
   localparam int SLOTS = 30;
   localparam int II = (SLOTS + MULTIPLIERS - 1) / MULTIPLIERS;
-  localparam int DIV_LATENCY = 16;
-  localparam int SQRT_LATENCY = 18;
+  localparam int DIV_LATENCY = 9;
+  localparam int SQRT_STAGES = 9;
 
   function automatic int issue_at(int ready, int slot);
     return ready + ((((slot / MULTIPLIERS) - ready) % II) + II) % II;
+  endfunction
+
+  // a product leaves stage2_reg three cycles after its issue
+  function automatic int arrive_at(int ready, int slot);
+    return issue_at(ready, slot) + 3;
+  endfunction
+
+  function automatic int first_at(int ready, int first, int count);
+    int earliest;
+    earliest = arrive_at(ready, first);
+    for (int n = first; n < first + count; n++) begin
+      if (arrive_at(ready, n) < earliest) begin
+        earliest = arrive_at(ready, n);
+      end
+    end
+    return earliest;
   endfunction
 
   function automatic int done_at(int ready, int first, int count);
     int latest;
     latest = 0;
     for (int n = first; n < first + count; n++) begin
-      if (issue_at(ready, n) > latest) begin
-        latest = issue_at(ready, n);
+      if (arrive_at(ready, n) > latest) begin
+        latest = arrive_at(ready, n);
       end
     end
-    return latest + 4;
+    return latest;
   endfunction
 
   function automatic int divide_at(int earliest, int taken_a, int taken_b);
@@ -56,13 +73,13 @@ module cdm_tile #(
 
   localparam int C1 = done_at(0, 0, 8);
   localparam int CE = done_at(0, 8, 2);
-  localparam int R2 = C1 + 2;
+  localparam int R2 = C1 + 3;
   localparam int C2 = done_at(R2, 10, 4);
   localparam int R3 = C2 + 2;
   localparam int C3 = done_at(R3, 14, 4);
   localparam int I1 = divide_at(C3 + 1, -1, -1);
   localparam int R4 = I1 + DIV_LATENCY + 1;
-  localparam int C4 = done_at(R4, 18, 3);
+  localparam int C4 = done_at(R4, 18, 3) + 1;
   localparam int R5 = C4 + 1;
   localparam int C5 = done_at(R5, 21, 3);
   localparam int I2 = divide_at(C5 + 1, I1 % II, -1);
@@ -70,9 +87,9 @@ module cdm_tile #(
   localparam int C6 = done_at(R6, 24, 3);
   localparam int I3 = divide_at(C6 + 1, I1 % II, I2 % II);
   localparam int R7 = I3 + DIV_LATENCY + 1;
-  localparam int C7 = done_at(R7, 27, 3);
-  localparam int SUM = C7 + 7;
-  localparam int OUT = C7 + 8 + SQRT_LATENCY;
+  localparam int C7 = done_at(R7, 27, 3) + 1;
+  localparam int SUM = C7 + 6;
+  localparam int OUT = SUM + 1 + SQRT_STAGES;
   localparam int CHAIN = OUT / II + 1;
   localparam int RING = (II + C7 + 1) / (2 * II) + 1;
   localparam int RING_BITS = (RING > 8) ? 4 : ((RING > 4) ? 3 : ((RING > 2) ? 2 : 1));
@@ -85,6 +102,16 @@ module cdm_tile #(
     if (slot < 24) return R5;
     if (slot < 27) return R6;
     return R7;
+  endfunction
+
+  // phases of the window in which the products of a sum arrive
+  function automatic logic [7:0] arrival_phases(int first, int count);
+    logic [7:0] phases;
+    phases = '0;
+    for (int n = first; n < first + count; n++) begin
+      phases[arrive_at(slot_ready(n), n) % II] = 1'b1;
+    end
+    return phases;
   endfunction
 
   // stage of a window chain, written at the end of cycle written, that holds the job at cycle read
@@ -100,20 +127,22 @@ module cdm_tile #(
     return (axis == 2'd2) ? 2'd0 : axis + 2'd1;
   endfunction
 
-  function automatic logic [17:0] length_bound(logic signed [16:0] dx, logic signed [16:0] dy,
-                                               logic signed [16:0] dz);
-    logic [16:0] mx;
-    logic [16:0] my;
-    logic [16:0] mz;
+  function automatic logic [16:0] magnitude_of(logic signed [16:0] value);
+    return value[16] ? 17'(-value) : 17'(value);
+  endfunction
+
+  function automatic logic [16:0] largest_of(logic [16:0] x, logic [16:0] y, logic [16:0] z);
     logic [16:0] largest;
-    logic [18:0] total;
-    mx = dx[16] ? 17'(-dx) : 17'(dx);
-    my = dy[16] ? 17'(-dy) : 17'(dy);
-    mz = dz[16] ? 17'(-dz) : 17'(dz);
-    largest = (mx > my) ? mx : my;
-    largest = (largest > mz) ? largest : mz;
-    total = 19'(mx) + 19'(my) + 19'(mz) + 19'(largest) + 19'd1;
-    return total[18:1];
+    largest = (x > y) ? x : y;
+    return (largest > z) ? largest : z;
+  endfunction
+
+  // Products to half-LSB points, rounded half away from zero. A negative product adds one less
+  // before the floor, so one adder serves both signs.
+  function automatic logic [17:0] round_point(logic signed [35:0] product);
+    logic [28:0] biased;
+    biased = product[28:0] + (product[35] ? 29'd1023 : 29'd1024);
+    return biased[28:11];
   endfunction
 
   // Pin registers
@@ -171,11 +200,14 @@ module cdm_tile #(
   // chains are stitched after placement
   assign scan_out = '0;
 
+  logic test_enable;
+
+  assign test_enable = test_mode | scan_en;
+
   // Input buffer
 
-  // Link words of the other tiles are dropped at the pin register and give
-  // their credit back at once, so they never cost a window. Four entries hide
-  // the credit round trip through the feeder.
+  // Link words of the other tiles are dropped at the pin register and give their credit back at
+  // once, so they never cost a window. Four entries hide the credit round trip through the feeder.
   localparam int ENTRIES = 4;
 
   logic foreign;
@@ -184,8 +216,8 @@ module cdm_tile #(
   assign foreign = feed_valid_q & ~feed_kind_q & (feed_data_q[114:113] != tile_id_q);
   assign push = feed_valid_q & ~foreign;
 
-  // A pop and a dropped word can fall in one cycle, so credits wait in a
-  // counter and leave one a cycle.
+  // A pop and a dropped word can fall in one cycle, so credits wait in a counter and leave one a
+  // cycle.
   assign credits_due = credits_owed + 3'(pop) + 3'(foreign);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -196,25 +228,65 @@ module cdm_tile #(
     end
   end
 
-  logic [118:0] buffer_entry [0:ENTRIES-1];
-  logic [1:0]   buffer_head;
-  logic [1:0]   buffer_tail;
-  logic [2:0]   buffer_count;
-  logic [118:0] head;
+  logic [120:0]       buffer_entry [0:ENTRIES-1];
+  logic [1:0]         buffer_head;
+  logic [1:0]         buffer_tail;
+  logic [2:0]         buffer_count;
+  logic [120:0]       head;
+  logic signed [16:0] pin_d [0:2];
+  logic [16:0]        pin_magnitude [0:2];
+  logic [1:0]         pin_major;
 
   assign head = buffer_entry[buffer_head];
 
+  // An entry holds P, d = Q - P, the radius, slot, pose, kind and the major axis of d. The
+  // direction and its major axis are found before the buffer, so that they stay off the path from
+  // the head of the buffer into the link registers.
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      pin_d[c] = 17'($signed(feed_data_q[48 + 16 * c +: 16]))
+               - 17'($signed(feed_data_q[16 * c +: 16]));
+      pin_magnitude[c] = pin_d[c][16] ? 17'(-pin_d[c]) : 17'(pin_d[c]);
+    end
+    if ((pin_magnitude[0] >= pin_magnitude[1]) && (pin_magnitude[0] >= pin_magnitude[2])) begin
+      pin_major = 2'd0;
+    end else if (pin_magnitude[1] >= pin_magnitude[2]) begin
+      pin_major = 2'd1;
+    end else begin
+      pin_major = 2'd2;
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [120:0] word;
+
+    cdm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (buffer_tail == entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= {pin_major, feed_kind_q, feed_data_q[117:115], feed_data_q[112], feed_data_q[110:96],
+                 pin_d[2], pin_d[1], pin_d[0], feed_data_q[47:0]};
+      end
+    end
+
+    assign buffer_entry[entry] = word;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < ENTRIES; k++) begin
-        buffer_entry[k] <= '0;
-      end
       buffer_head <= '0;
       buffer_tail <= '0;
       buffer_count <= '0;
     end else begin
       if (push) begin
-        buffer_entry[buffer_tail] <= {feed_kind_q, feed_data_q};
         buffer_tail <= buffer_tail + 2'd1;
       end
       if (pop) begin
@@ -274,8 +346,16 @@ module cdm_tile #(
   logic [1:0]           ctrl_select [0:CHAIN-1];
   logic [RING_BITS-1:0] ctrl_ring [0:CHAIN-1];
   logic                 busy;
+  logic                 boundary_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cdm_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (boundary),
+    .test_enable (test_enable),
+    .gated_clk   (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < CHAIN; k++) begin
         ctrl_valid[k] <= 1'b0;
@@ -283,10 +363,10 @@ module cdm_tile #(
         ctrl_select[k] <= '0;
         ctrl_ring[k] <= '0;
       end
-    end else if (boundary) begin
+    end else begin
       ctrl_valid[0] <= dispatch_link | dispatch_pair;
       ctrl_link[0] <= dispatch_link;
-      ctrl_select[0] <= dispatch_link ? {head[115], head[112]} : {current_set, second_pair};
+      ctrl_select[0] <= dispatch_link ? {head[115], head[114]} : {current_set, second_pair};
       ctrl_ring[0] <= ring_write;
       for (int k = 1; k < CHAIN; k++) begin
         ctrl_valid[k] <= ctrl_valid[k-1];
@@ -325,16 +405,10 @@ module cdm_tile #(
     end
   end
 
-  // Clock gates
+  // Clock gates of the datapath and of every window phase
 
-  logic test_enable;
-  logic datapath_clk;
-  logic link_clk;
-  logic obstacle_clk;
-  logic link_late_write;
-  logic obstacle_late_write;
-
-  assign test_enable = test_mode | scan_en;
+  logic          datapath_clk;
+  logic [II-1:0] phase_clk;
 
   cdm_clock_gate u_gate_datapath (
     .clk         (clk),
@@ -343,19 +417,14 @@ module cdm_tile #(
     .gated_clk   (datapath_clk)
   );
 
-  cdm_clock_gate u_gate_link (
-    .clk         (clk),
-    .enable      (dispatch_link | link_late_write),
-    .test_enable (test_enable),
-    .gated_clk   (link_clk)
-  );
-
-  cdm_clock_gate u_gate_obstacle (
-    .clk         (clk),
-    .enable      ((dispatch_pair & ~second_pair) | obstacle_late_write),
-    .test_enable (test_enable),
-    .gated_clk   (obstacle_clk)
-  );
+  for (genvar p = 0; p < II; p++) begin : g_phase
+    cdm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (busy & (phase == 3'(p))),
+      .test_enable (test_enable),
+      .gated_clk   (phase_clk[p])
+    );
+  end
 
   // Link register sets, index {set, slot}
 
@@ -366,80 +435,104 @@ module cdm_tile #(
   logic [1:0]         link_major [0:3];
   logic [33:0]        link_a [0:3];
   logic [17:0]        link_h [0:3][0:2];
-  logic [17:0]        link_bound [0:3];
 
   logic signed [16:0] head_d [0:2];
-  logic [16:0]        head_magnitude [0:2];
   logic [1:0]         head_major;
   logic [1:0]         head_select;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      head_d[c] = 17'($signed(head[48 + 16 * c +: 16])) - 17'($signed(head[16 * c +: 16]));
-      head_magnitude[c] = head_d[c][16] ? 17'(-head_d[c]) : 17'(head_d[c]);
-    end
-    if ((head_magnitude[0] >= head_magnitude[1]) && (head_magnitude[0] >= head_magnitude[2])) begin
-      head_major = 2'd0;
-    end else if (head_magnitude[1] >= head_magnitude[2]) begin
-      head_major = 2'd1;
-    end else begin
-      head_major = 2'd2;
+      head_d[c] = $signed(head[48 + 17 * c +: 17]);
     end
   end
 
-  assign head_select = {head[115], head[112]};
+  assign head_major = head[120:119];
+
+  assign head_select = {head[115], head[114]};
 
   // terms of the link job, written once its products are summed
-  localparam int LINK_LATE = C1 + 1;
+  localparam int LINK_LATE = C1 + 2;
 
   logic [1:0]         late_select;
+  logic               link_late_write;
   logic [3:0][34:0]   combine1;
+  logic [34:0]        link_length;
   logic [2:0][17:0]   link_h_next;
-  logic [5:0]         link_h_shift;
 
   assign late_select = ctrl_select[LINK_LATE / II];
   assign link_late_write = (phase == 3'(LINK_LATE % II)) & ctrl_valid[LINK_LATE / II]
                          & ctrl_link[LINK_LATE / II];
 
-  cdm_tile_normalize #(.WIDTH(35), .COUNT(3)) u_norm_link (
-    .values    (combine1[2:0]),
-    .mantissas (link_h_next),
-    .shift     (link_h_shift)
-  );
+  for (genvar l = 0; l < 4; l++) begin : g_link
+    logic word_clk;
+    logic terms_clk;
 
-  always_ff @(posedge link_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int l = 0; l < 4; l++) begin
+    cdm_clock_gate u_gate_word (
+      .clk         (clk),
+      .enable      (dispatch_link & (head_select == l)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    cdm_clock_gate u_gate_terms (
+      .clk         (clk),
+      .enable      (link_late_write & (late_select == l)),
+      .test_enable (test_enable),
+      .gated_clk   (terms_clk)
+    );
+
+    logic signed [15:0] point [0:2];
+    logic signed [16:0] direction [0:2];
+    logic [14:0]        radius;
+    logic [2:0]         pose;
+    logic [1:0]         major;
+    logic [33:0]        length2;
+    logic [17:0]        metric [0:2];
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
         for (int c = 0; c < 3; c++) begin
-          link_p[l][c] <= '0;
-          link_d[l][c] <= '0;
-          link_h[l][c] <= '0;
+          point[c] <= '0;
+          direction[c] <= '0;
         end
-        link_radius[l] <= '0;
-        link_pose[l] <= '0;
-        link_major[l] <= '0;
-        link_a[l] <= '0;
-        link_bound[l] <= '0;
-      end
-    end else begin
-      if (dispatch_link) begin
+        radius <= '0;
+        pose <= '0;
+        major <= '0;
+      end else begin
         for (int c = 0; c < 3; c++) begin
-          link_p[head_select][c] <= $signed(head[16 * c +: 16]);
-          link_d[head_select][c] <= head_d[c];
+          point[c] <= $signed(head[16 * c +: 16]);
+          direction[c] <= head_d[c];
         end
-        link_radius[head_select] <= head[110:96];
-        link_pose[head_select] <= head[117:115];
-        link_major[head_select] <= head_major;
-      end
-      if (link_late_write) begin
-        for (int c = 0; c < 3; c++) begin
-          link_h[late_select][c] <= link_h_next[c];
-        end
-        link_a[late_select] <= combine1[3][33:0];
-        link_bound[late_select] <= length_bound(link_d[late_select][0], link_d[late_select][1],
-                                                link_d[late_select][2]);
+        radius <= head[113:99];
+        pose <= head[117:115];
+        major <= head_major;
       end
     end
+
+    always_ff @(posedge terms_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int c = 0; c < 3; c++) begin
+          metric[c] <= '0;
+        end
+        length2 <= '0;
+      end else begin
+        for (int c = 0; c < 3; c++) begin
+          metric[c] <= link_h_next[c];
+        end
+        length2 <= link_length[33:0];
+      end
+    end
+
+    for (genvar c = 0; c < 3; c++) begin : g_axis
+      assign link_p[l][c] = point[c];
+      assign link_d[l][c] = direction[c];
+      assign link_h[l][c] = metric[c];
+    end
+
+    assign link_radius[l] = radius;
+    assign link_pose[l] = pose;
+    assign link_major[l] = major;
+    assign link_a[l] = length2;
   end
 
   // Obstacle ring
@@ -448,124 +541,136 @@ module cdm_tile #(
   logic signed [16:0] ring_d [0:RING-1][0:2];
   logic [14:0]        ring_radius [0:RING-1];
   logic [33:0]        ring_e [0:RING-1];
-  logic [17:0]        ring_bound [0:RING-1];
 
-  logic [35:0]          capture [0:SLOTS-1];
+  logic signed [35:0]   pool_product [0:MULTIPLIERS-1];
+  logic [33:0]          square_partial;
   logic [RING_BITS-1:0] square_ring;
-  logic                 square_second;
+  logic                 square_last;
 
+  // the first pair squares x and y, and the second adds z and writes e
   assign square_ring = ctrl_ring[CE / II];
-  assign square_second = ctrl_select[CE / II][0];
-  assign obstacle_late_write = (phase == 3'(CE % II)) & ctrl_valid[CE / II] & ~ctrl_link[CE / II];
+  assign square_last = (phase == 3'(CE % II)) & ctrl_valid[CE / II] & ~ctrl_link[CE / II]
+                     & ctrl_select[CE / II][0];
 
-  always_ff @(posedge obstacle_clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk[CE % II] or negedge rst_n) begin
     if (!rst_n) begin
-      for (int o = 0; o < RING; o++) begin
-        for (int c = 0; c < 3; c++) begin
-          ring_p[o][c] <= '0;
-          ring_d[o][c] <= '0;
-        end
-        ring_radius[o] <= '0;
-        ring_e[o] <= '0;
-        ring_bound[o] <= '0;
-      end
+      square_partial <= '0;
     end else begin
-      if (dispatch_pair & ~second_pair) begin
-        for (int c = 0; c < 3; c++) begin
-          ring_p[ring_write][c] <= $signed(head[16 * c +: 16]);
-          ring_d[ring_write][c] <= head_d[c];
-        end
-        ring_radius[ring_write] <= head[110:96];
-      end
-      if (obstacle_late_write) begin
-        if (square_second) begin
-          ring_e[square_ring] <= ring_e[square_ring] + capture[8][33:0];
-        end else begin
-          ring_e[square_ring] <= capture[8][33:0] + capture[9][33:0];
-          ring_bound[square_ring] <= length_bound(ring_d[square_ring][0], ring_d[square_ring][1],
-                                                  ring_d[square_ring][2]);
-        end
-      end
+      square_partial <= pool_product[8 % MULTIPLIERS][33:0] + pool_product[9 % MULTIPLIERS][33:0];
     end
   end
 
-  // Window chains of the pair values
+  for (genvar o = 0; o < RING; o++) begin : g_ring
+    logic word_clk;
+    logic square_clk;
+
+    cdm_clock_gate u_gate_word (
+      .clk         (clk),
+      .enable      (dispatch_pair & ~second_pair & (ring_write == o)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    cdm_clock_gate u_gate_square (
+      .clk         (clk),
+      .enable      (square_last & (square_ring == o)),
+      .test_enable (test_enable),
+      .gated_clk   (square_clk)
+    );
+
+    logic signed [15:0] point [0:2];
+    logic signed [16:0] direction [0:2];
+    logic [14:0]        radius;
+    logic [33:0]        length2;
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int c = 0; c < 3; c++) begin
+          point[c] <= '0;
+          direction[c] <= '0;
+        end
+        radius <= '0;
+      end else begin
+        for (int c = 0; c < 3; c++) begin
+          point[c] <= $signed(head[16 * c +: 16]);
+          direction[c] <= head_d[c];
+        end
+        radius <= head[113:99];
+      end
+    end
+
+    always_ff @(posedge square_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        length2 <= '0;
+      end else begin
+        length2 <= square_partial + pool_product[8 % MULTIPLIERS][33:0];
+      end
+    end
+
+    for (genvar c = 0; c < 3; c++) begin : g_axis
+      assign ring_p[o][c] = point[c];
+      assign ring_d[o][c] = direction[c];
+    end
+
+    assign ring_radius[o] = radius;
+    assign ring_e[o] = length2;
+  end
+
+  // Pair values carried from step to step
 
   localparam int GQ_WRITE = R2 - 1;
   localparam int P_WRITE = R3 - 1;
   localparam int T0_WRITE = I1 + DIV_LATENCY;
+  localparam int V2_SHIFT = C4 + 1;
   localparam int S_WRITE = I2 + DIV_LATENCY;
   localparam int T2_WRITE = I3 + DIV_LATENCY;
 
   localparam int GQ_DEPTH = depth_of(GQ_WRITE, C3);
-  localparam int V2_DEPTH = depth_of(C4, C7);
+  localparam int V2_DEPTH = depth_of(V2_SHIFT, C7);
   localparam int S_DEPTH = depth_of(S_WRITE, C7);
   localparam int RSUM_DEPTH = depth_of(C7, OUT);
 
-  // g0, g1, q0, q1 and the two shifts
-  logic [81:0]                    gq_next;
-  logic [GQ_DEPTH-1:0][81:0]      gq_chain;
+  // g0, g1, q0, q1 and the exponent kq - kg
+  logic [77:0]                    gq_next;
+  logic [GQ_DEPTH-1:0][77:0]      gq_chain;
   logic [35:0]                    p_next;
   logic [0:0][35:0]               p_chain;
-  logic [12:0]                    t0_next;
-  logic [0:0][12:0]               t0_chain;
-  logic [53:0]                    v2_next;
+  logic [12:0]                    t0_value;
+  logic [2:0][17:0]               v2_point;
   logic [V2_DEPTH-1:0][53:0]      v2_chain;
-  logic [13:0]                    s_next;
-  logic [S_DEPTH-1:0][13:0]       s_chain;
-  logic [50:0]                    w_next;
-  logic [S_DEPTH-1:0][50:0]       w_chain;
-  logic [12:0]                    t2_next;
-  logic [0:0][12:0]               t2_chain;
-  logic [53:0]                    c_next;
-  logic [0:0][53:0]               c_chain;
+  logic [14:0]                    s_next;
+  logic [S_DEPTH-1:0][14:0]       s_chain;
+  logic [12:0]                    t2_value;
+  logic [2:0][17:0]               c_point;
   logic [16:0]                    rsum_next;
   logic [RSUM_DEPTH-1:0][16:0]    rsum_chain;
 
-  cdm_tile_delay #(.WIDTH(82), .DEPTH(GQ_DEPTH)) u_gq_chain (
-    .clk (datapath_clk), .rst_n (rst_n), .shift (phase == 3'(GQ_WRITE % II)),
-    .data_in (gq_next), .stages (gq_chain)
+  cdm_tile_delay #(.WIDTH(78), .DEPTH(GQ_DEPTH)) u_gq_chain (
+    .clk (phase_clk[GQ_WRITE % II]), .rst_n (rst_n), .data_in (gq_next), .stages (gq_chain)
   );
 
   cdm_tile_delay #(.WIDTH(36), .DEPTH(1)) u_p_chain (
-    .clk (datapath_clk), .rst_n (rst_n), .shift (phase == 3'(P_WRITE % II)),
-    .data_in (p_next), .stages (p_chain)
-  );
-
-  cdm_tile_delay #(.WIDTH(13), .DEPTH(1)) u_t0_chain (
-    .clk (datapath_clk), .rst_n (rst_n), .shift (phase == 3'(T0_WRITE % II)),
-    .data_in (t0_next), .stages (t0_chain)
+    .clk (phase_clk[P_WRITE % II]), .rst_n (rst_n), .data_in (p_next), .stages (p_chain)
   );
 
   cdm_tile_delay #(.WIDTH(54), .DEPTH(V2_DEPTH)) u_v2_chain (
-    .clk (datapath_clk), .rst_n (rst_n), .shift (phase == 3'(C4 % II)),
-    .data_in (v2_next), .stages (v2_chain)
+    .clk (phase_clk[V2_SHIFT % II]), .rst_n (rst_n), .data_in (v2_point), .stages (v2_chain)
   );
 
-  cdm_tile_delay #(.WIDTH(14), .DEPTH(S_DEPTH)) u_s_chain (
-    .clk (datapath_clk), .rst_n (rst_n), .shift (phase == 3'(S_WRITE % II)),
-    .data_in (s_next), .stages (s_chain)
-  );
-
-  cdm_tile_delay #(.WIDTH(51), .DEPTH(S_DEPTH)) u_w_chain (
-    .clk (datapath_clk), .rst_n (rst_n), .shift (phase == 3'(S_WRITE % II)),
-    .data_in (w_next), .stages (w_chain)
-  );
-
-  cdm_tile_delay #(.WIDTH(13), .DEPTH(1)) u_t2_chain (
-    .clk (datapath_clk), .rst_n (rst_n), .shift (phase == 3'(T2_WRITE % II)),
-    .data_in (t2_next), .stages (t2_chain)
-  );
-
-  cdm_tile_delay #(.WIDTH(54), .DEPTH(1)) u_c_chain (
-    .clk (datapath_clk), .rst_n (rst_n), .shift (phase == 3'(C7 % II)),
-    .data_in (c_next), .stages (c_chain)
+  cdm_tile_delay #(.WIDTH(15), .DEPTH(S_DEPTH)) u_s_chain (
+    .clk (phase_clk[S_WRITE % II]), .rst_n (rst_n), .data_in (s_next), .stages (s_chain)
   );
 
   cdm_tile_delay #(.WIDTH(17), .DEPTH(RSUM_DEPTH)) u_rsum_chain (
-    .clk (datapath_clk), .rst_n (rst_n), .shift (phase == 3'(C7 % II)),
-    .data_in (rsum_next), .stages (rsum_chain)
+    .clk (phase_clk[C7 % II]), .rst_n (rst_n), .data_in (rsum_next), .stages (rsum_chain)
   );
+
+  // link endpoint minus obstacle start, recomputed where it is used
+  function automatic logic signed [16:0] endpoint_offset(logic [1:0] select,
+                                                         logic [RING_BITS-1:0] obstacle,
+                                                         logic above, int c);
+    return 17'(link_p[select][c]) + (above ? link_d[select][c] : 17'sd0) - 17'(ring_p[obstacle][c]);
+  endfunction
 
   // Slot operands
 
@@ -680,26 +785,31 @@ module cdm_tile #(
       end
     end else if (n < 21) begin : g_obstacle_point
       always_comb begin
-        slot_a[n] = $signed({5'd0, t0_chain[0]});
+        slot_a[n] = $signed({5'd0, t0_value});
         slot_b[n] = 18'(d2[n - 18]);
       end
     end else if (n < 24) begin : g_project_link
-      localparam int STAGE = stage_of(C4, ISSUE);
+      logic [53:0] v2;
+      if (ISSUE <= V2_SHIFT) begin : g_point
+        assign v2 = v2_point;
+      end else begin : g_chain
+        assign v2 = v2_chain[stage_of(V2_SHIFT, ISSUE)];
+      end
       always_comb begin
-        slot_a[n] = $signed(v2_chain[STAGE][(n - 21) * 18 +: 18]);
+        slot_a[n] = $signed(v2[(n - 21) * 18 +: 18]);
         slot_b[n] = 18'(d1[n - 21]);
       end
     end else if (n < 27) begin : g_project_obstacle
       localparam int STAGE = stage_of(S_WRITE, ISSUE);
       always_comb begin
-        slot_a[n] = 18'($signed(w_chain[STAGE][(n - 24) * 17 +: 17]));
+        slot_a[n] = 18'(endpoint_offset(select, obstacle, s_chain[STAGE][14], n - 24));
         slot_b[n] = 18'(d2[n - 24]);
       end
     end else begin : g_closest
       localparam int STAGE = stage_of(S_WRITE, ISSUE);
       always_comb begin
         if (s_chain[STAGE][13]) begin
-          slot_a[n] = $signed({5'd0, t2_chain[0]});
+          slot_a[n] = $signed({5'd0, t2_value});
           slot_b[n] = 18'(d2[n - 27]);
         end else begin
           slot_a[n] = $signed({5'd0, s_chain[STAGE][12:0]});
@@ -709,9 +819,7 @@ module cdm_tile #(
     end
   end
 
-  // Multiplier pool and product capture
-
-  logic signed [35:0] pool_product [0:MULTIPLIERS-1];
+  // Multiplier pool
 
   for (genvar k = 0; k < MULTIPLIERS; k++) begin : g_mul
     logic signed [17:0] operand_a;
@@ -737,120 +845,180 @@ module cdm_tile #(
     );
   end
 
-  for (genvar n = 0; n < SLOTS; n++) begin : g_capture
-    localparam int TAKE = (issue_at(slot_ready(n), n) + 3) % II;
-    localparam bit ROUNDED = ((n >= 18) && (n < 21)) || (n >= 27);
+  // Pair sums, each taken as its products arrive
 
-    logic signed [35:0] product;
-    logic signed [35:0] taken;
+  localparam int SUM_SLOT [0:7] = '{4, 6, 10, 12, 14, 16, 21, 24};
+  localparam int SUM_COUNT [0:7] = '{2, 2, 2, 2, 2, 2, 3, 3};
+  localparam int SQUARES_AT = arrive_at(0, 0);
 
-    assign product = pool_product[n % MULTIPLIERS];
+  logic               link_squares;
+  logic [1:0]         squares_major;
+  logic [34:0]        square_by_axis [0:2];
+  logic signed [35:0] pair_sum [0:7];
 
-    // t and s products go to half-LSB points, rounded half away from zero
-    if (ROUNDED) begin : g_round
-      assign taken = product[35] ? -((-product + 36'sd1024) >>> 11) : (product + 36'sd1024) >>> 11;
-    end else begin : g_plain
-      assign taken = product;
+  // The squares of a link job arrive together with products 0 to 3 of a pair. Its major axis is
+  // registered a cycle ahead, to keep the link-set read off the path of the sums.
+  assign link_squares = ctrl_link[SQUARES_AT / II] & (phase == 3'(SQUARES_AT % II));
+
+  always_ff @(posedge phase_clk[(SQUARES_AT - 1) % II] or negedge rst_n) begin
+    if (!rst_n) begin
+      squares_major <= '0;
+    end else begin
+      squares_major <= link_major[ctrl_select[(SQUARES_AT - 1) / II]];
     end
+  end
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        capture[n] <= '0;
-      end else if (phase == 3'(TAKE)) begin
-        capture[n] <= taken;
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      square_by_axis[c] = pool_product[c][34:0];
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_sum
+    localparam int FIRST_SLOT = SUM_SLOT[s];
+    localparam int COUNT = SUM_COUNT[s];
+    localparam int FIRST = first_at(slot_ready(FIRST_SLOT), FIRST_SLOT, COUNT);
+    localparam int LAST = done_at(slot_ready(FIRST_SLOT), FIRST_SLOT, COUNT);
+
+    logic signed [35:0] term [0:2];
+    logic signed [35:0] total;
+    logic signed [35:0] value;
+    logic               sum_clk;
+
+    for (genvar t = 0; t < 3; t++) begin : g_term
+      localparam int ARRIVE = arrive_at(slot_ready(FIRST_SLOT + t), FIRST_SLOT + t);
+      if (t >= COUNT) begin : g_none
+        assign term[t] = '0;
+      end else if (FIRST == LAST) begin : g_direct
+        assign term[t] = pool_product[(FIRST_SLOT + t) % MULTIPLIERS];
+      end else begin : g_masked
+        assign term[t] = (phase == 3'(ARRIVE % II)) ? pool_product[(FIRST_SLOT + t) % MULTIPLIERS]
+                                                    : '0;
       end
     end
+
+    if (FIRST == LAST) begin : g_single
+      assign sum_clk = phase_clk[FIRST % II];
+      assign total = (s < 2) ? term[0] - term[1] : term[0] + term[1] + term[2];
+    end else begin : g_spread
+      logic open;
+
+      localparam logic [7:0] PHASES = arrival_phases(FIRST_SLOT, COUNT);
+
+      cdm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (busy & PHASES[phase]),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clk)
+      );
+
+      assign open = (phase != 3'(FIRST % II));
+      assign total = (open ? value : 36'sd0)
+                   + ((s < 2) ? term[0] - term[1] : term[0] + term[1] + term[2]);
+    end
+
+    // a link job writes d1m^2 + d1j^2 of H into the first sum instead
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if ((s == 0) && link_squares) begin
+        value <= 36'(square_by_axis[squares_major]
+                   + square_by_axis[axis_next(axis_next(squares_major))]);
+      end else begin
+        value <= total;
+      end
+    end
+
+    assign pair_sum[s] = value;
   end
 
   // Cross products, link terms, metric and line-line ratio
 
-  logic [1:0] combine1_select;
-  logic [1:0] combine1_major;
-  logic [34:0] square_by_axis [0:2];
+  logic [34:0] cross_sum [0:1];
 
-  assign combine1_select = ctrl_select[C1 / II];
-  assign combine1_major = link_major[combine1_select];
-
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      square_by_axis[c] = capture[c][34:0];
-    end
-  end
-
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk[SQUARES_AT % II] or negedge rst_n) begin
     if (!rst_n) begin
-      combine1 <= '0;
-    end else if (phase == 3'(C1 % II)) begin
-      if (ctrl_link[C1 / II]) begin
-        combine1[0] <= square_by_axis[combine1_major] + square_by_axis[axis_next(combine1_major)];
-        combine1[1] <= capture[3][34:0];
-        combine1[2] <= square_by_axis[combine1_major]
-                     + square_by_axis[axis_next(axis_next(combine1_major))];
-        combine1[3] <= capture[0][34:0] + capture[1][34:0] + capture[2][34:0];
-      end else begin
-        combine1[0] <= capture[0][34:0] - capture[1][34:0];
-        combine1[1] <= capture[2][34:0] - capture[3][34:0];
-        combine1[2] <= capture[4][34:0] - capture[5][34:0];
-        combine1[3] <= capture[6][34:0] - capture[7][34:0];
-      end
+      cross_sum[0] <= '0;
+      cross_sum[1] <= '0;
+      link_length <= '0;
+    end else if (link_squares) begin
+      cross_sum[0] <= square_by_axis[squares_major] + square_by_axis[axis_next(squares_major)];
+      cross_sum[1] <= pool_product[3][34:0];
+      link_length <= square_by_axis[0] + square_by_axis[1] + square_by_axis[2];
+    end else begin
+      cross_sum[0] <= pool_product[0][34:0] - pool_product[1][34:0];
+      cross_sum[1] <= pool_product[2][34:0] - pool_product[3][34:0];
     end
   end
 
-  logic [1:0][17:0] g_mantissa;
+  assign combine1[0] = cross_sum[0];
+  assign combine1[1] = cross_sum[1];
+  assign combine1[2] = pair_sum[0][34:0];
+  assign combine1[3] = pair_sum[1][34:0];
+
+  logic [3:0][17:0] cross_mantissa;
+  logic [5:0]       g_found;
+  logic [5:0]       q_found;
   logic [5:0]       g_shift;
-  logic [1:0][17:0] q_mantissa;
   logic [5:0]       q_shift;
+  logic             cross_joined;
 
-  cdm_tile_normalize #(.WIDTH(35), .COUNT(2)) u_norm_g (
-    .values    (combine1[1:0]),
-    .mantissas (g_mantissa),
-    .shift     (g_shift)
+  // A link job normalizes H on the same rounding logic as g and q of a pair. The shifts are found
+  // in the cycle after the sums and the rounding follows in the next, which the sums of step 1
+  // allow because they all arrive in the first two cycles of the window.
+  always_ff @(posedge phase_clk[(C1 + 1) % II] or negedge rst_n) begin
+    if (!rst_n) begin
+      g_shift <= '0;
+      q_shift <= '0;
+      cross_joined <= 1'b0;
+    end else begin
+      g_shift <= g_found;
+      q_shift <= q_found;
+      cross_joined <= ctrl_link[(C1 + 1) / II];
+    end
+  end
+
+  cdm_tile_normalize #(.WIDTH(35), .COUNT(4), .SPLIT(2)) u_norm_cross (
+    .values         (combine1),
+    .joined         (ctrl_link[(C1 + 1) / II]),
+    .first_shift    (g_found),
+    .second_shift   (q_found),
+    .applied_joined (cross_joined),
+    .applied_first  (g_shift),
+    .applied_second (q_shift),
+    .mantissas      (cross_mantissa)
   );
 
-  cdm_tile_normalize #(.WIDTH(35), .COUNT(2)) u_norm_q (
-    .values    (combine1[3:2]),
-    .mantissas (q_mantissa),
-    .shift     (q_shift)
-  );
-
-  assign gq_next = {q_shift[4:0], g_shift[4:0], q_mantissa[1], q_mantissa[0], g_mantissa[1],
-                    g_mantissa[0]};
+  assign link_h_next = cross_mantissa[2:0];
+  assign gq_next = {q_shift - g_shift, cross_mantissa};
 
   logic [1:0][35:0] combine2;
   logic [1:0][17:0] p_mantissa;
   logic [5:0]       p_shift;
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      combine2 <= '0;
-    end else if (phase == 3'(C2 % II)) begin
-      combine2[0] <= capture[10] + capture[11];
-      combine2[1] <= capture[12] + capture[13];
-    end
-  end
+  assign combine2[0] = pair_sum[2];
+  assign combine2[1] = pair_sum[3];
 
-  cdm_tile_normalize #(.WIDTH(36), .COUNT(2)) u_norm_p (
-    .values    (combine2),
-    .mantissas (p_mantissa),
-    .shift     (p_shift)
+  cdm_tile_normalize #(.WIDTH(36), .COUNT(2), .SPLIT(2)) u_norm_p (
+    .values         (combine2),
+    .joined         (1'b0),
+    .first_shift    (p_shift),
+    .second_shift   (),
+    .applied_joined (1'b0),
+    .applied_first  (p_shift),
+    .applied_second (6'd0),
+    .mantissas      (p_mantissa)
   );
 
   assign p_next = {p_mantissa[1], p_mantissa[0]};
 
-  logic [35:0]       ratio_den;
-  logic [35:0]       ratio_num;
   logic signed [5:0] ratio_exponent;
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk[C3 % II] or negedge rst_n) begin
     if (!rst_n) begin
-      ratio_den <= '0;
-      ratio_num <= '0;
       ratio_exponent <= '0;
-    end else if (phase == 3'(C3 % II)) begin
-      ratio_den <= capture[14] + capture[15];
-      ratio_num <= capture[16] + capture[17];
-      ratio_exponent <= 6'(gq_chain[stage_of(GQ_WRITE, C3)][81:77])
-                      - 6'(gq_chain[stage_of(GQ_WRITE, C3)][76:72]);
+    end else begin
+      ratio_exponent <= $signed(gq_chain[stage_of(GQ_WRITE, C3)][77:72]);
     end
   end
 
@@ -863,23 +1031,21 @@ module cdm_tile #(
   logic               quotient_below;
   logic               quotient_above;
   logic               quotient_zero;
-  logic [35:0]        project_link_sum;
-  logic [35:0]        project_obstacle_sum;
 
   always_comb begin
     divide_numerator = '0;
     divide_exponent = '0;
     divide_divisor = '0;
     if (phase == 3'(I1 % II)) begin
-      divide_numerator = -38'($signed(ratio_num));
+      divide_numerator = -38'(pair_sum[5]);
       divide_exponent = ratio_exponent;
-      divide_divisor = ratio_den;
+      divide_divisor = pair_sum[4];
     end else if (phase == 3'(I2 % II)) begin
-      divide_numerator = 38'($signed(project_link_sum));
+      divide_numerator = 38'(pair_sum[6]);
       divide_exponent = -6'sd1;
       divide_divisor = 36'(link_a[ctrl_select[I2 / II]]);
     end else if (phase == 3'(I3 % II)) begin
-      divide_numerator = 38'($signed(project_obstacle_sum));
+      divide_numerator = 38'(pair_sum[7]);
       divide_exponent = 6'sd0;
       divide_divisor = 36'(ring_e[ctrl_ring[I3 / II]]);
     end
@@ -897,10 +1063,45 @@ module cdm_tile #(
     .zero      (quotient_zero)
   );
 
-  assign t0_next = quotient;
-  assign t2_next = quotient;
+  always_ff @(posedge phase_clk[T0_WRITE % II] or negedge rst_n) begin
+    if (!rst_n) begin
+      t0_value <= '0;
+    end else begin
+      t0_value <= quotient;
+    end
+  end
+
+  always_ff @(posedge phase_clk[T2_WRITE % II] or negedge rst_n) begin
+    if (!rst_n) begin
+      t2_value <= '0;
+    end else begin
+      t2_value <= quotient;
+    end
+  end
+
+  assign s_next = {quotient_above, quotient_below | quotient_above | quotient_zero, quotient};
 
   // Obstacle point, projection on the link, endpoint branch
+
+  logic [17:0] point_step [0:5];
+
+  // t and s products, rounded to half-LSB steps as they arrive
+  for (genvar n = 0; n < 6; n++) begin : g_point_step
+    localparam int SLOT = (n < 3) ? 18 + n : 24 + n;
+    localparam int ARRIVE = arrive_at(slot_ready(SLOT), SLOT);
+
+    logic [17:0] value;
+
+    always_ff @(posedge phase_clk[ARRIVE % II] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= round_point(pool_product[SLOT % MULTIPLIERS]);
+      end
+    end
+
+    assign point_step[n] = value;
+  end
 
   logic [1:0]           point_select;
   logic [RING_BITS-1:0] point_ring;
@@ -908,79 +1109,120 @@ module cdm_tile #(
   assign point_select = ctrl_select[C4 / II];
   assign point_ring = ctrl_ring[C4 / II];
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      v2_next[18 * c +: 18] = (18'(17'(ring_p[point_ring][c]) - 17'(link_p[point_select][c])) <<< 1)
-                            + capture[18 + c][17:0];
-    end
-  end
-
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk[C4 % II] or negedge rst_n) begin
     if (!rst_n) begin
-      project_link_sum <= '0;
-      project_obstacle_sum <= '0;
+      v2_point <= '0;
     end else begin
-      if (phase == 3'(C5 % II)) begin
-        project_link_sum <= capture[21] + capture[22] + capture[23];
-      end
-      if (phase == 3'(C6 % II)) begin
-        project_obstacle_sum <= capture[24] + capture[25] + capture[26];
+      for (int c = 0; c < 3; c++) begin
+        v2_point[c] <= (18'(ring_p[point_ring][c]) <<< 1) - (18'(link_p[point_select][c]) <<< 1)
+                     + point_step[c];
       end
     end
   end
 
-  logic [1:0]           end_select;
-  logic [RING_BITS-1:0] end_ring;
-  logic                 endpoint_branch;
-
-  assign end_select = ctrl_select[S_WRITE / II];
-  assign end_ring = ctrl_ring[S_WRITE / II];
-  assign endpoint_branch = quotient_below | quotient_above | quotient_zero;
-  assign s_next = {endpoint_branch, quotient};
-
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      w_next[17 * c +: 17] = 17'(link_p[end_select][c])
-                           + (quotient_above ? link_d[end_select][c] : 17'sd0)
-                           - 17'(ring_p[end_ring][c]);
-    end
-  end
-
-  // Closest points, squared distance, square root and clearance
+  // Closest points
 
   logic [1:0]           close_select;
   logic [RING_BITS-1:0] close_ring;
-  logic                 close_endpoint;
-  logic [17:0]          margin;
+  logic [14:0]          close_s;
 
   assign close_select = ctrl_select[C7 / II];
   assign close_ring = ctrl_ring[C7 / II];
-  assign close_endpoint = s_chain[stage_of(S_WRITE, C7)][13];
-  assign margin = ((link_bound[close_select] + ring_bound[close_ring]) >> 13) + 18'd2;
-  assign rsum_next = 17'(link_radius[close_select]) + 17'(ring_radius[close_ring]) + 17'(margin);
+  assign close_s = s_chain[stage_of(S_WRITE, C7)];
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      if (close_endpoint) begin
-        c_next[18 * c +: 18] = capture[27 + c][17:0]
-                             - (18'($signed(w_chain[stage_of(S_WRITE, C7)][17 * c +: 17])) <<< 1);
-      end else begin
-        c_next[18 * c +: 18] = v2_chain[stage_of(C4, C7)][18 * c +: 18] - capture[27 + c][17:0];
+  always_ff @(posedge phase_clk[C7 % II] or negedge rst_n) begin
+    if (!rst_n) begin
+      c_point <= '0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        if (close_s[13]) begin
+          c_point[c] <= point_step[3 + c] - (18'(link_p[close_select][c]) <<< 1)
+                      - (close_s[14] ? (18'(link_d[close_select][c]) <<< 1) : 18'd0)
+                      + (18'(ring_p[close_ring][c]) <<< 1);
+        end else begin
+          c_point[c] <= v2_chain[stage_of(V2_SHIFT, C7)][18 * c +: 18] - point_step[3 + c];
+        end
       end
     end
   end
 
+  // Margin and radii, over three cycles before the closest points
+
+  localparam int MAGNITUDE_AT = C7 - 4;
+  localparam int PARTIAL_AT = C7 - 3;
+  localparam int BOUND_AT = C7 - 2;
+
+  logic [1:0]           magnitude_select;
+  logic [RING_BITS-1:0] magnitude_ring;
+  logic [16:0]          link_magnitude [0:2];
+  logic [16:0]          obstacle_magnitude [0:2];
+  logic [18:0]          link_total;
+  logic [16:0]          link_largest;
+  logic [18:0]          obstacle_total;
+  logic [16:0]          obstacle_largest;
+  logic [17:0]          link_bound;
+  logic [17:0]          obstacle_bound;
+  logic [17:0]          margin;
+
+  assign magnitude_select = ctrl_select[MAGNITUDE_AT / II];
+  assign magnitude_ring = ctrl_ring[MAGNITUDE_AT / II];
+
+  always_ff @(posedge phase_clk[MAGNITUDE_AT % II] or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 3; c++) begin
+        link_magnitude[c] <= '0;
+        obstacle_magnitude[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        link_magnitude[c] <= magnitude_of(link_d[magnitude_select][c]);
+        obstacle_magnitude[c] <= magnitude_of(ring_d[magnitude_ring][c]);
+      end
+    end
+  end
+
+  always_ff @(posedge phase_clk[PARTIAL_AT % II] or negedge rst_n) begin
+    if (!rst_n) begin
+      link_total <= '0;
+      link_largest <= '0;
+      obstacle_total <= '0;
+      obstacle_largest <= '0;
+    end else begin
+      link_total <= 19'(link_magnitude[0]) + 19'(link_magnitude[1]) + 19'(link_magnitude[2]);
+      link_largest <= largest_of(link_magnitude[0], link_magnitude[1], link_magnitude[2]);
+      obstacle_total <= 19'(obstacle_magnitude[0]) + 19'(obstacle_magnitude[1])
+                      + 19'(obstacle_magnitude[2]);
+      obstacle_largest <= largest_of(obstacle_magnitude[0], obstacle_magnitude[1],
+                                     obstacle_magnitude[2]);
+    end
+  end
+
+  always_ff @(posedge phase_clk[BOUND_AT % II] or negedge rst_n) begin
+    if (!rst_n) begin
+      link_bound <= '0;
+      obstacle_bound <= '0;
+    end else begin
+      link_bound <= 18'((link_total + 19'(link_largest) + 19'd1) >> 1);
+      obstacle_bound <= 18'((obstacle_total + 19'(obstacle_largest) + 19'd1) >> 1);
+    end
+  end
+
+  assign margin = ((link_bound + obstacle_bound) >> 13) + 18'd2;
+  assign rsum_next = 17'(link_radius[close_select]) + 17'(ring_radius[close_ring]) + 17'(margin);
+
+  // Squared distance, square root and clearance
+
   logic signed [17:0] square_operand;
   logic signed [35:0] square_product;
-  logic [35:0]        square [0:2];
   logic [35:0]        distance_sum;
+  logic               distance_clk;
   logic [17:0]        root;
 
   always_comb begin
     square_operand = '0;
     for (int c = 0; c < 3; c++) begin
       if (phase == 3'((C7 + 1 + c) % II)) begin
-        square_operand = $signed(c_chain[0][18 * c +: 18]);
+        square_operand = $signed(c_point[c]);
       end
     end
   end
@@ -993,21 +1235,19 @@ module cdm_tile #(
     .product   (square_product)
   );
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  cdm_clock_gate u_gate_distance (
+    .clk         (clk),
+    .enable      (busy & ((phase == 3'((C7 + 4) % II)) | (phase == 3'((C7 + 5) % II))
+                          | (phase == 3'((C7 + 6) % II)))),
+    .test_enable (test_enable),
+    .gated_clk   (distance_clk)
+  );
+
+  always_ff @(posedge distance_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 3; c++) begin
-        square[c] <= '0;
-      end
       distance_sum <= '0;
     end else begin
-      for (int c = 0; c < 3; c++) begin
-        if (phase == 3'((C7 + 4 + c) % II)) begin
-          square[c] <= square_product;
-        end
-      end
-      if (phase == 3'(SUM % II)) begin
-        distance_sum <= square[0] + square[1] + square[2];
-      end
+      distance_sum <= ((phase == 3'((C7 + 4) % II)) ? 36'd0 : distance_sum) + square_product;
     end
   end
 

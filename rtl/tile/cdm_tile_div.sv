@@ -1,6 +1,6 @@
-// Pipelined clamped divider: quotient = round(4096 * numerator * 2^exponent / divisor) in [0, 4096].
+// Pipelined clamped divider, quotient = round(4096 * numerator * 2^exponent / divisor), 0 to 4096.
 // The divisor is cut to 18 significant bits and the numerator aligned to it, then 13 restoring
-// steps run one to a cycle. The result appears 16 cycles after the operands.
+// steps run two to a cycle. The result appears 9 cycles after the operands.
 module cdm_tile_div (
   input  logic               clk,
   input  logic               rst_n,
@@ -32,7 +32,7 @@ module cdm_tile_div (
     end
   end
 
-  logic signed [37:0] a_numerator;
+  logic [36:0]        a_numerator;
   logic signed [5:0]  a_exponent;
   logic [35:0]        a_divisor;
   logic [5:0]         a_divisor_length;
@@ -50,7 +50,7 @@ module cdm_tile_div (
       a_zero <= 1'b0;
       a_negative <= 1'b0;
     end else begin
-      a_numerator <= numerator;
+      a_numerator <= numerator[36:0];
       a_exponent <= exponent;
       a_divisor <= divisor;
       a_divisor_length <= divisor_length;
@@ -60,10 +60,13 @@ module cdm_tile_div (
     end
   end
 
-  // alignment of both operands, shift amounts first
+  // Alignment of both operands. A negative numerator only needs its flag, because the result is
+  // then forced to zero, so the numerator is shifted as an unsigned value. A zero numerator is
+  // never a high clamp, however far it would be shifted.
   logic signed [7:0] divisor_shift;
   logic signed [7:0] align;
   logic [17:0]       divisor_mantissa;
+  logic [18:0]       dividend;
 
   always_comb begin
     divisor_shift = $signed({2'b00, a_divisor_length}) - 8'sd18;
@@ -73,42 +76,12 @@ module cdm_tile_div (
     end else begin
       divisor_mantissa = 18'(a_divisor << (-divisor_shift));
     end
-  end
-
-  logic signed [37:0] s_numerator;
-  logic signed [7:0]  s_align;
-  logic               s_overflow;
-  logic [17:0]        s_divisor;
-  logic               s_zero;
-  logic               s_negative;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s_numerator <= '0;
-      s_align <= '0;
-      s_overflow <= 1'b0;
-      s_divisor <= '0;
-      s_zero <= 1'b0;
-      s_negative <= 1'b0;
-    end else begin
-      s_numerator <= a_numerator;
-      s_align <= align;
-      s_overflow <= ($signed({2'b00, a_numerator_length}) + align) > 8'sd18;
-      s_divisor <= divisor_mantissa;
-      s_zero <= a_zero;
-      s_negative <= a_negative;
-    end
-  end
-
-  logic [18:0] dividend;
-
-  always_comb begin
-    if (s_align > 8'sd18) begin
+    if (align > 8'sd18) begin
       dividend = '0;
-    end else if (s_align >= 0) begin
-      dividend = 19'(s_numerator << s_align);
+    end else if (align >= 0) begin
+      dividend = 19'(a_numerator << align);
     end else begin
-      dividend = 19'(s_numerator >>> (-s_align));
+      dividend = 19'(a_numerator >> (-align));
     end
   end
 
@@ -127,20 +100,21 @@ module cdm_tile_div (
       b_above <= 1'b0;
     end else begin
       b_remainder <= dividend;
-      b_divisor <= s_divisor;
-      b_zero <= s_zero;
-      b_negative <= s_negative;
-      b_above <= s_overflow;
+      b_divisor <= divisor_mantissa;
+      b_zero <= a_zero;
+      b_negative <= a_negative;
+      b_above <= (a_numerator_length != 6'd0)
+               & (($signed({2'b00, a_numerator_length}) + align) > 8'sd18);
     end
   end
 
-  // restoring steps, one per stage, the last stage with the rounding
-  logic [18:0] remainder [0:12];
-  logic [12:0] bits [0:12];
-  logic [17:0] stage_divisor [0:12];
-  logic        stage_zero [0:12];
-  logic        stage_negative [0:12];
-  logic        stage_above [0:12];
+  // restoring steps, two per stage, the last step with the rounding
+  logic [18:0] remainder [0:6];
+  logic [12:0] bits [0:6];
+  logic [17:0] stage_divisor [0:6];
+  logic        stage_zero [0:6];
+  logic        stage_negative [0:6];
+  logic        stage_above [0:6];
 
   assign remainder[0] = b_remainder;
   assign bits[0] = '0;
@@ -149,12 +123,23 @@ module cdm_tile_div (
   assign stage_negative[0] = b_negative;
   assign stage_above[0] = b_above | (b_remainder >= 19'(b_divisor));
 
-  for (genvar g = 0; g < 12; g++) begin : g_stage
-    logic [18:0] shifted;
-    logic        fits;
+  // one subtractor a step: its borrow tells whether the divisor fits
+  for (genvar g = 0; g < 6; g++) begin : g_stage
+    logic [18:0] shifted_high;
+    logic [19:0] trial_high;
+    logic        fits_high;
+    logic [18:0] remainder_high;
+    logic [18:0] shifted_low;
+    logic [19:0] trial_low;
+    logic        fits_low;
 
-    assign shifted = remainder[g] << 1;
-    assign fits = (shifted >= 19'(stage_divisor[g]));
+    assign shifted_high = remainder[g] << 1;
+    assign trial_high = {1'b0, shifted_high} - {2'b00, stage_divisor[g]};
+    assign fits_high = ~trial_high[19];
+    assign remainder_high = fits_high ? trial_high[18:0] : shifted_high;
+    assign shifted_low = remainder_high << 1;
+    assign trial_low = {1'b0, shifted_low} - {2'b00, stage_divisor[g]};
+    assign fits_low = ~trial_low[19];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -165,8 +150,8 @@ module cdm_tile_div (
         stage_negative[g+1] <= 1'b0;
         stage_above[g+1] <= 1'b0;
       end else begin
-        remainder[g+1] <= fits ? shifted - 19'(stage_divisor[g]) : shifted;
-        bits[g+1] <= {bits[g][11:0], fits};
+        remainder[g+1] <= fits_low ? trial_low[18:0] : shifted_low;
+        bits[g+1] <= {bits[g][10:0], fits_high, fits_low};
         stage_divisor[g+1] <= stage_divisor[g];
         stage_zero[g+1] <= stage_zero[g];
         stage_negative[g+1] <= stage_negative[g];
@@ -180,9 +165,9 @@ module cdm_tile_div (
   logic [13:0] rounded;
 
   always_comb begin
-    last_remainder = remainder[12] << 1;
-    last_bits = bits[12] << 1;
-    if (last_remainder >= 19'(stage_divisor[12])) begin
+    last_remainder = remainder[6] << 1;
+    last_bits = bits[6] << 1;
+    if (last_remainder >= 19'(stage_divisor[6])) begin
       last_bits[0] = 1'b1;
     end
     rounded = (14'(last_bits) + 14'd1) >> 1;
@@ -195,12 +180,12 @@ module cdm_tile_div (
       above <= 1'b0;
       zero <= 1'b0;
     end else begin
-      zero <= stage_zero[12];
-      below <= ~stage_zero[12] & stage_negative[12];
-      above <= ~stage_zero[12] & ~stage_negative[12] & stage_above[12];
-      if (stage_zero[12] | stage_negative[12]) begin
+      zero <= stage_zero[6];
+      below <= ~stage_zero[6] & stage_negative[6];
+      above <= ~stage_zero[6] & ~stage_negative[6] & stage_above[6];
+      if (stage_zero[6] | stage_negative[6]) begin
         quotient <= '0;
-      end else if (stage_above[12]) begin
+      end else if (stage_above[6]) begin
         quotient <= 13'd4096;
       end else begin
         quotient <= rounded[12:0];

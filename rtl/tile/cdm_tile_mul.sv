@@ -24,6 +24,10 @@ module cdm_tile_mul (
   endfunction
 
   // Booth digits
+  // A row is kept to its 19 bits with the sign bit inverted, and the constant row adds the
+  // -2^18 of every row once, so that no row is sign-extended to the full width.
+  localparam logic [35:0] SIGN_OFFSET = 36'hAAAAC0000;
+
   logic [18:0] recoded;
   logic [35:0] partial [0:8];
   logic [35:0] negation;
@@ -34,6 +38,7 @@ module cdm_tile_mul (
     logic [2:0]         digit;
     logic signed [18:0] magnitude;
     logic               negative;
+    logic [18:0]        row;
 
     assign digit = recoded[2 * i +: 3];
     assign negative = digit[2] & ~(digit[1] & digit[0]);
@@ -47,12 +52,13 @@ module cdm_tile_mul (
     end
 
     // a negative digit takes the inverted row here and its +1 in the negation row
-    assign partial[i] = (negative ? ~36'(magnitude) : 36'(magnitude)) << (2 * i);
+    assign row = negative ? ~magnitude : magnitude;
+    assign partial[i] = 36'({~row[18], row[17:0]}) << (2 * i);
     assign negation[2 * i] = negative;
     assign negation[2 * i + 1] = 1'b0;
   end
 
-  assign negation[35:18] = '0;
+  assign negation[35:18] = SIGN_OFFSET[35:18];
 
   // carry-save tree, ten rows to seven, five, four, three and two
   logic [71:0] level1 [0:2];
