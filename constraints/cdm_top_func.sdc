@@ -56,11 +56,11 @@ set_output_delay {*}$compute -max 3.7 [get_ports east_*]
 set_output_delay {*}$compute -min 0.0 [get_ports east_*]
 
 # scan ports
-# Chains 0 to 53 shift on clk and chains 54 and 55 on hclk. Each is timed
+# Chains 0 to 93 shift on clk and chains 94 and 95 on hclk. Each is timed
 # like the other ports of its clock.
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 54} {incr chain} {
+for {set chain 0} {$chain < 94} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
@@ -68,10 +68,10 @@ set_input_delay {*}$compute -max 2.9 [get_ports $clk_scan_in]
 set_input_delay {*}$compute -min 0.0 [get_ports $clk_scan_in]
 set_output_delay {*}$compute -max 3.7 [get_ports $clk_scan_out]
 set_output_delay {*}$compute -min 0.0 [get_ports $clk_scan_out]
-set_input_delay {*}$fabric -max 9.0 [get_ports {scan_in[54] scan_in[55]}]
-set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[54] scan_in[55]}]
-set_output_delay {*}$fabric -max 9.0 [get_ports {scan_out[54] scan_out[55]}]
-set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[54] scan_out[55]}]
+set_input_delay {*}$fabric -max 9.0 [get_ports {scan_in[94] scan_in[95]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[94] scan_in[95]}]
+set_output_delay {*}$fabric -max 9.0 [get_ports {scan_out[94] scan_out[95]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[94] scan_out[95]}]
 
 # test controls
 # Both are static in this mode and only the flow times them, at this

@@ -54,10 +54,10 @@ set_output_delay {*}$compute -min 0.0 [get_ports east_*]
 
 # scan ports
 # The tester drives and samples every chain 10 ns from its clock. Chains 0
-# to 53 shift on clk and chains 54 and 55 on hclk.
+# to 93 shift on clk and chains 94 and 95 on hclk.
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 54} {incr chain} {
+for {set chain 0} {$chain < 94} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
@@ -66,10 +66,10 @@ set_input_delay {*}$compute -max 10.0 $clk_scan_inputs
 set_input_delay {*}$compute -min 0.0 $clk_scan_inputs
 set_output_delay {*}$compute -max 10.0 [get_ports $clk_scan_out]
 set_output_delay {*}$compute -min 0.0 [get_ports $clk_scan_out]
-set_input_delay {*}$fabric -max 10.0 [get_ports {scan_in[54] scan_in[55]}]
-set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[54] scan_in[55]}]
-set_output_delay {*}$fabric -max 10.0 [get_ports {scan_out[54] scan_out[55]}]
-set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[54] scan_out[55]}]
+set_input_delay {*}$fabric -max 10.0 [get_ports {scan_in[94] scan_in[95]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[94] scan_in[95]}]
+set_output_delay {*}$fabric -max 10.0 [get_ports {scan_out[94] scan_out[95]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[94] scan_out[95]}]
 
 # resets
 # In test mode the synchronizers are bypassed and the tester drives both

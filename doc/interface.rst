@@ -141,13 +141,13 @@ while the reset of the port's clock is asserted.
      -
      -
      - Test controls, low in the functional mode
-   * - ``scan_in[55:0]``
+   * - ``scan_in[95:0]``
      - in
      - see Scan
      - see Scan
      -
      - Scan chain inputs
-   * - ``scan_out[55:0]``
+   * - ``scan_out[95:0]``
      - out
      - see Scan
      - see Scan
@@ -569,8 +569,8 @@ Port                   Dir    Description
 ``res_clear[15:0]``    out    Clearance, signed, 1 LSB = 0.25 mm
 ``test_mode``          in     Scan test mode
 ``scan_en``            in     Scan shift enable
-``scan_in[9:0]``       in     Scan chain inputs
-``scan_out[9:0]``      out    Scan chain outputs
+``scan_in[19:0]``      in     Scan chain inputs
+``scan_out[19:0]``     out    Scan chain outputs
 =====================  =====  ==========================================================
 
 ``res_link``, ``res_pose`` and ``res_clear`` hold between results and are
@@ -622,10 +622,10 @@ arrival.
 ===============  =====================  =====================
 ``MULTIPLIERS``  Slot 0 result, cycles  Slot 1 result, cycles
 ===============  =====================  =====================
-5                129 to 134             135 to 140
-6                133 to 137             138 to 142
-7                133 to 137             138 to 142
-8                133 to 136             137 to 140
+5                101 to 106             107 to 112
+6                93 to 97               98 to 102
+7                93 to 97               98 to 102
+8                99 to 102              103 to 106
 ===============  =====================  =====================
 
 ``rst_n`` clears every register of the tile. The input buffer is emptied,
@@ -644,12 +644,12 @@ not in the chains, but their capture registers are.
 =====================  ===========================  ========================================
 Top ports              Chains                       Clock
 =====================  ===========================  ========================================
-bits 10i+9 to 10i      ``u_tile`` i, its bits 9:0   ``clk``, straight to and from the tile
-bits 53 to 40          The top's own chains         ``clk``
-bits 55 and 54         The top's own chains         ``hclk``
+bits 20i+19 to 20i     ``u_tile`` i, its bits 19:0  ``clk``, straight to and from the tile
+bits 93 to 80          The top's own chains         ``clk``
+bits 95 and 94         The top's own chains         ``hclk``
 =====================  ===========================  ========================================
 
-Until the chains are stitched, the tile's ``scan_out`` and bits 55 to 40 of
+Until the chains are stitched, the tile's ``scan_out`` and bits 95 to 80 of
 the top's ``scan_out`` are tied low. In the shift mode both clocks run at
 50 ns, ``test_mode`` and ``scan_en`` are high, and the tester drives
 ``scan_in`` and samples ``scan_out`` 10 ns from the edge of the chain's

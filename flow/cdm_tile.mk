@@ -9,8 +9,8 @@ cdm_tile_MACROS =
 # constraints
 cdm_tile_SDC = constraints/cdm_tile_func.sdc
 
-# scan: one clock, chains fed from scan_in[0] to scan_in[9]
-cdm_tile_SCAN_CHAINS = clk 0 9
+# scan: one clock, chains fed from scan_in[0] to scan_in[19]
+cdm_tile_SCAN_CHAINS = clk 0 19
 
 # floorplan
 # Placement grows the scan netlist's cell area by repair buffers and

@@ -9,8 +9,8 @@ cdm_top_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist 
 # constraints
 cdm_top_SDC = constraints/cdm_top_func.sdc
 
-# scan: scan_in[39:0] go straight to the tiles
-cdm_top_SCAN_CHAINS = clk 40 53 hclk 54 55
+# scan: scan_in[79:0] go straight to the tiles
+cdm_top_SCAN_CHAINS = clk 80 93 hclk 94 95
 
 # floorplan
 # Placement grows the scan netlist's cell area by repair buffers and

@@ -47,22 +47,22 @@ output_ns = [0.0, 3.7]
 load_ff = 10
 
 [[timing.port]]
-name = "scan_in[54]"
+name = "scan_in[94]"
 modes = ["func"]
 input_ns = [0.0, 9.0]
 driver = "sg13g2_buf_2"
 [[timing.port]]
-name = "scan_in[55]"
+name = "scan_in[95]"
 modes = ["func"]
 input_ns = [0.0, 9.0]
 driver = "sg13g2_buf_2"
 [[timing.port]]
-name = "scan_out[54]"
+name = "scan_out[94]"
 modes = ["func"]
 output_ns = [0.0, 9.0]
 load_ff = 10
 [[timing.port]]
-name = "scan_out[55]"
+name = "scan_out[95]"
 modes = ["func"]
 output_ns = [0.0, 9.0]
 load_ff = 10

@@ -3,8 +3,8 @@
 
 module cdm_tile_tb;
 
-  localparam int MAX_WORDS   = 4096;
-  localparam int MAX_RESULTS = 8192;
+  localparam int MAX_WORDS   = 16384;
+  localparam int MAX_RESULTS = 32768;
   localparam int CREDITS     = 4;
   localparam int PAIR_CYCLES = 5;
 
@@ -25,8 +25,8 @@ module cdm_tile_tb;
   logic [15:0]  res_clear;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [9:0]   scan_in = '0;
-  logic [9:0]   scan_out;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
 
   cdm_tile dut (
     .clk        (clk),
@@ -214,6 +214,50 @@ module cdm_tile_tb;
     credits = CREDITS;
   endtask
 
+  // Reset asserted between edges, in a cycle chosen by the caller. The
+  // outputs must clear at once, because the reset is asynchronous.
+  task automatic reset_now(input int cycles, input string when);
+    checking = 1'b0;
+    in_reset = 1'b1;
+    quiet_value = '0;
+    #1.0;
+    rst_n = 1'b0;
+    #0.2;
+    if (res_valid !== 1'b0 || feed_ready !== 1'b0 || {res_link, res_pose, res_clear} !== '0) begin
+      fail($sformatf("outputs not cleared as the reset asserts %s: res_valid %b feed_ready %b link %0d pose %0d clearance %0d",
+                     when, res_valid, feed_ready, res_link, res_pose, $signed(res_clear)));
+    end
+    repeat (cycles) begin
+      clk_edge();
+    end
+    @(negedge clk);
+    rst_n <= 1'b1;
+    clk_edge();
+    clk_edge();
+    #0.1;
+    in_reset = 1'b0;
+    credits = CREDITS;
+  endtask
+
+  // Waits for a cycle in which the output is high, at most limit cycles
+  task automatic wait_output_high(input bit pick_result, input int limit);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (pick_result ? (res_valid === 1'b1) : (feed_ready === 1'b1)) begin
+        return;
+      end
+      clk_edge();
+    end
+    fail($sformatf("no %s within %0d cycles before the reset", pick_result ? "result" : "credit", limit));
+  endtask
+
+  task automatic restart_counts();
+    results_seen = 0;
+    quiet_value = '0;
+    check_quiet();
+    obstacle_words = 0;
+    kept_links = 0;
+  endtask
+
   task automatic wait_for_drain(input int expected_total);
     int idle;
     idle = 0;
@@ -291,24 +335,31 @@ module cdm_tile_tb;
     checking = 1'b1;
 
     if (test_name == "reset") begin
-      // part of the stream, a reset with pairs in flight, then the whole stream again
+      // Part of the stream and a reset with pairs in flight, three times:
+      // in a cycle with a result out, in a cycle with a credit returned and
+      // after a random wait. Then the whole stream again.
       int cut;
       int wait_cycles;
-      cut = word_count / 2 + int'($urandom_range(0, 7));
-      stream(0, cut);
-      wait_cycles = int'($urandom_range(0, 40));
-      repeat (wait_cycles) begin
-        clk_edge();
+      for (int round = 0; round < 3; round++) begin
+        cut = word_count / 2 + int'($urandom_range(0, 7));
+        stream(0, cut);
+        if (round == 0) begin
+          wait_output_high(1'b1, DRAIN_CYCLES);
+          reset_now(3, "with res_valid high");
+        end else if (round == 1) begin
+          wait_output_high(1'b0, DRAIN_CYCLES);
+          reset_now(1, "with feed_ready high");
+        end else begin
+          wait_cycles = int'($urandom_range(0, 40));
+          repeat (wait_cycles) begin
+            clk_edge();
+          end
+          reset_now(3, "after a random wait");
+        end
+        $display("tile: reset %0d after %0d words and %0d results", round, cut, results_seen);
+        restart_counts();
+        checking = 1'b1;
       end
-      $display("tile: reset after %0d words and %0d results", cut, results_seen);
-      checking = 1'b0;
-      apply_reset(3);
-      results_seen = 0;
-      quiet_value = '0;
-      check_quiet();
-      checking = 1'b1;
-      obstacle_words = 0;
-      kept_links = 0;
     end
 
     stream(0, word_count);

@@ -4,13 +4,13 @@
 module cdm_top_tb;
 
   // case file layout, shared with tests/gen_cases.py
-  localparam int CONFIGURATIONS = 10;
+  localparam int CONFIGURATIONS = 14;
   localparam int CONFIG_WORDS   = 1024;
   localparam int OBSTACLE_BASE  = 512;
   localparam int JOINT_SETS     = 9;
   localparam int JOINT_WORDS    = 16;
   localparam int EXPECT_WORDS   = 512;
-  localparam int MAX_EXPECT     = 128;
+  localparam int MAX_EXPECT     = 144;
 
   localparam int CONFIG_WORKLOAD = 0;
   localparam int CONFIG_MOVED    = 1;
@@ -22,6 +22,10 @@ module cdm_top_tb;
   localparam int CONFIG_SMALL_B  = 7;
   localparam int CONFIG_BOUNDARY = 8;
   localparam int CONFIG_BOUNDARY_ALL = 9;
+  localparam int CONFIG_TURNS_A  = 10;
+  localparam int CONFIG_TURNS_B  = 11;
+  localparam int CONFIG_TURNS_C  = 12;
+  localparam int CONFIG_ABOVE    = 13;
   localparam int JOINTS_MIXED    = 8;
   localparam int INCOMPLETE_WORDS = 6;
 
@@ -93,8 +97,8 @@ module cdm_top_tb;
   logic [3:0]   east_fault;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [55:0]  scan_in = '0;
-  logic [55:0]  scan_out;
+  logic [95:0]  scan_in = '0;
+  logic [95:0]  scan_out;
 
   // a single slave, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
@@ -379,6 +383,27 @@ module cdm_top_tb;
     end
     previous_hresp <= ahb_hresp;
     previous_hreadyout <= ahb_hreadyout;
+  end
+
+  // ahb_hrdata reads zero while hresetn is low, from the falling edge on.
+  // The bank bits of STATUS (GEOMETRY_BANK, OBSTACLE_BANK) clear only with
+  // the clocked copy of the reset, up to two hclk edges later, so they are
+  // left out of this check.
+  localparam logic [31:0] RESET_READ_MASK = ~32'h0000_0030;
+  bit fabric_reset_seen = 1'b0;
+  always @(negedge hresetn) begin
+    #0.5;
+    if (fabric_reset_seen && (ahb_hrdata & RESET_READ_MASK) !== 32'd0) begin
+      fail($sformatf("ahb_hrdata %h just after hresetn fell, zero expected", ahb_hrdata));
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn === 1'b1) begin
+      fabric_reset_seen <= 1'b1;
+    end else if (fabric_reset_seen && (ahb_hrdata & RESET_READ_MASK) !== 32'd0) begin
+      fail($sformatf("ahb_hrdata %h during the fabric reset, zero expected", ahb_hrdata));
+    end
   end
 
   // case data access
@@ -883,6 +908,39 @@ module cdm_top_tb;
     end
   endtask
 
+  // Pose 0 of the readback while the kinematics writes the next set. The
+  // window must still show the previous complete set, old_index.
+  task automatic check_readback_early(input int old_index);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [127:0] capsule;
+    int mismatches;
+    read_ok(CYCLE_COUNT, count_before);
+    mismatches = 0;
+    for (int number = 0; number < 8; number++) begin
+      for (int part = 0; part < 4; part++) begin
+        ahb_queue.push_back('{write: 1'b0, address: READBACK_BASE + 16'(16 * number + 4 * part), data: 32'd0});
+      end
+      ahb_run();
+      capsule = {ahb_rdata[3], ahb_rdata[2], ahb_rdata[1], ahb_rdata[0]};
+      if (capsule !== expect_capsule(old_index, number)) begin
+        mismatches++;
+        if (mismatches == 1) begin
+          $display("tb: early readback capsule %0d is %h, previous set %h", number, capsule,
+                   expect_capsule(old_index, number));
+        end
+      end
+    end
+    read_ok(CYCLE_COUNT, count_after);
+    if (count_before !== count_after || count_after[15:0] !== 16'(cycles_since_reset - 1)) begin
+      fail($sformatf("early readback: CYCLE_COUNT %0d then %0d, %0d expected while pose 7 is not written",
+                     count_before, count_after, cycles_since_reset - 1));
+    end else if (mismatches != 0) begin
+      fail($sformatf("%0d of 8 pose-0 capsules differ from the previous set while the next one is written",
+                     mismatches));
+    end
+  endtask
+
   // resets
 
   task automatic compute_reset_pulse(input real length);
@@ -1007,7 +1065,14 @@ module cdm_top_tb;
     fork
       send_joint_words(next_set, 11);
       begin
-        repeat (1100) begin
+        // pose 0 of the new set is written by then, pose 7 is not
+        repeat (160) begin
+          clk_edge();
+        end
+        if (previous_expect >= 0) begin
+          check_readback_early(previous_expect);
+        end
+        while (cycle < tick_cycle + 1100) begin
           clk_edge();
         end
         check_readback(previous_expect, this_expect);
@@ -1378,6 +1443,13 @@ module cdm_top_tb;
         end
       end
       3: ahb_read(READBACK_BASE + 16'(16 * (step % 64)), data, error);
+      5: begin
+        // back-to-back register reads, so a read is in its data phase in every cycle
+        for (int index = 0; index < 24; index++) begin
+          ahb_queue.push_back('{write: 1'b0, address: (index % 3 == 2) ? EVENTS : STATUS, data: 32'd0});
+        end
+        ahb_run();
+      end
       default: write_obstacles(CONFIG_SMALL_B, 0, 3);
     endcase
     tolerate_errors = 1'b0;
@@ -1489,8 +1561,8 @@ module cdm_top_tb;
     servo_cycle(0);
     wait_commit_done();
     write_registers(CONFIG_SMALL_A);
-    for (int step = 0; step < 48; step++) begin
-      kind = (step % 4 == 3) ? 4 : step % 4;
+    for (int step = 0; step < 60; step++) begin
+      kind = (step >= 48) ? 5 : ((step % 4 == 3) ? 4 : step % 4);
       joint_set = step % 8;
       send_joint_words(joint_set, 11);
       pulse_tick();
@@ -1543,7 +1615,7 @@ module cdm_top_tb;
         wait_commit_done();
       end
     end
-    $display("tb: %0d of 48 fabric resets followed by an access in the first cycle", first_cycle_checks);
+    $display("tb: %0d of 60 fabric resets followed by an access in the first cycle", first_cycle_checks);
     if (first_cycle_checks < 24) begin
       fail("too few accesses right after the fabric reset");
     end
@@ -1761,6 +1833,26 @@ module cdm_top_tb;
     configure(CONFIG_BOUNDARY_ALL);
     servo_cycle(0);
     wait_commit_done();
+    // thresholds one above a minimum, with high base bits set
+    configure(CONFIG_ABOVE);
+    servo_cycle(0);
+    wait_commit_done();
+    // base orientations with every quarter-turn code, and arms whose
+    // endpoints round a negative tie, checked through the readback
+    configure(CONFIG_TURNS_A);
+    servo_cycle(0);
+    wait_commit_done();
+    check_readback(-1, last_expect);
+    configure(CONFIG_TURNS_B);
+    servo_cycle(1);
+    wait_commit_done();
+    check_readback(-1, last_expect);
+    configure(CONFIG_TURNS_C);
+    servo_cycle(2);
+    wait_commit_done();
+    check_readback(-1, last_expect);
+    servo_cycle(3);
+    check_readback(-1, last_expect);
     check_status("after extreme capsules");
   endtask
 

@@ -35,8 +35,8 @@ module cdm_top (
 
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [55:0]  scan_in,
-  output logic [55:0]  scan_out
+  input  logic [95:0]  scan_in,
+  output logic [95:0]  scan_out
 );
 
   // resets
@@ -482,8 +482,8 @@ module cdm_top (
     .res_clear  (res_clear[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[9:0]),
-    .scan_out   (scan_out[9:0])
+    .scan_in    (scan_in[19:0]),
+    .scan_out   (scan_out[19:0])
   );
 
   cdm_tile u_tile1 (
@@ -500,8 +500,8 @@ module cdm_top (
     .res_clear  (res_clear[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[19:10]),
-    .scan_out   (scan_out[19:10])
+    .scan_in    (scan_in[39:20]),
+    .scan_out   (scan_out[39:20])
   );
 
   cdm_tile u_tile2 (
@@ -518,8 +518,8 @@ module cdm_top (
     .res_clear  (res_clear[2]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[29:20]),
-    .scan_out   (scan_out[29:20])
+    .scan_in    (scan_in[59:40]),
+    .scan_out   (scan_out[59:40])
   );
 
   cdm_tile u_tile3 (
@@ -536,12 +536,12 @@ module cdm_top (
     .res_clear  (res_clear[3]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[39:30]),
-    .scan_out   (scan_out[39:30])
+    .scan_in    (scan_in[79:60]),
+    .scan_out   (scan_out[79:60])
   );
 
   // The top's own chains are stitched after placement.
-  assign scan_out[55:40] = '0;
+  assign scan_out[95:80] = '0;
 
   // min tree and east outputs
   logic [127:0] current_minimum;
