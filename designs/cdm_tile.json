@@ -43,7 +43,8 @@
       "+test=poses",
       "+test=credits",
       "+test=reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=margin"
     ]
   },
   "spec": "doc/spec.rst",

@@ -162,6 +162,46 @@ def pair_full_range(rng, link):
     return capsule(first, second, radius)
 
 
+def pair_margin_edge(rng, link):
+    # bound1 + bound2 within two of a multiple of 8192, where the margin steps
+    bound1 = tile.length_bound([b - a for a, b in zip(link[0:3], link[3:6])])
+    for _ in range(100):
+        target = 8192 * rng.randint(1, 3) + rng.randint(-2, 1)
+        small = [rng.randint(-300, 300), rng.randint(-300, 300)]
+        major = target - bound1 - ((abs(small[0]) + abs(small[1]) + 1) >> 1)
+        if major <= max(abs(v) for v in small):
+            continue
+        axis = rng.randrange(3)
+        step = [0, 0, 0]
+        step[axis] = rng.choice([-1, 1]) * major
+        step[(axis + 1) % 3] = small[0]
+        step[(axis + 2) % 3] = small[1]
+        centre = [(a + b) // 2 + rng.randint(-1500, 1500) for a, b in zip(link[0:3], link[3:6])]
+        fraction = rng.uniform(0.0, 1.0)
+        start = [c - round(fraction * v) for c, v in zip(centre, step)]
+        end = [s + v for s, v in zip(start, step)]
+        if all(POSITION_MIN <= v <= POSITION_MAX for v in start + end):
+            assert tile.length_bound(step) + bound1 == target
+            return capsule(start, end, small_radius(rng))
+    return pair_random(rng, link)
+
+
+def short_segment(rng, centre):
+    first = [c + rng.randint(-4, 4) for c in centre]
+    return first, [f + rng.randint(-6, 6) for f in first]
+
+
+def link_short(rng):
+    first, second = short_segment(rng, random_point(rng, 6000))
+    return capsule(first, second, rng.randint(0, 8))
+
+
+def pair_short(rng, link):
+    # a few LSB long and a few LSB away, where every product is small
+    first, second = short_segment(rng, [v + rng.randint(-12, 12) for v in link[0:3]])
+    return capsule(first, second, rng.randint(0, 8))
+
+
 def link_random(rng):
     first, second = random_segment(rng)
     return capsule(first, second, small_radius(rng))
@@ -197,6 +237,8 @@ CLASSES = {
     "touching": (link_random, pair_touching),
     "degenerate": (link_degenerate, pair_degenerate),
     "full_range": (link_full_range, pair_full_range),
+    "margin_edge": (link_random, pair_margin_edge),
+    "short": (link_short, pair_short),
 }
 
 
@@ -241,26 +283,29 @@ class BoundCheck:
 
 # tile streams
 
-def tile_stream(rng, name, tile_id, obstacle_counts, gaps, checker):
-    link_maker, obstacle_maker = CLASSES[name]
+def tile_stream(rng, name, tile_id, obstacle_counts, gaps, checker, extra=None):
     entries = []
-    for pose_index, count in enumerate(obstacle_counts):
+    plan = [(rng, count, name) for count in obstacle_counts]
+    if extra is not None:
+        plan += [(extra[0], count, EXTRA_CLASS.get(name, name)) for count in extra[1]]
+    for pose_index, (source, count, pose_class) in enumerate(plan):
+        link_maker, obstacle_maker = CLASSES[pose_class]
         pose = pose_index % 8
-        links = [link_maker(rng) for _ in range(8)]
+        links = [link_maker(source) for _ in range(8)]
         if name == "crossing" and pose_index == 0:
             links[2 * tile_id] = REVIEW_LINKS[0]
             links[2 * tile_id + 1] = REVIEW_LINKS[1]
         for link_number, link in enumerate(links):
-            entries.append((0, capsule_word(link, link_number, pose), gaps(rng)))
+            entries.append((0, capsule_word(link, link_number, pose), gaps(source)))
         own = links[2 * tile_id:2 * tile_id + 2]
         for number in range(count):
             if name == "crossing" and pose_index == 0 and number < 2:
                 obstacle = REVIEW_OBSTACLES[number]
             else:
-                obstacle = obstacle_maker(rng, own[number % 2])
-            entries.append((1, capsule_word(obstacle), gaps(rng)))
+                obstacle = obstacle_maker(source, own[number % 2])
+            entries.append((1, capsule_word(obstacle), gaps(source)))
             for link in own:
-                checker.check(name, link, obstacle)
+                checker.check(pose_class, link, obstacle)
     words = [(kind, word) for kind, word, _ in entries]
     results = tile.tile_results(tile_id, words)
     feed = [word_count_header(len(entries), tile_id)]
@@ -288,6 +333,27 @@ def long_gaps(rng):
     return rng.choice([0, 15, rng.randint(0, 15)])
 
 
+# Poses appended to a run from a second generator, so the start of every
+# run stays as it was. Many short poses give many link words, each of
+# which is normalized once.
+EXTRA_POSES = {
+    "random": [16] * 100,
+    "parallel": [16] * 60,
+    "near_parallel": [16] * 100,
+    "crossing": [32] * 100,
+    "touching": [16] * 30,
+    "degenerate": [16] * 100,
+    "full_range": [16] * 150,
+    "poses": [2, 1, 3] * 20,
+    "credits": [8] * 10,
+    "reset": [],
+    "workload": [],
+    "margin": [24] * 60,
+}
+
+# the degenerate run goes on with segments only a few LSB long
+EXTRA_CLASS = {"degenerate": "short"}
+
 TILE_RUNS = [
     # name, pair class, tile, obstacles per pose, gaps
     ("random", "random", 0, [128, 64, 128], random_gaps),
@@ -301,22 +367,27 @@ TILE_RUNS = [
     ("credits", "random", 1, [20, 1, 30, 2], long_gaps),
     ("reset", "random", 2, [24, 1, 24], random_gaps),
     ("workload", "random", 0, [128] * 8, no_gaps),
+    ("margin", "margin_edge", 3, [128, 64], random_gaps),
 ]
 
 EXTRA_PAIRS = 3000
 
 
 def write_tile_cases(rng, checker):
+    extra_rng = random.Random(17)
     for run, name, tile_id, counts, gaps in TILE_RUNS:
-        feed, expected = tile_stream(rng, name, tile_id, counts, gaps, checker)
+        # the margin run came later, so it draws from the second generator alone
+        source = extra_rng if run == "margin" else rng
+        feed, expected = tile_stream(source, name, tile_id, counts, gaps, checker, (extra_rng, EXTRA_POSES[run]))
         write_hex(CASES / f"tile_{run}_feed.hex", feed, 34)
         write_hex(CASES / f"tile_{run}_results.hex", expected, 6)
         print(f"tile_{run}: {feed[0] & 0xFFFF} words, {expected[0]} results")
     # more pairs for the bound alone
     for name, (link_maker, obstacle_maker) in CLASSES.items():
+        source = extra_rng if name in ("margin_edge", "short") else rng
         for _ in range(EXTRA_PAIRS):
-            link = link_maker(rng)
-            checker.check(name, link, obstacle_maker(rng, link))
+            link = link_maker(source)
+            checker.check(name, link, obstacle_maker(source, link))
     for link in REVIEW_LINKS:
         for obstacle in REVIEW_OBSTACLES:
             checker.check("review", link, obstacle)
@@ -334,10 +405,13 @@ def pack_halves(low, high):
     return (low & 0xFFFF) | ((high & 0xFFFF) << 16)
 
 
-def arm_geometry(rng, tool_scale=1.0, degenerate=False):
+def arm_geometry(rng, tool_scale=1.0, degenerate=False, orientation=None):
     """A seven-joint arm standing on the world origin, every field in range."""
     words = [0] * 128
-    kx, ky, kz = 0, 0, rng.randrange(4)
+    if orientation is None:
+        kx, ky, kz = 0, 0, rng.randrange(4)
+    else:
+        kx, ky, kz = orientation
     words[0] = pack_halves(rng.randint(-400, 400), rng.randint(-400, 400))
     words[1] = pack_halves(rng.randint(-200, 200), kx | (ky << 2) | (kz << 4))
     offsets = []
@@ -370,6 +444,42 @@ def write_capsule_geometry(words, word, first, second, radius):
     words[word + 1] = pack_halves(first[2], second[0])
     words[word + 2] = pack_halves(second[1], second[2])
     words[word + 3] = radius
+
+
+def tie_geometry(rng, orientation, angles):
+    """An arm whose link endpoints give a negative tie in a pose-0 row.
+
+    Each link's second endpoint is moved a little until one row of R e
+    lies exactly half an LSB below an integer, so the rounding of that row
+    must go away from zero.
+    """
+    words = arm_geometry(rng, orientation=orientation)
+    chain = kinematics.frames(words, angles)
+    for link in range(7):
+        rotation = chain[link + 1][1]
+        word = kinematics.LINK_WORD + 4 * link
+        first, second, radius = kinematics.capsule_geometry(words, word)
+        for _ in range(400000):
+            candidate = [max(-2048, min(2047, v + rng.randint(-120, 120))) for v in second]
+            rows = [sum(rotation[row][k] * candidate[k] for k in range(3)) for row in range(3)]
+            if any(v < 0 and (v & 0x3FFF) == 0x2000 for v in rows):
+                write_capsule_geometry(words, word, first, candidate, radius)
+                break
+        else:
+            raise RuntimeError(f"no negative tie found for link {link}")
+    assert not kinematics.range_faults(words)
+    return words
+
+
+def bit_above(minima, bit):
+    """A threshold one above a minimum, with the given bit set if one allows it."""
+    for value in sorted(set(minima)):
+        if (value + 1) & (1 << bit) and value + 1 <= POSITION_MAX:
+            return value + 1
+    value = min(minima) + 1
+    while not value & (1 << bit):
+        value += 1
+    return value
 
 
 def scene_obstacles(rng, count, span=7000):
@@ -471,7 +581,11 @@ CONFIG_SMALL_A = 6
 CONFIG_SMALL_B = 7
 CONFIG_BOUNDARY = 8
 CONFIG_BOUNDARY_ALL = 9
-CONFIGURATIONS = 10
+CONFIG_TURNS_A = 10
+CONFIG_TURNS_B = 11
+CONFIG_TURNS_C = 12
+CONFIG_ABOVE = 13
+CONFIGURATIONS = 14
 JOINT_SETS = 8
 INCOMPLETE_WORDS = 6
 
@@ -525,6 +639,21 @@ def write_top_cases(rng):
     mixed[:INCOMPLETE_WORDS] = joint_sets[5].words()[:INCOMPLETE_WORDS]
     joint_sets.append(joint_set_from_words(mixed))
 
+    # Later additions draw from their own generator, so the cases above
+    # stay as they were. Three base orientations give every quarter-turn
+    # code on each axis, each with an arm that rounds a negative tie.
+    extra = random.Random(23)
+    for number, orientation, joints in ((CONFIG_TURNS_A, (1, 2, 3), 0), (CONFIG_TURNS_B, (2, 3, 1), 1),
+                                        (CONFIG_TURNS_C, (3, 1, 0), 2)):
+        geometry = tie_geometry(extra, orientation, joint_sets[joints].angles)
+        configurations[number] = make_configuration(extra, scene_obstacles(extra, 4, span=3000), geometry=geometry)
+    # Thresholds one above a minimum: a flag that should be set, and a base
+    # with bit 12 set, so a lost high base bit clears it.
+    configurations[CONFIG_ABOVE] = make_configuration(
+        extra, small.obstacles, tool=small.tool, geometry=small.geometry,
+        base_slow=bit_above(probe.cur_dist + probe.all_dist, 12),
+        base_stop=bit_above(probe.cur_dist[4:] + probe.all_dist[4:], 12), t_stop=0)
+
     # only the range configuration raises the range fault
     for number, configuration in configurations.items():
         assert servo.out_of_range(configuration) == (number == CONFIG_RANGE), number
@@ -532,7 +661,10 @@ def write_top_cases(rng):
     # (geometry, registers, obstacles, joint set) of every servo cycle that a run checks
     keys = []
     for joints in range(JOINT_SETS + 1):
-        for number in configurations:
+        for number in [n for n in configurations if n < CONFIG_TURNS_A]:
+            keys.append((number, number, number, joints))
+    for joints in range(4):
+        for number in range(CONFIG_TURNS_A, CONFIGURATIONS):
             keys.append((number, number, number, joints))
     # obstacle-only commits keep the geometry and registers in use
     for joints in range(JOINT_SETS):
