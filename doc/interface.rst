@@ -281,7 +281,9 @@ cycles and read as zero while the compute side is in reset. They have no
 reset value of their own. GEOMETRY_BANK and OBSTACLE_BANK are the fabric
 side's copy of the active-bank bits. The copy is loaded from the compute
 side when the fabric side leaves reset, and it changes when the fabric side
-sees the acknowledge of a commit that selects the bank.
+sees the acknowledge of a commit that selects the bank. Because the copy drives
+SRAM addresses, it takes the clocked reset, so a STATUS read can still show
+the two bank bits for up to two ``hclk`` edges after ``hresetn`` falls.
 
 A write of 1 clears an EVENTS bit. COMMIT_LOST is set when the fabric side
 sees the compute side in reset while COMMIT_PENDING is set, and the set wins

@@ -33,19 +33,19 @@ The budget below is for ``MULTIPLIERS`` = 6 and 128 obstacles. A tile retires on
    * - Pose 0 kinematics, tick to last capsule written
      - 180 at most
    * - Link load into the tiles
-     - about 10
+     - about 40
    * - Obstacle stream, 128 obstacles
      - 1,280
    * - Tile drain, min tree and east registers
-     - 70 at most
+     - about 100
    * - Current-pose flags after the tick (limit 1,800)
-     - about 1,540
+     - 1,554 in the workload run
    * - Poses 1 to 7, kinematics overlapped with solving
      - 7 x 1,290
    * - All-pose flags after the tick (limit 16,000)
-     - about 10,600
+     - 10,622 in the workload run
 
-The kinematics of each joint frame waits on the frame before it, so pipelining cannot shorten pose 0. At 5 multipliers the stream takes 1,536 cycles and leaves only 184 cycles for pose 0 kinematics, so 5 is acceptable only when the workload run shows the current-pose flags within 1,800 cycles. At 8 multipliers the stream takes 1,024 cycles. The measured figures are in the README with their runs.
+The kinematics of each joint frame waits on the frame before it, so pipelining cannot shorten pose 0. At 5 multipliers the stream takes 1,536 cycles, and with the measured tile latency of about 105 cycles the current-pose flags would come about 1,830 cycles after the tick, over the limit. So ``MULTIPLIERS`` is 6. At 8 multipliers the stream takes 1,024 cycles. The measured figures are in the README with their runs.
 
 Arithmetic
 ----------
@@ -83,4 +83,4 @@ In each tile the operand registers and the multiplier pipeline registers are pla
 Main sizes
 ~~~~~~~~~~
 
-The plan started from about 3,000 scan flip-flops a tile at 63.5 um2 and about 10 um2 for every other cell, or about 20 um2 a cell. At 58% that gives a tile core of 16,000 x 20 / 0.58 = 552,000 um2 (about 690 x 800 um). The utilization of the tile is its standard-cell area over its core. The utilization of the top is its standard-cell area plus the SRAM area over the core less the tile footprints, with a target of 52%. The first synthesis gives the real areas, and the derived outlines are given in the physical design notes.
+The plan started from about 3,000 scan flip-flops a tile at 63.5 um2 and about 10 um2 for every other cell, or about 20 um2 a cell. At 58% that gives a tile core of 16,000 x 20 / 0.58 = 552,000 um2 (about 690 x 800 um). The utilization of the tile is its standard-cell area over its core. The utilization of the top is its standard-cell area plus the SRAM area over the core less the tile footprints, with a target of 52%. The first synthesis gave 69,286 cells for the tile and 23,796 for the top's own logic. After a rework of the tile's storage and pipelining the tile is 44,648 cells (657,761 um2, 6,235 flip-flops) and the top 22,344 cells, so the planned sizes are corrected to about 45,000 cells a tile and 22,000 for the top. The tile stays above the locked ceiling of 32,000 cells, and this is listed as open. The derived outlines are given in the physical design notes.

@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. Figures are at the slow corner with estimated parasitics unless a record says otherwise. Overflow and DRC stay empty until routing is run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - tile 974,752, top 1,056,830 with SRAMs
+   * - r02
+     - ``cdm_tile``
+     - detailed placement
+     - -6.611
+     - -3845.6
+     - +0.089
+     -
+     -
+     - 1,266,966
+   * - r02
+     - ``cdm_top``
+     - detailed placement
+     - -1.465
+     - -593.0
+     - -0.638
+     -
+     -
+     - 586,940 and 636,512 of SRAMs
+   * - r06
+     - ``cdm_tile``
+     - detailed placement
+     - -3.767
+     - -374.6
+     - +0.078
+     -
+     -
+     - 829,966
+   * - r06
+     - ``cdm_top``
+     - detailed placement
+     - -1.824
+     - -1120.2
+     - -0.596
+     -
+     -
+     - 568,802 and 636,512 of SRAMs
+
+Records: r01_first_synthesis, r02_first_placement, r03_tile_throughput, r04_first_mutants, r05_floorplan_check, r06_placement (all .rst in this folder). The pictures cdm_tile_placed.png and cdm_top_placed.png are the placed levels of r06, made from commit c13777c.
