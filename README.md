@@ -30,7 +30,7 @@ The picture is the placed top of run r06, made from commit c13777c. The design i
 
 Closed: the specification (doc/spec.rst) with its kinematics, tile and top sections, the interface document (doc/interface.rst), the design review table (doc/design_review.rst), the bit-exact reference model (model/), the RTL of both levels at full size with all nine SRAMs, the self-checking top and tile benches, which pass every run under the sign-off command, constraints by mode for both levels, and the flow through detailed placement for both levels. The early sign-off run passes lock, sdc, constrained and exceptions at both levels.
 
-Open, each with its figure in signoff/pending and tb/pending:
+Open, each with its figure here, in the run records or in signoff/pending:
 
 - The tile is 44,648 cells against 16,000 planned and the locked ceiling of 32,000, after a rework that took it from 69,286.
 - Placed timing misses at both levels: the tile's step-3 sums through the p normalizer, the tile's reset recovery, and the kinematics' CORDIC step (runs/r06_placement.rst).
@@ -60,7 +60,7 @@ It runs the function checks of both levels under the sign-off command (lock, des
 | Folder | Contents |
 | --- | --- |
 | rtl/ | SystemVerilog: lib (wrappers), tile, kin (kinematics), top |
-| tb/ | Testbenches and the list of bench misses (tb/pending) |
+| tb/ | Testbenches |
 | model/ | Python reference model |
 | tests/ | Case generator and its cases (tests/cases) |
 | constraints/ | SDC by level and mode |
