@@ -61,4 +61,14 @@ Each row is one run of the flow or of a check that decided something. Figures ar
      -
      - 568,802 and 636,512 of SRAMs
 
-Records: r01_first_synthesis, r02_first_placement, r03_tile_throughput, r04_first_mutants, r05_floorplan_check, r06_placement (all .rst in this folder). The pictures cdm_tile_placed.png and cdm_top_placed.png are the placed levels of r06, made from commit c13777c.
+   * - r07
+     - ``cdm_tile``
+     - detailed placement (CI run on a clean clone)
+     - -3.771
+     - -334.8
+     - +0.064
+     -
+     -
+     - 827,626
+
+Records: r01_first_synthesis, r02_first_placement, r03_tile_throughput, r04_first_mutants, r05_floorplan_check, r06_placement (all .rst in this folder). The pictures cdm_tile_placed.png and cdm_top_placed.png are the placed levels of r06, made from commit c13777c. Run r07 is the tile's placement by .ci/run on a clean clone of commit c98f402, with the corrected growth: utilization 57.8% and 0 failures of the floorplan check, and all 7 CI steps passed in 24 minutes.

@@ -17,7 +17,7 @@ The picture is the placed top of run r06, made from commit c13777c. The design i
 | Top's own logic | 15,000 cells planned | 22,344 cells (miss of the plan) | r06, commit c13777c |
 | Setup, slow corner, placed, tile | WNS no worse than -0.37 ns | -3.767 ns (miss) | r06, commit c13777c |
 | Setup, slow corner, placed, top | WNS no worse than -0.37 ns | -1.824 ns (miss) | r06, commit c13777c |
-| Utilization, tile | 58% | 55.5% (miss, growth setting corrected after the run) | r06, commit c13777c |
+| Utilization, tile | 58% | 57.8% | r07, commit c98f402 |
 | Utilization, top (cells and SRAMs over the core less the tiles) | 52% | 52.5% | r06, commit c13777c |
 | Channels between tiles | 25 um at most | 19.68 to 20.16 um | r06, commit c13777c |
 | Scan chains | 400 flip-flops at most, one clock each | tile 312, top 336 | r06, commit c13777c |
@@ -34,7 +34,6 @@ Open, each with its figure here, in the run records or in signoff/pending:
 
 - The tile is 44,648 cells against 16,000 planned and the locked ceiling of 32,000, after a rework that took it from 69,286.
 - Placed timing misses at both levels: the tile's step-3 sums through the p normalizer, the tile's reset recovery, and the kinematics' CORDIC step (runs/r06_placement.rst).
-- The tile's utilization came out 2.5 points low in r06; the growth setting is corrected but the placement has not been rerun.
 - The tile's mutant draw passes with no spare, and several survivors are listed in runs/r04_first_mutants.rst.
 - Clock trees, routing, GDS, the hand-off views and every layout, decks and power check are not built yet.
 - Coverage, gate-level simulation, equivalence, crossings and structure checks have not been run.
