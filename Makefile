@@ -39,7 +39,7 @@ cdm_tile_VIEW_GDS =
 cdm_top_VIEW_GDS = build/cdm_tile/final.gds
 
 cdm_tile_PLACE_INPUT = 5_slice.odb
-cdm_top_PLACE_INPUT = 4_pdn.odb
+cdm_top_PLACE_INPUT = 5_sram.odb
 
 # Environment of every stage of level $(1)
 level_env = DESIGN=$(1) OUT=build/$(1) THREADS=$(THREADS) SDC="$($(1)_SDC)" \
@@ -51,7 +51,7 @@ level_env = DESIGN=$(1) OUT=build/$(1) THREADS=$(THREADS) SDC="$($(1)_SDC)" \
 	LIBS_fast="$(foreach m,$($(1)_MACROS),$(call macro_lib,$(m),fast)) $(filter %_fast.lib,$($(1)_VIEW_LIBS))" \
 	SCAN_CHAINS="$($(1)_SCAN_CHAINS)" UTILIZATION="$($(1)_UTILIZATION)" PLACE_GROWTH="$($(1)_PLACE_GROWTH)" \
 	ASPECT="$($(1)_ASPECT)" CORE_MARGIN="$($(1)_CORE_MARGIN)" TILE_CHANNEL="$($(1)_TILE_CHANNEL)" \
-	MACRO_SPACING="$($(1)_MACRO_SPACING)" MACRO_HALO="$($(1)_MACRO_HALO)" ROW_GAP="$($(1)_ROW_GAP)" MIN_CHANNEL="$($(1)_MIN_CHANNEL)" \
+	MACRO_SPACING="$($(1)_MACRO_SPACING)" MACRO_HALO="$($(1)_MACRO_HALO)" ROW_GAP="$($(1)_ROW_GAP)" CHANNEL_1="$($(1)_CHANNEL_1)" MIN_CHANNEL="$($(1)_MIN_CHANNEL)" \
 	SIGNAL_LAYERS="$($(1)_SIGNAL_LAYERS)" PLACE_DENSITY="$($(1)_PLACE_DENSITY)" \
 	CTS_DIAMETER="$($(1)_CTS_DIAMETER)" CTS_DISTANCE="$($(1)_CTS_DISTANCE)" \
 	SETUP_MARGIN="$($(1)_SETUP_MARGIN)" HOLD_MARGIN="$($(1)_HOLD_MARGIN)" REPAIR_UTILIZATION="$($(1)_REPAIR_UTILIZATION)" CLOCK_LAYERS="$($(1)_CLOCK_LAYERS)" TILE_CLOCK_LATENCY="$($(1)_TILE_CLOCK_LATENCY)" \
@@ -65,7 +65,7 @@ stamp = $(shell mkdir -p build/$(1) && printf '%s\n' '$(strip $(3))' > build/$(1
 $(foreach level,cdm_tile cdm_top, \
 	$(call stamp,$(level),synth,$($(level)_RTL) $($(level)_KEEP_MODULES) $($(level)_BLACKBOX) $($(level)_MACROS)) \
 	$(call stamp,$(level),floorplan,$($(level)_UTILIZATION) $($(level)_PLACE_GROWTH) $($(level)_ASPECT) \
-		$($(level)_CORE_MARGIN) $($(level)_TILE_CHANNEL) $($(level)_MACRO_SPACING) $($(level)_MACRO_HALO) $($(level)_ROW_GAP) $($(level)_MIN_CHANNEL)) \
+		$($(level)_CORE_MARGIN) $($(level)_TILE_CHANNEL) $($(level)_MACRO_SPACING) $($(level)_MACRO_HALO) $($(level)_ROW_GAP) $($(level)_CHANNEL_1) $($(level)_MIN_CHANNEL)) \
 	$(call stamp,$(level),scan,$($(level)_SCAN_CHAINS)) \
 	$(call stamp,$(level),place,$($(level)_SIGNAL_LAYERS) $($(level)_PLACE_DENSITY)) \
 	$(call stamp,$(level),route,$($(level)_DRT_ITERATIONS)) \
@@ -175,6 +175,9 @@ build/%/4_pdn.odb: build/%/3_floorplan.odb flow/pdn_$$(subst cdm_,,$$*).tcl
 
 build/cdm_tile/5_slice.odb: build/cdm_tile/4_pdn.odb flow/slice.tcl
 	$(call run_openroad,flow/slice.tcl,5_slice,cdm_tile)
+
+build/cdm_top/5_sram.odb: build/cdm_top/4_pdn.odb flow/sram_registers.tcl build/cdm_top/floorplan.settings
+	$(call run_openroad,flow/sram_registers.tcl,5_sram,cdm_top)
 
 build/%/6_global.odb: build/%/$$($$*_PLACE_INPUT) flow/global_place.tcl flow/pins_$$(subst cdm_,,$$*).tcl flow/platform.tcl build/%/place.settings $$($$*_SDC)
 	$(call run_openroad,flow/global_place.tcl,6_global,$*)

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it. They were given the requirements and the plan only, and reported the faults that they could show with a concrete failing case. A second reading of the plan later added the cases R2-1 to R2-5. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A bench run is named as it appears in the sign-off report (``test=NAME``).
+The plan was reviewed before any design work by engineers who had no part in it. They were given the requirements and the plan only, and reported the faults that they could show with a concrete failing case. A second reading of the plan later added the cases R2-1 to R2-5, and a review of the top's second floorplan (two SRAM rows, after run r11) the cases R3-1 to R3-11, again from the requirements and the plan only. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A bench run is named as it appears in the sign-off report (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,58 @@ The plan was reviewed before any design work by engineers who had no part in it.
      - high
      - Every register that feeds an SRAM pin register uses the same clocked reset.
      - Top bench ``test=reset_fabric``. The structure check of the netlist is not run yet.
+   * - R3-1
+     - The top's registers are clocked about 3.9 ns after the port, so an east output launched at 4.4 ns misses a 3.7 ns output budget that counts from the port's clock edge, and the joint inputs would fail hold by about 1 ns.
+     - high
+     - None needed. The constraints refer every port budget to the mean clock arrival at the registers (interface document, Top-level ports), as the sign-off command does.
+     - The top's port timing in its whole sign-off run.
+   * - R3-2
+     - Tiles 1 and 2 stand off the 0.48 um track grid, so their pins are off track for the top's router.
+     - medium
+     - None needed. The floorplan script rounds every macro to the site grid from the core's west edge (9.60 um, 20 pitches), and the tiles stand at x = 9.60, 1009.92, 2009.76 and 3010.08 um.
+     - Floorplan of runs r13 to r16.
+   * - R3-3
+     - Delay cells on about 560 SRAM inputs and the clock tree push the top's utilization past its target.
+     - medium
+     - The target is held within 2 points after routing by the layout check.
+     - ``check-layout-top`` on the routed top.
+   * - R3-4
+     - ``clk`` enters beside tile 0, so the clock runs about 560 um up the die's margin before it reaches the band.
+     - medium
+     - None. The plan fixes ``clk`` at the middle of the west edge. The trunk's first buffer sits in the band, and the tile pins are reached at about 1.5 ns.
+     - Clock reports of runs r13 to r16.
+   * - R3-5
+     - The 3% IR drop limit is not divided between the levels.
+     - medium
+     - The specification splits it 1.5% for the tile and 1.5% for the top, as the locked limits do.
+     - ``ir-sum`` over both sign-off runs.
+   * - R3-6
+     - With only horizontal Metal5 straps in the tile, three of every four rails would float.
+     - medium
+     - None needed. The tile also has Metal4 straps at a 96 um pitch (physical design notes), which join every rail.
+     - The tile's grid and ir checks in run r12.
+   * - R3-7
+     - The plan gives neither the channel heights nor where the logic sits in them.
+     - low
+     - Channel 1 is 30 um and channel 2 takes the rest, and the SRAM pin registers are fixed under their pins (specification, Floorplan).
+     - Floorplan check of runs r14 to r16.
+   * - R3-8
+     - The claim that no wire runs more than about 700 um in a cycle does not hold for the feed's second stage, whose nets reach two tiles 1,000 um apart.
+     - low
+     - The specification now gives about 1,000 um.
+     - Placed timing of the feed paths.
+   * - R3-9
+     - The outline is 1.9985 to 1, not 2 to 1.
+     - low
+     - None. The core is rounded to whole sites and rows, and the floorplan check allows 1%.
+     - Floorplan check.
+   * - R3-10
+     - The bit-mask and BIST inputs of the SRAMs add about 800 pins that need ties.
+     - low
+     - The wrappers tie them as the plan says, with tie cells that the placer puts beside the pins.
+     - The top's lvs and drc in its whole sign-off run.
+   * - R3-11
+     - The tile trunk and the top's tree share only the port, so 5% OCV on both 3.9 ns paths adds about 0.39 ns of skew to every path between the levels.
+     - low
+     - None. The tile pins must be reached about 2.4 ns before the top's registers, so the two paths cannot share more. Hold repair works with the derated paths.
+     - Flat timing across both levels.

@@ -76,7 +76,9 @@ The operand registers and the two pipeline stages of each pool multiplier (``g_m
 Top floorplan
 -------------
 
-The tiles sit in a row along the south edge, west to east, 20 um apart. The SRAMs are pins-down macros and stand in rows whose pin edges face logic channels: row A (``u_obs0``, ``u_obs1``, ``u_link0``) with pins south, row B (``u_obs2``, ``u_obs3``, ``u_link1``) mirrored with pins north, and row C (``u_geom``, ``u_link2``, ``u_link3``) with pins south. Rows B and C stand back to back with an aligned gap of 150 um for the signals between the channels. The AHB and joint pins are on the west edge in the band, ``clk`` at the middle of the west edge, and the east outputs on the east edge.
+The tiles sit in a row along the south edge, west to east, 20 um apart. The SRAMs are pins-down macros and stand in two rows, both with their pins south. Row A hangs from the core's north edge: ``u_geom`` at the west end, next to the kinematics, then ``u_obs0`` to ``u_obs3``. Channel 1 under it is 60 um high and takes the obstacle SRAMs' capture and write registers. Row B (``u_link0`` to ``u_link3``) stands under channel 1, two macros either side of a 150 um gap over the middle of the tile row. Its pins face channel 2 (about 219 um high), which also faces the tiles' pins and holds the rest of the logic. The two channels meet through the gap, where only repeaters and pipeline flip-flops may sit, and at both ends of row B, where the logic has the band's full height. ``flow/floorplan_top.tcl`` places every macro by name from these rules, and the floorplan check holds the rows, their orientation, the gap and its position.
+
+The AHB, joint, reset and test pins are on the west edge and the east outputs on the east edge, all below row A, which covers the north end of the west edge. ``clk`` enters at the middle of the west edge. The scan ports of each tile's chains are on the edge nearer that tile, found by tracing the port's net to the tile pin that it serves: tiles 0 and 1 west, tiles 2 and 3 east.
 
 The top routes signals on Metal1 to Metal5. Its grid is Metal1 rails, TopMetal1 vertical straps of 2.2 um at a pitch of 75.6 um over the whole outline (its power pins), and Metal5 straps over each SRAM, which reach the SRAM's Metal4 supply pins. TopMetal1 joins each tile's Metal5 pins directly. TopMetal2 is left to the chip.
 

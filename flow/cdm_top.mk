@@ -22,9 +22,15 @@ cdm_top_CORE_MARGIN = 9.60 11.34
 cdm_top_TILE_CHANNEL = 20
 cdm_top_MACRO_SPACING = 20
 cdm_top_MACRO_HALO = 5
+# gap in row B over the middle of the tile row (um)
 cdm_top_ROW_GAP = 150
-# narrowest logic channel above or below an SRAM row
-cdm_top_MIN_CHANNEL = 40
+# Channel 1, between SRAM rows A and B, holds only the obstacle SRAMs'
+# capture and write registers, so it is kept low: at 60 um the placer
+# filled it with logic whose nets then crowded the gap in row B (run r13).
+# Channel 2, between row B and the tiles, takes the rest of the band and
+# must keep at least MIN_CHANNEL (um).
+cdm_top_CHANNEL_1 = 30
+cdm_top_MIN_CHANNEL = 60
 
 # routing layers
 cdm_top_SIGNAL_LAYERS = Metal1 Metal5
@@ -51,15 +57,17 @@ cdm_top_HOLD_MARGIN = 0.08
 cdm_top_REPAIR_UTILIZATION = 100
 
 # global route: unused share of each layer's tracks
-# The band above the tiles is crowded where the SRAMs leave only Metal5 and
-# the channels between their rows: with the tile's shares (0.65 on Metal2,
-# 0.5 on Metal3) the top kept an overflow of 114,934 after 50 passes.
-cdm_top_GRT_ADJUSTMENTS = Metal2 0.30 Metal3 0.30 Metal4 0.10 Metal5 0.10
+# The band's channels hold logic at about 60% density with about 1,000
+# nets across the middle of the band. With the tile's shares, or with 0.30
+# on Metal2 and Metal3 and 0.10 above, global routing kept an overflow of
+# about 38,000. With 0.20, 0.15, 0.05 and 0.05 it fell to about 1,200,
+# and with the shares below to 2 (run r16).
+cdm_top_GRT_ADJUSTMENTS = Metal2 0.15 Metal3 0.10 Metal4 0.0 Metal5 0.0
 # The top goes on to detailed routing with whatever overflow is left, so
 # that its layout reaches sign-off and every miss shows there.
 cdm_top_GRT_ALLOW_CONGESTION = 1
 
 # detailed route: most passes of the router
-# Kept short while global routing leaves overflow, so that the run ends
-# with its violations in bounded time instead of searching for hours.
-cdm_top_DRT_ITERATIONS = 3
+# Bounded, so that a run that does not converge ends with its violations
+# in a known time.
+cdm_top_DRT_ITERATIONS = 24

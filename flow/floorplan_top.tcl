@@ -1,5 +1,5 @@
 # cdm_top floorplan: outline from the measured area, tiles and SRAM rows
-# placed by name, halos, row gap and pins
+# placed by name, halos, the gap in row B and pins
 set out $::env(OUT)
 source flow/platform.tcl
 read_db $out/2_scan.odb
@@ -39,7 +39,7 @@ lassign $::env(CORE_MARGIN) margin_x margin_y
 set b [expr {4 * $margin_y + 2 * $margin_x}]
 set die_height [expr {($b + sqrt($b * $b - 8 * (4 * $margin_x * $margin_y - $core_area))) / 4}]
 
-# The tile row and the SRAM rows with their gap must fit across the core.
+# The tile row and the SRAM rows must fit across the core.
 set channel $::env(TILE_CHANNEL)
 set spacing $::env(MACRO_SPACING)
 set halo $::env(MACRO_HALO)
@@ -57,25 +57,32 @@ proc width {name} {
 proc height {name} {
     return [microns [[[macro $name] getMaster] getHeight]]
 }
-set row_a {u_obs0.u_sram u_obs1.u_sram u_link0.u_sram}
-set row_b {u_obs2.u_sram u_obs3.u_sram u_link1.u_sram}
-set row_c {u_geom.u_sram u_link2.u_sram u_link3.u_sram}
-set needed [expr {4 * $tile_width + 3 * $channel}]
-foreach row [list $row_a $row_b $row_c] {
-    set row_width [expr {2 * $spacing + $row_gap}]
-    foreach name $row {
-        set row_width [expr {$row_width + [width $name]}]
+proc row_width {names} {
+    set total [expr {$::spacing * ([llength $names] - 1)}]
+    foreach name $names {
+        set total [expr {$total + [width $name]}]
     }
-    set needed [expr {max($needed, $row_width)}]
+    return $total
 }
+proc row_height {names} {
+    return [tcl::mathfunc::max {*}[lmap name $names {height $name}]]
+}
+# Row A along the core's top edge: the geometry SRAM at the west end, by
+# the kinematics, then the four obstacle SRAMs. Row B: the four link SRAMs
+# in two pairs either side of a gap over the middle of the tile row.
+set row_a {u_geom.u_sram u_obs0.u_sram u_obs1.u_sram u_obs2.u_sram u_obs3.u_sram}
+set row_b_west {u_link0.u_sram u_link1.u_sram}
+set row_b_east {u_link2.u_sram u_link3.u_sram}
+set tile_row_width [expr {4 * $tile_width + 3 * $channel}]
+set row_b_width [expr {[row_width $row_b_west] + [row_width $row_b_east] + $row_gap}]
+set needed [tcl::mathfunc::max $tile_row_width [row_width $row_a] $row_b_width]
 set die_height [expr {max($die_height, ($needed + 2 * $margin_x) / 2)}]
 
-# The band above the tiles must hold the three rows and both channels.
-set rows_height 0
-foreach row [list $row_a $row_b $row_c] {
-    set rows_height [expr {$rows_height + [tcl::mathfunc::max {*}[lmap name $row {height $name}]]}]
-}
-set die_height [expr {max($die_height, $tile_height + $rows_height + 2 * $::env(MIN_CHANNEL) + 2 * $margin_y)}]
+# The band above the tiles holds row A, channel 1 (the obstacle SRAMs'
+# pins), row B and channel 2 (the logic).
+set channel_1 $::env(CHANNEL_1)
+set rows_height [expr {[row_height $row_a] + [row_height [concat $row_b_west $row_b_east]]}]
+set die_height [expr {max($die_height, $tile_height + $rows_height + $channel_1 + $::env(MIN_CHANNEL) + 2 * $margin_y)}]
 set core_width [expr {0.48 * round((2 * $die_height - 2 * $margin_x) / 0.48)}]
 set core_height [expr {3.78 * round(($die_height - 2 * $margin_y) / 3.78)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -100,7 +107,7 @@ set bottom $margin_y
 set top [expr {$margin_y + $core_height}]
 proc place {name x y orient} {
     set inst [macro $name]
-    set x [expr {$::left + 0.48 * floor(($x - $::left) / 0.48)}]
+    set x [expr {$::left + 0.48 * round(($x - $::left) / 0.48)}]
     set y [expr {$::bottom + 3.78 * floor(($y - $::bottom) / 3.78)}]
     $inst setOrient $orient
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -112,65 +119,49 @@ for {set tile 0} {$tile < 4} {incr tile} {
     place u_tile$tile [expr {$left + $tile * ($tile_width + $channel)}] $bottom R0
 }
 
-# SRAM rows
-# Row A hangs from the core's top edge with its pins south, facing channel
-# 1. Rows B and C stand back to back: B mirrored with its pins north onto
-# channel 1, C with its pins south onto channel 2. In each row the first two
-# macros sit at the west edge, and the third follows the aligned gap, which
-# starts where the wider of rows B and C ends. The band east of the rows is
-# left to logic.
-set band_bottom [expr {$bottom + $tile_height}]
-set height_a [tcl::mathfunc::max {*}[lmap name $row_a {height $name}]]
-set height_b [tcl::mathfunc::max {*}[lmap name $row_b {height $name}]]
-set height_c [tcl::mathfunc::max {*}[lmap name $row_c {height $name}]]
-set free_height [expr {$top - $band_bottom - $height_a - $height_b - $height_c}]
-
-# Channel 2 holds most of the logic (AHB, joint, kinematics, feeder, min
-# tree), so it gets two thirds of the free height, and channel 1 at least
-# the narrowest channel allowed.
-set channel_1 [expr {max($::env(MIN_CHANNEL), $free_height / 3)}]
-set row_b_top [expr {$top - $height_a - $channel_1}]
-set gap_left 0
-foreach row [list $row_b $row_c] {
-    lassign $row first second
-    set gap_left [expr {max($gap_left, $left + [width $first] + $spacing + [width $second])}]
+# SRAM rows, all with their pins south
+# Row A hangs from the core's top edge, west to east, and its pins face
+# channel 1, where the obstacle SRAMs' capture registers and write ports
+# sit. Row B stands below channel 1 with its pins facing channel 2, so that
+# the kinematics write the link SRAMs and the feeder reads them from the
+# same channel as the tiles' pins. The gap in row B lies over the middle of
+# the tile row, under the feeder, and carries the obstacle read data from
+# channel 1. Both channels also meet at the band's west and east ends.
+set x $left
+foreach name $row_a {
+    place $name $x [expr {$top - [height $name]}] R0
+    set x [expr {$x + [width $name] + $spacing}]
 }
-# one site more, since placing rounds down to the site grid
-set third_left [expr {$gap_left + $row_gap + 0.48}]
-foreach {row orient} [list $row_a R0 $row_b MX $row_c R0] {
-    lassign $row first second third
-
-    # Row C hangs from the lowest bottom edge that row B actually got.
-    switch $orient$first {
-        R0u_obs0.u_sram {set row_top $top}
-        MXu_obs2.u_sram {set row_top $row_b_top}
-        default {
-            set row_top [tcl::mathfunc::min {*}[lmap name $row_b {microns [[[macro $name] getBBox] yMin]}]]
-        }
-    }
-    place $first $left [expr {$row_top - [height $first]}] $orient
-    place $second [expr {$left + [width $first] + $spacing}] [expr {$row_top - [height $second]}] $orient
-    place $third $third_left [expr {$row_top - [height $third]}] $orient
+set row_b_top [expr {$top - [row_height $row_a] - $channel_1}]
+set middle [expr {$left + $tile_row_width / 2}]
+# half a site more on each side, since placing rounds to the site grid
+set x [expr {$middle - $row_gap / 2 - 0.48 - [row_width $row_b_west]}]
+foreach name $row_b_west {
+    place $name $x [expr {$row_b_top - [height $name]}] R0
+    set x [expr {$x + [width $name] + $spacing}]
+}
+set x [expr {$middle + $row_gap / 2 + 0.48}]
+foreach name $row_b_east {
+    place $name $x [expr {$row_b_top - [height $name]}] R0
+    set x [expr {$x + [width $name] + $spacing}]
 }
 
-# aligned gap through rows B and C
-set gap_left 0
-set gap_right $right
-foreach row [list $row_b $row_c] {
-    lassign $row first second third
-    set gap_left [expr {max($gap_left, [microns [[[macro $second] getBBox] xMax]])}]
-    set gap_right [expr {min($gap_right, [microns [[[macro $third] getBBox] xMin]])}]
-}
-puts [format "row gap %.2f um (x %.2f to %.2f)" [expr {$gap_right - $gap_left}] $gap_left $gap_right]
+# the gap in row B
+set gap_left [microns [[[macro [lindex $row_b_west end]] getBBox] xMax]]
+set gap_right [microns [[[macro [lindex $row_b_east 0]] getBBox] xMin]]
+puts [format "row B gap %.2f um (x %.2f to %.2f)" [expr {$gap_right - $gap_left}] $gap_left $gap_right]
 if {$gap_right - $gap_left < $row_gap} {
-    error "rows B and C leave less than $row_gap um of aligned gap"
+    error "row B leaves less than $row_gap um of gap"
+}
+if {[microns [[[macro [lindex $row_b_east end]] getBBox] xMax]] > $right} {
+    error "row B runs past the core's east edge"
 }
 
 # The gap carries the signals between the two channels on Metal2 and
 # Metal4, so it gets a hard placement blockage and keeps its tracks free.
-set row_c_bottom [tcl::mathfunc::min {*}[lmap name $row_c {microns [[[macro $name] getBBox] yMin]}]]
+set row_b_bottom [tcl::mathfunc::min {*}[lmap name [concat $row_b_west $row_b_east] {microns [[[macro $name] getBBox] yMin]}]]
 odb::dbBlockage_create $block \
-    [ord::microns_to_dbu $gap_left] [ord::microns_to_dbu $row_c_bottom] \
+    [ord::microns_to_dbu $gap_left] [ord::microns_to_dbu $row_b_bottom] \
     [ord::microns_to_dbu $gap_right] [ord::microns_to_dbu $row_b_top]
 
 # Halos: no rows within the halo of a macro. Row pieces narrower than one

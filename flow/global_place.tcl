@@ -2,7 +2,7 @@
 set out $::env(OUT)
 set level [string map {cdm_ {}} $::env(DESIGN)]
 source flow/platform.tcl
-read_db $out/[expr {$level eq "tile" ? "5_slice.odb" : "4_pdn.odb"}]
+read_db $out/[expr {$level eq "tile" ? "5_slice.odb" : "5_sram.odb"}]
 set flow_test_free 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

@@ -1,17 +1,69 @@
 # Top pins: clk at the middle of the west edge, the AHB, joint, reset and
 # test pins on the west edge beside the band, the east outputs on the east
-# edge beside the band, where the min tree sits
+# edge beside the band, where the min tree sits. The scan ports of each
+# tile's chains go to the edge nearer that tile: tiles 0 and 1 west, tiles
+# 2 and 3 east. Pins stay below any SRAM at the end of their edge, whose
+# Metal1 to Metal4 obstructions they could not cross.
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set band_bottom 0
+set west_top $die_height
+set east_top $die_height
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "cdm_tile"} {
-        set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master getName] eq "cdm_tile"} {
+        set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}]
+    } elseif {[$master isBlock]} {
+        set low [expr {[ord::dbu_to_microns [$box yMin]] - 10}]
+        if {[ord::dbu_to_microns [$box xMin]] < 50} {
+            set west_top [expr {min($west_top, $low)}]
+        }
+        if {[ord::dbu_to_microns [$box xMax]] > $die_width - 50} {
+            set east_top [expr {min($east_top, $low)}]
+        }
     }
 }
 place_pin -pin_name clk -layer Metal3 -location [list 0 [expr {$die_height / 2}]] -pin_size {1.00 0.20} -force_to_die_boundary
 
+# The tile that a scan port serves: the one tile pin that the port's net
+# reaches, directly or through the buffer that placement puts at the port.
+# Empty where the net reaches anything else, such as a tie cell's net.
+proc port_tile {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set nets [list $net]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+            foreach other [$inst getITerms] {
+                if {[[$other getMTerm] getSigType] ni {POWER GROUND} && [$other getNet] ni [list NULL $net]} {
+                    lappend nets [$other getNet]
+                }
+            }
+        }
+    }
+    set reached {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ni $buffers} {
+                lappend reached [$iterm getInst]
+            }
+        }
+    }
+    if {[llength $reached] == 1 && [[[lindex $reached 0] getMaster] getName] eq "cdm_tile"} {
+        return [lindex $reached 0]
+    }
+    return ""
+}
+
+set middle [expr {[ord::dbu_to_microns [[$block getCoreArea] xMin]] + [ord::dbu_to_microns [[$block getCoreArea] xMax]]}]
+set middle [expr {$middle / 2}]
 set east {}
 set west {}
 foreach bterm [$block getBTerms] {
@@ -19,13 +71,21 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
         continue
     }
+    set side west
     if {[string match east_* $name]} {
-        lappend east $name
-    } else {
-        lappend west $name
+        set side east
+    } elseif {[string match scan_* $name]} {
+        set tile [port_tile $bterm]
+        if {$tile ne ""} {
+            set box [$tile getBBox]
+            if {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] > $middle} {
+                set side east
+            }
+        }
     }
+    lappend $side $name
 }
-set_io_pin_constraint -region right:$band_bottom-$die_height -pin_names $east
-set_io_pin_constraint -region left:$band_bottom-$die_height -pin_names $west
+set_io_pin_constraint -region right:$band_bottom-$east_top -pin_names $east
+set_io_pin_constraint -region left:$band_bottom-$west_top -pin_names $west
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84 \
     -exclude top:* -exclude bottom:*

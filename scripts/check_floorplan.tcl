@@ -101,6 +101,40 @@ proc pin_side {box} {
     if {[$box xMax] == $::die_right} { return east }
     return inside
 }
+# The tile that a scan port serves: the one tile pin that the port's net
+# reaches, directly or through the buffer that placement puts at the port.
+# Empty where the net reaches anything else, such as a tie cell's net.
+proc port_tile {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set nets [list $net]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+            foreach other [$inst getITerms] {
+                if {[[$other getMTerm] getSigType] ni {POWER GROUND} && [$other getNet] ni [list NULL $net]} {
+                    lappend nets [$other getNet]
+                }
+            }
+        }
+    }
+    set reached {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ni $buffers} {
+                lappend reached [$iterm getInst]
+            }
+        }
+    }
+    if {[llength $reached] == 1 && [[[lindex $reached 0] getMaster] getName] eq "cdm_tile"} {
+        return [lindex $reached 0]
+    }
+    return ""
+}
 set misplaced {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -122,6 +156,10 @@ foreach bterm [$block getBTerms] {
         set in_band 1
     } elseif {[string match east_* $name]} {
         set wanted east
+        set in_band [expr {[$box yMin] >= $band_bottom}]
+    } elseif {[string match scan_* $name] && [port_tile $bterm] ne ""} {
+        set tile_box [[port_tile $bterm] getBBox]
+        set wanted [expr {[$tile_box xMin] + [$tile_box xMax] > [$core xMin] + [$core xMax] ? "east" : "west"}]
         set in_band [expr {[$box yMin] >= $band_bottom}]
     } elseif {$name eq "clk"} {
         set wanted west
@@ -188,38 +226,24 @@ if {$design eq "cdm_top"} {
         set previous $inst
     }
 
-    set rows {
-        A R0 {u_obs0.u_sram u_obs1.u_sram u_link0.u_sram}
-        B MX {u_obs2.u_sram u_obs3.u_sram u_link1.u_sram}
-        C R0 {u_geom.u_sram u_link2.u_sram u_link3.u_sram}
+    # SRAM rows, all with pins south: row A along the core's north edge,
+    # row B under it with a gap over the middle of the tile row
+    set row_a {u_geom.u_sram u_obs0.u_sram u_obs1.u_sram u_obs2.u_sram u_obs3.u_sram}
+    set row_b {u_link0.u_sram u_link1.u_sram u_link2.u_sram u_link3.u_sram}
+    foreach name [concat $row_a $row_b] {
+        result [expr {[[inst $name] getOrient] eq "R0"}] "$name R0, pins south"
     }
-    foreach {row orient names} $rows {
-        foreach name $names {
-            result [expr {[[inst $name] getOrient] eq $orient}] "row $row $name $orient"
-        }
-    }
-
-    # rows B and C back to back, with an aligned gap
-    set b_bottom [tcl::mathfunc::min {*}[lmap name [lindex $rows 5] {[[inst $name] getBBox] yMin}]]
-    set c_top [tcl::mathfunc::max {*}[lmap name [lindex $rows 8] {[[inst $name] getBBox] yMax}]]
-    result [expr {$b_bottom >= $c_top && [microns [expr {$b_bottom - $c_top}]] <= 10.0}] \
-        [format "rows B and C back to back (%.2f um apart)" [microns [expr {$b_bottom - $c_top}]]]
-    set spans {}
-    foreach name [concat [lindex $rows 5] [lindex $rows 8]] {
-        set box [[inst $name] getBBox]
-        lappend spans [list [$box xMin] [$box xMax]]
-    }
-    set open 0
-    set edge [$core xMin]
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span low high
-        if {$low > $edge} {
-            set open [expr {$open + $low - $edge}]
-        }
-        set edge [expr {max($edge, $high)}]
-    }
-    set open [expr {$open + max(0, [$core xMax] - $edge)}]
-    result [expr {[microns $open] >= $row_gap_target}] [format "aligned gaps through rows B and C %.1f um (at least %.0f)" [microns $open] $row_gap_target]
+    set a_bottom [tcl::mathfunc::min {*}[lmap name $row_a {[[inst $name] getBBox] yMin}]]
+    set a_top [tcl::mathfunc::max {*}[lmap name $row_a {[[inst $name] getBBox] yMax}]]
+    result [expr {[microns [expr {[$core yMax] - $a_top}]] < 3.78}] "row A on the core's north edge"
+    set b_top [tcl::mathfunc::max {*}[lmap name $row_b {[[inst $name] getBBox] yMax}]]
+    result [expr {$b_top < $a_bottom}] [format "row B below row A (channel 1 %.2f um)" [microns [expr {$a_bottom - $b_top}]]]
+    set row_gap [expr {[[[inst u_link2.u_sram] getBBox] xMin] - [[[inst u_link1.u_sram] getBBox] xMax]}]
+    set gap_middle [expr {([[[inst u_link2.u_sram] getBBox] xMin] + [[[inst u_link1.u_sram] getBBox] xMax]) / 2}]
+    set tile_middle [expr {([[[inst u_tile0] getBBox] xMin] + [[[inst u_tile3] getBBox] xMax]) / 2}]
+    result [expr {[microns $row_gap] >= $row_gap_target}] [format "gap in row B %.1f um (at least %.0f)" [microns $row_gap] $row_gap_target]
+    result [expr {abs([microns [expr {$gap_middle - $tile_middle}]]) <= 10.0}] \
+        [format "gap in row B %.1f um from the middle of the tile row" [microns [expr {$gap_middle - $tile_middle}]]]
 
     # keep-outs: no standard cell within the halo of a macro
     set halo [ord::microns_to_dbu [dict get $settings MACRO_HALO]]

@@ -37,6 +37,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so the RTL ties the top's own scan outputs low"
 
+# Crossings between hclk and clk (interface document, Registers, Commit
+# and Memory windows; specification, Clocking and resets)
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_fabric.stage1", "u_reset_fabric.stage2"]
+modes = ["func"]
+reason = "fabric reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_compute.stage1", "u_reset_compute.stage2"]
+modes = ["func"]
+reason = "compute reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bridge_request", "u_ahb.commit_request", "u_ahb.fabric_bank", "u_ahb.fabric_ready", "u_bridge.bridge_acknowledge", "u_control.commit_acknowledge", "u_control.compute_ready", "u_control.configured", "u_control.geometry_bank", "u_control.obstacle_bank", "u_control.running", "u_east.east_fault"]
+reason = "request and acknowledge toggles, and single-bit levels that are read one bit at a time, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cfg_base_slow", "u_ahb.cfg_base_stop", "u_ahb.cfg_brake_coef", "u_ahb.cfg_obstacle_count", "u_ahb.cfg_run", "u_ahb.cfg_t_stop", "u_ahb.cfg_tool", "u_ahb.commit_select"]
+reason = "staged registers and the commit's select bits, held from the COMMIT write until the acknowledge and copied on the synchronized commit request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_address", "u_ahb.bridge_data", "u_ahb.bridge_kind"]
+reason = "geometry and readback request words, held from the request toggle until the acknowledge and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.readback_hold", "u_bridge.count_hold"]
+reason = "readback capsule and cycle count, held from the acknowledge toggle and copied on the synchronized acknowledge"
+
 # Budgets that the locked limits leave open, from the interface document:
 # joint_ready, the scan ports in both modes, and the shift mode of every
 # interface.
