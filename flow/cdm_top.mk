@@ -61,8 +61,9 @@ cdm_top_REPAIR_UTILIZATION = 100
 # nets across the middle of the band. With the tile's shares, or with 0.30
 # on Metal2 and Metal3 and 0.10 above, global routing kept an overflow of
 # about 38,000. With 0.20, 0.15, 0.05 and 0.05 it fell to about 1,200,
-# and with the shares below to 2 (run r16).
-cdm_top_GRT_ADJUSTMENTS = Metal2 0.15 Metal3 0.10 Metal4 0.0 Metal5 0.0
+# and with 0.15, 0.10, 0 and 0 to 17, in channel 1, which the incremental
+# routes of repair refused (GRT-0232). Metal3 then got 5% more (run r16).
+cdm_top_GRT_ADJUSTMENTS = Metal2 0.15 Metal3 0.05 Metal4 0.0 Metal5 0.0
 # The top goes on to detailed routing with whatever overflow is left, so
 # that its layout reaches sign-off and every miss shows there.
 cdm_top_GRT_ALLOW_CONGESTION = 1

@@ -24,6 +24,16 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins_$level.tcl
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 
+# The top's SRAM pin registers are held at their sites for global
+# placement only, so that repair can size them and legalization make room.
+if {$level eq "top"} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 # supplies of the new buffers
 global_connect
 

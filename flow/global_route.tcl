@@ -86,16 +86,32 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$congestion_args
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(REPAIR_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/10_congestion_repair.rpt {*}$congestion_args
+if {$::env(GRT_ALLOW_CONGESTION)} {
+    # The incremental router stops on any overflow that is left (GRT-0232),
+    # whatever it is told, so a level that may keep some is routed again
+    # whole.
+    detailed_placement
+    global_route -congestion_iterations 20 -congestion_report_file $reports/10_congestion_repair.rpt {*}$congestion_args
+} else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/10_congestion_repair.rpt
+}
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Antenna repair reroutes incrementally, which stops on any overflow that
+# is left. Where a level may keep some, a stop leaves the violations to the
+# antenna check of the sign-off run, and the log says so.
+if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]} {
+    if {!$::env(GRT_ALLOW_CONGESTION)} {
+        error $message
+    }
+    puts "antenna repair stopped: $message"
+}
 check_antennas -report_file $reports/10_antenna.rpt
 
 # Filler cells go in before detailed routing. Decap cells are left out,
