@@ -51,7 +51,7 @@ The plan was reviewed before any design work by engineers who had no part in it.
      - About 460 signals must cross the back-to-back SRAM rows on Metal2 and Metal4. Two 40 um gaps give 138% of the raw capacity.
      - high
      - Gaps of at least 150 um in total, sized from the final count, holding only repeaters and pipeline flip-flops.
-     - Global route of the top (run r11): it does not converge, with an overflow of 195,703 where the scan, AHB and joint nets from the west pins and the east outputs cross the SRAM rows. The fix is not enough, and the floorplan of the band is open.
+     - Global route of the top. With three rows it did not converge (run r11, overflow 195,703). The second floorplan (two rows, one 150 um gap carrying the obstacle read data, SRAM pin registers fixed by their pins) routes globally with no overflow and in detail with 7 violations left (run r16).
    * - 9
      - The sign-off tool's utilization counts the tiles as full macros, so the top reads about 75% at the planned outline.
      - medium

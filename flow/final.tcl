@@ -24,7 +24,11 @@ exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --reference-dir $out \
     --map-files $platform/sg13g2.map
 set gds_files [list $platform/gds/sg13g2_stdcell.gds {*}$::env(MACRO_GDS)]
-exec klayout -zz \
+# The SRAM LEF files also describe the macros' bit-cell kits, which no
+# instance uses and which have no cell of their own in the GDS. The merge
+# reports each of them as an error, and those alone are let pass.
+file delete $out/final.gds
+set status [catch {exec klayout -zz \
     -rd design_name=$design \
     -rd in_def=$out/final.def \
     -rd in_files=[join $gds_files " "] \
@@ -32,7 +36,24 @@ exec klayout -zz \
     -rd out_file=$out/final.gds \
     -rd tech_file=$out/klayout.lyt \
     -rd layer_map=$platform/sg13g2.map \
-    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+    -r $::env(FLOW_HOME)/util/def2stream.py 2>@1} merge_log]
+puts $merge_log
+set used {}
+foreach inst [$block getInsts] {
+    dict set used [[$inst getMaster] getName] 1
+}
+foreach line [split $merge_log "\n"] {
+    if {![string match {*ERROR*} $line]} {
+        continue
+    }
+    if {[regexp {LEF Cell '([^']+)' has no matching GDS/OAS cell} $line -> cell] && ![dict exists $used $cell]} {
+        continue
+    }
+    error "GDS merge: $line"
+}
+if {$status && ![file exists $out/final.gds]} {
+    error "GDS merge failed"
+}
 
 # parasitics
 # The platform's extraction rules hold one, nominal, corner, so the hand-off

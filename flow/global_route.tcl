@@ -120,6 +120,13 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
+# After the whole-design reroute, antenna repair left the router without
+# routes for the parasitic estimate (EST-0005), so such a level is routed
+# once more, diodes and fillers in place, for the reports and the guides.
+if {$::env(GRT_ALLOW_CONGESTION)} {
+    global_route -congestion_iterations 20 -congestion_report_file $reports/10_congestion_final.rpt {*}$congestion_args
+}
+
 # reports
 estimate_parasitics -global_routing
 group_path -name in2reg -from [all_inputs] -to [all_registers]

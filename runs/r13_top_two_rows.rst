@@ -123,3 +123,37 @@ captured in the earlier runs, whose logs were cut at that line.
    * - r16
      - router shares 0.15, 0.10, 0, 0
      - 0 / 1 / 0 (and 1 on Metal5)
+
+r16 routed
+----------
+
+With those shares ``make final-top`` routed the top. Three flow fixes came
+on the way: the incremental router refused the last overflowed edges after
+repair (GRT-0232), so a level that may keep overflow is routed again whole
+after repair; repair upsized the fixed SRAM pin registers in place, which
+legalization could not resolve (DPL-0033), so they are released after
+global placement; and the GDS merge reported the SRAMs' unused bit-cell
+macros as errors, which are now let pass by name. Global routing ended
+with no overflow on any layer. Detailed routing took 56 minutes at 8
+threads and left 7 violations (shorts of signal wires to VDD and VSS on
+Metal4 and Metal5 at the south edge of ``u_link2``)::
+
+    [INFO DRT-0199]   Number of violations = 7.
+
+The sign-off command ran on the routed top without lvs and drc (those two
+were started alongside and had not finished when the session ended)::
+
+    FAIL  slack   setup/func/slow: -0.67473 ns, u_kin.g_multiplier[3].u_multiplier.product[6] to u_kin.sum_b[31]; 14 of 12223 endpoints
+    FAIL  slack   hold/func/fast: -0.33416 ns, u_control.configured to u_east.east_fault[3]; 258 of 12029 endpoints
+    FAIL  electrical  slew/func/slow: 51 pins over; worst 4.243 ns, u_obs3.u_sram/A_ADDR[4] 2.172 ns
+    FAIL  clocks  port_skew/func/slow/clk: 0.52483 ns (at most 0.5)
+    FAIL  antenna 31 nets break an antenna rule (worst ratio 340.79)
+    ERROR power   the workload test=workload fails on the final netlist: STATUS.READY did not rise
+
+Size, placement, grid, crossings, parasitics, corners, macros, constrained,
+exceptions and sdc passed. The workload failure on the final netlist was
+not diagnosed. The project's flat timing over both routed levels, with the
+flow's nominal SPEF, gave setup -0.218 ns and hold -0.789 ns at the slow
+corner, a clock insertion of 5.097 ns and a skew of 1.843 ns, and left 136
+drivers without parasitics. The layout check passes but for utilization
+(56.4% routed, 51.9% placed).

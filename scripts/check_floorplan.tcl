@@ -102,31 +102,35 @@ proc pin_side {box} {
     return inside
 }
 # The tile that a scan port serves: the one tile pin that the port's net
-# reaches, directly or through the buffer that placement puts at the port.
-# Empty where the net reaches anything else, such as a tie cell's net.
+# reaches, directly or through the buffers and delay cells that placement
+# and hold repair put on it, antenna diodes aside. Empty where the net reaches anything else,
+# such as a tie cell's net.
 proc port_tile {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} {
         return ""
     }
     set nets [list $net]
-    set buffers {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-            lappend buffers $inst
-            foreach other [$inst getITerms] {
-                if {[[$other getMTerm] getSigType] ni {POWER GROUND} && [$other getNet] ni [list NULL $net]} {
-                    lappend nets [$other getNet]
-                }
-            }
-        }
-    }
+    set seen [list $net]
     set reached {}
-    foreach net $nets {
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
-            if {[$iterm getInst] ni $buffers} {
-                lappend reached [$iterm getInst]
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                lappend reached $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {[[$other getMTerm] getSigType] ni {POWER GROUND} && $next ne "NULL" && $next ni $seen} {
+                    lappend seen $next
+                    lappend nets $next
+                }
             }
         }
     }
