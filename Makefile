@@ -143,14 +143,14 @@ check-flow-%: build/cdm_$$*/8_placed.odb scripts/check_flow.tcl
 
 # FLOORPLAN_SETTINGS replaces the level's settings file, for example with a
 # deliberately wrong one from tests/cases.
-check-floorplan-%: build/cdm_$$*/8_placed.odb scripts/check_floorplan.tcl
+check-floorplan-%: build/cdm_$$*/8_placed.odb scripts/check_floorplan.tcl flow/port_tile.tcl
 	$(eval level := cdm_$*)
 	mkdir -p build/$(level)/logs
 	$(call level_env,$(level)) SETTINGS=$(or $(FLOORPLAN_SETTINGS),flow/$(level).mk) \
 		$(OPENROAD) -log build/$(level)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 # The same check on the routed level, after clock tree, repair and fill.
-check-layout-%: build/cdm_$$*/final.odb scripts/check_floorplan.tcl
+check-layout-%: build/cdm_$$*/final.odb scripts/check_floorplan.tcl flow/port_tile.tcl
 	$(eval level := cdm_$*)
 	mkdir -p build/$(level)/logs
 	$(call level_env,$(level)) SETTINGS=flow/$(level).mk CHECK_DB=build/$(level)/final.odb \
@@ -167,7 +167,7 @@ build/%/synth.v: $$($$*_RTL) flow/synth.tcl build/%/synth.settings
 build/%/2_scan.odb: build/%/synth.v flow/scan.tcl flow/platform.tcl $$($$*_VIEW_LEFS) $$($$*_VIEW_LIBS)
 	$(call run_openroad,flow/scan.tcl,2_scan,$*)
 
-build/%/3_floorplan.odb: build/%/2_scan.odb flow/floorplan_$$(subst cdm_,,$$*).tcl flow/pins_$$(subst cdm_,,$$*).tcl flow/platform.tcl build/%/floorplan.settings $$($$*_SDC)
+build/%/3_floorplan.odb: build/%/2_scan.odb flow/floorplan_$$(subst cdm_,,$$*).tcl flow/pins_$$(subst cdm_,,$$*).tcl $$(if $$(filter cdm_top,$$*),flow/port_tile.tcl) flow/platform.tcl build/%/floorplan.settings $$($$*_SDC)
 	$(call run_openroad,flow/floorplan_$(subst cdm_,,$*).tcl,3_floorplan,$*)
 
 build/%/4_pdn.odb: build/%/3_floorplan.odb flow/pdn_$$(subst cdm_,,$$*).tcl
@@ -179,7 +179,7 @@ build/cdm_tile/5_slice.odb: build/cdm_tile/4_pdn.odb flow/slice.tcl
 build/cdm_top/5_sram.odb: build/cdm_top/4_pdn.odb flow/sram_registers.tcl build/cdm_top/floorplan.settings
 	$(call run_openroad,flow/sram_registers.tcl,5_sram,cdm_top)
 
-build/%/6_global.odb: build/%/$$($$*_PLACE_INPUT) flow/global_place.tcl flow/pins_$$(subst cdm_,,$$*).tcl flow/platform.tcl build/%/place.settings $$($$*_SDC)
+build/%/6_global.odb: build/%/$$($$*_PLACE_INPUT) flow/global_place.tcl flow/pins_$$(subst cdm_,,$$*).tcl $$(if $$(filter cdm_top,$$*),flow/port_tile.tcl) flow/platform.tcl build/%/place.settings $$($$*_SDC)
 	$(call run_openroad,flow/global_place.tcl,6_global,$*)
 
 build/%/7_stitched.odb: build/%/6_global.odb flow/scan_stitch.tcl build/%/scan.settings

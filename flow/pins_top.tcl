@@ -27,40 +27,7 @@ foreach inst [$block getInsts] {
 }
 place_pin -pin_name clk -layer Metal3 -location [list 0 [expr {$die_height / 2}]] -pin_size {1.00 0.20} -force_to_die_boundary
 
-# The tile that a scan port serves: the one tile pin that the port's net
-# reaches, directly or through the buffer that placement puts at the port.
-# Empty where the net reaches anything else, such as a tie cell's net.
-proc port_tile {bterm} {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    set nets [list $net]
-    set buffers {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-            lappend buffers $inst
-            foreach other [$inst getITerms] {
-                if {[[$other getMTerm] getSigType] ni {POWER GROUND} && [$other getNet] ni [list NULL $net]} {
-                    lappend nets [$other getNet]
-                }
-            }
-        }
-    }
-    set reached {}
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {[$iterm getInst] ni $buffers} {
-                lappend reached [$iterm getInst]
-            }
-        }
-    }
-    if {[llength $reached] == 1 && [[[lindex $reached 0] getMaster] getName] eq "cdm_tile"} {
-        return [lindex $reached 0]
-    }
-    return ""
-}
+source flow/port_tile.tcl
 
 set middle [expr {[ord::dbu_to_microns [[$block getCoreArea] xMin]] + [ord::dbu_to_microns [[$block getCoreArea] xMax]]}]
 set middle [expr {$middle / 2}]

@@ -48,7 +48,9 @@ foreach row [$block getRows] {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 set row_ys [lsort -integer [dict keys $rows]]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 
 # The SRAMs are taken west to east, and each one's registers in x order
 # into the rows under its pin edge, nearest row first, each as close to its
@@ -62,9 +64,8 @@ foreach sram $srams {
     set entries [dict get $targets $sram]
     set sram_bottom [[$sram getBBox] yMin]
     set below {}
-    set height [[[lindex [$block getRows] 0] getSite] getHeight]
     foreach y [lreverse $row_ys] {
-        if {$y + $height <= $sram_bottom - $halo && [llength $below] < 8} {
+        if {$y + $row_height <= $sram_bottom - $halo && [llength $below] < 8} {
             lappend below $y
         }
     }

@@ -101,44 +101,7 @@ proc pin_side {box} {
     if {[$box xMax] == $::die_right} { return east }
     return inside
 }
-# The tile that a scan port serves: the one tile pin that the port's net
-# reaches, directly or through the buffers and delay cells that placement
-# and hold repair put on it, antenna diodes aside. Empty where the net reaches anything else,
-# such as a tie cell's net.
-proc port_tile {bterm} {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    set nets [list $net]
-    set seen [list $net]
-    set reached {}
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-                continue
-            }
-            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-                lappend reached $inst
-                continue
-            }
-            foreach other [$inst getITerms] {
-                set next [$other getNet]
-                if {[[$other getMTerm] getSigType] ni {POWER GROUND} && $next ne "NULL" && $next ni $seen} {
-                    lappend seen $next
-                    lappend nets $next
-                }
-            }
-        }
-    }
-    if {[llength $reached] == 1 && [[[lindex $reached 0] getMaster] getName] eq "cdm_tile"} {
-        return [lindex $reached 0]
-    }
-    return ""
-}
+source flow/port_tile.tcl
 set misplaced {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
