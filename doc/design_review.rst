@@ -171,3 +171,9 @@ Each change to the RTL after its freeze is listed here with the failing test or 
    * - Each element of the tile's job control chain reads the link registers and the ring through its own registered one-hot copies of its select and ring index (``cdm_tile``, ring and link reads).
      - The placed tile missed setup by 1.112 ns on paths from ``ctrl_ring`` to the multipliers' operand registers, where one index bit drove up to 490 mux selects through a chain of 18 buffers (run r19 record).
      - The tile and top benches with unchanged figures, the tile's mutants (30 of 30 and 20 of 20), and the tile's whole sign-off run of run r19.
+   * - Every clock gate inside the kinematics takes the free clock, with the kinematics enable folded into its own enable, instead of the kinematics' gated clock (``cdm_kinematics``, ``cdm_kin_cordic``, ``cdm_kin_thresholds``).
+     - The clock tree balances every register to its deepest branch. Behind two gates in series, the top's registers were clocked at up to 6.276 ns against the limit of 4.6 ns through both levels (flat timing of run r25), and the tree stage of run r26 put them at a median of 5.216 ns. With the inner gates on the free clock, the same tree stage put them at 4.153 ns (run r28 record).
+     - The top bench with unchanged figures, the top's coverage and mutants, and the tree stage and sign-off runs of run r28.
+   * - Every clock gate in front of registers with an asynchronous clear is also open while that reset is asserted (the tile's gates, the kinematics gate, and the gates of the applied configuration, the geometry bridge, the joint shadow and the east outputs).
+     - A reset that is asserted from power-up has no edge in simulation. From the initial state seed1, the tile's retimed reset started low, so the job chain behind its closed gate kept stray valid bits and the tile stopped after the first tick (gate-level runs of run r25). The same start failed the mutants' reference run once the kinematics change above moved the random draw.
+     - The mutants' reference runs from random starts at both levels, and the gate-level runs of run r28.

@@ -96,4 +96,4 @@ The plan started from about 3,000 scan flip-flops a tile at 63.5 um2 and about 1
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1ba5283, after the changes that the placed and routed runs called for (the tile's p normalizer and reset retiming, and the pipelining of the top's kinematics, joint interface, min tree and east clear). A later change to rtl/ needs a reason from a report, a review or a failing test, given in its commit and in the design review table. Two changes have been made since. The geometry range fault is now masked in the cycle of a bank swap, because the gate-level runs of the routed top failed on a one-cycle fault pulse at the first commit. The tile's chain elements read the link registers and the ring through their own one-hot copies of the select and ring index, because the placed tile missed setup by 1.112 ns on the operand selection. Both are listed in the design review under Changes after RTL freeze.
+The RTL is frozen at commit 1ba5283, after the changes that the placed and routed runs called for (the tile's p normalizer and reset retiming, and the pipelining of the top's kinematics, joint interface, min tree and east clear). A later change to rtl/ needs a reason from a report, a review or a failing test, given in its commit and in the design review table. Four changes have been made since. The geometry range fault is now masked in the cycle of a bank swap, because the gate-level runs of the routed top failed on a one-cycle fault pulse at the first commit. The tile's chain elements read the link registers and the ring through their own one-hot copies of the select and ring index, because the placed tile missed setup by 1.112 ns on the operand selection. The clock gates inside the kinematics take the free clock with the kinematics enable folded in, because two gates in series clocked the top's registers 1 ns late. Every clock gate in front of registers with an asynchronous clear is also open during that reset, because a reset asserted from power-up has no edge in simulation and the tile kept stray job bits from a random start. All four are listed in the design review under Changes after RTL freeze.

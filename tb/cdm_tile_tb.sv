@@ -70,6 +70,7 @@ module cdm_tile_tb;
   int    result_base;
   bit    checking;
   bit    in_reset;
+  bit    after_reset;
   longint cycle;
   longint first_word_cycle;
   longint last_result_cycle;
@@ -140,6 +141,11 @@ module cdm_tile_tb;
   task automatic check_result();
     logic [23:0] want;
     quiet_value = {res_link, res_pose, res_clear};
+    if (after_reset) begin
+      fail($sformatf("result link %0d pose %0d clearance %0d for a pair lost in the reset",
+                     res_link, res_pose, $signed(res_clear)));
+      return;
+    end
     if (!checking) begin
       return;
     end
@@ -296,6 +302,22 @@ module cdm_tile_tb;
     end
   endtask
 
+  // Pairs caught by a reset give no result, so the feed stays idle for as
+  // long as the slowest of them could take and any result fails.
+  task automatic check_lost_pairs(input int round);
+    int lost;
+    lost = 2 * obstacle_words - results_seen;
+    $display("tile: reset %0d dropped %0d pairs", round, lost);
+    if (lost <= 0) begin
+      fail($sformatf("reset %0d found no pair in flight", round));
+    end
+    after_reset = 1'b1;
+    repeat (DRAIN_CYCLES) begin
+      clk_edge();
+    end
+    after_reset = 1'b0;
+  endtask
+
   task automatic stream(input int from, input int to);
     for (int index = from; index < to; index++) begin
       send_word(index);
@@ -398,6 +420,7 @@ module cdm_tile_tb;
     results_seen = 0;
     checking = 1'b0;
     in_reset = 1'b1;
+    after_reset = 1'b0;
     cycle = 0;
     obstacle_words = 0;
     kept_links = 0;
@@ -438,6 +461,7 @@ module cdm_tile_tb;
           reset_now(3, "after a random wait");
         end
         $display("tile: reset %0d after %0d words and %0d results", round, cut, results_seen);
+        check_lost_pairs(round);
         restart_counts();
         checking = 1'b1;
       end

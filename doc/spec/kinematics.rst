@@ -284,10 +284,12 @@ that were already written stay in the buffer. ``pose_done`` and
 ``thr_valid`` are cleared by every start.
 
 The unit runs on a clock gated by ``cdm_clock_gate``, enabled while
-``start`` or ``busy`` is high. The outputs hold their values while the clock
-is off. Inside the unit, further gates clock each frame register row, each
-geometry operand word, the CORDIC steps and result, the capsule assembly and
-the thresholds only when they load. Every gate's test enable is
+``start`` or ``busy`` is high or the compute reset is asserted. The outputs
+hold their values while the clock is off. Inside the unit, further gates
+clock each frame register row, each geometry operand word, the CORDIC steps
+and result, the capsule assembly and the thresholds only when they load.
+They take the free clock, and their enable includes the unit's own, so no
+gate stands behind another in the clock tree. Every gate's test enable is
 ``test_mode`` or ``scan_en``.
 
 Geometry bank

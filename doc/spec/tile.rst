@@ -365,6 +365,8 @@ Gate                          Open while
 ``u_gate_distance``           The three squares of D arrive
 ============================  ==================================================
 
-The pin registers and the control counters run on ``clk``. The test enable
-of every gate is ``test_mode | scan_en``, so every gate is open during
-scan shift.
+The pin registers and the control counters run on ``clk``. Every gate is
+also open while the tile's reset is asserted, so that the clears take
+effect at a clock edge too: a reset that is asserted from power-up has no
+edge in simulation. The test enable of every gate is
+``test_mode | scan_en``, so every gate is open during scan shift.

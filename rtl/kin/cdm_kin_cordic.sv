@@ -4,6 +4,8 @@
 // and turned back by the quadrant when the next load starts.
 module cdm_kin_cordic (
   input  logic               clk,
+  input  logic               gate_clk,
+  input  logic               gate_enable,
   input  logic               test_enable,
   input  logic               load,
   input  logic               run,
@@ -93,8 +95,8 @@ module cdm_kin_cordic (
   logic step_clk;
 
   cdm_clock_gate u_step_gate (
-    .clk         (clk),
-    .enable      (load | run),
+    .clk         (gate_clk),
+    .enable      (gate_enable && (load || run)),
     .test_enable (test_enable),
     .gated_clk   (step_clk)
   );
@@ -159,8 +161,8 @@ module cdm_kin_cordic (
   logic output_clk;
 
   cdm_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (capture),
+    .clk         (gate_clk),
+    .enable      (gate_enable && capture),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
   );

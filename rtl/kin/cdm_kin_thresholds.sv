@@ -1,6 +1,8 @@
 // Slow and stop thresholds of the eight links, held until the next start
 module cdm_kin_thresholds (
   input  logic               clk,
+  input  logic               gate_clk,
+  input  logic               gate_enable,
   input  logic               rst_n,
   input  logic               test_enable,
   input  logic               clear,
@@ -44,8 +46,8 @@ module cdm_kin_thresholds (
 
   // links arrive in order 0 to 7, so they shift in from the top
   cdm_clock_gate u_shift_gate (
-    .clk         (clk),
-    .enable      (valid_q),
+    .clk         (gate_clk),
+    .enable      (gate_enable && valid_q),
     .test_enable (test_enable),
     .gated_clk   (shift_clk)
   );

@@ -31,14 +31,21 @@ module cdm_kinematics (
 );
 
   // clock gate
+  // The gates below this one take the free clock and this gate's enable in
+  // their own, rather than its gated clock, to avoid a gate behind a gate:
+  // the clock tree balances every register to the deepest branch, and two
+  // gates in series clocked the whole top about 1 ns late. Like every gate
+  // in front of cleared registers, it is also open during the reset.
   logic gated_clk;
+  logic gate_enable;
   logic test_enable;
 
+  assign gate_enable = start | busy | ~rst_n;
   assign test_enable = test_mode | scan_en;
 
   cdm_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | busy),
+    .enable      (gate_enable),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
@@ -141,8 +148,8 @@ module cdm_kinematics (
     assign word_load = fetch_valid[4] && (fetch_kind_stage[4] == slot);
 
     cdm_clock_gate u_word_gate (
-      .clk         (gated_clk),
-      .enable      (word_load),
+      .clk         (clk),
+      .enable      (gate_enable && word_load),
       .test_enable (test_enable),
       .gated_clk   (word_clk)
     );
@@ -178,6 +185,8 @@ module cdm_kinematics (
 
   cdm_kin_cordic u_cordic (
     .clk         (gated_clk),
+    .gate_clk    (clk),
+    .gate_enable (gate_enable),
     .test_enable (test_enable),
     .load        (cordic_load),
     .run         (cordic_run),
@@ -525,15 +534,15 @@ module cdm_kinematics (
       assign base_origin_write = (set == 0) && base_origin_load[row];
 
       cdm_clock_gate u_rotation_gate (
-        .clk         (gated_clk),
-        .enable      (rotation_write || base_rotation_write),
+        .clk         (clk),
+        .enable      (gate_enable && (rotation_write || base_rotation_write)),
         .test_enable (test_enable),
         .gated_clk   (rotation_clk)
       );
 
       cdm_clock_gate u_origin_gate (
-        .clk         (gated_clk),
-        .enable      (origin_write || base_origin_write),
+        .clk         (clk),
+        .enable      (gate_enable && (origin_write || base_origin_write)),
         .test_enable (test_enable),
         .gated_clk   (origin_clk)
       );
@@ -574,8 +583,8 @@ module cdm_kinematics (
   logic        capsule_clk;
 
   cdm_clock_gate u_capsule_gate (
-    .clk         (gated_clk),
-    .enable      (capsule_stage[5]),
+    .clk         (clk),
+    .enable      (gate_enable && capsule_stage[5]),
     .test_enable (test_enable),
     .gated_clk   (capsule_clk)
   );
@@ -614,6 +623,8 @@ module cdm_kinematics (
   // thresholds
   cdm_kin_thresholds u_thresholds (
     .clk         (gated_clk),
+    .gate_clk    (clk),
+    .gate_enable (gate_enable),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .clear       (start),

@@ -207,6 +207,14 @@ module cdm_tile #(
 
   assign tile_rst_n = test_mode ? rst_n : reset_retimed;
 
+  // Every clock gate is also open while the reset is asserted, so that the
+  // clears take effect at a clock edge as well. A reset that is asserted
+  // from power-up has no edge in simulation, and from a random start the
+  // job chain kept stray valid bits behind its closed gate.
+  logic in_reset;
+
+  assign in_reset = ~tile_rst_n;
+
   // Pin registers
 
   logic         feed_valid_q;
@@ -323,7 +331,7 @@ module cdm_tile #(
 
     cdm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (buffer_tail == entry)),
+      .enable      (in_reset | (push & (buffer_tail == entry))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -413,7 +421,7 @@ module cdm_tile #(
 
   cdm_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (boundary),
+    .enable      (in_reset | boundary),
     .test_enable (test_enable),
     .gated_clk   (boundary_clk)
   );
@@ -475,7 +483,7 @@ module cdm_tile #(
 
   cdm_clock_gate u_gate_datapath (
     .clk         (clk),
-    .enable      (busy),
+    .enable      (in_reset | busy),
     .test_enable (test_enable),
     .gated_clk   (datapath_clk)
   );
@@ -483,7 +491,7 @@ module cdm_tile #(
   for (genvar p = 0; p < II; p++) begin : g_phase
     cdm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (busy & (phase == 3'(p))),
+      .enable      (in_reset | (busy & (phase == 3'(p)))),
       .test_enable (test_enable),
       .gated_clk   (phase_clk[p])
     );
@@ -532,14 +540,14 @@ module cdm_tile #(
 
     cdm_clock_gate u_gate_word (
       .clk         (clk),
-      .enable      (dispatch_link & (head_select == l)),
+      .enable      (in_reset | (dispatch_link & (head_select == l))),
       .test_enable (test_enable),
       .gated_clk   (word_clk)
     );
 
     cdm_clock_gate u_gate_terms (
       .clk         (clk),
-      .enable      (link_late_write & (late_select == l)),
+      .enable      (in_reset | (link_late_write & (late_select == l))),
       .test_enable (test_enable),
       .gated_clk   (terms_clk)
     );
@@ -629,14 +637,14 @@ module cdm_tile #(
 
     cdm_clock_gate u_gate_word (
       .clk         (clk),
-      .enable      (dispatch_pair & ~second_pair & (ring_write == o)),
+      .enable      (in_reset | (dispatch_pair & ~second_pair & (ring_write == o))),
       .test_enable (test_enable),
       .gated_clk   (word_clk)
     );
 
     cdm_clock_gate u_gate_square (
       .clk         (clk),
-      .enable      (square_last & (square_ring == o)),
+      .enable      (in_reset | (square_last & (square_ring == o))),
       .test_enable (test_enable),
       .gated_clk   (square_clk)
     );
@@ -1145,7 +1153,7 @@ module cdm_tile #(
 
       cdm_clock_gate u_gate (
         .clk         (clk),
-        .enable      (busy & PHASES[phase]),
+        .enable      (in_reset | (busy & PHASES[phase])),
         .test_enable (test_enable),
         .gated_clk   (sum_clk)
       );
@@ -1476,8 +1484,8 @@ module cdm_tile #(
 
   cdm_clock_gate u_gate_distance (
     .clk         (clk),
-    .enable      (busy & ((phase == 3'((C7 + 4) % II)) | (phase == 3'((C7 + 5) % II))
-                          | (phase == 3'((C7 + 6) % II)))),
+    .enable      (in_reset | (busy & ((phase == 3'((C7 + 4) % II)) | (phase == 3'((C7 + 5) % II))
+                                      | (phase == 3'((C7 + 6) % II))))),
     .test_enable (test_enable),
     .gated_clk   (distance_clk)
   );

@@ -149,7 +149,7 @@ module cdm_control (
 
   cdm_clock_gate u_applied_gate (
     .clk         (clk),
-    .enable      (apply),
+    .enable      (apply | ~rst_n),
     .test_enable (test_mode | scan_en),
     .gated_clk   (applied_clock)
   );

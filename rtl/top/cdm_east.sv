@@ -76,7 +76,7 @@ module cdm_east (
 
   cdm_clock_gate u_current_gate (
     .clk         (clk),
-    .enable      (current_update | outputs_clear),
+    .enable      (current_update | outputs_clear | ~rst_n),
     .test_enable (test_mode | scan_en),
     .gated_clk   (current_clock)
   );
@@ -105,7 +105,7 @@ module cdm_east (
 
   cdm_clock_gate u_all_gate (
     .clk         (clk),
-    .enable      (all_update | outputs_clear),
+    .enable      (all_update | outputs_clear | ~rst_n),
     .test_enable (test_mode | scan_en),
     .gated_clk   (all_clock)
   );

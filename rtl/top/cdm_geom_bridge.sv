@@ -143,7 +143,7 @@ module cdm_geom_bridge (
 
   cdm_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (finish),
+    .enable      (finish | ~rst_n),
     .test_enable (test_mode | scan_en),
     .gated_clk   (hold_clock)
   );

@@ -91,7 +91,7 @@ module cdm_joint (
 
   cdm_clock_gate u_shadow_gate (
     .clk         (clk),
-    .enable      (launch),
+    .enable      (launch | ~rst_n),
     .test_enable (test_mode | scan_en),
     .gated_clk   (shadow_clock)
   );
