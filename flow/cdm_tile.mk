@@ -33,6 +33,8 @@ cdm_tile_SIGNAL_LAYERS = Metal1 Metal4
 
 # placement
 cdm_tile_PLACE_DENSITY = 0.66
+# cell between each scan input and its chain (see flow/detail_place.tcl)
+cdm_tile_SCAN_INPUT_CELL = sg13g2_dlygate4sd3_1
 
 # clock tree
 # Leaves gather at most 8 sinks within CTS_DIAMETER um, and the trunk gets

@@ -49,9 +49,12 @@ cdm_top_PLACE_DENSITY = 0.60
 cdm_top_CTS_DIAMETER = 150
 # clock nets on Metal4 and Metal5, for the trunk to the tiles
 cdm_top_CLOCK_LAYERS = Metal4 Metal5
-# Median clock arrival at the tile's registers after its pin, at the slow
-# corner, from the routed tile's final report (ns)
-cdm_top_TILE_CLOCK_LATENCY = 2.46
+# Mean clock arrival at the tile's registers after its pin, at the slow
+# corner, from flat timing over both routed levels of run r25 (ns). The
+# tile's own final report gives 2.46 ns, but that counts the driving cell
+# that its constraints put on the clock port (about 0.5 ns), where the top
+# drives the pin from a trunk buffer.
+cdm_top_TILE_CLOCK_LATENCY = 1.72
 cdm_top_CTS_DISTANCE = 200
 
 # Capacitance of the estimates on the top's clock and long signal layers
@@ -93,6 +96,9 @@ cdm_top_DRT_ITERATIONS = 24
 # checks that run beside it
 cdm_top_THREADS = 12
 # clock wires: longest clock wire left by the tree's repair (um)
-cdm_top_CLOCK_MAX_WIRE = 400
+# At 400 um the trunk from the port to the root took seven repeaters and
+# 1.56 ns (run r25); at 800 um the tree stage clocked the top's registers
+# 0.4 ns earlier, and the hclk registers within 0.62 ns against 0.95 ns.
+cdm_top_CLOCK_MAX_WIRE = 800
 # setup repair in the functional mode, test controls held low
 cdm_top_REPAIR_FUNCTIONAL_SETUP = 1

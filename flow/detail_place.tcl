@@ -17,7 +17,15 @@ set_routing_layers -signal Metal2-[lindex $::env(SIGNAL_LAYERS) end]
 # scan port buffers
 # The chains were joined to the scan ports after buffer_ports ran, so a
 # scan port that now meets a flip-flop directly gets its buffer here.
+# Where SCAN_INPUT_CELL is set, scan inputs get that cell instead. With the
+# tile's scan ports beside their chains, the first flip-flops missed hold
+# by up to 0.072 ns (run r23), and repair adds no delay on them, since the
+# flow times them against the functional budget at 136 MHz.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set input_master $buffer_master
+if {[info exists ::env(SCAN_INPUT_CELL)] && $::env(SCAN_INPUT_CELL) ne ""} {
+    set input_master [[ord::get_db] findMaster $::env(SCAN_INPUT_CELL)]
+}
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     if {![string match scan_* $port]} {
@@ -34,7 +42,11 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set name [string map {[ _ ] {}} $port]
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffer [odb::dbInst_create $block $input_master ${name}_buffer]
+    } else {
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    }
     set inner [odb::dbNet_create $block ${name}_buffered]
     if {[$bterm getIoType] eq "INPUT"} {
         foreach iterm $flop_pins {
