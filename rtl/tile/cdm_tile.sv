@@ -210,10 +210,12 @@ module cdm_tile #(
   // Every clock gate is also open while the reset is asserted, so that the
   // clears take effect at a clock edge as well. A reset that is asserted
   // from power-up has no edge in simulation, and from a random start the
-  // job chain kept stray valid bits behind its closed gate.
+  // job chain kept stray valid bits behind its closed gate. The retimed
+  // reset drives the term, because in test mode every gate is open anyway
+  // and the reset pin would otherwise reach the gate enables.
   logic in_reset;
 
-  assign in_reset = ~tile_rst_n;
+  assign in_reset = ~reset_retimed;
 
   // Pin registers
 
