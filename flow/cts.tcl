@@ -93,6 +93,41 @@ if {[info exists ::env(CLOCK_MAX_WIRE)] && $::env(CLOCK_MAX_WIRE) ne ""} {
     repair_clock_nets
 }
 
+# clock fanout
+# The builder left the root buffer of the CORDIC step clock driving 16
+# cluster buffers (run r25), where the Liberty limit of 8 holds on clocks
+# too. Such a buffer's loads are split by x into groups of at most 8, each
+# behind a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= 8 ||
+        ![regexp {^(clkbuf|delaybuf)_} [$driver getName]]} {
+        continue
+    }
+    set loads [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set pins [lmap entry [lrange $loads $first [expr {$first + $size - 1}]] {
+            set iterm [lindex $entry 1]
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+            -buffer_name clock_split -net_name clock_split_net
+    }
+    puts "[$net getName]: [llength $loads] loads split over $groups buffers"
+    incr split
+}
+
 # Each SRAM clock pin joins the input net of the leaf buffer nearest to it
 # in the tree of its own clock, one buffer above the registers there.
 proc tree_buffers {net} {
