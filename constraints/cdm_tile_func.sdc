@@ -49,8 +49,10 @@ set_output_delay {*}$compute -min 0.0 $functional_outputs
 # scan chains
 # Scan ports run straight to the top's pins across up to 2.5 mm, so the
 # tile keeps 1.1 ns a side, enough for one buffer and the first or last
-# flip-flop of a chain.
-set_input_delay {*}$compute -max 6.0 [get_ports scan_in*]
+# flip-flop of a chain. Inputs get 1.6 ns, because each enters through a
+# delay cell that gives its first flip-flop hold margin against a clock
+# that can be 0.18 ns later than the mean.
+set_input_delay {*}$compute -max 5.5 [get_ports scan_in*]
 set_input_delay {*}$compute -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$compute -max 6.0 [get_ports scan_out*]
 set_output_delay {*}$compute -min 0.0 [get_ports scan_out*]
