@@ -21,7 +21,8 @@ set_routing_layers -signal Metal2-[lindex $::env(SIGNAL_LAYERS) end]
 # tile's scan ports beside their chains, the first flip-flops missed hold
 # by up to 0.072 ns (run r23), and repair adds no delay on them, since the
 # flow times them against the functional budget at 136 MHz. The cell is
-# kept from repair, which otherwise sized it down to sg13g2_buf_1.
+# kept from repair, which otherwise sized it down to sg13g2_buf_1, and so
+# gets its supplies here: global_connect passes over such cells.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set input_master $buffer_master
 if {[info exists ::env(SCAN_INPUT_CELL)] && $::env(SCAN_INPUT_CELL) ne ""} {
@@ -61,6 +62,8 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
     if {$input_master ne $buffer_master && [$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm VDD] connect [$block findNet VDD]
+        [$buffer findITerm VSS] connect [$block findNet VSS]
         $buffer setDoNotTouch 1
     }
     set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
