@@ -19,12 +19,52 @@ detailed_route \
 
 # Detailed wires can differ from the guides enough to break an antenna
 # ratio that global routing met. Such nets get diodes, which need the
-# filler cells out of the way, and are routed again.
+# filler cells out of the way. Only the nets that get a diode are routed
+# again, with the SRAM clock nets: a second route of the whole top took
+# 48 minutes and left shorts that the first route had not (run r25).
+proc diode_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
 if {[check_antennas -report_file $reports/11_antenna.rpt] > 0} {
+    set before [diode_names]
     remove_fillers
+    global_route -start_incremental
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    set repaired [dict create]
+    foreach name [diode_names] {
+        if {$name ni $before} {
+            set net [[[$block findInst $name] findITerm A] getNet]
+            dict set repaired [$net getName] $net
+        }
+    }
+    # The router finds no access point on an SRAM clock pin whose net
+    # kept its wires (DRT-1231 on u_link0.u_sram/A_CLK, runs r25 and r28),
+    # so those nets are routed again too.
+    foreach inst [$block getInsts] {
+        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+                    dict set repaired [[$iterm getNet] getName] [$iterm getNet]
+                }
+            }
+        }
+    }
+    dict for {name net} $repaired {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "antenna repair: [dict size $repaired] nets routed again"
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
+    global_route -end_incremental
     detailed_route \
         -output_drc $reports/11_route_drc.rpt \
         -droute_end_iter $::env(DRT_ITERATIONS) \
