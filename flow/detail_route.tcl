@@ -31,11 +31,22 @@ proc diode_names {} {
     }
     return $names
 }
+# The incremental global route stops on any overflow that is left
+# (GRT-0232), as the top's global route stage can keep a few cells of it.
+# Then the first route stands, and its antenna violations are left to the
+# sign-off check; the log says so.
 if {[check_antennas -report_file $reports/11_antenna.rpt] > 0} {
+    write_db $out/11_route_first.odb
     set before [diode_names]
     remove_fillers
-    global_route -start_incremental
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    if {[catch {
+        global_route -start_incremental
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    } message]} {
+        puts "antenna repair stopped: $message; the first route stands"
+        file copy -force $out/11_route_first.odb $out/11_route.odb
+        exit
+    }
     set repaired [dict create]
     foreach name [diode_names] {
         if {$name ni $before} {
@@ -64,7 +75,11 @@ if {[check_antennas -report_file $reports/11_antenna.rpt] > 0} {
     puts "antenna repair: [dict size $repaired] nets routed again"
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
-    global_route -end_incremental
+    if {[catch {global_route -end_incremental} message]} {
+        puts "antenna repair stopped: $message; the first route stands"
+        file copy -force $out/11_route_first.odb $out/11_route.odb
+        exit
+    }
     detailed_route \
         -output_drc $reports/11_route_drc.rpt \
         -droute_end_iter $::env(DRT_ITERATIONS) \
