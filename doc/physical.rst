@@ -62,9 +62,11 @@ Clock tree
 
 The clock tree is built by OpenROAD's tree builder from ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only, with leaf clusters of at most 8 sinks, because the Liberty fanout limit of 8 holds on clock nets too. The builder balances each gated clock net on its own and the latency of the gated nets against the ungated ones. Its own latency report mixes the two corners when both are loaded, so the flow reports the clock arrival at the register pins per corner (flow/clock_report.tcl). Smaller buffers, 60 um leaf clusters and a buffer every 100 um clocked the tile's registers 2.70 to 3.06 ns after its pin at the slow corner, and the two largest buffers with 150 um clusters and 200 um spacing 2.19 to 2.59 ns.
 
-At the top, the tree's repair of long clock wires is told to leave none longer than 400 um (``cdm_top_CLOCK_MAX_WIRE``). With the repair's own bound, run r17 kept a 0.917 pF hclk net whose far leaf buffer took 1.15 ns at the fast corner, so the AHB write data registers behind it were clocked 1.3 ns after the other hclk registers and missed hold at sign-off by 0.86 ns.
+At the top, the tree's repair of long clock wires is told to leave none longer than 800 um (``cdm_top_CLOCK_MAX_WIRE``). With the repair's own bound, run r17 kept a 0.917 pF hclk net whose far leaf buffer took 1.15 ns at the fast corner, so the AHB write data registers behind it were clocked 1.3 ns after the other hclk registers and missed hold at sign-off by 0.86 ns. At 400 um the trunk from the port at the middle of the west edge to the root at the middle of the die took seven repeaters and 1.56 ns (run r25); at 800 um the tree stage clocks the top's registers 0.4 ns earlier. A tree buffer that the builder leaves with more than 8 loads gets them split by x behind buffers of at most 8 (the CORDIC step clock's root buffer had 16).
 
-The builder does not balance the gated subtrees against the ungated tree as they come out after routing. On the routed top of run r25 the top's registers were clocked at a median of 5.055 ns at the slow corner against 4.067 ns estimated at the tree stage, and flat timing over both levels gave an insertion of 6.276 ns and a skew of 2.882 ns. The latest registers are the kinematics' threshold registers, behind the kinematics gate and a second gate inside it, with wire repeaters between them; the trunk from the port at the middle of the west edge to the root at the middle of the die takes 1.56 ns through seven repeaters of the 400 um bound. The estimates that the tree and repair stages work with took the platform's layer capacitances, which are about half the extracted ones on the top's long clock wires (Metal5 0.086 fF/um; the extracted wire capacitance of the long clock nets was 1.6 to 2.6 times the global-route estimate). The top's stages from the tree on now use 0.200 fF/um on Metal4 and Metal5 (``cdm_top_LAYER_CAP``, flow/rc.tcl), with which r25's global routes estimate the top's registers' clock arrival at a median of 4.968 ns against 5.055 ns routed. The other starting points of the next tree are a trunk with fewer and stronger stages, each gate beside the registers that it clocks, and no gate behind another.
+The builder balances every register to the deepest branch of its clock, with delay buffers at the root of the shallower ones. In run r25 the kinematics had gates behind its own gate, so the whole top was clocked for two gates in series: its registers at up to 6.276 ns after routing, against the limit of 4.6 ns through both levels, and a skew of 2.882 ns over both levels. Every gate inside the kinematics now takes the free clock with the unit's enable folded into its own, so no gate stands behind another. The estimates that the tree and repair stages work with took the platform's layer capacitances, which are about half the extracted ones on the top's long clock wires (Metal5 0.086 fF/um; the extracted wire capacitance of the long clock nets was 1.6 to 2.6 times the global-route estimate), so the top's stages from the tree on use 0.200 fF/um on Metal4 and Metal5 (``cdm_top_LAYER_CAP``, flow/rc.tcl). With that, r25's global routes estimate the top's registers at a median of 4.968 ns against 5.055 ns routed.
+
+The top's own tree is then moved later by buffers at its root until the median clock arrival of its registers meets that of the tiles' registers, which are clocked ``cdm_top_TILE_CLOCK_LATENCY`` after their pin. That latency (1.72 ns) comes from flat timing over both routed levels, because the tile's own report counts the driving cell that its constraints put on the clock port. In run r28 the tree stage estimated the top's registers at 3.264 to 3.750 ns and the tiles' pins at 1.812 ns. After routing, flat timing over both levels puts the tiles' registers at 3.401 to 3.885 ns and the top's at 3.266 to 4.190 ns: an insertion of 4.190 ns, within the limit of 4.6 ns, and a skew of 0.924 ns, over the limit of 0.7 ns. The top's routed tree spreads its registers about twice as far as the estimate.
 
 Timing repair
 -------------

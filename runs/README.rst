@@ -242,5 +242,23 @@ Each row is one run of the flow or of a check that decided something. Figures ar
      - 0 (2 after the last reroute)
      -
      - 
+   * - r28
+     - ``cdm_tile``
+     - routed, sign-off (gates open in reset, scan input delay cells)
+     - -0.199
+     - -0.304
+     - +0.051
+     - 0
+     - 0 router violations; drc passes
+     - 955,527
+   * - r28
+     - ``cdm_top``
+     - routed (first detailed route, antenna pass stopped), sign-off (tile of r28)
+     - -0.230
+     - -0.860
+     - -0.137 (passes at the slow corner)
+     - 0 (127 cells after the last reroute)
+     - 24 router violations; drc passes
+     - 687,884 standard cells (layout check), with 636,512 of SRAMs
 
-Records: r01_first_synthesis, r02_first_placement, r03_tile_throughput, r04_first_mutants, r05_floorplan_check, r06_placement, r08_adders, r09_first_routed_tile, r10_tile_margin, r11_top_route, r12_tile_transition, r13_top_two_rows for runs r13 to r16, r17_top_reset_fill_eco, r18_top_clock_wires, r19_tile_read_copies (with r21), r20_top_on_new_tile, r22_top_row_b (with r24), r23_tile_scan_ports, r25_top_routed and r26_top_layer_cap (all .rst in this folder). From r09 on, WNS, TNS and hold are the sign-off command's, on extracted parasitics (hold at the fast corner), and DRC is the kit deck's count in that run. The picture cdm_tile_placed.png is the placed tile of r06 (commit c13777c), cdm_tile_routed.png the routed tile of r23 (the commit that records r23; r21's was committed in 81323a7, r12's in 8b94a01), cdm_top_placed.png the placed top of r25 and cdm_top_routed.png the routed top of r25 (the commit that records r25; r16's placed top was committed in 3e50bb2, r17's routed top in the commit that records r17). Run r07 is the tile's placement by .ci/run on a clean clone of commit c98f402, with the corrected growth: utilization 57.8% and 0 failures of the floorplan check, and all 7 CI steps passed in 24 minutes.
+Records: r01_first_synthesis, r02_first_placement, r03_tile_throughput, r04_first_mutants, r05_floorplan_check, r06_placement, r08_adders, r09_first_routed_tile, r10_tile_margin, r11_top_route, r12_tile_transition, r13_top_two_rows for runs r13 to r16, r17_top_reset_fill_eco, r18_top_clock_wires, r19_tile_read_copies (with r21), r20_top_on_new_tile, r22_top_row_b (with r24), r23_tile_scan_ports, r25_top_routed, r26_top_layer_cap and r28_clock_tree (all .rst in this folder). From r09 on, WNS, TNS and hold are the sign-off command's, on extracted parasitics (hold at the fast corner), and DRC is the kit deck's count in that run. The pictures cdm_tile_placed.png and cdm_tile_routed.png are the placed and routed tile of r28, cdm_top_placed.png and cdm_top_routed.png the placed and routed top of r28 (the commit that records r28; r23's routed tile and r25's top are in the commits that record them, r21's tile in 81323a7, r12's in 8b94a01; r16's placed top was committed in 3e50bb2, r17's routed top in the commit that records r17). Run r07 is the tile's placement by .ci/run on a clean clone of commit c98f402, with the corrected growth: utilization 57.8% and 0 failures of the floorplan check, and all 7 CI steps passed in 24 minutes.

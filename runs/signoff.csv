@@ -1,30 +1,30 @@
 name,figure,value
 cdm_tile,bench_cycles,10400
-cdm_tile,cell_area_um2,952872
-cdm_tile,core_area_um2,1.48186e+06
-cdm_tile,die_area_um2,1.51134e+06
+cdm_tile,cell_area_um2,955527
+cdm_tile,core_area_um2,1.48037e+06
+cdm_tile,die_area_um2,1.50983e+06
 cdm_tile,excepted_endpoints,0
 cdm_tile,exceptions,4
-cdm_tile,hold_slack_ns,-0.072201
+cdm_tile,hold_slack_ns,0.050546
 cdm_tile,period_ns,7.3529
-cdm_tile,power_mw,55.5432
-cdm_tile,setup_slack_ns,-0.329648
-cdm_tile,synth_cells,49365
+cdm_tile,power_mw,55.6618
+cdm_tile,setup_slack_ns,-0.198981
+cdm_tile,synth_cells,49201
 cdm_tile,timed_endpoints,39998
-cdm_tile,wire_length_um,3.14414e+06
+cdm_tile,wire_length_um,3.16276e+06
 cdm_top,bench_all_flags_cycles,10625
 cdm_top,bench_current_flags_cycles,1556
 cdm_top,bench_cycles,42529
-cdm_top,cell_area_um2,699137
-cdm_top,core_area_um2,8.41419e+06
-cdm_top,die_area_um2,8.54721e+06
-cdm_top,excepted_endpoints,1518
+cdm_top,cell_area_um2,687884
+cdm_top,core_area_um2,8.41027e+06
+cdm_top,die_area_um2,8.54324e+06
+cdm_top,excepted_endpoints,1516
 cdm_top,exceptions,14
-cdm_top,hold_slack_ns,-0.753448
+cdm_top,hold_slack_ns,-0.136752
 cdm_top,max_delays_ns,7.3529
 cdm_top,period_ns,7.3529
-cdm_top,power_mw,252.959
-cdm_top,setup_slack_ns,-0.690211
-cdm_top,synth_cells,23518
-cdm_top,timed_endpoints,29497
-cdm_top,wire_length_um,3.90126e+06
+cdm_top,power_mw,252.592
+cdm_top,setup_slack_ns,-0.229779
+cdm_top,synth_cells,23511
+cdm_top,timed_endpoints,29428
+cdm_top,wire_length_um,3.94002e+06
