@@ -166,7 +166,7 @@ the settings of the tree stage above. Its flow, stage by stage:
        cells of many more nets. It was stopped there, and the first
        pass's database, which the stage writes as ``11_route_first.odb``,
        was taken as the stage's result by hand, so that the top reached
-       sign-off within the session. The flow as committed does not do
+       sign-off in the time left. The flow as committed does not do
        this.
 
 The final report of the flow (test controls free, nominal parasitics)
