@@ -98,7 +98,6 @@ if {[info exists ::env(CLOCK_MAX_WIRE)] && $::env(CLOCK_MAX_WIRE) ne ""} {
 # cluster buffers (run r25), where the Liberty limit of 8 holds on clocks
 # too. Such a buffer's loads are split by x into groups of at most 8, each
 # behind a buffer of its own.
-set split 0
 foreach net [$block getNets] {
     set driver ""
     set loads {}
@@ -125,7 +124,6 @@ foreach net [$block getNets] {
             -buffer_name clock_split -net_name clock_split_net
     }
     puts "[$net getName]: [llength $loads] loads split over $groups buffers"
-    incr split
 }
 
 # Each SRAM clock pin joins the input net of the leaf buffer nearest to it

@@ -31,10 +31,16 @@ proc diode_names {} {
     }
     return $names
 }
+
 # The incremental global route stops on any overflow that is left
 # (GRT-0232), as the top's global route stage can keep a few cells of it.
 # Then the first route stands, and its antenna violations are left to the
 # sign-off check; the log says so.
+proc keep_first_route {message} {
+    puts "antenna repair stopped: $message; the first route stands"
+    file copy -force $::out/11_route_first.odb $::out/11_route.odb
+    exit
+}
 if {[check_antennas -report_file $reports/11_antenna.rpt] > 0} {
     write_db $out/11_route_first.odb
     set before [diode_names]
@@ -43,9 +49,7 @@ if {[check_antennas -report_file $reports/11_antenna.rpt] > 0} {
         global_route -start_incremental
         repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
     } message]} {
-        puts "antenna repair stopped: $message; the first route stands"
-        file copy -force $out/11_route_first.odb $out/11_route.odb
-        exit
+        keep_first_route $message
     }
     set repaired [dict create]
     foreach name [diode_names] {
@@ -55,8 +59,8 @@ if {[check_antennas -report_file $reports/11_antenna.rpt] > 0} {
         }
     }
     # The router finds no access point on an SRAM clock pin whose net
-    # kept its wires (DRT-1231 on u_link0.u_sram/A_CLK, runs r25 and r28),
-    # so those nets are routed again too.
+    # kept its wires (DRT-1231 on u_link0.u_sram/A_CLK, in both reroutes
+    # tried on r25's routed top), so those nets are routed again too.
     foreach inst [$block getInsts] {
         if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
             foreach iterm [$inst getITerms] {
@@ -76,9 +80,7 @@ if {[check_antennas -report_file $reports/11_antenna.rpt] > 0} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
     if {[catch {global_route -end_incremental} message]} {
-        puts "antenna repair stopped: $message; the first route stands"
-        file copy -force $out/11_route_first.odb $out/11_route.odb
-        exit
+        keep_first_route $message
     }
     detailed_route \
         -output_drc $reports/11_route_drc.rpt \

@@ -43,8 +43,9 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 driver = "sg13g2_buf_2"
 
-# Scan inputs leave the tile 1.85 ns, for the delay cell in front of each
-# chain's first flip-flop (constraints/cdm_tile_func.sdc).
+# Scan inputs leave the tile 1.6 ns of the cycle after uncertainty, for the
+# delay cell in front of each chain's first flip-flop
+# (constraints/cdm_tile_func.sdc).
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
