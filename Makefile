@@ -44,11 +44,10 @@ cdm_top_VIEW_GDS = build/cdm_tile/final.gds
 
 cdm_tile_PLACE_INPUT = 5_slice.odb
 cdm_top_PLACE_INPUT = 5_sram.odb
-# The final stage reads the routed database. The top's routed ECO
-# (eco-top, 12_eco.odb) is still on trial and not yet in the final stage's
-# path: set cdm_top_FINAL_INPUT = 12_eco.odb to put it there.
-cdm_tile_FINAL_INPUT = 11_route.odb
-cdm_top_FINAL_INPUT = 11_route.odb
+# The final stage reads the routed ECO's database (flow/eco.tcl) on both
+# levels.
+cdm_tile_FINAL_INPUT = 12_eco.odb
+cdm_top_FINAL_INPUT = 12_eco.odb
 
 # Environment of every stage of level $(1)
 level_env = DESIGN=$(1) OUT=build/$(1) THREADS=$(call level_threads,$(1)) SDC="$($(1)_SDC)" \
@@ -64,7 +63,7 @@ level_env = DESIGN=$(1) OUT=build/$(1) THREADS=$(call level_threads,$(1)) SDC="$
 	SIGNAL_LAYERS="$($(1)_SIGNAL_LAYERS)" PLACE_DENSITY="$($(1)_PLACE_DENSITY)" SCAN_INPUT_CELL="$($(1)_SCAN_INPUT_CELL)" TIE_FANOUT="$($(1)_TIE_FANOUT)" \
 	CTS_DIAMETER="$($(1)_CTS_DIAMETER)" CTS_DISTANCE="$($(1)_CTS_DISTANCE)" \
 	SETUP_MARGIN="$($(1)_SETUP_MARGIN)" HOLD_MARGIN="$($(1)_HOLD_MARGIN)" REPAIR_UTILIZATION="$($(1)_REPAIR_UTILIZATION)" CLOCK_LAYERS="$($(1)_CLOCK_LAYERS)" TILE_CLOCK_LATENCY="$($(1)_TILE_CLOCK_LATENCY)" \
-	GRT_ADJUSTMENTS="$($(1)_GRT_ADJUSTMENTS)" GRT_ALLOW_CONGESTION="$($(1)_GRT_ALLOW_CONGESTION)" DRT_ITERATIONS="$($(1)_DRT_ITERATIONS)" ANTENNA_PASS="$($(1)_ANTENNA_PASS)" MAX_TRANSITION="$($(1)_MAX_TRANSITION)" FINAL_INPUT="$($(1)_FINAL_INPUT)" FILL_LAYERS="$($(1)_FILL_LAYERS)" CLOCK_SLEW_SLOW="$($(1)_CLOCK_SLEW_SLOW)" \
+	GRT_ADJUSTMENTS="$($(1)_GRT_ADJUSTMENTS)" GRT_ALLOW_CONGESTION="$($(1)_GRT_ALLOW_CONGESTION)" DRT_ITERATIONS="$($(1)_DRT_ITERATIONS)" ANTENNA_PASS="$($(1)_ANTENNA_PASS)" MAX_TRANSITION="$($(1)_MAX_TRANSITION)" FINAL_INPUT="$($(1)_FINAL_INPUT)" FILL_LAYERS="$($(1)_FILL_LAYERS)" CLOCK_SLEW_SLOW="$($(1)_CLOCK_SLEW_SLOW)" ECO_REPAIR_DESIGN="$($(1)_ECO_REPAIR_DESIGN)" \
 	CLOCK_MAX_WIRE="$($(1)_CLOCK_MAX_WIRE)" BALANCE_GATES="$($(1)_BALANCE_GATES)" REPAIR_FUNCTIONAL_SETUP="$($(1)_REPAIR_FUNCTIONAL_SETUP)" LAYER_CAP="$($(1)_LAYER_CAP)" SYNTH_ARGS="$($(1)_SYNTH_ARGS)" \
 	MACRO_GDS="$(foreach m,$($(1)_MACROS),$(call macro_gds,$(m))) $($(1)_VIEW_GDS)"
 
@@ -79,7 +78,7 @@ $(foreach level,cdm_tile cdm_top, \
 	$(call stamp,$(level),scan,$($(level)_SCAN_CHAINS)) \
 	$(call stamp,$(level),place,$($(level)_SIGNAL_LAYERS) $($(level)_PLACE_DENSITY) $($(level)_SCAN_INPUT_CELL) $($(level)_TIE_FANOUT)) \
 	$(call stamp,$(level),route,$($(level)_DRT_ITERATIONS) $($(level)_ANTENNA_PASS)) \
-	$(call stamp,$(level),eco,$($(level)_CLOCK_SLEW_SLOW)) \
+	$(call stamp,$(level),eco,$($(level)_CLOCK_SLEW_SLOW) $($(level)_ECO_REPAIR_DESIGN)) \
 	$(call stamp,$(level),final,$($(level)_FILL_LAYERS)) \
 	$(call stamp,$(level),cts,$($(level)_CTS_DIAMETER) $($(level)_CTS_DISTANCE) $($(level)_SETUP_MARGIN) $($(level)_HOLD_MARGIN) $($(level)_REPAIR_UTILIZATION) $($(level)_CLOCK_LAYERS) $($(level)_TILE_CLOCK_LATENCY) $($(level)_GRT_ADJUSTMENTS) $($(level)_GRT_ALLOW_CONGESTION) $($(level)_MAX_TRANSITION) $($(level)_CLOCK_MAX_WIRE) $($(level)_BALANCE_GATES) $($(level)_REPAIR_FUNCTIONAL_SETUP) $($(level)_LAYER_CAP)))
 
@@ -90,7 +89,7 @@ run_openroad = mkdir -p build/$(3)/logs && $(call level_env,$(3)) $(4) $(call st
 # The check-flow-, check-floorplan- and early- targets are pattern rules
 # and must stay off the phony list, which make would not search rules for.
 .PHONY: all signoff ci-flow check-floorplan \
-	synth-tile scan-tile floorplan-tile pdn-tile slice-tile place-tile cts-tile route-tile final-tile views-tile \
+	synth-tile scan-tile floorplan-tile pdn-tile slice-tile place-tile cts-tile route-tile eco-tile final-tile views-tile \
 	synth-top scan-top floorplan-top pdn-top place-top cts-top route-top eco-top route-eco-top final-top views-top \
 	clean-tile clean-top
 
@@ -130,6 +129,7 @@ slice-tile: build/cdm_tile/5_slice.odb
 place-tile: build/cdm_tile/8_placed.odb
 cts-tile: build/cdm_tile/9_cts.odb
 route-tile: build/cdm_tile/11_route.odb
+eco-tile: build/cdm_tile/12_eco.odb
 final-tile: build/cdm_tile/final.odb
 views-tile: $(cdm_top_VIEW_LEFS) $(cdm_top_VIEW_LIBS)
 
@@ -212,13 +212,13 @@ build/%/10_groute.odb: build/%/9_cts.odb flow/global_route.tcl flow/sram_routing
 build/%/11_route.odb: build/%/10_groute.odb flow/detail_route.tcl flow/sram_routing.tcl build/%/route.settings
 	$(call run_openroad,flow/detail_route.tcl,11_route,$*)
 
-# The top's routed ECO repairs on the routed wires, which are extracted in
-# a session of their own first.
-build/cdm_top/11_route.spef: build/cdm_top/11_route.odb flow/extract.tcl flow/platform.tcl
-	$(call run_openroad,flow/extract.tcl,11_extract,cdm_top)
+# The routed ECO repairs on the routed wires, which are extracted in a
+# session of their own first, one file a corner.
+build/%/11_route.spef: build/%/11_route.odb flow/extract.tcl flow/spef_corner.tcl flow/platform.tcl
+	$(call run_openroad,flow/extract.tcl,11_extract,$*)
 
-build/cdm_top/12_eco.odb: build/cdm_top/11_route.odb build/cdm_top/11_route.spef flow/eco.tcl flow/sram_routing.tcl flow/rc.tcl flow/platform.tcl build/cdm_top/cts.settings build/cdm_top/route.settings build/cdm_top/eco.settings $(cdm_top_SDC)
-	$(call run_openroad,flow/eco.tcl,12_eco,cdm_top)
+build/%/12_eco.odb: build/%/11_route.odb build/%/11_route.spef flow/eco.tcl flow/detail_route.tcl flow/sram_routing.tcl flow/rc.tcl flow/platform.tcl build/%/cts.settings build/%/route.settings build/%/eco.settings $$($$*_SDC)
+	$(call run_openroad,flow/eco.tcl,12_eco,$*)
 
 # A second routed ECO, also on trial, routes again only the nets at the
 # router's last violations (route-eco-top).

@@ -45,12 +45,18 @@ cdm_tile_CTS_DISTANCE = 200
 cdm_tile_CLOCK_MAX_WIRE = 500
 
 # repair margins over the sign-off uncertainty (ns)
-# The flow times with nominal extracted RC, while sign-off takes 1.12 times
-# the capacitance at the slow corner. The routed tile of run r09 read
-# -0.26 ns in the flow and -0.78 ns at sign-off, so setup is repaired with
-# 0.4 ns to spare.
+# The estimates take sign-off's corner capacitance (flow/rc.tcl), but
+# global routes still read better than the routed wires: in run r30 the
+# tile read -0.019 ns at global route and -0.163 ns on its extracted wires
+# at nominal capacitance. Setup is repaired with 0.4 ns to spare, and the
+# routed ECO (flow/eco.tcl) repairs what the routed wires leave.
 # largest data transition that repair leaves (ns)
 cdm_tile_MAX_TRANSITION = 1.0
+# Routed ECO: a register clock pin slower than this at the slow corner gets
+# a clock buffer beside it, as at the top (flow/cdm_top.mk).
+cdm_tile_CLOCK_SLEW_SLOW = 0.18
+# The routed ECO repairs slew and capacitance too (flow/eco.tcl).
+cdm_tile_ECO_REPAIR_DESIGN = 1
 cdm_tile_SETUP_MARGIN = 0.4
 cdm_tile_HOLD_MARGIN = 0.08
 # Repair stops short of this share of the core in cells (%).

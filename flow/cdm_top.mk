@@ -18,10 +18,15 @@ cdm_top_SCAN_CHAINS = clk 80 93 hclk 94 95
 # The core is sized for the routed cells. In run r28 they grew from 510,882
 # um2 in the scan netlist to 687,884 um2: tie cells 39,561, clock tree
 # 68,245, repair 38,364, hold 20,762, the rest sizing. With one tie cell for
-# eight pins and the SRAM pin registers at their own SRAMs, the growth is
-# taken as 1.25. The die must stay within the outline goal of 9,418,000 um2.
+# eight pins and the SRAM pin registers at their own SRAMs, the growth was
+# taken as 1.25, and in run r30 it was 1.35 (532,791 to 717,648 um2, with
+# 1,492 hold buffers at the tree stage), for 54.2% routed. The repairs now
+# see sign-off's corner capacitance (flow/rc.tcl), and a routed ECO on
+# r30's top added 282 slew and 404 hold buffers and 17 clock buffers, so
+# the growth is taken as 1.38. The die must stay within the outline goal
+# of 9,418,000 um2.
 cdm_top_UTILIZATION = 52
-cdm_top_PLACE_GROWTH = 1.25
+cdm_top_PLACE_GROWTH = 1.38
 cdm_top_CORE_MARGIN = 9.60 11.34
 cdm_top_TILE_CHANNEL = 20
 cdm_top_MACRO_SPACING = 20
@@ -59,9 +64,10 @@ cdm_top_CTS_DIAMETER = 150
 cdm_top_CLOCK_LAYERS = Metal4 Metal5
 # Median clock arrival at the tile's registers after its pin at the slow
 # corner, without a driving cell on the pin, as make tile-clock-latency
-# measures it on the routed tile (1.991 ns for the tile of run r30; 1.72 ns
-# from flat timing of run r25 for the smaller tile before it).
-cdm_top_TILE_CLOCK_LATENCY = 1.99
+# measures it on the routed tile (2.065 ns for the tile of run r31, with
+# sign-off's capacitance at the slow corner; 1.991 ns for the tile of run
+# r30 at nominal capacitance).
+cdm_top_TILE_CLOCK_LATENCY = 2.07
 cdm_top_CTS_DISTANCE = 200
 
 # Capacitance of the estimates on the top's clock and long signal layers
@@ -75,6 +81,8 @@ cdm_top_MAX_TRANSITION = 1.0
 # a clock buffer beside it. The typical corner's bound is 150 ps, and the
 # slow corner's transitions ran about 1.3 times the typical ones in run r16.
 cdm_top_CLOCK_SLEW_SLOW = 0.18
+# The routed ECO repairs timing only (flow/eco.tcl).
+cdm_top_ECO_REPAIR_DESIGN = 0
 cdm_top_SETUP_MARGIN = 0.05
 cdm_top_HOLD_MARGIN = 0.08
 # Repair is not limited by area here: the tool counts the tiles and SRAMs

@@ -24,7 +24,14 @@ set_routing_layers -signal Metal2-[lindex $::env(SIGNAL_LAYERS) end]
 if {$::env(CLOCK_LAYERS) ne ""} {
     lassign $::env(CLOCK_LAYERS) clock_low clock_high
     set_routing_layers -clock $clock_low-$clock_high
-    set_wire_rc -clock -layer $clock_high
+    # Each corner takes its own layer values (flow/rc.tcl). Set without a
+    # corner, the clock wire took the technology file's Metal5: the first
+    # tree stage of run r31 estimated the tiles' pins 1.28 ns after the
+    # port, and 2.11 ns with each corner's values, and its routed top
+    # clocked its registers 0.65 ns later than the estimate (median).
+    foreach corner $corners {
+        set_wire_rc -corner $corner -clock -layer $clock_high
+    }
 }
 
 # SRAM clock pins

@@ -24,17 +24,28 @@ if {$::env(CLOCK_LAYERS) ne ""} {
 source flow/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
-# timing on the extracted wires of the routed database (flow/extract.tcl),
-# shift paths included (flow_test_free); new nets have no parasitics until
-# the final stage extracts them
+# timing on the extracted wires of the routed database, each corner with
+# its own capacitance scale as sign-off times it (flow/extract.tcl), shift
+# paths included (flow_test_free); new nets are estimated (flow/rc.tcl)
+# until the final stage extracts them
 set flow_test_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_max_transition $::env(MAX_TRANSITION) [current_design]
-foreach corner $corners {
-    read_spef -corner $corner $out/11_route.spef
+# Nets that the repairs change lose their extracted parasitics and are
+# estimated from placement; without an estimate they counted as having no
+# wire at all, and on the routed top of run r30 two resized gates seemed to
+# mend 0.46 ns of setup. The extracted files, read after the estimate, stand
+# for every other net. The estimate follows every edit of the database
+# before a repair, or the repair stops (EST-0104).
+proc eco_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner $::corners {
+        read_spef -corner $corner $::out/11_route_$corner.spef
+    }
 }
+eco_parasitics
 
 proc eco_report {stage} {
     puts "eco $stage:"
@@ -73,6 +84,29 @@ foreach inst [$block getInsts] {
 
 # repairs
 remove_fillers
+
+# The changed nets are routed in the router's incremental mode, which
+# follows every edit from here on and counts the wires that stay. A whole
+# global route of the routed tile of run r30 stopped on congestion
+# (GRT-0116), and one of the routed top of run r30 (congestion allowed) gave
+# guides that the detailed router could not meet: 300 violations, 260 of
+# them Metal4 shorts, after ten passes.
+source flow/sram_routing.tcl
+global_route -start_incremental
+eco_parasitics
+
+# Sliced registers (flow/slice.tcl) stand FIRM on their sites, which the
+# legalizer does not move: in the first trial on the routed tile of run
+# r30, 12 of them were upsized in place and overlapped their neighbours.
+# Marked dont_touch, their input pins took no buffer and the repair
+# stopped (RSZ-3006). Each keeps its cell: one that a repair resizes gets
+# its own cell back after the repairs.
+set firm [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        dict set firm $inst [$inst getMaster]
+    }
+}
 
 # Clock pins that a leaf reaches over a long wire
 # The tree builder gathered some registers that stand under distant SRAM
@@ -125,8 +159,16 @@ dict for {net_name pins} $far_pins {
     }
 }
 puts "eco: $split clock buffers beside distant clock pins"
+eco_parasitics
 
-repair_design -slew_margin 20 -cap_margin 20
+# Slew and capacitance repair where ECO_REPAIR_DESIGN is 1. On r30's
+# routed top it resized 371 cells and added 282 buffers against the flow's
+# own transition bound, and the detailed router then took the 2,280 changed
+# nets from 50,812 violations to 973 in eight passes; the top's sign-off
+# electrical item passes without it.
+if {$::env(ECO_REPAIR_DESIGN) eq "1"} {
+    repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)
 # Setup is repaired in the functional mode alone, as sign-off times it:
 # with the test controls free, the scan enable's fanout to the tiles
@@ -134,7 +176,20 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REP
 # repair's effort.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(REPAIR_UTILIZATION)
+# The level's setup margin (SETUP_MARGIN) stands for what legalization and
+# routing add to the repaired paths: in the first trial on the routed tile
+# of run r30 the repair ended at +0.033 ns with no margin, and the extracted
+# result of the same database read -0.342 ns on g_mul[4]'s operand path,
+# whose new buffer and its nets were longer once placed and routed.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(REPAIR_UTILIZATION)
+set restored 0
+dict for {inst master} $firm {
+    if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+puts "eco: $restored of [dict size $firm] firm cells given their own cells back"
 eco_report repaired
 
 # Unchanged cells are locked while the new and resized ones are legalized.
@@ -172,20 +227,37 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 
 # routing of the changed nets
-set congestion_args {}
-if {$::env(GRT_ALLOW_CONGESTION)} {
-    set congestion_args -allow_congestion
-}
-source flow/sram_routing.tcl
-global_route -congestion_iterations 20 -congestion_report_file $reports/12_eco_congestion.rpt {*}$congestion_args
+global_route -end_incremental -congestion_report_file $reports/12_eco_congestion.rpt
 detailed_route \
     -output_drc $reports/12_eco_drc.rpt \
     -droute_end_iter $::env(DRT_ITERATIONS) \
     -verbose 1
+set eco_violations [detailed_route_num_drvs]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
-check_antennas -report_file $reports/12_eco_antenna.rpt
+set antenna_nets [check_antennas -report_file $reports/12_eco_antenna.rpt]
+puts "eco: $eco_violations router violations, $antenna_nets nets over the antenna ratio"
 
 # The new wires are extracted and timed by the final stage.
-write_db $out/12_eco.odb
+if {$antenna_nets == 0 || $::env(ANTENNA_PASS) eq "0"} {
+    write_db $out/12_eco.odb
+    exit
+}
+
+# Rerouted nets can break the antenna rule: on the routed tile of run r30
+# the ECO's route left two nets over the ratio (410 on Metal3). They get
+# the antenna pass of flow/detail_route.tcl, in a session of its own and a
+# folder of its own, which fails the stage when it cannot finish.
+set pass_out $out/12_eco_antenna
+file mkdir $pass_out
+write_db $pass_out/11_route_first.odb
+set ::env(OUT) $pass_out
+set ::env(FIRST_ROUTE_VIOLATIONS) $eco_violations
+set command [list openroad -no_init -exit -threads $::env(THREADS) \
+    -log $out/logs/12_eco_antenna.log flow/detail_route.tcl]
+if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+    puts stderr "eco antenna pass FAILED, see $out/logs/12_eco_antenna.log: $message"
+    exit 1
+}
+file copy -force $pass_out/11_route.odb $out/12_eco.odb

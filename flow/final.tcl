@@ -106,18 +106,27 @@ if {$status && ![file exists $out/final.gds]} {
 }
 
 # parasitics
-# The platform's extraction rules hold one, nominal, corner, so the hand-off
-# SPEF is nominal and the flow's own final report reads it at both corners.
+# The platform's extraction rules hold one, nominal, corner, with the cut
+# resistances of flow/platform.tcl. final.spef is nominal; each corner's
+# file scales its capacitance as sign-off does (flow/spef_corner.tcl), and
+# the flow's own final report and the level's timing views read those.
+foreach {layer ohms} $cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
+source flow/spef_corner.tcl
+foreach corner {slow typ fast} {
+    spef_corner $out/final.spef $out/final_$corner.spef $corner
+}
 
 # timing on the extracted wires
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-    read_spef -corner $corner $out/final.spef
+    read_spef -corner $corner $out/final_$corner.spef
 }
 group_path -name in2reg -from [all_inputs] -to [all_registers]
 group_path -name reg2out -from [all_registers] -to [all_outputs]

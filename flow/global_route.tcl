@@ -29,7 +29,14 @@ set_routing_layers -signal Metal2-$top_layer
 if {$::env(CLOCK_LAYERS) ne ""} {
     lassign $::env(CLOCK_LAYERS) clock_low clock_high
     set_routing_layers -clock $clock_low-$clock_high
-    set_wire_rc -clock -layer $clock_high
+    # Each corner takes its own layer values (flow/rc.tcl). Set without a
+    # corner, the clock wire took the technology file's Metal5: the first
+    # tree stage of run r31 estimated the tiles' pins 1.28 ns after the
+    # port, and 2.11 ns with each corner's values, and its routed top
+    # clocked its registers 0.65 ns later than the estimate (median).
+    foreach corner $corners {
+        set_wire_rc -corner $corner -clock -layer $clock_high
+    }
 }
 
 # layer capacity
@@ -127,7 +134,8 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
 # Antenna repair reroutes incrementally, which stops on any overflow that
 # is left. Where a level may keep some, a stop leaves the violations to the
 # antenna check of the sign-off run, and the log says so.
-if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]} {
+set antenna_stopped [catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]
+if {$antenna_stopped} {
     if {!$::env(GRT_ALLOW_CONGESTION)} {
         error $message
     }
@@ -140,10 +148,13 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-# After the whole-design reroute, antenna repair left the router without
-# routes for the parasitic estimate (EST-0005), so such a level is routed
-# once more, diodes and fillers in place, for the reports and the guides.
-if {$::env(GRT_ALLOW_CONGESTION)} {
+# A stopped antenna repair leaves the router without routes for the
+# parasitic estimate (EST-0005), so the level is then routed once more,
+# diodes and fillers in place, for the reports and the guides. After a
+# finished repair the routes stand: a whole reroute drops the repair's
+# jumpers, and in run r30 the top's repair ended at 0 violations while
+# 178 nets broke the ratio again after that reroute.
+if {$antenna_stopped} {
     global_route -congestion_iterations 20 -congestion_report_file $reports/10_congestion_final.rpt {*}$congestion_args
 }
 # The check comes after that last route: a stopped antenna repair leaves

@@ -20,3 +20,18 @@ foreach corner $corners {
     }
 }
 
+
+# Capacitance of each corner over the nominal extraction. Sign-off extracts
+# the routed wires once with the platform's rules and times the slow corner
+# with 1.12 times that capacitance and the fast corner with 0.88 times (the
+# unit lines of its corner parasitics; its timing help gives the IHP corners
+# as about 11% from nominal). The flow's estimates (flow/rc.tcl) and its
+# corner parasitics (flow/spef_corner.tcl) take the same factors.
+set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Cut resistances in ohms, as the technology LEF gives them and sign-off's
+# extraction sets them. The LEF leaves Via3 and TopVia1 out; they take 20
+# and 4 ohms, ten times the kit's LibreLane values like the other cuts.
+# Without them every Via3 counted as a short. The platform's estimates take
+# a tenth of each.
+set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}

@@ -38,5 +38,6 @@ set views_without_driver 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $out/final.spef
+# the corner's parasitics, scaled as sign-off scales them (flow/final.tcl)
+read_spef $out/final_$corner.spef
 write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib

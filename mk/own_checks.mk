@@ -9,7 +9,7 @@ FLAT_OUT ?= build/own_checks/flat
 
 # Inputs are the netlists and corner parasitics that the sign-off runs wrote
 # (FLAT_FROM=signoff, the default), or with FLAT_FROM=flow the flow's final
-# files, whose single nominal SPEF leaves out the cut resistances. Each
+# netlists and corner parasitics (flow/final.tcl). Each
 # FLAT_* path can also be set alone. The small design in tests/cases/flat_tiny_* passes,
 # and fails with FLAT_SDC=tests/cases/flat_tiny_fast.sdc (setup), with
 # FLAT_TOP_SPEF=tests/cases/flat_tiny_top_unannotated.spef (parasitics) or with
@@ -23,7 +23,7 @@ flat_netlist = build/signoff/$(1)/layout/final.v
 flat_spef = build/signoff/$(1)/parasitics/$(signoff_corner_$(2)).spef
 else
 flat_netlist = build/$(1)/final.v
-flat_spef = build/$(1)/final.spef
+flat_spef = build/$(1)/final_$(2).spef
 endif
 FLAT_TILE_NETLIST ?= $(call flat_netlist,cdm_tile)
 FLAT_TOP_NETLIST ?= $(call flat_netlist,cdm_top)

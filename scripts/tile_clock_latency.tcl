@@ -7,7 +7,7 @@ set views_without_driver 1
 set ::clock_tree_built 1
 read_sdc constraints/cdm_tile_func.sdc
 set_propagated_clock [all_clocks]
-read_spef build/cdm_tile/final.spef
+read_spef build/cdm_tile/final_slow.spef
 
 set arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
