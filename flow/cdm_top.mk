@@ -108,7 +108,8 @@ cdm_top_DRT_ITERATIONS = 24
 # The antenna pass of the detailed route stage is off at the top. On run
 # r30 its second route stalled at 141 violations in its seventh pass, six
 # minutes a pass, after a first route of 1 violation and 217 antenna nets,
-# and was stopped; the antenna nets stay open.
+# and was stopped. The routed ECO runs the same pass on its own result
+# (flow/eco.tcl), where on run r31 it left 2 of 121 antenna nets.
 cdm_top_ANTENNA_PASS = 0
 
 # OpenROAD threads: the top runs alone once the tile is built, and its

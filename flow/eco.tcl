@@ -240,15 +240,19 @@ set antenna_nets [check_antennas -report_file $reports/12_eco_antenna.rpt]
 puts "eco: $eco_violations router violations, $antenna_nets nets over the antenna ratio"
 
 # The new wires are extracted and timed by the final stage.
-if {$antenna_nets == 0 || $::env(ANTENNA_PASS) eq "0"} {
+if {$antenna_nets == 0} {
     write_db $out/12_eco.odb
     exit
 }
 
-# Rerouted nets can break the antenna rule: on the routed tile of run r30
-# the ECO's route left two nets over the ratio (410 on Metal3). They get
-# the antenna pass of flow/detail_route.tcl, in a session of its own and a
-# folder of its own, which fails the stage when it cannot finish.
+# Nets over the antenna ratio get the antenna pass of flow/detail_route.tcl,
+# in a session of its own and a folder of its own, which fails the stage
+# when it cannot finish. Rerouted nets can break the rule: on the routed
+# tile of run r30 the ECO's route left two nets over the ratio (410 on
+# Metal3). The top's route stage leaves its first route's antenna nets
+# (ANTENNA_PASS = 0), and the pass takes them here: on the routed ECO of
+# r31's top it left 2 of 121 in five minutes, with no router violation,
+# where on r30's first route it had stalled.
 set pass_out $out/12_eco_antenna
 file mkdir $pass_out
 write_db $pass_out/11_route_first.odb
