@@ -45,17 +45,17 @@ Stages
    * - Detailed route, with an antenna pass in a session of its own where needed
      - flow/detail_route.tcl
      - 11_route.odb
-   * - Routed ECO, on trial and not in the final stage's path (top only): extraction with the cut resistances in a session of its own, then slew, hold and setup repair, buffers beside clock pins that a leaf reaches over a long wire, and routing of the changed nets
-     - flow/extract.tcl, flow/eco.tcl (``make eco-top``)
-     - 11_route.spef, 12_eco.odb
-   * - Metal fill (the tile on Metal1 to Metal5 only, the top off the tiles), netlist, DEF, GDS, SPEF, timing report and picture
+   * - Routed ECO on both levels (``make eco-tile``, ``make eco-top``; the top repairs timing only): extraction with the cut resistances in a session of its own, one file a corner with sign-off's capacitance scale, then slew, hold and setup repair on those parasitics, buffers beside clock pins that a leaf reaches over a long wire, the changed nets routed in the router's incremental mode, and an antenna pass in a session of its own where rerouted nets break the ratio
+     - flow/extract.tcl, flow/spef_corner.tcl, flow/eco.tcl
+     - 11_route.spef, 11_route_slow.spef, 11_route_fast.spef, 12_eco.odb
+   * - Metal fill (the tile on Metal1 to Metal5 only, the top off the tiles), netlist, DEF, GDS, SPEF nominal and by corner, timing report and picture
      - flow/final.tcl
-     - final.odb, final.v, final.def, final.gds, final.spef
+     - final.odb, final.v, final.def, final.gds, final.spef, final_CORNER.spef
    * - Hand-off views from the final database, one session a corner: the tile's for the top, the top's for the chip (first built on run r17)
      - flow/views.tcl
      - build/cdm_tile/views/, build/cdm_top/views/
 
-The hand-off views are built by ``make handoff`` (flow/handoff.mk) and described in the integration notes. The SPEF is extracted with the platform's rules, which hold a single nominal corner, and without the cut resistances that the sign-off extraction sets; flat timing therefore reads the sign-off runs' corner parasitics. Synthesis keeps the RTL's state encoding (Yosys -nofsm): a state register recoded one-hot with a synchronous reset never left an all-zero power-on value (run r17 record). At the top, synthesis also keeps registers out of the tables that it infers (Yosys -nordff): otherwise it turned the CORDIC's arctangent case into a table with the step register merged into its read port, 17 registers that the sign-off command's rtl comparison could not match to the RTL (run r25 record). Registers with equal inputs are kept apart. Yosys otherwise merged them: one set of pin registers served all four obstacle SRAMs across the band and one set of feed registers all four tiles, and 412 registers of the RTL had no partner in the netlist (run r28). Arrays of registers are therefore mapped to flip-flops before the memory passes, which had widened the feeder's tag pipeline into one word, and every flip-flop is split to single bits and marked to keep until it is a library cell, because width reduction takes equal top bits of a register as a sign extension. ABC maps to the clock period: Yosys hands the delay target to a script of our own only where the script asks for it, and without it ABC had mapped each module for its own least delay, so the tile fell from 49,258 to 45,700 cells once it did (run r30 record). The tile's fill stays on its own layers, and the top takes its fill off the tiles and stops at Metal5, so TopMetal1 between the straps and TopMetal2 are left to the chip, because the top's TopMetal1 straps cross the tiles and the tile's abstract leaves Metal5 and the top metals open. ``make signoff`` builds both levels to GDS and then runs the sign-off command on each level and the project's own scripts, each in turn, and fails at the end if any of them failed.
+The hand-off views are built by ``make handoff`` (flow/handoff.mk) and described in the integration notes. The flow extracts with the platform's rules, which hold a single nominal corner, and with the cut resistances that the sign-off extraction sets, and gives each corner the capacitance scale that sign-off gives it (1.12 at the slow corner, 0.88 at the fast); its estimates before routing take the same scale (see Timing repair). Flat timing reads the sign-off runs' corner parasitics. Synthesis keeps the RTL's state encoding (Yosys -nofsm): a state register recoded one-hot with a synchronous reset never left an all-zero power-on value (run r17 record). At the top, synthesis also keeps registers out of the tables that it infers (Yosys -nordff): otherwise it turned the CORDIC's arctangent case into a table with the step register merged into its read port, 17 registers that the sign-off command's rtl comparison could not match to the RTL (run r25 record). Registers with equal inputs are kept apart. Yosys otherwise merged them: one set of pin registers served all four obstacle SRAMs across the band and one set of feed registers all four tiles, and 412 registers of the RTL had no partner in the netlist (run r28). Arrays of registers are therefore mapped to flip-flops before the memory passes, which had widened the feeder's tag pipeline into one word, and every flip-flop is split to single bits and marked to keep until it is a library cell, because width reduction takes equal top bits of a register as a sign extension. ABC maps to the clock period: Yosys hands the delay target to a script of our own only where the script asks for it, and without it ABC had mapped each module for its own least delay, so the tile fell from 49,258 to 45,700 cells once it did (run r30 record). The tile's fill stays on its own layers, and the top takes its fill off the tiles and stops at Metal5, so TopMetal1 between the straps and TopMetal2 are left to the chip, because the top's TopMetal1 straps cross the tiles and the tile's abstract leaves Metal5 and the top metals open. ``make signoff`` builds both levels to GDS and then runs the sign-off command on each level and the project's own scripts, each in turn, and fails at the end if any of them failed.
 
 Clock tree
 ----------
@@ -68,12 +68,16 @@ The builder balances every register to the deepest branch of its clock, with del
 
 The builder takes a clock gate's clock pin as one more sink and clocks it with the registers, so the registers behind a gate came one gate and one subtree after the free registers of their clock. At the top each gate is moved up its tree, past the delay buffers that the builder put above it, until its registers' median arrival is no later than the free registers' median (``cdm_top_BALANCE_GATES``). On the trial placement of the r29 netlist this took the tree stage's latest register from 4.145 to 4.052 ns and the hold buffers from 1,540 to 1,308.
 
-The top's own tree is then moved later by buffers at its root until the median clock arrival of its registers meets that of the tiles' registers, which are clocked ``cdm_top_TILE_CLOCK_LATENCY`` after their pin. Where the top's tree is the later one, the trunk to the tiles is delayed at its root instead. The latency is measured on the routed tile without a driving cell on its pin (``make tile-clock-latency``, 1.991 ns for the tile of run r30), because the tile's own report counts the driving cell that its constraints put on the clock port. In run r28 the tree stage estimated the top's registers at 3.264 to 3.750 ns and the tiles' pins at 1.812 ns. After routing, flat timing over both levels puts the tiles' registers at 3.401 to 3.885 ns and the top's at 3.266 to 4.190 ns: an insertion of 4.190 ns, within the limit of 4.6 ns, and a skew of 0.924 ns, over the limit of 0.7 ns. The top's routed tree spreads its registers about twice as far as the estimate.
+The top's own tree is then moved later by buffers at its root until the median clock arrival of its registers meets that of the tiles' registers, which are clocked ``cdm_top_TILE_CLOCK_LATENCY`` after their pin. Where the top's tree is the later one, the trunk to the tiles is delayed at its root instead. The latency is measured on the routed tile without a driving cell on its pin (``make tile-clock-latency``, 2.065 ns for the tile of run r31 with sign-off's capacitance at the slow corner, 1.991 ns for the tile of run r30 at nominal capacitance), because the tile's own report counts the driving cell that its constraints put on the clock port. In run r28 the tree stage estimated the top's registers at 3.264 to 3.750 ns and the tiles' pins at 1.812 ns. After routing, flat timing over both levels puts the tiles' registers at 3.401 to 3.885 ns and the top's at 3.266 to 4.190 ns: an insertion of 4.190 ns, within the limit of 4.6 ns, and a skew of 0.924 ns, over the limit of 0.7 ns. The top's routed tree spreads its registers about twice as far as the estimate.
 
 Timing repair
 -------------
 
 The flow leaves ``test_mode`` and ``scan_en`` free, so that hold repair also sees the shift paths. At the top, setup is repaired with both held low, as sign-off times the functional mode (``cdm_top_REPAIR_FUNCTIONAL_SETUP``). With them free, the worst setup paths at global route in run r17 started at ``scan_en`` at 136 MHz (-1.66 ns), paths that only the 50 ns shift mode uses, and took the repair's effort, while hold repair at the same stage stopped after 8 buffers (RSZ-0064).
+
+Sign-off extracts the routed wires once and times the slow corner with 1.12 times their capacitance and the fast corner with 0.88 times. Until run r31 the flow timed both corners at nominal capacitance: the routed tile of run r30 read -0.163 ns of setup in the flow's own final report and -0.689 ns at sign-off. The estimates of the tree and global-route stages (flow/rc.tcl), the routed ECO's parasitics and the final report now take sign-off's scale per corner (``corner_capacitance_scale`` in flow/platform.tcl); on r30's routed tile the ECO's first report read -0.689 ns and -3.273 ns in all, as sign-off did.
+
+The final stage of both levels reads the routed ECO (flow/eco.tcl). It repairs on the extracted wires; the nets that a repair changes are estimated from placement, and setup is repaired with the level's margin (``cdm_tile_SETUP_MARGIN``, 0.4 ns), because legalization and routing lengthen the repaired paths: a first trial on r30's routed tile ended its repair at +0.033 ns with no margin, and the same database read -0.342 ns both in the flow's final report and at sign-off once routed. Sliced registers keep their cells, since the legalizer does not move them: in that trial 12 of them were upsized in place and overlapped their neighbours. The changed nets are routed in the router's incremental mode, which counts the wires that stay: a whole global route of the routed tile stopped on congestion (GRT-0116), and one of the routed top gave guides that the detailed router could not meet (300 violations, 260 of them Metal4 shorts, after ten passes). Rerouted nets that break the antenna rule get the antenna pass of flow/detail_route.tcl in a session of its own.
 
 Outlines
 --------
@@ -104,6 +108,8 @@ Detailed route
 --------------
 
 Where the first route leaves nets over the antenna ratio, the stage writes it out and starts a second OpenROAD session for the antenna pass. In the first route's own session the diode repair also dropped the wires of the nets around each new diode: on r28's first route it took the wires of 2,667 nets, 2,454 of them without a diode, while the pass reported 217 nets routed again, and the second route stood at 755 violations after 33 minutes. In a new session the same repair drops no other wire. The pass holds every placed cell while one iteration of diodes goes in, routes again only the nets with a new diode and the SRAM clock nets, and stops the second route after 16 passes, since the 17th rips up whole regions again. The stage fails with a message when a placed cell moved, another net lost its wires, the incremental global route stopped, or the route ended with more violations than the first. On r28's first route the pass ended at 17 violations and 9 antenna nets in 9 minutes. On r30's first route (0 violations, 217 antenna nets) its second route stood at 141 violations in its seventh pass, six minutes a pass, so the top's pass is off (``cdm_top_ANTENNA_PASS = 0``): the first route is the stage's result, and the stage says so in its log.
+
+Most of the top's antenna nets came from the global route stage itself. Its antenna repair ended at 0 violations on r30 (jumpers for 170 nets, then 77 diodes), and the whole-design reroute that followed, there to give the router routes for its estimate after a stopped repair, dropped the jumpers: 178 nets broke the ratio again. From run r31 the level is routed whole again only after a stopped repair.
 
 Scan
 ----
