@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it. They were given the requirements and the plan only, and reported the faults that they could show with a concrete failing case. A second reading of the plan later added the cases R2-1 to R2-5, and a review of the top's second floorplan (two SRAM rows, after run r11) the cases R3-1 to R3-11, again from the requirements and the plan only. A review of the routed top of run r28 added the cases R4-1 to R4-4, each shown by that run's reports. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A bench run is named as it appears in the sign-off report (``test=NAME``).
+The plan was reviewed before any design work by engineers who had no part in it. They were given the requirements and the plan only, and reported the faults that they could show with a concrete failing case. A second reading of the plan later added the cases R2-1 to R2-5, and a review of the top's second floorplan (two SRAM rows, after run r11) the cases R3-1 to R3-11, again from the requirements and the plan only. A review of the routed top of run r28 added the cases R4-1 to R4-4, each shown by that run's reports, and the reports of run r30 the cases R5-1 to R5-3. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A bench run is named as it appears in the sign-off report (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,21 @@ The plan was reviewed before any design work by engineers who had no part in it.
      - medium
      - The kinematics registers its own copy of ``start`` from the control's ``launch`` (Changes after RTL freeze).
      - The top's slack item of run r29.
+   * - R5-1
+     - The flow timed every corner at nominal capacitance, while sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times. The routed tile of run r30 read -0.163 ns of setup in the flow's own final report and -0.689 ns at sign-off, and the flow's repairs had stopped short of it.
+     - high
+     - The tree and global-route estimates, the routed ECO's parasitics and the final report take sign-off's scale per corner, and the tile's final stage reads a routed ECO that repairs on the extracted wires with the level's setup margin (physical design notes, Timing repair). On r30's routed tile the ECO's first report read -0.689 ns and -3.273 ns in all, as sign-off did.
+     - The tile's slack item of run r31 (+0.156 ns setup, +0.075 ns hold).
+   * - R5-2
+     - The top's global route stage routed the whole level again after its antenna repair had finished, which dropped the repair's jumpers: the repair ended at 0 violations on r30, 178 nets broke the ratio after the reroute and 217 after detailed routing.
+     - medium
+     - The level is routed whole again only after a stopped repair, and the routed ECO gives the nets that detailed routing leaves over the ratio the antenna pass of the detailed route stage (physical design notes, Timing repair).
+     - The top's global route stage of run r31 (0 antenna nets at global route, 112 after detailed routing) and its antenna item (2 nets after the ECO's pass, listed in the pending list).
+   * - R5-3
+     - Set without a corner after the estimates had become per corner, the clock wire estimate took the technology file's Metal5: the top's first tree stage of run r31 estimated the tiles' pins 1.28 ns after the port where each corner's values give 2.11 ns, and the routed top clocked its kinematics registers up to 4.719 ns after the port.
+     - high
+     - The clock wire is set per corner at the tree and global-route stages.
+     - The top's tree stage and flat timing of run r31.
 
 Changes after RTL freeze
 ------------------------

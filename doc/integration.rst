@@ -9,16 +9,16 @@ the block belongs to the chip. The function and the clocking are given in
 the Magdalena-CDM specification, and every port and register in the
 Magdalena-CDM interface document.
 
-Every dimension and layout figure here is from run r30 (the build of commit
-401f8a6), read from its final databases, its views and its hand-off set.
+Every dimension and layout figure here is from run r31 (the build of commit
+14e7c2c), read from its final databases, its views and its hand-off set.
 The timing, clock, drop and power figures come from the sign-off runs of
-r30, from flat timing over both levels of r30 and from our shift simulation
-of r30, and each names its run.
+r31, from flat timing over both levels of r31 and from our shift simulation
+of r31, and each names its run.
 
 Outline and placement
 ---------------------
 
-The outline is 4282.08 x 2139.48 um (9.161 mm2, r30), a whole number of
+The outline is 4313.28 x 2158.38 um (9.310 mm2, r31), a whole number of
 0.48 um steps across and 0.42 um steps up, with its origin at the lower left
 corner. The core lies 9.60 um inside the west and east edges and 11.34 um
 inside the south and north edges. The block is built in orientation R0, with
@@ -29,26 +29,26 @@ two cross in R0 and in any mirror or half turn. A quarter turn would lay the
 straps parallel to the chip's TopMetal2. We have built and checked the
 block in R0 only.
 
-The abstract obstructs Metal1 to Metal5 over the outline (x = 0 to 4282.08
-um, y = 10.71 to 2137.525 um, r30). On TopMetal1 it obstructs the whole
+The abstract obstructs Metal1 to Metal5 over the outline (x = 0 to 4313.28
+um, y = 10.71 to 2147.67 um, r31). On TopMetal1 it obstructs the whole
 outline except each supply strap and its spacing, so the chip's router sees
 only the straps there. TopMetal2 is free. The abstract carries no halo, so
 the chip keeps its own spacing around hard blocks. The pins sit on Metal3 at
 the die edge, so the chip must leave Metal3 access to the west edge at
-y = 1069.74 um (``clk``) and between y = 1637 and 1997 um, and to the east
-edge between y = 1637 and 2050 um (r30).
+y = 1079.40 um (``clk``) and between y = 1637 and 2017 um, and to the east
+edge between y = 1637 and 2044 um (r31).
 
 The block's own keep-outs matter only inside it. Every SRAM keeps at least
-5 um free of rows (5.12 to 7.56 um to the nearest row in r30), and the three
-spaces of 224.96 um between the link SRAMs are hard placement blockages. The
+5 um free of rows (5.12 to 7.56 um to the nearest row in r31), and the three
+spaces of 231.20 um between the link SRAMs are hard placement blockages. The
 tiles stand in a row along the south edge with channels of 19.68 to 20.16 um
 between them. Channel 1, between the obstacle SRAMs of row A and the link
 SRAMs of row B, is set to 50 um and measures 49.04 um between the SRAM edges
 after the rows are snapped to the site grid. Channel 2, between row B and the
-tiles, is 238.14 um high. The reasons are given in the physical design notes,
+tiles, is 257.04 um high. The reasons are given in the physical design notes,
 section Top floorplan.
 
-.. list-table:: Hard macros of run r30, all in R0 and fixed
+.. list-table:: Hard macros of run r31, all in R0 and fixed
    :header-rows: 1
 
    * - Instances
@@ -63,21 +63,21 @@ section Top floorplan.
      - 1003.68 x 1625.40
    * - ``u_link0.u_sram`` to ``u_link3.u_sram`` (row B)
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
-     - 234.72, 1244.16, 2253.60, 3263.04
-     - 1874.88
+     - 240.96, 1256.64, 2272.32, 3288.00
+     - 1893.78
      - 784.48 x 64.36
    * - ``u_geom.u_sram`` (row A)
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 9.60
-     - 2007.18
+     - 2026.08
      - 416.64 x 118.78
    * - ``u_obs0.u_sram`` to ``u_obs3.u_sram`` (row A)
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - 446.40, 1169.28, 1891.68, 2614.56
-     - 1988.28
+     - 2007.18
      - 702.83 x 136.97
 
-The tile's own outline is 1003.68 x 1625.40 um (1,631,381 um2, r30). Its
+The tile's own outline is 1003.68 x 1625.40 um (1,631,381 um2, r31). Its
 200 signal pins stand on Metal4 along its north edge between x = 27.36 and
 1001.28 um, mostly 1.44 um apart, with ``clk`` at x = 502.08 um. Its supply
 pins are horizontal Metal5 straps of 2 um across its core at a pitch of
@@ -97,7 +97,7 @@ the north end of the edge, except ``clk``. The scan ports of tiles 0 and 1
 are on the west edge and those of tiles 2 and 3 on the east edge, next to
 the tiles that they serve.
 
-.. list-table:: Signal pins of run r30
+.. list-table:: Signal pins of run r31
    :header-rows: 1
 
    * - Edge
@@ -111,75 +111,75 @@ the tiles that they serve.
      - Metal3
      -
      - 1
-     - 1069.74
+     - 1079.40
    * - West
      - ``rst_n``, ``hresetn``
      - Metal3
      - 0.84 um grid
      - 2
-     - 1656.48 to 1659.00
+     - 1662.36 to 1671.60
    * - West
      - ``test_mode``, ``scan_en``
      - Metal3
      - 0.84 um grid
      - 2
-     - 1652.28 to 1720.32
+     - 1672.44 to 1713.60
    * - West
      - ``joint_valid``, ``joint_data[31:0]``, ``joint_tick``, ``joint_ready``
      - Metal3
      - 0.84 um grid
      - 35
-     - 1650.60 to 1965.60
+     - 1655.64 to 1982.40
    * - West
      - ``ahb_*`` (63 inputs, 34 outputs)
      - Metal3
      - 0.84 um grid
      - 97
-     - 1659.84 to 1995.00
+     - 1718.64 to 2015.16
    * - West
      - ``hclk``
      - Metal3
      -
      - 1
-     - 1989.12
+     - 1946.28
    * - West
      - ``scan_in[39:0]``, ``scan_out[39:0]`` (tiles 0 and 1)
      - Metal3
      - 0.84 um grid
      - 80
-     - 1637.16 to 1719.48
+     - 1637.16 to 1714.44
    * - West
      - ``scan_in[95:80]``, ``scan_out[95:80]`` (the top's own chains)
      - Metal3
      - 0.84 um grid
      - 32
-     - 1926.96 to 1996.68
+     - 1947.12 to 2016.00
    * - East
      - ``east_cur_*``
      - Metal3
      - 0.84 um grid
      - 145
-     - 1658.16 to 2048.76
+     - 1654.80 to 2042.88
    * - East
      - ``east_all_*``
      - Metal3
      - 0.84 um grid
      - 145
-     - 1654.80 to 2049.60
+     - 1652.28 to 2043.72
    * - East
      - ``east_fault[3:0]``
      - Metal3
      - 0.84 um grid
      - 4
-     - 1746.36 to 1780.80
+     - 1708.56 to 1896.72
    * - East
      - ``scan_in[79:40]``, ``scan_out[79:40]`` (tiles 2 and 3)
      - Metal3
      - 0.84 um grid
      - 80
-     - 1637.16 to 1889.16
+     - 1637.16 to 1909.32
 
-That is 250 pins on the west edge and 374 on the east edge (r30).
+That is 250 pins on the west edge and 374 on the east edge (r31).
 
 Power
 -----
@@ -190,7 +190,7 @@ outline (flow/pdn_top.tcl). The TopMetal1 straps are the block's supply
 pins, and they also land directly on the tiles' Metal5 straps, which are the
 tiles' supply pins (the physical design notes, section Tile floorplan).
 
-.. list-table:: TopMetal1 supply straps of run r30
+.. list-table:: TopMetal1 supply straps of run r31
    :header-rows: 1
 
    * - Net
@@ -200,17 +200,17 @@ tiles' supply pins (the physical design notes, section Tile floorplan).
      - First strap, centre x
      - y extent
    * - VDD
-     - 56
+     - 57
      - 2.2 um
      - 75.6 um
      - 61.0 um
-     - 11.12 to 2128.36 um
+     - 11.12 to 2147.67 um
    * - VSS
      - 57
      - 2.2 um
      - 75.6 um
      - 23.2 um
-     - 10.71 to 2128.77 um
+     - 10.71 to 2147.26 um
 
 VDD and VSS straps alternate 37.8 um apart. The chip feeds them from its
 own TopMetal2 straps, which cross the block from west to east, with TopVia2
@@ -226,7 +226,7 @@ specification, section Floorplan). The sign-off command solves each level at
 the workload's power at the typical corner, with ideal supplies on the
 level's pins, and ``make ir-sum`` adds the two levels.
 
-.. list-table:: Static drop, run r30
+.. list-table:: Static drop, run r31
    :header-rows: 1
 
    * - Rail
@@ -235,30 +235,31 @@ level's pins, and ``make ir-sum`` adds the two levels.
      - Sum
      - Limit
    * - VDD
-     - 0.150%
-     - 0.135%
-     - 0.285%
+     - 0.165%
+     - 0.122%
+     - 0.287%
      - 3%
    * - VSS
-     - 0.134%
-     - 0.184%
-     - 0.318%
+     - 0.136%
+     - 0.120%
+     - 0.256%
      - 3%
 
-Each level's figure is its worst point, 1.8 mV (VDD) and 1.6 mV (VSS) in
-the tile and 1.62 mV and 2.21 mV at the top, so the sums are 3.42 mV and
-3.81 mV of the 1.2 V supply (run r30). The block takes 249.3 mW in the
-workload at the typical corner (run r30), each tile counted at its own
-run's 54.33 mW. The drop in the chip's grid down to the straps, and along a
-strap between the chip's vias, is outside these figures. A chip that holds
-the whole path from its supply to the cells to 3% a rail can give its own
-grid up to 2.71% on VDD and 2.68% on VSS (run r30).
+Each level's figure is its worst point, 1.98 mV (VDD) and 1.64 mV (VSS) in
+the tile and 1.46 mV and 1.44 mV at the top, so the sums are 3.45 mV and
+3.08 mV of the 1.2 V supply (run r31). The top's run counts each tile with
+the power of the tile's own run, 54.80 mW in the workload at the typical
+corner, and the block takes 251.55 mW (run r31). The drop in the chip's grid
+down to the straps, and along a strap between the chip's vias, is outside
+these figures. On these figures a chip that holds the whole path from its
+supply to the cells to 3% a rail could give its own grid up to 2.71% on VDD
+and 2.74% on VSS (run r31).
 
 The top fills only Metal1 to Metal5 (``cdm_top_FILL_LAYERS``), and takes its
 fill off the tiles' outlines, where each tile brings its own. The final
-database of r30 holds 147,107 fill shapes of the top (Metal1 7,679, Metal2
-31,145, Metal3 23,981, Metal4 50,993, Metal5 33,309), none of them over a
-tile, and none on TopMetal1 or TopMetal2. The top's GDS of r30 agrees: its
+database of r31 holds 169,179 fill shapes of the top (Metal1 7,679, Metal2
+36,751, Metal3 28,308, Metal4 57,885, Metal5 38,556), none of them over a
+tile, and none on TopMetal1 or TopMetal2. The top's GDS of r31 agrees: its
 fill datatype carries the top's shapes plus four times the tile's (Metal2 to
 Metal5, the tile has no Metal1 fill), and it holds no fill on TopMetal1 and
 no shape at all on TopMetal2. TopMetal1 between the straps and TopMetal2
@@ -270,16 +271,16 @@ Clocks
 
 ``clk`` (136 MHz, 7.3529 ns) enters at the middle of the west edge. A
 balanced trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 takes it to the four
-tiles' pins, which it reaches at 1.733 to 1.836 ns at the slow corner
-(flat timing, run r30), and the top's own tree is balanced against the
+tiles' pins, which it reaches at 1.719 to 1.833 ns at the slow corner
+(flat timing, run r31), and the top's own tree is balanced against the
 tiles' registers (the physical design notes, section Clock tree). Inside the
-tile of r30 the registers are clocked at a median of 1.991 ns after the
+tile of r31 the registers are clocked at a median of 2.065 ns after the
 tile's pin at the slow corner, measured without a driving cell (``make
 tile-clock-latency``).
 Flat timing over both routed levels with the sign-off parasitics (``make
 flat-timing``) gives the clock arrival after the pin below.
 
-.. list-table:: Arrival of ``clk`` after the pin, flat timing of run r30 (ns)
+.. list-table:: Arrival of ``clk`` after the pin, flat timing of run r31 (ns)
    :header-rows: 1
 
    * - Corner
@@ -289,42 +290,42 @@ flat-timing``) gives the clock arrival after the pin below.
      - Mean, all registers
      - Skew
    * - Slow
-     - 3.428 to 4.122
-     - 3.409 to 4.021
-     - 3.464 to 3.810
-     - 3.745
-     - 0.713
+     - 3.400 to 4.516
+     - 3.492 to 4.051
+     - 3.409 to 3.582
+     - 3.756
+     - 1.116
    * - Typical
-     - 2.202 to 2.716
-     - 2.218 to 2.630
-     - 2.224 to 2.489
-     - 2.448
-     - 0.514
+     - 2.181 to 3.009
+     - 2.294 to 2.667
+     - 2.181 to 2.322
+     - 2.467
+     - 0.827
    * - Fast
-     - 1.522 to 1.899
-     - 1.544 to 1.822
-     - 1.535 to 1.748
-     - 1.697
-     - 0.378
+     - 1.506 to 2.122
+     - 1.593 to 1.855
+     - 1.502 to 1.623
+     - 1.716
+     - 0.616
 
-The insertion through both levels is 4.122 ns at the slow corner (run
-r30), against its limit of 4.6 ns, and the skew over both levels is
-0.713 ns (run r30), which misses 0.7 ns by 13 ps. The latest register is one
-of the top's, and the earliest is in ``u_tile2``. These figures include the
+The insertion through both levels is 4.516 ns at the slow corner (run
+r31), against its limit of 4.6 ns, and the skew over both levels is
+1.116 ns (run r31), which misses 0.7 ns by 416 ps. Both the latest and the
+earliest register are the top's own. These figures include the
 ``sg13g2_buf_2`` that the constraints put on every input, ``clk`` included.
-Flat timing of r30 does not report the arrival at the pin itself, so the
+Flat timing of r31 does not report the arrival at the pin itself, so the
 share of that driving cell was not measured. The chip's own driver at the
 pin takes its place.
 
 The port budgets count from the mean clock arrival at the block's
 registers. The sign-off command takes that mean over the top's own
-registers, and it is 3.758, 2.430 and 1.679 ns at the slow, typical and
-fast corners (run r30). Every port register lies within 0.209 ns of it at
-the slow corner (limit 0.5 ns, run r30). The hand-off SDC files write the
+registers, and it is 3.752, 2.437 and 1.692 ns at the slow, typical and
+fast corners (run r31). Every port register lies within 0.380 ns of it at
+the slow corner (limit 0.5 ns, run r31). The hand-off SDC files write the
 arrival at the register nearest that mean into their port delays. At the
 slow corner of
-r30 that register is ``u_joint.rates[97]``, clocked 3.80 ns after the
-``clk`` pin with the input's driving cell (3.611 ns early and 3.991 ns late
+r31 that register is ``u_feeder.obstacle_fault``, clocked 3.79 ns after the
+``clk`` pin with the input's driving cell (3.605 ns early and 3.984 ns late
 with the 5% derates). The limit of 4.6 ns is the insertion that the
 safety MCU and the encoder interface are matched to (the specification,
 section Clocking and resets). The chip balances the MCU against the block by
@@ -332,30 +333,31 @@ clocking the MCU's registers on the joint and east interfaces at the block's
 mean arrival, that is the arrival at the ``clk`` pin plus the mean above. An
 offset between the two moves into the budgets. An MCU clocked late takes it
 from the joint inputs' 2.9 ns and from hold at the east outputs, which have
-at least 0.101 ns of output hold slack at the fast corner against a smallest
-external delay of 0 ns. That is the worst output of the block in run r30
-(``scan_out[93]``), and the sign-off run gives no figure for the east
-outputs alone. An MCU clocked early takes it from the outputs' 3.7 ns and
-from hold at the joint inputs.
+at least 0.402 ns of output hold slack at the fast corner against a smallest
+external delay of 0 ns (``east_all_dist[33]``, run r31). The worst output of
+the block in run r31 is ``scan_out[95]`` on ``hclk``, with 0.184 ns. An MCU
+clocked early takes it from the outputs' 3.7 ns and from hold at the joint
+inputs.
 
 The Liberty views carry the insertion in their arcs, so the chip's timing
 with propagated clocks shows any offset directly. For example, in the slow
-hand-off view of r30 ``joint_tick`` may arrive up to 2.031 ns after the
-capturing edge at the ``clk`` pin and must be held 2.142 ns after it, and
-``east_cur_valid`` switches 3.857 ns after the edge into 1 fF, because the
+hand-off view of r31 ``joint_tick`` may arrive up to 1.809 ns after the
+capturing edge at the ``clk`` pin and must be held 1.917 ns after it, and
+``east_cur_valid`` switches 4.653 ns after the edge into 1 fF, because the
 registers behind both pins are clocked that much after the pin.
 
 ``hclk`` (50 MHz, 20 ns) enters on the west edge and clocks only the AHB
 slave, the fabric side of the crossings and port A of the four obstacle
 SRAMs. It is asynchronous to ``clk``, and every crossing is synchronized
 inside the block, so the chip needs no phase relation between the two. Its
-mean arrival at the block's registers is 2.503, 1.626 and 1.122 ns at the
-slow, typical and fast corners (run r30), and the AHB budgets count from it,
+mean arrival at the block's registers is 2.272, 1.483 and 1.029 ns at the
+slow, typical and fast corners (run r31), and the AHB budgets count from it,
 so the fabric's AHB master is balanced against that mean in the same way. The
-slow hand-off SDC of r30 counts them from ``u_ahb.bridge_data[22]``,
-clocked 2.54 ns after the ``hclk`` pin (2.411 ns early and 2.664 ns late).
-Its port registers lie within 0.417 ns of that mean at the slow corner
-(run r30), against the limit of 0.6 ns.
+slow hand-off SDC of r31 counts them from ``u_obs1.write_data_pin[18]``,
+clocked 2.33 ns after the ``hclk`` pin (2.211 ns early and 2.443 ns late).
+Its port registers lie within 0.6085 ns of that mean at the slow corner
+(run r31), which misses the limit of 0.6 ns by 8.5 ps on 7 of its 524 port
+registers. The farthest is ``u_ahb.readback_copy[21]``, clocked at 2.881 ns.
 
 In the shift mode both clocks run at 50 ns.
 
@@ -491,7 +493,7 @@ and the tester drives ``scan_in`` and samples ``scan_out`` 10 ns after the
 edge of the chain's clock. In the functional mode both controls must be held
 low.
 
-.. list-table:: Scan chains of run r30
+.. list-table:: Scan chains of run r31
    :header-rows: 1
 
    * - Chains
@@ -515,13 +517,13 @@ low.
      - ``hclk``
      - 292 to 293
 
-The longest chain holds 383 flip-flops (r30), so a load takes 383 shift
+The longest chain holds 383 flip-flops (r31), so a load takes 383 shift
 cycles, or 19.2 us at 50 ns. The chains are stitched by location in every
 build, so their order changes with the layout. build/cdm_top/scan_chains.csv
 and build/cdm_tile/scan_chains.csv give each chain's clock, length and first
 and last flip-flop, and the netlist gives the order. Our shift simulation
 of the routed levels passes all 96 chains of the top and all 20 chains of
-the tile (run r30).
+the tile (run r31).
 
 A high ``test_mode`` also opens every clock gate and bypasses both reset
 synchronizers, so that scan controls the resets (the interface document,
@@ -542,7 +544,7 @@ Views
 from their final databases, with OpenROAD at 4 threads
 (``HANDOFF_THREADS``), and lists every file in handoff/MANIFEST.csv with its
 size, SHA-256, run and commit. The run is named on the command line (``make
-handoff RUN=r30``), and the commit is the checkout's. The tile's views serve
+handoff RUN=r31``), and the commit is the checkout's. The tile's views serve
 a chip flow that reads the top's netlist, which instantiates ``u_tile0`` to
 ``u_tile3`` and the SRAM macros. The SRAMs' views come from the PDK.
 
@@ -610,26 +612,26 @@ driving cell, which the model would otherwise add to every arc. The SRAMs
 inside are timed at the PDK's corners, whose fast corner is 1.32 V at
 -55 C.
 
-.. list-table:: ``clk`` clock tree path in the hand-off Liberty of run r30 (ns)
+.. list-table:: ``clk`` clock tree path in the hand-off Liberty of run r31 (ns)
    :header-rows: 1
 
    * - Corner
      - ``cdm_top``
      - ``cdm_tile``
    * - Slow
-     - 3.107 to 3.846
-     - 1.664 to 2.181
+     - 3.127 to 4.308
+     - 1.747 to 2.222
    * - Typical
-     - 2.001 to 2.549
-     - 1.051 to 1.387
+     - 2.003 to 2.870
+     - 1.121 to 1.429
    * - Fast
-     - 1.384 to 1.761
-     - 0.721 to 0.930
+     - 1.386 to 1.990
+     - 0.752 to 0.966
 
 Because the views leave out the driving cell and use the hand-off
 extraction, these differ from the flat figures in section Clocks, which are
 the ones held to the 4.6 ns limit. The tile's slow path spans its earliest
-to its latest register, so it brackets the 1.991 ns median of ``make
+to its latest register, so it brackets the 2.065 ns median of ``make
 tile-clock-latency``.
 
 Rebuilding
@@ -645,7 +647,7 @@ make. build/ may be a link to a folder outside the checkout.
 
    make final-tile views-tile    # tile to GDS, then its LEF and Liberty
    make final-top views-top      # top to GDS on the tile's views
-   make handoff RUN=r30          # hand-off set of both levels into build/handoff/
+   make handoff RUN=r31          # hand-off set of both levels into build/handoff/
    make handoff-views            # LEF and Liberty into views/cdm_tile and views/cdm_top
    make signoff                  # both levels, the sign-off command and our own checks
 
@@ -655,22 +657,20 @@ because the results repeat exactly only at the same count. Every stage
 writes a checkpoint under build/cdm_tile/ or build/cdm_top/, and a changed
 setting reruns only the stages that read it (the physical design notes,
 section Stages). The top's global and detailed route take most of its run
-time. The top's detailed route stage runs without its antenna pass
-(``cdm_top_ANTENNA_PASS`` is 0), because on r30 the pass's second route
-stalled at 141 violations, so the top's antenna nets stay open.
+time. The route stage's own antenna pass stays off at the top
+(``cdm_top_ANTENNA_PASS`` is 0), because on r30 its second route stalled
+at 141 violations. The routed ECO runs that pass on its result instead
+(flow/eco.tcl), which on r31 left 2 of 121 antenna nets.
 ``make signoff`` takes hours. ``bash .ci/run`` runs the function checks of
 both levels and the tile's flow through placement.
 
 Open items
 ----------
 
-The sign-off command ends ``SIGNOFF FAIL`` on both levels in run r30. The
-tile passes 25 checks and leaves slack open. Its size and clocks checks
-fail only because their rows in signoff/pending no longer covered a miss.
-The top passes 23 checks and leaves antenna, slack, clocks and levels open,
-and its routing, lvs and electrical checks fail for the same reason. None of
-those five rows is in signoff/pending now. Every open item of run r30 is
-listed below and in signoff/pending.
+The sign-off command ends ``SIGNOFF PASS`` on the tile in run r31 (29
+checks passed). The top's run ends ``SIGNOFF OPEN``: it passes 28 checks,
+drc, lvs and levels among them, and leaves slack, clocks and antenna open.
+Every open item of run r31 is listed below and in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -680,108 +680,81 @@ listed below and in signoff/pending.
      - Figure
      - Limit
      - Run
-   * - Tile timing (``cdm_tile:slack``)
-     - Setup -0.689 ns at the slow corner on 28 endpoints (-3.27 ns in all),
-       ``g_read[0].g_axis[2].g_link_d.u_entry/stages[1]`` into the operand
-       register ``g_mul[4].u_mul/op_b_reg[1]``. Hold passes at every corner
-       (+0.058 ns). ABC maps to the full clock period, which leaves no room
-       for the wires on the operand selection. A synthesis target of 6.2 ns
-       gives 46,904 cells (synthesis only, not placed)
-     - Slack not negative
-     - r30
    * - Top timing (``cdm_top:slack``)
-     - Setup -0.571 ns at the slow corner on 18 endpoints (-4.892 ns in
-       all), ``u_kin.addend_b[0]`` into
-       ``u_kin.g_set[1].g_row[0].rotation_q[31]`` in the kinematics sums.
-       Hold -0.021 ns at the slow, -0.129 ns at the typical and -0.156 ns at
-       the fast corner (2, 13 and 58 endpoints), ``u_bridge.cycle_count[7]``
-       into the scan data input of ``u_kin.link_addr[3]``, in both modes
+     - Hold -0.013 ns at the fast corner on 3 endpoints (-0.028 ns in all),
+       ``u_kin.partial_carry[22]`` into the scan data input of
+       ``u_kin.u_round_a.whole[9]``, in both modes. Setup passes (+0.070
+       ns). The routed ECO repaired these paths to +0.080 ns on its
+       estimate, and its new wires took the rest
      - Slack not negative
-     - r30
+     - r31
    * - Top clocks (``cdm_top:clocks``)
-     - Clock slew 271.89 ps at the typical corner on 21 pins
-       (``u_kin.capsule_shift[59]``), in both modes. The port skew of both
-       clocks passes
-     - 150 ps
-     - r30
+     - ``hclk`` port skew 0.6085 ns at the slow corner, on 7 of 524 port
+       registers behind one late leaf (``u_ahb.readback_copy[21]`` at
+       2.881 ns against a mean of 2.272 ns). Clock slew passes
+     - 0.6 ns
+     - r31
    * - Top antennas (``cdm_top:antenna``)
-     - 217 nets over the ratio of 200 (worst 335.30 on Metal3 at
-       ``_20861_/A2``), as left by the first route. The antenna pass is off
-       (``cdm_top_ANTENNA_PASS`` is 0) because its second route stalled at
-       141 violations in its seventh pass
+     - 2 nets over the ratio of 200 (585.12 and 283.97, both on Metal3), as
+       left by the routed ECO's antenna pass, which took the 121 nets of the
+       ECO's route to 2
      - None
-     - r30
+     - r31
    * - Flat timing (``flat_timing``)
-     - Setup -0.689 ns at the slow corner on the tile's own path. Hold
-       -0.021 ns at the slow (-0.022 ns in the shift mode), -0.129 ns at the
-       typical and -0.156 ns at the fast corner, on the top's scan data
-       input path
+     - Hold -0.013 ns at the fast corner in both modes, on the top's own
+       path above. Setup passes at every corner (+0.072 ns slow), hold at
+       the slow and typical corners
      - Slack not negative
-     - r30
+     - r31
    * - Clock over both levels (``clock_insertion``)
-     - Insertion 4.122 ns at the slow corner, met. Skew 0.713 ns, 13 ps
-       over, with the tiles' registers at 3.409 to 4.021 ns, the top's at
-       3.428 to 4.122 ns and the SRAM clock pins at 3.464 to 3.810 ns
+     - Insertion 4.516 ns at the slow corner, met. Skew 1.116 ns, with the
+       tiles' registers at 3.492 to 4.051 ns, the top's at 3.400 to
+       4.516 ns and the SRAM clock pins at 3.409 to 3.582 ns
      - 4.6 ns, 0.7 ns
-     - r30
-   * - Top utilization (``utilization_top``)
-     - 54.2% routed (717,648 um2 of cells and 636,512 um2 of SRAMs over
-       2,498,138 um2 of core outside the tiles). The routed cells grew 1.35
-       times from the scan netlist against the 1.25 that the core was sized
-       for, with 1,492 hold buffers from the tree stage, most on the SRAM
-       inputs
-     - 52%, within 2 points
-     - r30
-   * - Top levels (``cdm_top:levels``)
-     - The tile's own run ends FAIL and leaves slack open (setup
-       -0.689 ns)
-     - Tile passes
-     - r30
+     - r31
    * - Top Liberty (``liberty_top``)
      - ``make check-liberty``: the tile's three views pass. The top's fail
-       at every corner, because 57 of its 80 tile scan inputs have no arc in
-       the written Liberty and the recovery arc of ``rst_n`` reads 0.147 ns
-       (slow) and 0.135 ns (typical) below flat timing. The cause is not
-       found
+       at every corner, because 19 arcs of 10 tile scan inputs are in flat
+       timing and not in the written Liberty, and the recovery arc of
+       ``rst_n`` reads 0.209 ns (slow), 0.123 ns (typical) and 0.108 ns
+       (fast) below flat timing. The cause is not found
      - Worst arcs within 1% or 5 ps of flat timing
-     - r30
+     - r31
    * - Top mutant (``mutant:top:29``)
      - The branch of an EVENTS write (offset 2) stuck at 1 survives
        (rtl/top/cdm_ahb_slave.sv line 154). It only loads BRIDGE_COUNT into
        ``u_ahb.bridge_kind``, which every bridge transfer loads anew before
-       reading it. The top's run catches 29 of 30 mutants and 17 of 20 in
-       the control draw
+       reading it
      - 26 of 30, 14 of 20
-     - r30
+     - r31
    * - Top mutant (``mutant:top:97``)
      - The feeder's ``srst_n`` stuck at 1 survives in the control draw
        (rtl/top/cdm_feeder.sv line 202). The stale ``feed_valid`` can only
        come on the edge that releases the reset, while the tiles are still
        held in their own reset
      - 26 of 30, 14 of 20
-     - r30
+     - r31
    * - Top mutant (``mutant:top:102``)
      - ``result_fire`` stuck at 0 for ``res_pose_q`` survives in the control
        draw (rtl/tile/cdm_tile.sv line 258). The top uses the pose index
        only to pick the current-pose minimum, which it takes before any
        later pose's result reaches the min tree
      - 26 of 30, 14 of 20
-     - r30
+     - r31
    * - Top mutant (``mutant:top:103``)
      - A tile's ``busy`` stuck at 1 survives in the control draw
        (rtl/tile/cdm_tile.sv line 456). It only holds the datapath and phase
        clock gates open, and every step register is written before it is
        read
      - 26 of 30, 14 of 20
-     - r30
-   * - Tile mutant (``mutant:tile:107``)
+     - r31
+   * - Tile mutant (``mutant:tile:108``)
      - ``ctrl_valid[3]`` without its reset survives in the control draw
-       (rtl/tile/cdm_tile.sv line 431, listed as survivor 108 by the tile's
-       run). The first clock edge in any reset loads it from the reset
-       ``ctrl_valid[2]`` before an output can show it. The tile's run
-       catches 30 of 30 and 19 of 20 in the control draw
+       (rtl/tile/cdm_tile.sv line 431). The first clock edge in any reset
+       loads it from the reset ``ctrl_valid[2]`` before an output can show
+       it. The tile's run passes its mutants check with it
      - 26 of 30, 14 of 20
-     - r30
+     - r31
 
-The top's drc check passes in run r30 with density not checked. The top of
-r30 carries no fill on TopMetal1 or TopMetal2 (section Power).
+The top's drc check passes in run r31 with density not checked. The top of
+r31 carries no fill on TopMetal1 or TopMetal2 (section Power).

@@ -45,7 +45,7 @@ Stages
    * - Detailed route, with an antenna pass in a session of its own where needed
      - flow/detail_route.tcl
      - 11_route.odb
-   * - Routed ECO on both levels (``make eco-tile``, ``make eco-top``; the top repairs timing only): extraction with the cut resistances in a session of its own, one file a corner with sign-off's capacitance scale, then slew, hold and setup repair on those parasitics, buffers beside clock pins that a leaf reaches over a long wire, the changed nets routed in the router's incremental mode, and an antenna pass in a session of its own where rerouted nets break the ratio
+   * - Routed ECO on both levels (``make eco-tile``, ``make eco-top``; the top repairs timing only): extraction with the cut resistances in a session of its own, one file a corner with sign-off's capacitance scale, then slew, hold and setup repair on those parasitics, buffers beside clock pins that a leaf reaches over a long wire, the changed nets routed in the router's incremental mode, and the antenna pass of the detailed route stage, in a session of its own, where nets are left over the antenna ratio
      - flow/extract.tcl, flow/spef_corner.tcl, flow/eco.tcl
      - 11_route.spef, 11_route_slow.spef, 11_route_fast.spef, 12_eco.odb
    * - Metal fill (the tile on Metal1 to Metal5 only, the top off the tiles), netlist, DEF, GDS, SPEF nominal and by corner, timing report and picture
@@ -77,14 +77,14 @@ The flow leaves ``test_mode`` and ``scan_en`` free, so that hold repair also see
 
 Sign-off extracts the routed wires once and times the slow corner with 1.12 times their capacitance and the fast corner with 0.88 times. Until run r31 the flow timed both corners at nominal capacitance: the routed tile of run r30 read -0.163 ns of setup in the flow's own final report and -0.689 ns at sign-off. The estimates of the tree and global-route stages (flow/rc.tcl), the routed ECO's parasitics and the final report now take sign-off's scale per corner (``corner_capacitance_scale`` in flow/platform.tcl); on r30's routed tile the ECO's first report read -0.689 ns and -3.273 ns in all, as sign-off did.
 
-The final stage of both levels reads the routed ECO (flow/eco.tcl). It repairs on the extracted wires; the nets that a repair changes are estimated from placement, and setup is repaired with the level's margin (``cdm_tile_SETUP_MARGIN``, 0.4 ns), because legalization and routing lengthen the repaired paths: a first trial on r30's routed tile ended its repair at +0.033 ns with no margin, and the same database read -0.342 ns both in the flow's final report and at sign-off once routed. Sliced registers keep their cells, since the legalizer does not move them: in that trial 12 of them were upsized in place and overlapped their neighbours. The changed nets are routed in the router's incremental mode, which counts the wires that stay: a whole global route of the routed tile stopped on congestion (GRT-0116), and one of the routed top gave guides that the detailed router could not meet (300 violations, 260 of them Metal4 shorts, after ten passes). Rerouted nets that break the antenna rule get the antenna pass of flow/detail_route.tcl in a session of its own.
+The final stage of both levels reads the routed ECO (flow/eco.tcl). It repairs on the extracted wires; the nets that a repair changes are estimated from placement, and setup is repaired with the level's margin (``cdm_tile_SETUP_MARGIN``, 0.4 ns), because legalization and routing lengthen the repaired paths: a first trial on r30's routed tile ended its repair at +0.033 ns with no margin, and the same database read -0.342 ns both in the flow's final report and at sign-off once routed. The top repairs timing only (``cdm_top_ECO_REPAIR_DESIGN = 0``): with slew repair too, a trial on r30's top routed 2,280 nets again and the detailed router still had 973 violations after eight passes, while the top's sign-off electrical item passes without it. Sliced registers keep their cells, since the legalizer does not move them: in that trial 12 of them were upsized in place and overlapped their neighbours. The changed nets are routed in the router's incremental mode, which counts the wires that stay: a whole global route of the routed tile stopped on congestion (GRT-0116), and one of the routed top gave guides that the detailed router could not meet (300 violations, 260 of them Metal4 shorts, after ten passes). Nets left over the antenna ratio get the antenna pass of flow/detail_route.tcl in a session of its own: on the tile the one or two nets that the ECO's route breaks, on the top also the first route's, since the route stage's own pass is off there. On r31's top the pass took 121 antenna nets to 2 in five minutes with no router violation, where on r30's first route it had stalled.
 
 Outlines
 --------
 
-The outlines are derived from the measured cell areas, not from the plan's estimate. Each core is sized for its routed cells: the growth from the scan netlist to the routed database is applied when the core is sized, so that the routed utilization lands on its target. In run r28 the tile grew from 804,617 to 955,527 um2 (clock tree 82,595, repair 56,384, hold 6,009, antenna diodes 408) and the top from 510,882 to 687,884 um2 (tie cells 39,561, clock tree 68,245, repair 38,364, hold 20,762). The top's tie cells were one for each reset pin of a register without reset; a tie cell now serves up to eight pins (``cdm_top_TIE_FANOUT``). The growth is 1.18 for the tile and 1.25 for the top. Both dies must stay within the specification's outline goals, 1,681,000 um2 for the tile and 9,418,000 um2 for the top. The utilization of the tile is its standard-cell area over its core (target 58%). The utilization of the top is its standard-cell area plus the SRAM area over the core less the four tile footprints (target 52%). ``scripts/check_floorplan.tcl`` measures both on the placed database.
+The outlines are derived from the measured cell areas, not from the plan's estimate. Each core is sized for its routed cells: the growth from the scan netlist to the routed database is applied when the core is sized, so that the routed utilization lands on its target. In run r28 the tile grew from 804,617 to 955,527 um2 (clock tree 82,595, repair 56,384, hold 6,009, antenna diodes 408) and the top from 510,882 to 687,884 um2 (tie cells 39,561, clock tree 68,245, repair 38,364, hold 20,762). The top's tie cells were one for each reset pin of a register without reset; a tie cell now serves up to eight pins (``cdm_top_TIE_FANOUT``). The growth is 1.18 for the tile and 1.38 for the top. In run r30 the top grew 1.35 times (532,791 to 717,648 um2, with 1,492 hold buffers at the tree stage) and routed at 54.2%; with 1.38 it routes at 52.3% in run r31, its routed ECO included. Both dies must stay within the specification's outline goals, 1,681,000 um2 for the tile and 9,418,000 um2 for the top. The utilization of the tile is its standard-cell area over its core (target 58%). The utilization of the top is its standard-cell area plus the SRAM area over the core less the four tile footprints (target 52%). ``scripts/check_floorplan.tcl`` measures both, and holds utilization to its target on the routed database.
 
-The top's die is twice as wide as high. Four tiles and three channels of 20 um span its core, so the tile's width is fixed by the top's width, and the tile's height then follows from its area. The tile of run r30 is 1003.68 x 1625.40 um (1,631,381 um2), and the top's outline follows it. The band above the tiles is about 500 um high, far less than the plan's, because the tile is far larger than planned (see the first synthesis record in runs/). The band holds two SRAM rows and the top's logic at about 60% density in its channels.
+The top's die is twice as wide as high. Four tiles and three channels of 20 um span its core, so the tile's width is fixed by the top's width, and the tile's height then follows from its area. The tile of runs r30 and r31 is 1003.68 x 1625.40 um (1,631,381 um2), and the top's outline follows it (4313.28 x 2158.38 um in run r31). The band above the tiles is about 500 um high, far less than the plan's, because the tile is far larger than planned (see the first synthesis record in runs/). The band holds two SRAM rows and the top's logic at about 60% density in its channels.
 
 Tile floorplan
 --------------

@@ -1,30 +1,30 @@
 name,figure,value
 cdm_tile,bench_cycles,10400
-cdm_tile,cell_area_um2,930381
+cdm_tile,cell_area_um2,945994
 cdm_tile,core_area_um2,1.60075e+06
 cdm_tile,die_area_um2,1.63138e+06
 cdm_tile,excepted_endpoints,0
 cdm_tile,exceptions,4
-cdm_tile,hold_slack_ns,0.057566
+cdm_tile,hold_slack_ns,0.075475
 cdm_tile,period_ns,7.3529
-cdm_tile,power_mw,54.3276
-cdm_tile,setup_slack_ns,-0.689289
+cdm_tile,power_mw,54.7998
+cdm_tile,setup_slack_ns,0.156271
 cdm_tile,synth_cells,46200
 cdm_tile,timed_endpoints,40226
-cdm_tile,wire_length_um,3.03929e+06
+cdm_tile,wire_length_um,3.05136e+06
 cdm_top,bench_all_flags_cycles,10625
 cdm_top,bench_current_flags_cycles,1556
 cdm_top,bench_cycles,42529
-cdm_top,cell_area_um2,717648
-cdm_top,core_area_um2,9.02366e+06
-cdm_top,die_area_um2,9.16142e+06
-cdm_top,excepted_endpoints,1522
+cdm_top,cell_area_um2,748159
+cdm_top,core_area_um2,9.17087e+06
+cdm_top,die_area_um2,9.3097e+06
+cdm_top,excepted_endpoints,1526
 cdm_top,exceptions,14
-cdm_top,hold_slack_ns,-0.155729
+cdm_top,hold_slack_ns,-0.013302
 cdm_top,max_delays_ns,7.3529
 cdm_top,period_ns,7.3529
-cdm_top,power_mw,249.343
-cdm_top,setup_slack_ns,-0.570969
+cdm_top,power_mw,251.551
+cdm_top,setup_slack_ns,0.06964
 cdm_top,synth_cells,23416
-cdm_top,timed_endpoints,31059
-cdm_top,wire_length_um,4.0315e+06
+cdm_top,timed_endpoints,31061
+cdm_top,wire_length_um,3.96011e+06
