@@ -83,6 +83,18 @@ cdm_top_MAX_TRANSITION = 1.0
 cdm_top_CLOCK_SLEW_SLOW = 0.18
 # The routed ECO repairs timing only (flow/eco.tcl).
 cdm_top_ECO_REPAIR_DESIGN = 0
+# Window after the mean clock arrival of each clock's port registers that
+# the routed ECO aims at (ns), against sign-off's port skew limits of 0.6 ns
+# (hclk) and 0.5 ns (clk). The flow's arrivals carry the clock ports'
+# driving cells of the SDC and read about 0.04 ns more skew than sign-off's
+# (run r31: 0.650 against 0.6085 ns for hclk).
+cdm_top_PORT_SKEW_TARGET = hclk 0.5 clk 0.4
+# The top's ECO runs twice. On run r31 the first round left hold -0.013 ns
+# at the fast corner, where its estimate read +0.080 ns: a clock buffer that
+# it put beside distant clock pins came out 0.08 ns later once routed. The
+# second round repairs on the first round's extracted wires, where the
+# estimate is needed only for its own few new nets, so its margin is small.
+cdm_top_ECO2_HOLD_MARGIN = 0.03
 cdm_top_SETUP_MARGIN = 0.05
 cdm_top_HOLD_MARGIN = 0.08
 # Repair is not limited by area here: the tool counts the tiles and SRAMs

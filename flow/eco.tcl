@@ -9,9 +9,16 @@
 # as drawn: existing cells keep their place, new and resized cells are
 # legalized around them, and the nets whose pins changed or moved lose
 # their wires and are routed again.
+#
+# ECO_INPUT names the routed database and its extracted corner parasitics
+# (11_route: 11_route.odb and 11_route_<corner>.spef, from flow/extract.tcl)
+# and ECO_OUTPUT the result (12_eco.odb). A second round reads the first
+# round's result, extracted in the same way.
 set out $::env(OUT)
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "11_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "12_eco"}]
 source flow/platform.tcl
-read_db $out/11_route.odb
+read_db $out/$eco_input.odb
 set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
@@ -42,7 +49,7 @@ set_max_transition $::env(MAX_TRANSITION) [current_design]
 proc eco_parasitics {} {
     estimate_parasitics -placement
     foreach corner $::corners {
-        read_spef -corner $corner $::out/11_route_$corner.spef
+        read_spef -corner $corner $::out/${::eco_input}_$corner.spef
     }
 }
 eco_parasitics
@@ -161,6 +168,120 @@ dict for {net_name pins} $far_pins {
 puts "eco: $split clock buffers beside distant clock pins"
 eco_parasitics
 
+# Registers on port paths, clocked late
+# Sign-off holds the registers on port paths of each clock within a window
+# after their mean clock arrival (the port skew), at every corner. On the
+# routed top of run r31, 7 of 524 hclk port registers were 0.6085 ns after
+# the mean at the slow corner, against 0.6 ns: the AHB read-back registers
+# at the end of a long branch, behind leaf buffers of 8 scattered loads.
+# PORT_SKEW_TARGET gives, for each clock, the window that the flow aims at
+# (below sign-off's limit); a port register later than that gets the
+# strongest buffer as its leaf driver. On r31's extracted top, the
+# strongest buffer on the latest leaf took its registers 42 ps earlier.
+# The port paths are found in the functional mode, as sign-off times them,
+# from every input and to every output but the clocks, resets and test
+# ports.
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {$name ni {rst_n hresetn test_mode scan_en} && ![string match scan_in* $name]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set registers [dict create]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} {
+            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+        set pin [get_property $path startpoint]
+        if {![get_property $pin is_port]} {
+            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    return [dict keys $registers]
+}
+# Clock arrival of each port register at the slow corner, by clock:
+# {clock {{arrival register} ...}}
+proc port_arrivals {registers} {
+    set arrivals [dict create]
+    foreach name $registers {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin eq "" || [llength [get_property $pin clocks]] == 0} {
+            continue
+        }
+        set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+        dict lappend arrivals $clock [list [get_property $pin arrival_max_rise] $name]
+    }
+    return $arrivals
+}
+proc port_skew_report {arrivals} {
+    dict for {clock list} $arrivals {
+        set sum 0
+        foreach entry $list {
+            set sum [expr {$sum + [lindex $entry 0]}]
+        }
+        set mean [expr {$sum / [llength $list]}]
+        set latest [lindex [lsort -real -index 0 -decreasing $list] 0]
+        puts [format "eco: %s port registers %d, mean %.3f ns, latest %.3f ns (%s), skew %.3f ns" \
+            $clock [llength $list] $mean {*}$latest [expr {[lindex $latest 0] - $mean}]]
+    }
+}
+set upsized 0
+if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set ports [port_registers]
+    set arrivals [port_arrivals $ports]
+    port_skew_report $arrivals
+    set strongest [[ord::get_db] findMaster sg13g2_buf_16]
+    dict for {clock list} $arrivals {
+        if {![dict exists $::env(PORT_SKEW_TARGET) $clock]} {
+            continue
+        }
+        set sum 0
+        foreach entry $list {
+            set sum [expr {$sum + [lindex $entry 0]}]
+        }
+        set bound [expr {$sum / [llength $list] + [dict get $::env(PORT_SKEW_TARGET) $clock]}]
+        foreach entry $list {
+            lassign $entry arrival name
+            if {$arrival <= $bound} {
+                continue
+            }
+            set driver [sta::sta_to_db_inst [get_cells -of_objects \
+                [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]]]
+            if {[[$driver getMaster] getName] eq "sg13g2_buf_8"} {
+                $driver swapMaster $strongest
+                incr upsized
+                puts "eco: $clock leaf [$driver getName] made sg13g2_buf_16 for $name at [format %.3f $arrival] ns"
+            }
+        }
+    }
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+    if {$upsized > 0} {
+        eco_parasitics
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+        port_skew_report [port_arrivals $ports]
+        unset_case_analysis [get_ports test_mode]
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+puts "eco: $upsized leaf buffers of late port registers made stronger"
+
 # Slew and capacitance repair where ECO_REPAIR_DESIGN is 1. On r30's
 # routed top it resized 371 cells and added 282 buffers against the flow's
 # own transition bound, and the detailed router then took the 2,280 changed
@@ -227,21 +348,21 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 
 # routing of the changed nets
-global_route -end_incremental -congestion_report_file $reports/12_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 detailed_route \
-    -output_drc $reports/12_eco_drc.rpt \
+    -output_drc $reports/${eco_output}_drc.rpt \
     -droute_end_iter $::env(DRT_ITERATIONS) \
     -verbose 1
 set eco_violations [detailed_route_num_drvs]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
-set antenna_nets [check_antennas -report_file $reports/12_eco_antenna.rpt]
+set antenna_nets [check_antennas -report_file $reports/${eco_output}_antenna.rpt]
 puts "eco: $eco_violations router violations, $antenna_nets nets over the antenna ratio"
 
 # The new wires are extracted and timed by the final stage.
 if {$antenna_nets == 0} {
-    write_db $out/12_eco.odb
+    write_db $out/$eco_output.odb
     exit
 }
 
@@ -253,15 +374,15 @@ if {$antenna_nets == 0} {
 # (ANTENNA_PASS = 0), and the pass takes them here: on the routed ECO of
 # r31's top it left 2 of 121 in five minutes, with no router violation,
 # where on r30's first route it had stalled.
-set pass_out $out/12_eco_antenna
+set pass_out $out/${eco_output}_antenna
 file mkdir $pass_out
 write_db $pass_out/11_route_first.odb
 set ::env(OUT) $pass_out
 set ::env(FIRST_ROUTE_VIOLATIONS) $eco_violations
 set command [list openroad -no_init -exit -threads $::env(THREADS) \
-    -log $out/logs/12_eco_antenna.log flow/detail_route.tcl]
+    -log $out/logs/${eco_output}_antenna.log flow/detail_route.tcl]
 if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
-    puts stderr "eco antenna pass FAILED, see $out/logs/12_eco_antenna.log: $message"
+    puts stderr "eco antenna pass FAILED, see $out/logs/${eco_output}_antenna.log: $message"
     exit 1
 }
-file copy -force $pass_out/11_route.odb $out/12_eco.odb
+file copy -force $pass_out/11_route.odb $out/$eco_output.odb
