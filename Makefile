@@ -64,7 +64,7 @@ level_env = DESIGN=$(1) OUT=build/$(1) THREADS=$(call level_threads,$(1)) SDC="$
 	CTS_DIAMETER="$($(1)_CTS_DIAMETER)" CTS_DISTANCE="$($(1)_CTS_DISTANCE)" \
 	SETUP_MARGIN="$($(1)_SETUP_MARGIN)" HOLD_MARGIN="$($(1)_HOLD_MARGIN)" REPAIR_UTILIZATION="$($(1)_REPAIR_UTILIZATION)" CLOCK_LAYERS="$($(1)_CLOCK_LAYERS)" TILE_CLOCK_LATENCY="$($(1)_TILE_CLOCK_LATENCY)" \
 	GRT_ADJUSTMENTS="$($(1)_GRT_ADJUSTMENTS)" GRT_ALLOW_CONGESTION="$($(1)_GRT_ALLOW_CONGESTION)" DRT_ITERATIONS="$($(1)_DRT_ITERATIONS)" ANTENNA_PASS="$($(1)_ANTENNA_PASS)" MAX_TRANSITION="$($(1)_MAX_TRANSITION)" FINAL_INPUT="$($(1)_FINAL_INPUT)" FILL_LAYERS="$($(1)_FILL_LAYERS)" CLOCK_SLEW_SLOW="$($(1)_CLOCK_SLEW_SLOW)" ECO_REPAIR_DESIGN="$($(1)_ECO_REPAIR_DESIGN)" \
-	PORT_SKEW_TARGET="$($(1)_PORT_SKEW_TARGET)" CLOCK_MAX_WIRE="$($(1)_CLOCK_MAX_WIRE)" BALANCE_GATES="$($(1)_BALANCE_GATES)" REPAIR_FUNCTIONAL_SETUP="$($(1)_REPAIR_FUNCTIONAL_SETUP)" LAYER_CAP="$($(1)_LAYER_CAP)" SYNTH_ARGS="$($(1)_SYNTH_ARGS)" \
+	CLOCK_MAX_WIRE="$($(1)_CLOCK_MAX_WIRE)" BALANCE_GATES="$($(1)_BALANCE_GATES)" REPAIR_FUNCTIONAL_SETUP="$($(1)_REPAIR_FUNCTIONAL_SETUP)" LAYER_CAP="$($(1)_LAYER_CAP)" SYNTH_ARGS="$($(1)_SYNTH_ARGS)" \
 	MACRO_GDS="$(foreach m,$($(1)_MACROS),$(call macro_gds,$(m))) $($(1)_VIEW_GDS)"
 
 # The settings of each stage go into a stamp file that changes only when
@@ -78,8 +78,8 @@ $(foreach level,cdm_tile cdm_top, \
 	$(call stamp,$(level),scan,$($(level)_SCAN_CHAINS)) \
 	$(call stamp,$(level),place,$($(level)_SIGNAL_LAYERS) $($(level)_PLACE_DENSITY) $($(level)_SCAN_INPUT_CELL) $($(level)_TIE_FANOUT)) \
 	$(call stamp,$(level),route,$($(level)_DRT_ITERATIONS) $($(level)_ANTENNA_PASS)) \
-	$(call stamp,$(level),eco,$($(level)_CLOCK_SLEW_SLOW) $($(level)_ECO_REPAIR_DESIGN) $($(level)_PORT_SKEW_TARGET)) \
-	$(call stamp,$(level),eco2,$($(level)_ECO2_HOLD_MARGIN)) \
+	$(call stamp,$(level),eco,$($(level)_CLOCK_SLEW_SLOW) $($(level)_ECO_REPAIR_DESIGN)) \
+	$(call stamp,$(level),eco2,$($(level)_ECO2_HOLD_MARGIN) $($(level)_PORT_SKEW_TARGET)) \
 	$(call stamp,$(level),final,$($(level)_FILL_LAYERS)) \
 	$(call stamp,$(level),cts,$($(level)_CTS_DIAMETER) $($(level)_CTS_DISTANCE) $($(level)_SETUP_MARGIN) $($(level)_HOLD_MARGIN) $($(level)_REPAIR_UTILIZATION) $($(level)_CLOCK_LAYERS) $($(level)_TILE_CLOCK_LATENCY) $($(level)_GRT_ADJUSTMENTS) $($(level)_GRT_ALLOW_CONGESTION) $($(level)_MAX_TRANSITION) $($(level)_CLOCK_MAX_WIRE) $($(level)_BALANCE_GATES) $($(level)_REPAIR_FUNCTIONAL_SETUP) $($(level)_LAYER_CAP)))
 
@@ -222,12 +222,13 @@ build/%/12_eco.odb: build/%/11_route.odb build/%/11_route.spef flow/eco.tcl flow
 	$(call run_openroad,flow/eco.tcl,12_eco,$*)
 
 # A second round of the routed ECO, on the first round's extracted wires,
-# with its own hold margin (<level>_ECO2_HOLD_MARGIN)
+# with its own hold margin (<level>_ECO2_HOLD_MARGIN) and the port skew
+# repair (<level>_PORT_SKEW_TARGET)
 build/%/12_eco.spef: build/%/12_eco.odb flow/extract.tcl flow/spef_corner.tcl flow/platform.tcl
 	$(call run_openroad,flow/extract.tcl,12_extract,$*,EXTRACT_INPUT=12_eco)
 
 build/%/13_eco.odb: build/%/12_eco.odb build/%/12_eco.spef flow/eco.tcl flow/detail_route.tcl flow/sram_routing.tcl flow/rc.tcl flow/platform.tcl build/%/cts.settings build/%/route.settings build/%/eco.settings build/%/eco2.settings $$($$*_SDC)
-	$(call run_openroad,flow/eco.tcl,13_eco,$*,ECO_INPUT=12_eco ECO_OUTPUT=13_eco HOLD_MARGIN=$($*_ECO2_HOLD_MARGIN))
+	$(call run_openroad,flow/eco.tcl,13_eco,$*,ECO_INPUT=12_eco ECO_OUTPUT=13_eco HOLD_MARGIN=$($*_ECO2_HOLD_MARGIN) PORT_SKEW_TARGET="$($*_PORT_SKEW_TARGET)")
 
 # A second routed ECO, also on trial, routes again only the nets at the
 # router's last violations (route-eco-top).

@@ -84,7 +84,7 @@ cdm_top_CLOCK_SLEW_SLOW = 0.18
 # The routed ECO repairs timing only (flow/eco.tcl).
 cdm_top_ECO_REPAIR_DESIGN = 0
 # Window after the mean clock arrival of each clock's port registers that
-# the routed ECO aims at (ns), against sign-off's port skew limits of 0.6 ns
+# the routed ECO's second round aims at (ns), against sign-off's port skew limits of 0.6 ns
 # (hclk) and 0.5 ns (clk). The flow's arrivals carry the clock ports'
 # driving cells of the SDC and read about 0.04 ns more skew than sign-off's
 # (run r31: 0.650 against 0.6085 ns for hclk).
