@@ -23,7 +23,6 @@ include flow/cdm_tile.mk
 include flow/cdm_top.mk
 include flow/checks.mk
 include mk/own_checks.mk
-include flow/handoff.mk
 
 # Kit macros: the LEF from the platform where it has one, else from the
 # kit's SRAM folder. Liberty always comes from the kit's SRAM folder: the
@@ -48,6 +47,10 @@ cdm_top_PLACE_INPUT = 5_sram.odb
 # tile's first round, and the top's second round (see flow/cdm_top.mk).
 cdm_tile_FINAL_INPUT = 12_eco.odb
 cdm_top_FINAL_INPUT = 13_eco.odb
+
+# The hand-off rules expand the kit macros' and the tile's Liberty when they
+# are read, so they come after both are defined.
+include flow/handoff.mk
 
 # Environment of every stage of level $(1)
 level_env = DESIGN=$(1) OUT=build/$(1) THREADS=$(call level_threads,$(1)) SDC="$($(1)_SDC)" \

@@ -6,6 +6,17 @@ set handoff $::env(HANDOFF_DIR)
 source flow/platform.tcl
 read_db $out/final.odb
 
+# macros without Liberty
+# A macro whose Liberty is not read has no arcs, so the model drops every
+# input and output that reaches it. Neither read_db nor write_timing_model
+# reports it.
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [get_lib_cells -quiet [$master getName]] eq ""} {
+        error "macro [$inst getName] ([$master getName]) has no Liberty at the $corner corner"
+    }
+}
+
 # constraints
 # The functional SDC with the test controls free, so that the model keeps
 # the scan arcs, and an input transition in place of the driving cell,

@@ -178,13 +178,19 @@ def main():
         port, flat_value, model_value = worst[group]
         lines.append("%-16s %-6s %-18s %10.4f %10.4f %12.4f" % (group[0], group[1], port, flat_value, model_value,
                                                                  largest[group][1]))
-    lines.append("%d arcs compared, %d off" % (len(set(flat) | set(model)), len(failures)))
-    lines.extend(failures[:20])
-    verdict = "FAIL" if failures else "PASS"
-    lines.append("check_liberty %s %s: %s" % (options.design, options.corner, verdict))
+    only_flat = sum(1 for failure in failures if failure.endswith("only in the flat timing"))
+    only_model = sum(1 for failure in failures if failure.endswith("only in the Liberty"))
+    lines.append("%d arcs compared, %d off (%d only in the flat timing, %d only in the Liberty, %d apart)"
+                 % (len(set(flat) | set(model)), len(failures), only_flat, only_model,
+                    len(failures) - only_flat - only_model))
+    verdict = "check_liberty %s %s: %s" % (options.design, options.corner, "FAIL" if failures else "PASS")
+    # The report lists every failure, the console the first 20
+    shown = failures[:20]
+    if len(failures) > 20:
+        shown.append("and %d more in %s_check.txt" % (len(failures) - 20, stem))
     with open(stem + "_check.txt", "w") as report:
-        report.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
+        report.write("\n".join(lines + failures + [verdict]) + "\n")
+    print("\n".join(lines + shown + [verdict]))
     sys.exit(1 if failures else 0)
 
 
