@@ -187,6 +187,21 @@ The plan was reviewed before any design work by engineers who had no part in it.
      - high
      - The clock wire is set per corner at the tree and global-route stages.
      - The top's tree stage and flat timing of run r31.
+   * - R6-1
+     - The routed ECO put a buffer beside distant clock pins of the kinematics and repaired hold on the estimate of its new wire. Once routed, the wire clocked ``u_kin.u_round_a.whole[9]`` 0.08 ns later, and hold missed by 13 ps at the fast corner on its scan data input (run r31).
+     - medium
+     - The top's ECO runs a second round on the first round's extracted wires, with a hold margin of 0.03 ns (physical design notes, Timing repair).
+     - The top's slack item of run r32 (hold +0.030 ns in the flow's final report).
+   * - R6-2
+     - Seven AHB read-back registers of the top's hclk port paths were clocked 0.6085 ns after the mean of the 524 port registers, against 0.6 ns, at the end of a branch of four long-wire stages (run r31).
+     - medium
+     - Open. Stronger leaf drivers in the ECO's second round did not help, because the delay sits in the wires into and out of the leaves, and clocking the registers from higher up their tree (a trial on r31) left hold -0.138 ns.
+     - The top's clocks item of run r32 (0.6068 ns, 12 of 524 port registers over).
+   * - R6-3
+     - The top's hand-off Liberty and SDC were written without the SRAMs' and the tile's Liberty, because the hand-off rules expanded the library list before the Makefile had defined it. The top's view lost the 240 arcs that pass through the tiles, and the recovery arcs of ``rst_n`` and ``test_mode`` read 0.209 ns low at the slow corner, since the reset buffer in front of ``u_tile2/rst_n`` saw no pin load (run r31).
+     - high
+     - The hand-off rules are read after the library list, and the Liberty session stops on a macro without Liberty.
+     - ``make check-liberty`` on the views of run r32 (805 of 805 arcs within 1% or 5 ps at every corner).
 
 Changes after RTL freeze
 ------------------------

@@ -9,16 +9,18 @@ the block belongs to the chip. The function and the clocking are given in
 the Magdalena-CDM specification, and every port and register in the
 Magdalena-CDM interface document.
 
-Every dimension and layout figure here is from run r31 (the build of commit
-14e7c2c), read from its final databases, its views and its hand-off set.
-The timing, clock, drop and power figures come from the sign-off runs of
-r31, from flat timing over both levels of r31 and from our shift simulation
-of r31, and each names its run.
+Run r32 is the top of run r31 with a second round of the routed ECO, on the
+unchanged tile of r31 (the build of commit 14e7c2c). Every dimension and
+layout figure of the top here is from run r32, read from its final database
+and its hand-off set (commit c9a2f7d), and those of the tile are from run
+r31. The timing, clock, drop and power figures come from the sign-off runs
+of r32, from flat timing over both levels of r32 and from our shift
+simulation, and each names its run.
 
 Outline and placement
 ---------------------
 
-The outline is 4313.28 x 2158.38 um (9.310 mm2, r31), a whole number of
+The outline is 4313.28 x 2158.38 um (9.310 mm2, r32), a whole number of
 0.48 um steps across and 0.42 um steps up, with its origin at the lower left
 corner. The core lies 9.60 um inside the west and east edges and 11.34 um
 inside the south and north edges. The block is built in orientation R0, with
@@ -30,16 +32,16 @@ straps parallel to the chip's TopMetal2. We have built and checked the
 block in R0 only.
 
 The abstract obstructs Metal1 to Metal5 over the outline (x = 0 to 4313.28
-um, y = 10.71 to 2147.67 um, r31). On TopMetal1 it obstructs the whole
+um, y = 10.71 to 2147.67 um, r32). On TopMetal1 it obstructs the whole
 outline except each supply strap and its spacing, so the chip's router sees
 only the straps there. TopMetal2 is free. The abstract carries no halo, so
 the chip keeps its own spacing around hard blocks. The pins sit on Metal3 at
 the die edge, so the chip must leave Metal3 access to the west edge at
 y = 1079.40 um (``clk``) and between y = 1637 and 2017 um, and to the east
-edge between y = 1637 and 2044 um (r31).
+edge between y = 1637 and 2044 um (r32).
 
 The block's own keep-outs matter only inside it. Every SRAM keeps at least
-5 um free of rows (5.12 to 7.56 um to the nearest row in r31), and the three
+5 um free of rows (5.12 to 7.56 um to the nearest row in r32), and the three
 spaces of 231.20 um between the link SRAMs are hard placement blockages. The
 tiles stand in a row along the south edge with channels of 19.68 to 20.16 um
 between them. Channel 1, between the obstacle SRAMs of row A and the link
@@ -48,7 +50,7 @@ after the rows are snapped to the site grid. Channel 2, between row B and the
 tiles, is 257.04 um high. The reasons are given in the physical design notes,
 section Top floorplan.
 
-.. list-table:: Hard macros of run r31, all in R0 and fixed
+.. list-table:: Hard macros of run r32, all in R0 and fixed
    :header-rows: 1
 
    * - Instances
@@ -97,7 +99,7 @@ the north end of the edge, except ``clk``. The scan ports of tiles 0 and 1
 are on the west edge and those of tiles 2 and 3 on the east edge, next to
 the tiles that they serve.
 
-.. list-table:: Signal pins of run r31
+.. list-table:: Signal pins of run r32
    :header-rows: 1
 
    * - Edge
@@ -179,7 +181,7 @@ the tiles that they serve.
      - 80
      - 1637.16 to 1909.32
 
-That is 250 pins on the west edge and 374 on the east edge (r31).
+That is 250 pins on the west edge and 374 on the east edge (r32).
 
 Power
 -----
@@ -190,7 +192,7 @@ outline (flow/pdn_top.tcl). The TopMetal1 straps are the block's supply
 pins, and they also land directly on the tiles' Metal5 straps, which are the
 tiles' supply pins (the physical design notes, section Tile floorplan).
 
-.. list-table:: TopMetal1 supply straps of run r31
+.. list-table:: TopMetal1 supply straps of run r32
    :header-rows: 1
 
    * - Net
@@ -226,7 +228,7 @@ specification, section Floorplan). The sign-off command solves each level at
 the workload's power at the typical corner, with ideal supplies on the
 level's pins, and ``make ir-sum`` adds the two levels.
 
-.. list-table:: Static drop, run r31
+.. list-table:: Static drop, run r32
    :header-rows: 1
 
    * - Rail
@@ -246,20 +248,20 @@ level's pins, and ``make ir-sum`` adds the two levels.
      - 3%
 
 Each level's figure is its worst point, 1.98 mV (VDD) and 1.64 mV (VSS) in
-the tile and 1.46 mV and 1.44 mV at the top, so the sums are 3.45 mV and
-3.08 mV of the 1.2 V supply (run r31). The top's run counts each tile with
+the tile and 1.47 mV and 1.44 mV at the top, so the sums are 3.45 mV and
+3.08 mV of the 1.2 V supply (run r32). The top's run counts each tile with
 the power of the tile's own run, 54.80 mW in the workload at the typical
-corner, and the block takes 251.55 mW (run r31). The drop in the chip's grid
+corner, and the block takes 251.57 mW (run r32). The drop in the chip's grid
 down to the straps, and along a strap between the chip's vias, is outside
 these figures. On these figures a chip that holds the whole path from its
 supply to the cells to 3% a rail could give its own grid up to 2.71% on VDD
-and 2.74% on VSS (run r31).
+and 2.74% on VSS (run r32).
 
 The top fills only Metal1 to Metal5 (``cdm_top_FILL_LAYERS``), and takes its
 fill off the tiles' outlines, where each tile brings its own. The final
-database of r31 holds 169,179 fill shapes of the top (Metal1 7,679, Metal2
-36,751, Metal3 28,308, Metal4 57,885, Metal5 38,556), none of them over a
-tile, and none on TopMetal1 or TopMetal2. The top's GDS of r31 agrees: its
+database of r32 holds 169,166 fill shapes of the top (Metal1 7,679, Metal2
+36,752, Metal3 28,308, Metal4 57,871, Metal5 38,556), none of them over a
+tile, and none on TopMetal1 or TopMetal2. The top's GDS of r32 agrees. Its
 fill datatype carries the top's shapes plus four times the tile's (Metal2 to
 Metal5, the tile has no Metal1 fill), and it holds no fill on TopMetal1 and
 no shape at all on TopMetal2. TopMetal1 between the straps and TopMetal2
@@ -272,7 +274,7 @@ Clocks
 ``clk`` (136 MHz, 7.3529 ns) enters at the middle of the west edge. A
 balanced trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 takes it to the four
 tiles' pins, which it reaches at 1.719 to 1.833 ns at the slow corner
-(flat timing, run r31), and the top's own tree is balanced against the
+(flat timing, run r32), and the top's own tree is balanced against the
 tiles' registers (the physical design notes, section Clock tree). Inside the
 tile of r31 the registers are clocked at a median of 2.065 ns after the
 tile's pin at the slow corner, measured without a driving cell (``make
@@ -280,7 +282,7 @@ tile-clock-latency``).
 Flat timing over both routed levels with the sign-off parasitics (``make
 flat-timing``) gives the clock arrival after the pin below.
 
-.. list-table:: Arrival of ``clk`` after the pin, flat timing of run r31 (ns)
+.. list-table:: Arrival of ``clk`` after the pin, flat timing of run r32 (ns)
    :header-rows: 1
 
    * - Corner
@@ -292,40 +294,40 @@ flat-timing``) gives the clock arrival after the pin below.
    * - Slow
      - 3.400 to 4.516
      - 3.492 to 4.051
-     - 3.409 to 3.582
+     - 3.407 to 3.580
      - 3.756
      - 1.116
    * - Typical
      - 2.181 to 3.009
      - 2.294 to 2.667
-     - 2.181 to 2.322
-     - 2.467
+     - 2.180 to 2.320
+     - 2.466
      - 0.827
    * - Fast
      - 1.506 to 2.122
      - 1.593 to 1.855
-     - 1.502 to 1.623
+     - 1.502 to 1.621
      - 1.716
      - 0.616
 
 The insertion through both levels is 4.516 ns at the slow corner (run
-r31), against its limit of 4.6 ns, and the skew over both levels is
-1.116 ns (run r31), which misses 0.7 ns by 416 ps. Both the latest and the
+r32), against its limit of 4.6 ns, and the skew over both levels is
+1.116 ns (run r32), which misses 0.7 ns by 416 ps. Both the latest and the
 earliest register are the top's own. These figures include the
 ``sg13g2_buf_2`` that the constraints put on every input, ``clk`` included.
-Flat timing of r31 does not report the arrival at the pin itself, so the
+Flat timing of r32 does not report the arrival at the pin itself, so the
 share of that driving cell was not measured. The chip's own driver at the
 pin takes its place.
 
 The port budgets count from the mean clock arrival at the block's
 registers. The sign-off command takes that mean over the top's own
-registers, and it is 3.752, 2.437 and 1.692 ns at the slow, typical and
-fast corners (run r31). Every port register lies within 0.380 ns of it at
-the slow corner (limit 0.5 ns, run r31). The hand-off SDC files write the
+registers, and it is 3.751, 2.437 and 1.691 ns at the slow, typical and
+fast corners (run r32). Every port register lies within 0.381 ns of it at
+the slow corner (limit 0.5 ns, run r32). The hand-off SDC files write the
 arrival at the register nearest that mean into their port delays. At the
 slow corner of
-r31 that register is ``u_feeder.obstacle_fault``, clocked 3.79 ns after the
-``clk`` pin with the input's driving cell (3.605 ns early and 3.984 ns late
+r32 that register is ``u_feeder.item[4]``, clocked 3.79 ns after the
+``clk`` pin with the input's driving cell (3.603 ns early and 3.982 ns late
 with the 5% derates). The limit of 4.6 ns is the insertion that the
 safety MCU and the encoder interface are matched to (the specification,
 section Clocking and resets). The chip balances the MCU against the block by
@@ -334,15 +336,15 @@ mean arrival, that is the arrival at the ``clk`` pin plus the mean above. An
 offset between the two moves into the budgets. An MCU clocked late takes it
 from the joint inputs' 2.9 ns and from hold at the east outputs, which have
 at least 0.402 ns of output hold slack at the fast corner against a smallest
-external delay of 0 ns (``east_all_dist[33]``, run r31). The worst output of
-the block in run r31 is ``scan_out[95]`` on ``hclk``, with 0.184 ns. An MCU
+external delay of 0 ns (``east_all_dist[33]``, run r32). The worst output of
+the block in run r32 is ``scan_out[95]`` on ``hclk``, with 0.182 ns. An MCU
 clocked early takes it from the outputs' 3.7 ns and from hold at the joint
 inputs.
 
 The Liberty views carry the insertion in their arcs, so the chip's timing
 with propagated clocks shows any offset directly. For example, in the slow
-hand-off view of r31 ``joint_tick`` may arrive up to 1.809 ns after the
-capturing edge at the ``clk`` pin and must be held 1.917 ns after it, and
+hand-off view of r32 ``joint_tick`` may arrive up to 1.808 ns after the
+capturing edge at the ``clk`` pin and must be held 1.916 ns after it, and
 ``east_cur_valid`` switches 4.653 ns after the edge into 1 fF, because the
 registers behind both pins are clocked that much after the pin.
 
@@ -350,13 +352,13 @@ registers behind both pins are clocked that much after the pin.
 slave, the fabric side of the crossings and port A of the four obstacle
 SRAMs. It is asynchronous to ``clk``, and every crossing is synchronized
 inside the block, so the chip needs no phase relation between the two. Its
-mean arrival at the block's registers is 2.272, 1.483 and 1.029 ns at the
-slow, typical and fast corners (run r31), and the AHB budgets count from it,
+mean arrival at the block's registers is 2.274, 1.485 and 1.031 ns at the
+slow, typical and fast corners (run r32), and the AHB budgets count from it,
 so the fabric's AHB master is balanced against that mean in the same way. The
-slow hand-off SDC of r31 counts them from ``u_obs1.write_data_pin[18]``,
-clocked 2.33 ns after the ``hclk`` pin (2.211 ns early and 2.443 ns late).
-Its port registers lie within 0.6085 ns of that mean at the slow corner
-(run r31), which misses the limit of 0.6 ns by 8.5 ps on 7 of its 524 port
+slow hand-off SDC of r32 counts them from ``u_obs3.write_address_pin[5]``,
+clocked 2.30 ns after the ``hclk`` pin (2.185 ns early and 2.415 ns late).
+Its port registers lie within 0.6068 ns of that mean at the slow corner
+(run r32), which misses the limit of 0.6 ns by 6.8 ps on 12 of its 524 port
 registers. The farthest is ``u_ahb.readback_copy[21]``, clocked at 2.881 ns.
 
 In the shift mode both clocks run at 50 ns.
@@ -493,7 +495,7 @@ and the tester drives ``scan_in`` and samples ``scan_out`` 10 ns after the
 edge of the chain's clock. In the functional mode both controls must be held
 low.
 
-.. list-table:: Scan chains of run r31
+.. list-table:: Scan chains of run r32
    :header-rows: 1
 
    * - Chains
@@ -517,13 +519,13 @@ low.
      - ``hclk``
      - 292 to 293
 
-The longest chain holds 383 flip-flops (r31), so a load takes 383 shift
+The longest chain holds 383 flip-flops (r32), so a load takes 383 shift
 cycles, or 19.2 us at 50 ns. The chains are stitched by location in every
 build, so their order changes with the layout. build/cdm_top/scan_chains.csv
 and build/cdm_tile/scan_chains.csv give each chain's clock, length and first
 and last flip-flop, and the netlist gives the order. Our shift simulation
-of the routed levels passes all 96 chains of the top and all 20 chains of
-the tile (run r31).
+of the routed levels passes all 96 chains of the top (run r32) and all 20
+chains of the tile (run r31).
 
 A high ``test_mode`` also opens every clock gate and bypasses both reset
 synchronizers, so that scan controls the resets (the interface document,
@@ -544,7 +546,7 @@ Views
 from their final databases, with OpenROAD at 4 threads
 (``HANDOFF_THREADS``), and lists every file in handoff/MANIFEST.csv with its
 size, SHA-256, run and commit. The run is named on the command line (``make
-handoff RUN=r31``), and the commit is the checkout's. The tile's views serve
+handoff RUN=r32``), and the commit is the checkout's. The tile's views serve
 a chip flow that reads the top's netlist, which instantiates ``u_tile0`` to
 ``u_tile3`` and the SRAM macros. The SRAMs' views come from the PDK.
 
@@ -608,31 +610,36 @@ on its own corner's hand-off SPEF, because with several corners loaded every
 view would carry the slow clock-to-output and hide hold misses at the chip.
 They are written with propagated clocks, with the test controls free so that
 the scan arcs stay, and with a 0.15 ns input transition in place of a
-driving cell, which the model would otherwise add to every arc. The SRAMs
-inside are timed at the PDK's corners, whose fast corner is 1.32 V at
--55 C.
+driving cell, which the model would otherwise add to every arc. The top's
+sessions read the SRAMs' Liberty at the PDK's corners, whose fast corner is
+1.32 V at -55 C, and the tile's hand-off Liberty of the same corner.
+``make check-liberty`` holds the setup, hold and clock-to-output arcs of
+each view to its level's flat timing. In run r32 all six views pass, with
+332 arcs of the tile and 805 of the top at each corner.
 
-.. list-table:: ``clk`` clock tree path in the hand-off Liberty of run r31 (ns)
+.. list-table:: ``clk`` clock tree path in the hand-off Liberty of run r32, rising edge (ns)
    :header-rows: 1
 
    * - Corner
      - ``cdm_top``
      - ``cdm_tile``
    * - Slow
-     - 3.127 to 4.308
-     - 1.747 to 2.222
+     - 3.127 to 4.291
+     - 1.770 to 2.216
    * - Typical
-     - 2.003 to 2.870
-     - 1.121 to 1.429
+     - 2.002 to 2.833
+     - 1.128 to 1.402
    * - Fast
-     - 1.386 to 1.990
-     - 0.752 to 0.966
+     - 1.382 to 1.970
+     - 0.756 to 0.937
 
 Because the views leave out the driving cell and use the hand-off
 extraction, these differ from the flat figures in section Clocks, which are
-the ones held to the 4.6 ns limit. The tile's slow path spans its earliest
-to its latest register, so it brackets the 2.065 ns median of ``make
-tile-clock-latency``.
+the ones held to the 4.6 ns limit. In the top's slow view the minimum for
+the falling edge is 1.466 ns, lower than the 3.127 ns of the rising edge,
+and this is not explained. The tile's slow path
+spans its earliest to its latest register, so it brackets the 2.065 ns
+median of ``make tile-clock-latency``.
 
 Rebuilding
 ----------
@@ -647,7 +654,7 @@ make. build/ may be a link to a folder outside the checkout.
 
    make final-tile views-tile    # tile to GDS, then its LEF and Liberty
    make final-top views-top      # top to GDS on the tile's views
-   make handoff RUN=r31          # hand-off set of both levels into build/handoff/
+   make handoff RUN=r32          # hand-off set of both levels into build/handoff/
    make handoff-views            # LEF and Liberty into views/cdm_tile and views/cdm_top
    make signoff                  # both levels, the sign-off command and our own checks
 
@@ -660,17 +667,20 @@ section Stages). The top's global and detailed route take most of its run
 time. The route stage's own antenna pass stays off at the top
 (``cdm_top_ANTENNA_PASS`` is 0), because on r30 its second route stalled
 at 141 violations. The routed ECO runs that pass on its result instead
-(flow/eco.tcl), which on r31 left 2 of 121 antenna nets.
+(flow/eco.tcl). The top's ECO runs twice, and in r32 its second round left
+no antenna net.
 ``make signoff`` takes hours. ``bash .ci/run`` runs the function checks of
 both levels and the tile's flow through placement.
 
 Open items
 ----------
 
-The sign-off command ends ``SIGNOFF PASS`` on the tile in run r31 (29
-checks passed). The top's run ends ``SIGNOFF OPEN``: it passes 28 checks,
-drc, lvs and levels among them, and leaves slack, clocks and antenna open.
-Every open item of run r31 is listed below and in signoff/pending.
+The sign-off command ends ``SIGNOFF PASS`` on the tile in run r32 (30
+checks passed). The top's run of r32 passes 29 checks, drc, lvs and levels
+among them, and leaves clocks open. It ends ``SIGNOFF FAIL`` only because
+signoff/pending still held rows for slack and antenna, under which nothing
+failed, and those rows are removed. Every open item of run r32 is listed
+below and in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -680,81 +690,60 @@ Every open item of run r31 is listed below and in signoff/pending.
      - Figure
      - Limit
      - Run
-   * - Top timing (``cdm_top:slack``)
-     - Hold -0.013 ns at the fast corner on 3 endpoints (-0.028 ns in all),
-       ``u_kin.partial_carry[22]`` into the scan data input of
-       ``u_kin.u_round_a.whole[9]``, in both modes. Setup passes (+0.070
-       ns). The routed ECO repaired these paths to +0.080 ns on its
-       estimate, and its new wires took the rest
-     - Slack not negative
-     - r31
    * - Top clocks (``cdm_top:clocks``)
-     - ``hclk`` port skew 0.6085 ns at the slow corner, on 7 of 524 port
-       registers behind one late leaf (``u_ahb.readback_copy[21]`` at
-       2.881 ns against a mean of 2.272 ns). Clock slew passes
+     - ``hclk`` port skew 0.6068 ns at the slow corner, on 12 of 524 port
+       registers (``u_ahb.readback_copy[21]`` at 2.881 ns against a mean
+       of 2.274 ns). Clock slew passes
      - 0.6 ns
-     - r31
-   * - Top antennas (``cdm_top:antenna``)
-     - 2 nets over the ratio of 200 (585.12 and 283.97, both on Metal3), as
-       left by the routed ECO's antenna pass, which took the 121 nets of the
-       ECO's route to 2
-     - None
-     - r31
+     - r32
    * - Flat timing (``flat_timing``)
-     - Hold -0.013 ns at the fast corner in both modes, on the top's own
-       path above. Setup passes at every corner (+0.072 ns slow), hold at
-       the slow and typical corners
-     - Slack not negative
-     - r31
+     - ``make flat-timing`` fails only on the clock skew of the functional mode
+       at the slow and typical corners, which the row below lists. Setup
+       and hold pass at every corner and in both modes (setup +0.074 ns
+       slow, hold +0.030 ns fast)
+     - Slack not negative, skew 0.7 ns
+     - r32
    * - Clock over both levels (``clock_insertion``)
      - Insertion 4.516 ns at the slow corner, met. Skew 1.116 ns, with the
        tiles' registers at 3.492 to 4.051 ns, the top's at 3.400 to
-       4.516 ns and the SRAM clock pins at 3.409 to 3.582 ns
+       4.516 ns and the SRAM clock pins at 3.407 to 3.580 ns
      - 4.6 ns, 0.7 ns
-     - r31
-   * - Top Liberty (``liberty_top``)
-     - ``make check-liberty``: the tile's three views pass. The top's fail
-       at every corner, because 19 arcs of 10 tile scan inputs are in flat
-       timing and not in the written Liberty, and the recovery arc of
-       ``rst_n`` reads 0.209 ns (slow), 0.123 ns (typical) and 0.108 ns
-       (fast) below flat timing. The cause is not found
-     - Worst arcs within 1% or 5 ps of flat timing
-     - r31
+     - r32
    * - Top mutant (``mutant:top:29``)
      - The branch of an EVENTS write (offset 2) stuck at 1 survives
        (rtl/top/cdm_ahb_slave.sv line 154). It only loads BRIDGE_COUNT into
        ``u_ahb.bridge_kind``, which every bridge transfer loads anew before
        reading it
      - 26 of 30, 14 of 20
-     - r31
+     - r32
    * - Top mutant (``mutant:top:97``)
      - The feeder's ``srst_n`` stuck at 1 survives in the control draw
        (rtl/top/cdm_feeder.sv line 202). The stale ``feed_valid`` can only
        come on the edge that releases the reset, while the tiles are still
        held in their own reset
      - 26 of 30, 14 of 20
-     - r31
+     - r32
    * - Top mutant (``mutant:top:102``)
      - ``result_fire`` stuck at 0 for ``res_pose_q`` survives in the control
        draw (rtl/tile/cdm_tile.sv line 258). The top uses the pose index
        only to pick the current-pose minimum, which it takes before any
        later pose's result reaches the min tree
      - 26 of 30, 14 of 20
-     - r31
+     - r32
    * - Top mutant (``mutant:top:103``)
      - A tile's ``busy`` stuck at 1 survives in the control draw
        (rtl/tile/cdm_tile.sv line 456). It only holds the datapath and phase
        clock gates open, and every step register is written before it is
        read
      - 26 of 30, 14 of 20
-     - r31
+     - r32
    * - Tile mutant (``mutant:tile:108``)
      - ``ctrl_valid[3]`` without its reset survives in the control draw
        (rtl/tile/cdm_tile.sv line 431). The first clock edge in any reset
        loads it from the reset ``ctrl_valid[2]`` before an output can show
        it. The tile's run passes its mutants check with it
      - 26 of 30, 14 of 20
-     - r31
+     - r32
 
-The top's drc check passes in run r31 with density not checked. The top of
-r31 carries no fill on TopMetal1 or TopMetal2 (section Power).
+The top's drc check passes in run r32 with density not checked. The top of
+r32 carries no fill on TopMetal1 or TopMetal2 (section Power).

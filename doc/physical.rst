@@ -47,7 +47,7 @@ Stages
      - 11_route.odb
    * - Routed ECO on both levels (``make eco-tile``, ``make eco-top``; the top repairs timing only): extraction with the cut resistances in a session of its own, one file a corner with sign-off's capacitance scale, then slew, hold and setup repair on those parasitics, buffers beside clock pins that a leaf reaches over a long wire, the changed nets routed in the router's incremental mode, and the antenna pass of the detailed route stage, in a session of its own, where nets are left over the antenna ratio
      - flow/extract.tcl, flow/spef_corner.tcl, flow/eco.tcl
-     - 11_route.spef, 11_route_slow.spef, 11_route_fast.spef, 12_eco.odb
+     - 11_route.spef, 11_route_slow.spef, 11_route_fast.spef, 12_eco.odb; at the top also 12_eco.spef and its corner files, 13_eco.odb
    * - Metal fill (the tile on Metal1 to Metal5 only, the top off the tiles), netlist, DEF, GDS, SPEF nominal and by corner, timing report and picture
      - flow/final.tcl
      - final.odb, final.v, final.def, final.gds, final.spef, final_CORNER.spef
@@ -78,6 +78,8 @@ The flow leaves ``test_mode`` and ``scan_en`` free, so that hold repair also see
 Sign-off extracts the routed wires once and times the slow corner with 1.12 times their capacitance and the fast corner with 0.88 times. Until run r31 the flow timed both corners at nominal capacitance: the routed tile of run r30 read -0.163 ns of setup in the flow's own final report and -0.689 ns at sign-off. The estimates of the tree and global-route stages (flow/rc.tcl), the routed ECO's parasitics and the final report now take sign-off's scale per corner (``corner_capacitance_scale`` in flow/platform.tcl); on r30's routed tile the ECO's first report read -0.689 ns and -3.273 ns in all, as sign-off did.
 
 The final stage of both levels reads the routed ECO (flow/eco.tcl). It repairs on the extracted wires; the nets that a repair changes are estimated from placement, and setup is repaired with the level's margin (``cdm_tile_SETUP_MARGIN``, 0.4 ns), because legalization and routing lengthen the repaired paths: a first trial on r30's routed tile ended its repair at +0.033 ns with no margin, and the same database read -0.342 ns both in the flow's final report and at sign-off once routed. The top repairs timing only (``cdm_top_ECO_REPAIR_DESIGN = 0``): with slew repair too, a trial on r30's top routed 2,280 nets again and the detailed router still had 973 violations after eight passes, while the top's sign-off electrical item passes without it. Sliced registers keep their cells, since the legalizer does not move them: in that trial 12 of them were upsized in place and overlapped their neighbours. The changed nets are routed in the router's incremental mode, which counts the wires that stay: a whole global route of the routed tile stopped on congestion (GRT-0116), and one of the routed top gave guides that the detailed router could not meet (300 violations, 260 of them Metal4 shorts, after ten passes). Nets left over the antenna ratio get the antenna pass of flow/detail_route.tcl in a session of its own: on the tile the one or two nets that the ECO's route breaks, on the top also the first route's, since the route stage's own pass is off there. On r31's top the pass took 121 antenna nets to 2 in five minutes with no router violation, where on r30's first route it had stalled.
+
+The top's ECO runs twice (``make eco-top``). Its first round left hold 13 ps short at the fast corner on run r31, where its own estimate had read +0.080 ns: a buffer that it put beside distant clock pins clocked a kinematics register 0.08 ns later once its wire was routed. The second round reads the first round's result, extracted in the same way, so only its own few new nets are estimated, and it repairs hold with a margin of 0.03 ns (``cdm_top_ECO2_HOLD_MARGIN``). It also holds the port registers of each clock to a window after their mean clock arrival (``cdm_top_PORT_SKEW_TARGET``): a later port register gets the strongest buffer as its leaf driver. On r31's top the AHB read-back registers came 0.650 ns after the mean of the hclk port registers in the flow's timing, behind four leaves of eight scattered loads each, and four stronger leaves took them to 0.625 ns (the flow reads about 0.04 ns more than sign-off, whose limit is 0.6 ns). The round also left no antenna net, since its antenna pass took the first round's last two.
 
 Outlines
 --------

@@ -4,7 +4,7 @@ Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety co
 
 ![Routed top](runs/cdm_top_routed.png)
 
-The picture is the routed top of run r31, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Every figure below marked r31 comes from the databases that make built from the flow of commit 14e7c2c (record runs/r31_corner_capacitance.rst); the later commits add records, documents and the hand-off views. Both levels are built by make from committed files without a hand step, and the whole sign-off command has run on both. The tile is signed off: its whole run ends `SIGNOFF PASS` (29 checks passed). The top is not: its whole run ends `SIGNOFF OPEN` with 28 checks passed, drc, lvs and levels among them, and leaves slack (hold 13 ps short on 3 endpoints), clocks (hclk port skew 8.5 ps over) and antenna (2 nets) open, each listed in signoff/pending.
+The picture is the routed top of run r32, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Figures marked r31 come from the databases that make built from the flow of commit 14e7c2c (record runs/r31_corner_capacitance.rst), and figures marked r32 from the top that the flow of commit 6f78337 built on them, with a second routed ECO round (record runs/r32_second_eco_round.rst); the hand-off views are those of commit c9a2f7d. Both levels are built by make from committed files without a hand step, and the whole sign-off command has run on both. The tile is signed off: its whole run ends `SIGNOFF PASS` (30 checks passed in run r32). The top is not: in run r32 its slack, antenna, drc, lvs and levels items pass with 29 checks in all, and only clocks stays open, on an hclk port skew of 0.6068 ns against 0.6 ns, listed in signoff/pending.
 
 ## Targets and results
 
@@ -21,39 +21,37 @@ The picture is the routed top of run r31, with the four routed tiles of run r31 
 | Setup, slow corner, placed, top (functional mode, estimated wires) | WNS no worse than -0.37 ns | +0.988 ns | r31 |
 | Setup, slow corner, tile (sign-off, extracted) | slack not negative | +0.156 ns (-0.689 ns in r30) | r31 |
 | Hold, tile (sign-off, extracted) | slack not negative | +0.075 ns, passes at every corner | r31 |
-| Setup and hold, top (sign-off, extracted) | slack not negative | setup passes; hold -0.013 ns at the fast corner on 3 endpoints (-0.028 ns in all), a kinematics scan data input, in both modes (miss; setup -0.571 ns and hold -0.156 ns in r30) | r31 |
+| Setup and hold, top (sign-off, extracted) | slack not negative | setup +0.071 ns, hold +0.030 ns, every corner and mode (hold -0.013 ns in r31) | r32 |
 | Global route overflow, top | none | 0 after every reroute | r31 |
-| Router violations, top | none | 0 after the first route and after the routed ECO's; routing passes | r31 |
-| Antenna nets, top | none | 2 (miss; 0 at global route, 112 after the first route, 121 after the ECO's route, 2 after the ECO's antenna pass; 217 in r30) | r31 |
+| Router violations, top | none | 0 after the first route and after each routed ECO round's; routing passes | r32 |
+| Antenna nets, top | none | 0 (0 at global route, 112 after the first route, 121 after the first ECO round's route, 2 after its antenna pass, 0 after the second round's; 2 in r31) | r32 |
 | Utilization, tile (routed) | 58% | 59.1% | r31 |
-| Utilization, top (routed) | 52% | 52.3% | r31 |
-| Channels between tiles | 25 um at most | 19.68 to 20.16 um | r31 |
+| Utilization, top (routed) | 52% | 52.4% | r32 |
+| Channels between tiles | 25 um at most | 19.68 to 20.16 um | r32 |
 | Scan chains | 400 flip-flops at most, one clock each | tile 334, top 383 | r31 |
-| Scan shift through every chain | every chain shifts | tile 20 of 20, top 96 of 96 on the routed levels | r31 |
-| Four-state run, control outputs known after reset | none unknown | tile 6 of 6, top 14 of 14 | r31 |
-| Compute clock insertion delay through both levels | 4.6 ns | 4.516 ns at the slow corner, flat timing of both routed levels with the sign-off runs' parasitics (4.122 ns in r30) | r31 |
-| Clock skew over both levels | 0.7 ns | 1.116 ns at the slow corner (miss; 0.713 ns in r30): tiles' registers 3.492 to 4.051 ns, top's 3.400 to 4.516 ns, the latest in the kinematics, SRAM clock pins 3.409 to 3.582 ns | r31 |
-| hclk port skew, top | 0.6 ns | 0.6085 ns, 7 of 524 port registers (miss; passed in r30) | r31 |
-| Clock slew, typical corner | 150 ps | tile and top pass (271.89 ps on 21 top pins in r30) | r31 |
-| Static IR drop | 1.5% a level, 3% in all | tile 0.165% and top 0.122% on VDD; sum over the levels 0.287% on VDD and 0.256% on VSS (`make ir-sum`) | r31 |
+| Scan shift through every chain | every chain shifts | tile 20 of 20 (r31), top 96 of 96 on the routed levels | r32 |
+| Four-state run, control outputs known after reset | none unknown | tile 6 of 6 (r31), top 14 of 14 | r32 |
+| Compute clock insertion delay through both levels | 4.6 ns | 4.516 ns at the slow corner, flat timing of both routed levels with the sign-off runs' parasitics (4.122 ns in r30) | r32 |
+| Clock skew over both levels | 0.7 ns | 1.116 ns at the slow corner (miss, as in r31; 0.713 ns in r30, 0.924 ns in r28): tiles' registers 3.492 to 4.051 ns, top's 3.400 to 4.516 ns, the latest in the kinematics, SRAM clock pins 3.407 to 3.580 ns | r32 |
+| hclk port skew, top | 0.6 ns | 0.6068 ns, 12 of 524 port registers (miss; 0.6085 ns in r31, passed in r30) | r32 |
+| Clock slew, typical corner | 150 ps | tile and top pass, top 117.29 ps (271.89 ps on 21 top pins in r30) | r32 |
+| Static IR drop | 1.5% a level, 3% in all | tile 0.165% and top 0.122% on VDD; sum over the levels 0.287% on VDD and 0.256% on VSS (`make ir-sum`) | r32 |
 | Sliced registers after routing | within 2 um of their sites | 0 of 980 off | r31 |
 | Coverage | 90% of lines and branches | tile and top pass | r31 |
-| Mutants | 26 of 30 and 14 of 20 | tile and top pass; survivors listed: tile 108, top 29, 97, 102 and 103, as in r30 | r31 |
-| Hand-off Liberty against flat timing | worst arcs within 1% or 5 ps | tile's three views pass; top's fail (19 arcs of 10 tile scan inputs missing, rst_n recovery 0.209 ns low at the slow corner; miss) | r31 |
-| Power, workload | not bounded | tile 54.8 mW; top 251.55 mW with the four tiles counted by their own run | r31 |
+| Mutants | 26 of 30 and 14 of 20 | tile and top pass; survivors listed: tile 108, top 29, 97, 102 and 103, as in r30 and r31 | r32 |
+| Hand-off Liberty against flat timing | worst arcs within 1% or 5 ps | every view of both levels passes, 332 arcs of the tile and 805 of the top at each corner (in r31 the top's view was written without its macros' Liberty and 242 of its arcs were off) | r32 |
+| Power, workload | not bounded | tile 54.8 mW; top 251.57 mW with the four tiles counted by their own run | r32 |
 
 ## What is closed and what is open
 
-Closed: the specification with its kinematics, tile and top sections, the interface document, the integration notes, the design review table, the bit-exact reference model, the RTL of both levels at full size with all nine SRAMs (frozen at commit 1ba5283, with seven changes since, each with its reason in the design review), the self-checking benches with coverage and mutants in CI, constraints by mode, the flow from synthesis to GDS and the hand-off views (`make handoff`), both driven by the Makefile with one checkpoint a stage. The flow now times each corner with the capacitance that sign-off gives it, and both levels end in a routed ECO that repairs on the extracted wires, so the flow's final report reads what sign-off reads. The tile is signed off (`SIGNOFF PASS`, run r31). The top routes with no violations and passes 28 checks in its whole run, rtl, gatesim (24 of 24), equiv, structure, crossings, electrical, routing, drc, lvs, levels, grid, ir, macros and mutants among them, with setup met at every corner and its clock slew now within its limit. The outlines meet their goals, and both levels' routed utilization meets its target. The project's own scan shift simulation, four-state run, floorplan and layout check, flat timing, clock insertion, IR sum and Liberty check scripts run on both routed levels and are each seen to fail on a bad input in tests/cases.
+Closed: the specification with its kinematics, tile and top sections, the interface document, the integration notes, the design review table, the bit-exact reference model, the RTL of both levels at full size with all nine SRAMs (frozen at commit 1ba5283, with seven changes since, each with its reason in the design review), the self-checking benches with coverage and mutants in CI, constraints by mode, the flow from synthesis to GDS and the hand-off views (`make handoff`), both driven by the Makefile with one checkpoint a stage. The flow now times each corner with the capacitance that sign-off gives it, and both levels end in a routed ECO that repairs on the extracted wires, so the flow's final report reads what sign-off reads; the top runs it twice. The tile is signed off (`SIGNOFF PASS`, runs r31 and r32). The top routes with no violations and no antenna net and passes 29 checks in its whole run (r32), slack, antenna, rtl, gatesim (24 of 24), equiv, structure, crossings, electrical, routing, drc, lvs, levels, grid, ir, macros and mutants among them, with setup and hold met at every corner and mode and its clock slew within its limit. Flat timing over both levels meets setup and hold at every corner, and the hand-off Liberty of both levels matches it. The outlines meet their goals, and both levels' routed utilization meets its target. The project's own scan shift simulation, four-state run, floorplan and layout check, flat timing, clock insertion, IR sum and Liberty check scripts run on both routed levels and are each seen to fail on a bad input in tests/cases.
 
-Open, each with its figure here, in runs/r31_corner_capacitance.rst or in signoff/pending:
+Open, each with its figure here, in runs/r32_second_eco_round.rst or in signoff/pending:
 
-- Hold at the top: -0.013 ns at the fast corner on 3 endpoints of one kinematics scan data input, left by the routed ECO's new wires (it repaired them to +0.080 ns on its estimate).
-- hclk port skew at the top: 0.6085 ns against 0.6 ns (7 of 524 port registers behind one late leaf). A trial that clocked them from higher up their tree was not kept (record).
-- 2 antenna nets at the top, left by the routed ECO's antenna pass, which took the 121 of its route to 2.
-- Clock skew over both levels: 1.116 ns against 0.7 ns in flat timing (0.713 ns in r30); the kinematics' registers behind its clock gates come latest, and the insertion (4.516 ns) is within its limit.
-- The top's hand-off Liberty against flat timing (`make check-liberty`).
+- hclk port skew at the top: 0.6068 ns against 0.6 ns (12 of 524 port registers, the AHB read-back registers at the end of four long-wire stages of the tree). Stronger leaf drivers (r32) and clocking the registers from higher up their tree (a trial on r31, not kept) both missed.
+- Clock skew over both levels: 1.116 ns against 0.7 ns in flat timing (r28 0.924 ns, r30 0.713 ns, r31 and r32 1.116 ns); the kinematics' registers behind its clock gates come latest, and the insertion (4.516 ns) is within its limit. `make flat-timing` and `make clock-tree` fail on it.
 - Surviving mutants are listed in signoff/pending (rows mutant:*), each with the reason that no port shows it.
+- Release 1.0 is not declared, since the top is not signed off.
 
 ## Tools
 
