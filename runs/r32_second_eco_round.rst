@@ -49,6 +49,34 @@ leaf (one of its eight loads lies 425 um from the others), and the larger
 inputs of the four leaves slowed the repeater that drives them, so the
 registers of the other three leaves came about 30 ps later.
 
+Two more trials on the same first round's database moved a late leaf's
+distant loads to buffers of their own, fed from the leaf's own input and
+placed beside them, so that the leaf would drive a short net. They ran
+the second round with that change to flow/eco.tcl, which was not
+committed, at 6 threads in folders of their own, and the sign-off command
+with its slack, clocks and antenna checks only (``--only``). Both missed, because the new buffers load the same
+long net that feeds the four late leaves, and neither was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Leaves changed
+     - hclk port skew (slow)
+     - Hold (fast)
+   * - r32 (stronger leaf drivers)
+     - 4 leaves to ``sg13g2_buf_16``
+     - 0.6068 ns, 12 of 524 over
+     - +0.030 ns
+   * - r32b (loads beyond 150 um split off)
+     - 2 loads of ``clkbuf_leaf_69_hclk``
+     - 0.6073 ns, 8 of 524 over (``u_ahb.commit_select[0]`` latest)
+     - +0.030 ns
+   * - r32c (loads beyond 100 um split off)
+     - 5 loads of three leaves
+     - 0.6552 ns, 22 of 524 over
+     - -0.001 ns
+
 Results
 -------
 
@@ -127,10 +155,12 @@ on the tile's view with one arc changed.
 Open
 ----
 
-The hclk port skew (0.6068 ns) and the clock skew over both levels
-(1.116 ns) are left. Both come from routed branches of the top's tree whose
-long-wire stages run later than the tree stage estimated, and neither
-yields to resizing at the leaves. The clock-tree arc that the corrected top
+The hclk port skew (0.6068 ns, the best of the attempts above and of a
+trial on r31 that clocked the late registers from higher up their tree)
+and the clock skew over both levels (1.116 ns) are left. Both come from
+routed branches of the top's tree whose long-wire stages run later than
+the tree stage estimated. Neither yields to changes at the leaves, and the
+next attempt belongs in the tree stage. The clock-tree arc that the corrected top
 Liberty gives for the fall of ``clk`` (``min_clock_tree_path``, 1.466 ns
 against 3.127 ns for the rise) was not explained; ``make check-liberty``
 does not compare clock-tree arcs.

@@ -48,7 +48,7 @@ Closed: the specification with its kinematics, tile and top sections, the interf
 
 Open, each with its figure here, in runs/r32_second_eco_round.rst or in signoff/pending:
 
-- hclk port skew at the top: 0.6068 ns against 0.6 ns (12 of 524 port registers, the AHB read-back registers at the end of four long-wire stages of the tree). Stronger leaf drivers (r32) and clocking the registers from higher up their tree (a trial on r31, not kept) both missed.
+- hclk port skew at the top: 0.6068 ns against 0.6 ns (12 of 524 port registers, the AHB read-back registers at the end of four long-wire stages of the tree). Stronger leaf drivers (r32), buffers of their own for a late leaf's distant loads (trials r32b and r32c) and clocking the registers from higher up their tree (a trial on r31) all missed, so the next attempt belongs in the tree stage.
 - Clock skew over both levels: 1.116 ns against 0.7 ns in flat timing (r28 0.924 ns, r30 0.713 ns, r31 and r32 1.116 ns); the kinematics' registers behind its clock gates come latest, and the insertion (4.516 ns) is within its limit. `make flat-timing` and `make clock-tree` fail on it.
 - Surviving mutants are listed in signoff/pending (rows mutant:*), each with the reason that no port shows it.
 - Release 1.0 is not declared, since the top is not signed off.
