@@ -160,7 +160,19 @@ trial on r31 that clocked the late registers from higher up their tree)
 and the clock skew over both levels (1.116 ns) are left. Both come from
 routed branches of the top's tree whose long-wire stages run later than
 the tree stage estimated. Neither yields to changes at the leaves, and the
-next attempt belongs in the tree stage. The clock-tree arc that the corrected top
+next attempt belongs in the tree stage.
+
+A comparison of the tree stage's estimate with the routed top (slow
+corner, the top's own registers of ``clk``) shows where the skew comes
+from. The estimate put most groups of registers 0.1 to 0.39 ns later than
+they came out once routed (``u_east`` 4.272 against 3.882 ns, ``u_min_tree``
+3.950 against 3.641 ns), while the kinematics' multiplier registers came
+out as estimated (4.204 and 4.187 ns) and its capsule registers 0.165 ns
+later (4.267 and 4.432 ns). The latest of them hang on leaves that the tree
+builder spread far wider than its 150 um cluster diameter (the sinks of
+``clknet_leaf_43_u_kin.g_multiplier[0].u_multiplier.clk`` lie from x = 2011
+to 3099 um), and the first ECO round's buffers beside their distant pins,
+which mend the clock slew there, add a stage of up to 0.27 ns. The clock-tree arc that the corrected top
 Liberty gives for the fall of ``clk`` (``min_clock_tree_path``, 1.466 ns
 against 3.127 ns for the rise) was not explained; ``make check-liberty``
 does not compare clock-tree arcs.
