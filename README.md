@@ -4,7 +4,7 @@ Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety co
 
 ![Routed top](runs/cdm_top_routed.png)
 
-The picture is the routed top of run r32, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Figures marked r31 come from the databases that make built from the flow of commit 14e7c2c (record runs/r31_corner_capacitance.rst), and figures marked r32 from the top that the flow of commit 6f78337 built on them, with a second routed ECO round (record runs/r32_second_eco_round.rst); the hand-off views are those of commit c9a2f7d. Both levels are built by make from committed files without a hand step, and the whole sign-off command has run on both. The tile is signed off: its whole run ends `SIGNOFF PASS` (30 checks passed in run r32). The top is not: in run r32 its slack, antenna, drc, lvs and levels items pass with 29 checks in all, and only clocks stays open, on an hclk port skew of 0.6068 ns against 0.6 ns, listed in signoff/pending.
+The picture is the routed top of run r32, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Figures marked r31 come from the databases that make built from the flow of commit 14e7c2c (record runs/r31_corner_capacitance.rst), and figures marked r32 from the top that the flow of commit 6f78337 built on them, with a second routed ECO round (record runs/r32_second_eco_round.rst); the hand-off views are those of commit c9a2f7d. Run r33, `make signoff` on a clean checkout of commit f02fd92, made the same databases, netlists, views and sign-off figures byte for byte (runs/r33_clean_checkout.rst), so every r32 figure comes from that commit's `make signoff`. Both levels are built by make from committed files without a hand step, and the whole sign-off command has run on both. The tile is signed off: its whole run ends `SIGNOFF PASS` (30 checks passed in run r32). The top is not: in run r32 its slack, antenna, drc, lvs and levels items pass with 29 checks in all, and only clocks stays open, on an hclk port skew of 0.6068 ns against 0.6 ns, listed in signoff/pending.
 
 ## Targets and results
 
