@@ -172,7 +172,12 @@ later (4.267 and 4.432 ns). The latest of them hang on leaves that the tree
 builder spread far wider than its 150 um cluster diameter (the sinks of
 ``clknet_leaf_43_u_kin.g_multiplier[0].u_multiplier.clk`` lie from x = 2011
 to 3099 um), and the first ECO round's buffers beside their distant pins,
-which mend the clock slew there, add a stage of up to 0.27 ns. The clock-tree arc that the corrected top
+which mend the clock slew there, add a stage of up to 0.27 ns. At the tree
+stage 231 of the top's 875 register leaves spread over more than 150 um
+(half-perimeter) and 76 over more than 300 um. A trial of the tree stage
+alone with a cluster diameter of 75 um left 226 and 60, so the wide leaves
+follow from registers that the placer set far apart, and the next attempt
+belongs in placement as much as in the tree. The clock-tree arc that the corrected top
 Liberty gives for the fall of ``clk`` (``min_clock_tree_path``, 1.466 ns
 against 3.127 ns for the rise) was not explained; ``make check-liberty``
 does not compare clock-tree arcs.
