@@ -173,9 +173,10 @@ builder spread far wider than its 150 um cluster diameter (the sinks of
 ``clknet_leaf_43_u_kin.g_multiplier[0].u_multiplier.clk`` lie from x = 2011
 to 3099 um), and the first ECO round's buffers beside their distant pins,
 which mend the clock slew there, add a stage of up to 0.27 ns. At the tree
-stage 231 of the top's 875 register leaves spread over more than 150 um
-(half-perimeter) and 76 over more than 300 um. A trial of the tree stage
-alone with a cluster diameter of 75 um left 226 and 60, so the wide leaves
+stage the registers of 231 of the top's 875 clock nets that drive
+registers spread over more than 150 um (half-perimeter), and those of 76
+over more than 300 um. A trial of the tree stage
+alone with a cluster diameter of 75 um left 226 and 60, so the wide nets
 follow from registers that the placer set far apart, and the next attempt
 belongs in placement as much as in the tree. The clock-tree arc that the corrected top
 Liberty gives for the fall of ``clk`` (``min_clock_tree_path``, 1.466 ns
