@@ -676,11 +676,10 @@ Open items
 ----------
 
 The sign-off command ends ``SIGNOFF PASS`` on the tile in run r32 (30
-checks passed). The top's run of r32 passes 29 checks, drc, lvs and levels
-among them, and leaves clocks open. It ends ``SIGNOFF FAIL`` only because
-signoff/pending still held rows for slack and antenna, under which nothing
-failed, and those rows are removed. Every open item of run r32 is listed
-below and in signoff/pending.
+checks passed). The top's run on the databases of r32, with the current
+pending list, ends ``SIGNOFF OPEN``: it passes 30 checks, slack, antenna,
+drc, lvs and levels among them, and leaves clocks open. Every open item of
+run r32 is listed below and in signoff/pending.
 
 .. list-table::
    :header-rows: 1

@@ -121,7 +121,9 @@ Sign-off, top (whole run, ``--record``):
    fail port_skew/func/slow_1p08V_125C/hclk: 0.6068 ns (at most 0.6), u_ahb.readback_copy[21]$_DFFE_PN0P_/CLK at 2.881, mean 2.274; 12 of 524 port registers over
 
 The two failed checks fail only on their pending rows, which are removed
-with this record. The tile's run ends ``SIGNOFF PASS`` (30 checks passed),
+with this record. A second whole run on the same databases with the
+pending list of this record, with ``--record``, ends ``SIGNOFF OPEN
+cdm_top (not signed off): 30 passed; open: clocks``. The tile's run ends ``SIGNOFF PASS`` (30 checks passed),
 with the figures of r31.
 
 Flat timing (``make flat-timing``):

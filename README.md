@@ -4,7 +4,7 @@ Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety co
 
 ![Routed top](runs/cdm_top_routed.png)
 
-The picture is the routed top of run r32, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Figures marked r31 come from the databases that make built from the flow of commit 14e7c2c (record runs/r31_corner_capacitance.rst), and figures marked r32 from the top that the flow of commit 6f78337 built on them, with a second routed ECO round (record runs/r32_second_eco_round.rst); the hand-off views are those of commit c9a2f7d. Run r33, `make signoff` on a clean checkout of commit f02fd92, made the same databases, netlists, views and sign-off figures byte for byte (runs/r33_clean_checkout.rst), so every r32 figure comes from that commit's `make signoff`. Both levels are built by make from committed files without a hand step, and the whole sign-off command has run on both. The tile is signed off: its whole run ends `SIGNOFF PASS` (30 checks passed in run r32). The top is not: in run r32 its slack, antenna, drc, lvs and levels items pass with 29 checks in all, and only clocks stays open, on an hclk port skew of 0.6068 ns against 0.6 ns, listed in signoff/pending.
+The picture is the routed top of run r32, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Figures marked r31 come from the databases that make built from the flow of commit 14e7c2c (record runs/r31_corner_capacitance.rst), and figures marked r32 from the top that the flow of commit 6f78337 built on them, with a second routed ECO round (record runs/r32_second_eco_round.rst); the hand-off views are those of commit c9a2f7d. Run r33, `make signoff` on a clean checkout of commit f02fd92, made the same databases, netlists, views and sign-off figures byte for byte (runs/r33_clean_checkout.rst), so every r32 figure comes from that commit's `make signoff`. Both levels are built by make from committed files without a hand step, and the whole sign-off command has run on both. The tile is signed off: its whole run ends `SIGNOFF PASS` (30 checks passed in run r32). The top is not: its whole run on r32's databases with the current pending list ends `SIGNOFF OPEN` with 30 checks passed, slack, antenna, drc, lvs and levels among them, and only clocks open, on an hclk port skew of 0.6068 ns against 0.6 ns, listed in signoff/pending.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ The picture is the routed top of run r32, with the four routed tiles of run r31 
 
 ## What is closed and what is open
 
-Closed: the specification with its kinematics, tile and top sections, the interface document, the integration notes, the design review table, the bit-exact reference model, the RTL of both levels at full size with all nine SRAMs (frozen at commit 1ba5283, with seven changes since, each with its reason in the design review), the self-checking benches with coverage and mutants in CI, constraints by mode, the flow from synthesis to GDS and the hand-off views (`make handoff`), both driven by the Makefile with one checkpoint a stage. The flow now times each corner with the capacitance that sign-off gives it, and both levels end in a routed ECO that repairs on the extracted wires, so the flow's final report reads what sign-off reads; the top runs it twice. The tile is signed off (`SIGNOFF PASS`, runs r31, r32 and r33), also under the release bars (`signoff run --release` on r32's tile, 30 checks passed). The top routes with no violations and no antenna net and passes 29 checks in its whole run (r32), slack, antenna, rtl, gatesim (24 of 24), equiv, structure, crossings, electrical, routing, drc, lvs, levels, grid, ir, macros and mutants among them, with setup and hold met at every corner and mode and its clock slew within its limit. Flat timing over both levels meets setup and hold at every corner, and the hand-off Liberty of both levels matches it. The outlines meet their goals, and both levels' routed utilization meets its target. The project's own scan shift simulation, four-state run, floorplan and layout check, flat timing, clock insertion, IR sum and Liberty check scripts run on both routed levels and are each seen to fail on a bad input in tests/cases.
+Closed: the specification with its kinematics, tile and top sections, the interface document, the integration notes, the design review table, the bit-exact reference model, the RTL of both levels at full size with all nine SRAMs (frozen at commit 1ba5283, with seven changes since, each with its reason in the design review), the self-checking benches with coverage and mutants in CI, constraints by mode, the flow from synthesis to GDS and the hand-off views (`make handoff`), both driven by the Makefile with one checkpoint a stage. The flow now times each corner with the capacitance that sign-off gives it, and both levels end in a routed ECO that repairs on the extracted wires, so the flow's final report reads what sign-off reads; the top runs it twice. The tile is signed off (`SIGNOFF PASS`, runs r31, r32 and r33), also under the release bars (`signoff run --release` on r32's tile, 30 checks passed). The top routes with no violations and no antenna net and passes 30 checks in its whole run (r32), slack, antenna, rtl, gatesim (24 of 24), equiv, structure, crossings, electrical, routing, drc, lvs, levels, grid, ir, macros and mutants among them, with setup and hold met at every corner and mode and its clock slew within its limit. Flat timing over both levels meets setup and hold at every corner, and the hand-off Liberty of both levels matches it. The outlines meet their goals, and both levels' routed utilization meets its target. The project's own scan shift simulation, four-state run, floorplan and layout check, flat timing, clock insertion, IR sum and Liberty check scripts run on both routed levels and are each seen to fail on a bad input in tests/cases.
 
 Open, each with its figure here, in runs/r32_second_eco_round.rst or in signoff/pending:
 
