@@ -176,8 +176,10 @@ eco_parasitics
 # at the end of a long branch, behind leaf buffers of 8 scattered loads.
 # PORT_SKEW_TARGET gives, for each clock, the window that the flow aims at
 # (below sign-off's limit); a port register later than that gets the
-# strongest buffer as its leaf driver. On r31's extracted top, the
-# strongest buffer on the latest leaf took its registers 42 ps earlier.
+# strongest buffer as its leaf driver. On r31's extracted top that took the
+# latest leaf's registers 42 ps earlier before routing, but the routed top
+# of run r32 read 0.6068 ns against 0.6085 ns, because the delay sits in
+# the leaves' wires and the larger inputs slowed their shared driver.
 # The port paths are found in the functional mode, as sign-off times them,
 # from every input and to every output but the clocks, resets and test
 # ports.
@@ -226,13 +228,16 @@ proc port_arrivals {registers} {
     }
     return $arrivals
 }
+proc port_mean {list} {
+    set sum 0
+    foreach entry $list {
+        set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    return [expr {$sum / [llength $list]}]
+}
 proc port_skew_report {arrivals} {
     dict for {clock list} $arrivals {
-        set sum 0
-        foreach entry $list {
-            set sum [expr {$sum + [lindex $entry 0]}]
-        }
-        set mean [expr {$sum / [llength $list]}]
+        set mean [port_mean $list]
         set latest [lindex [lsort -real -index 0 -decreasing $list] 0]
         puts [format "eco: %s port registers %d, mean %.3f ns, latest %.3f ns (%s), skew %.3f ns" \
             $clock [llength $list] $mean {*}$latest [expr {[lindex $latest 0] - $mean}]]
@@ -250,11 +255,7 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
         if {![dict exists $::env(PORT_SKEW_TARGET) $clock]} {
             continue
         }
-        set sum 0
-        foreach entry $list {
-            set sum [expr {$sum + [lindex $entry 0]}]
-        }
-        set bound [expr {$sum / [llength $list] + [dict get $::env(PORT_SKEW_TARGET) $clock]}]
+        set bound [expr {[port_mean $list] + [dict get $::env(PORT_SKEW_TARGET) $clock]}]
         foreach entry $list {
             lassign $entry arrival name
             if {$arrival <= $bound} {
