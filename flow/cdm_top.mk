@@ -89,6 +89,11 @@ cdm_top_ECO_REPAIR_DESIGN = 0
 # driving cells of the SDC and read about 0.04 ns more skew than sign-off's
 # (run r31: 0.650 against 0.6085 ns for hclk).
 cdm_top_PORT_SKEW_TARGET = hclk 0.5 clk 0.4
+# Distance (um) within which a late port register's branch of the tree may
+# take its clock from another tree net. The hclk tree's east half, where
+# the AHB read-back registers lie, runs about 600 um from the west half's
+# branch that serves them.
+cdm_top_PORT_SKEW_REACH = 650
 # The top's ECO runs twice. On run r31 the first round left hold -0.013 ns
 # at the fast corner, where its estimate read +0.080 ns: a clock buffer that
 # it put beside distant clock pins came out 0.08 ns later once routed. The

@@ -170,16 +170,26 @@ eco_parasitics
 
 # Registers on port paths, clocked late
 # Sign-off holds the registers on port paths of each clock within a window
-# after their mean clock arrival (the port skew), at every corner. On the
+# around their mean clock arrival (the port skew), at every corner. On the
 # routed top of run r31, 7 of 524 hclk port registers were 0.6085 ns after
 # the mean at the slow corner, against 0.6 ns: the AHB read-back registers
-# at the end of a long branch, behind leaf buffers of 8 scattered loads.
+# at the end of a long branch of the tree's west half, which the builder
+# had carried 700 um east into the middle of the AHB registers, where a
+# repeater on the long wire came after the builder's balancing. Stronger
+# leaf drivers (run r32) gained 1.7 ps, since the delay sits in the wires.
 # PORT_SKEW_TARGET gives, for each clock, the window that the flow aims at
-# (below sign-off's limit); a port register later than that gets the
-# strongest buffer as its leaf driver. On r31's extracted top that took the
-# latest leaf's registers 42 ps earlier before routing, but the routed top
-# of run r32 read 0.6068 ns against 0.6085 ns, because the delay sits in
-# the leaves' wires and the larger inputs slowed their shared driver.
+# (below sign-off's limit). The branch of each later port register takes
+# its clock from an earlier net of its tree instead: the leaf or one of
+# the three tree buffers above it moves to another tree net with room for
+# a load (fewer than 8), within PORT_SKEW_REACH um, and of all such moves
+# the one with the smallest shift that brings the register within the
+# window, less 0.05 ns, and not before the mean, is taken. A tree buffer
+# left without loads is removed. The shift is estimated as the new net's
+# driver output arrival and 0.1 ns a millimetre of distance, against the
+# moved buffer's input arrival. On r32's first-round database the one move
+# took the west half's branch above the four late leaves one level up,
+# estimated -0.200 ns, timed -0.213 ns after it with the emptied buffer
+# removed, and sign-off's hclk port skew went from 0.6068 to 0.446 ns.
 # The port paths are found in the functional mode, as sign-off times them,
 # from every input and to every output but the clocks, resets and test
 # ports.
@@ -243,45 +253,165 @@ proc port_skew_report {arrivals} {
             $clock [llength $list] $mean {*}$latest [expr {[lindex $latest 0] - $mean}]]
     }
 }
-set upsized 0
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc is_tree_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+# Nets of a clock's tree whose loads are all tree buffers, with each
+# driver and its output arrival at the slow corner: {net driver arrival loads}
+proc tree_nets {port} {
+    set nets {}
+    set todo [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $todo] > 0} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        set loads 0
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {[is_tree_buffer $inst]} {
+                incr buffers
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend todo $output
+                }
+            }
+        }
+        set driver [tree_driver $net]
+        if {$loads > 0 && $buffers == $loads && $driver ne "" && [is_tree_buffer [$driver getInst]]} {
+            set inst [$driver getInst]
+            lappend nets [list $net $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise] $loads]
+        }
+    }
+    return $nets
+}
+proc distance_um {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+set moved 0
 if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
     set ports [port_registers]
     set arrivals [port_arrivals $ports]
     port_skew_report $arrivals
-    set strongest [[ord::get_db] findMaster sg13g2_buf_16]
     dict for {clock list} $arrivals {
         if {![dict exists $::env(PORT_SKEW_TARGET) $clock]} {
             continue
         }
-        set bound [expr {[port_mean $list] + [dict get $::env(PORT_SKEW_TARGET) $clock]}]
-        foreach entry $list {
+        set mean [port_mean $list]
+        set bound [expr {$mean + [dict get $::env(PORT_SKEW_TARGET) $clock]}]
+        # the leaves of the late registers, latest first
+        set leaves [dict create]
+        foreach entry [lsort -real -index 0 -decreasing $list] {
             lassign $entry arrival name
             if {$arrival <= $bound} {
+                break
+            }
+            set driver [tree_driver [[sta::sta_to_db_pin [get_pins $name/CLK]] getNet]]
+            if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+                puts "eco: $clock port register $name is not clocked by a tree buffer"
                 continue
             }
-            set driver [sta::sta_to_db_inst [get_cells -of_objects \
-                [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]]]
-            if {[[$driver getMaster] getName] eq "sg13g2_buf_8"} {
-                $driver swapMaster $strongest
-                incr upsized
-                puts "eco: $clock leaf [$driver getName] made sg13g2_buf_16 for $name at [format %.3f $arrival] ns"
+            set leaf [$driver getInst]
+            if {![dict exists $leaves $leaf]} {
+                dict set leaves $leaf $arrival
+            }
+        }
+        if {[dict size $leaves] == 0} {
+            continue
+        }
+        set nets [tree_nets $clock]
+        set moved_roots {}
+        dict for {leaf late} $leaves {
+            set chain [list $leaf]
+            set inst $leaf
+            for {set level 0} {$level < 3} {incr level} {
+                set driver [tree_driver [[$inst findITerm A] getNet]]
+                if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+                    break
+                }
+                set inst [$driver getInst]
+                lappend chain $inst
+            }
+            set above [lmap inst $chain {expr {$inst in $moved_roots ? [$inst getName] : [continue]}}]
+            if {[llength $above] > 0} {
+                puts "eco: $clock leaf [$leaf getName] moved with $above"
+                continue
+            }
+            set best ""
+            foreach root $chain {
+                set root_net [[$root findITerm A] getNet]
+                set root_in [get_property [get_pins [$root getName]/A] arrival_max_rise]
+                for {set k 0} {$k < [llength $nets]} {incr k} {
+                    lassign [lindex $nets $k] net driver driver_out loads
+                    if {$net eq $root_net || $loads >= 8 || $driver in $chain} {
+                        continue
+                    }
+                    set distance [distance_um $driver $root]
+                    if {$distance > $::env(PORT_SKEW_REACH)} {
+                        continue
+                    }
+                    set shift [expr {$driver_out + 0.1e-3 * $distance - $root_in}]
+                    if {$late + $shift > $bound - 0.05 || $late + $shift < $mean} {
+                        continue
+                    }
+                    if {$best eq "" || abs($shift) < abs([lindex $best 2])} {
+                        set best [list $root $k $shift $distance]
+                    }
+                }
+            }
+            if {$best eq ""} {
+                puts [format "eco: %s leaf %s (registers up to %.3f ns): no earlier tree net within %s um" \
+                    $clock [$leaf getName] $late $::env(PORT_SKEW_REACH)]
+                continue
+            }
+            lassign $best root k shift distance
+            lassign [lindex $nets $k] net driver driver_out loads
+            set input [$root findITerm A]
+            set old_net [$input getNet]
+            puts [format "eco: %s leaf %s (registers up to %.3f ns): %s moved from %s to %s (driven by %s, %.0f um away), %.3f ns estimated" \
+                $clock [$leaf getName] $late [$root getName] [$old_net getName] [$net getName] [$driver getName] $distance $shift]
+            $input disconnect
+            $input connect $net
+            lset nets $k 3 [expr {$loads + 1}]
+            lappend moved_roots $root
+            incr moved
+            # tree buffers left without loads
+            while {[llength [$old_net getITerms]] == 1 && [[lindex [$old_net getITerms] 0] isOutputSignal]} {
+                set old_driver [[lindex [$old_net getITerms] 0] getInst]
+                if {![is_tree_buffer $old_driver]} {
+                    break
+                }
+                set upper [[$old_driver findITerm A] getNet]
+                puts "eco: $clock tree buffer [$old_driver getName] removed, without loads"
+                odb::dbInst_destroy $old_driver
+                odb::dbNet_destroy $old_net
+                set old_net $upper
             }
         }
     }
+    if {$moved > 0} {
+        eco_parasitics
+        port_skew_report [port_arrivals $ports]
+    }
     unset_case_analysis [get_ports test_mode]
     unset_case_analysis [get_ports scan_en]
-    if {$upsized > 0} {
-        eco_parasitics
-        set_case_analysis 0 [get_ports test_mode]
-        set_case_analysis 0 [get_ports scan_en]
-        port_skew_report [port_arrivals $ports]
-        unset_case_analysis [get_ports test_mode]
-        unset_case_analysis [get_ports scan_en]
-    }
 }
-puts "eco: $upsized leaf buffers of late port registers made stronger"
+puts "eco: $moved clock tree branches of late port registers moved"
 
 # Slew and capacitance repair where ECO_REPAIR_DESIGN is 1. On r30's
 # routed top it resized 371 cells and added 282 buffers against the flow's
