@@ -182,6 +182,7 @@ eco_parasitics
 # its clock from an earlier net of its tree instead: the leaf or one of
 # the three tree buffers above it moves to another tree net with room for
 # a load (fewer than 8), within PORT_SKEW_REACH um, and of all such moves
+# (none behind a clock gate, none onto one)
 # the one with the smallest shift that brings the register within the
 # window, less 0.05 ns, and not before the mean, is taken. A tree buffer
 # left without loads is removed. The shift is estimated as the new net's
@@ -264,14 +265,18 @@ proc tree_driver {net} {
 proc is_tree_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
-# Nets of a clock's tree whose loads are all tree buffers, with each
-# driver and its output arrival at the slow corner: {net driver arrival loads}
-proc tree_nets {port} {
+# Nets that a clock port reaches through tree buffers alone, without a
+# clock gate between, as {net ...}; and of those, the nets whose loads are
+# all tree buffers, with each driver and its output arrival at the slow
+# corner, as {{net driver arrival loads} ...}
+proc ungated_nets {port} {
+    set reached {}
     set nets {}
     set todo [list [[[ord::get_db_block] findBTerm $port] getNet]]
     while {[llength $todo] > 0} {
         set net [lindex $todo 0]
         set todo [lrange $todo 1 end]
+        lappend reached $net
         set loads 0
         set buffers 0
         foreach iterm [$net getITerms] {
@@ -294,7 +299,7 @@ proc tree_nets {port} {
             lappend nets [list $net $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise] $loads]
         }
     }
-    return $nets
+    return [list $reached $nets]
 }
 proc distance_um {a b} {
     lassign [$a getLocation] ax ay
@@ -334,7 +339,7 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
         if {[dict size $leaves] == 0} {
             continue
         }
-        set nets [tree_nets $clock]
+        lassign [ungated_nets $clock] ungated nets
         set moved_roots {}
         dict for {leaf late} $leaves {
             set chain [list $leaf]
@@ -355,6 +360,10 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
             set best ""
             foreach root $chain {
                 set root_net [[$root findITerm A] getNet]
+                # a branch behind a clock gate stays behind it
+                if {$root_net ni $ungated} {
+                    continue
+                }
                 set root_in [get_property [get_pins [$root getName]/A] arrival_max_rise]
                 for {set k 0} {$k < [llength $nets]} {incr k} {
                     lassign [lindex $nets $k] net driver driver_out loads
