@@ -195,8 +195,8 @@ The plan was reviewed before any design work by engineers who had no part in it.
    * - R6-2
      - Seven AHB read-back registers of the top's hclk port paths were clocked 0.6085 ns after the mean of the 524 port registers, against 0.6 ns, at the end of a branch of four long-wire stages (run r31).
      - medium
-     - Open. Stronger leaf drivers in the ECO's second round did not help, because the delay sits in the wires into and out of the leaves. Buffers of their own for a late leaf's distant loads (trials r32b and r32c) loaded the same long net, and clocking the registers from higher up their tree (a trial on r31) left hold -0.138 ns.
-     - The top's clocks item of run r32 (0.6068 ns, 12 of 524 port registers over).
+     - The tree builder had hung the registers on the west half of hclk's tree, 700 um of wire and a repeater from their branch point. The ECO's second round now moves the branch of a late port register to an earlier net of its own tree, here one level up (physical design notes, Timing repair). Stronger leaf drivers (run r32), buffers of their own for a late leaf's distant loads (trials r32b and r32c) and clocking the registers from higher up their tree (a trial on r31, hold -0.138 ns) had not helped.
+     - The top's clocks item of run r34 (0.44604 ns, none of 524 over; 0.6068 ns in r32).
    * - R6-3
      - The top's hand-off Liberty and SDC were written without the SRAMs' and the tile's Liberty, because the hand-off rules expanded the library list before the Makefile had defined it. The top's view lost the 240 arcs that pass through the tiles, and the recovery arcs of ``rst_n`` and ``test_mode`` read 0.209 ns low at the slow corner, since the reset buffer in front of ``u_tile2/rst_n`` saw no pin load (run r31).
      - high
