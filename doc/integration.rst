@@ -9,12 +9,15 @@ the block belongs to the chip. The function and the clocking are given in
 the Magdalena-CDM specification, and every port and register in the
 Magdalena-CDM interface document.
 
-Run r32 is the top of run r31 with a second round of the routed ECO, on the
-unchanged tile of r31 (the build of commit 14e7c2c). Every dimension and
-layout figure of the top here is from run r32, read from its final database
-and its hand-off set (commit c9a2f7d), and those of the tile are from run
-r31. The timing, clock, drop and power figures come from the sign-off runs
-of r32, from flat timing over both levels of r32 and from our shift
+Run r34 is the top of run r32 with one branch of its ``hclk`` tree moved in
+the second round of the routed ECO, on the unchanged tile of r31 (the build
+of commit 14e7c2c); run r35, ``make signoff`` on a clean checkout of commit
+3670b24, built the same databases and hand-off set. Run r34 differs from
+r32 in that branch, 11 hold buffers and 24 rerouted nets, so the outline,
+pins, macros, straps and fill are those of r32, read from its final
+database and its hand-off set (commit c9a2f7d), and those of the tile are
+from run r31. The timing, clock, drop and power figures come from the
+sign-off runs, from flat timing over both levels and from our shift
 simulation, and each names its run.
 
 Outline and placement
@@ -322,12 +325,12 @@ pin takes its place.
 The port budgets count from the mean clock arrival at the block's
 registers. The sign-off command takes that mean over the top's own
 registers, and it is 3.751, 2.437 and 1.691 ns at the slow, typical and
-fast corners (run r32). Every port register lies within 0.381 ns of it at
-the slow corner (limit 0.5 ns, run r32). The hand-off SDC files write the
-arrival at the register nearest that mean into their port delays. At the
-slow corner of
-r32 that register is ``u_feeder.item[4]``, clocked 3.79 ns after the
-``clk`` pin with the input's driving cell (3.603 ns early and 3.982 ns late
+fast corners (runs r32 and r34). Every port register lies within 0.377 ns
+of it at the slow corner (limit 0.5 ns, run r34). The hand-off SDC files
+write the arrival at the register nearest that mean into their port
+delays. At the slow corner of r34 that register is ``u_feeder.item[2]``,
+clocked about 3.79 ns after the ``clk`` pin with the input's driving cell
+(3.604 ns early and 3.983 ns late
 with the 5% derates). The limit of 4.6 ns is the insertion that the
 safety MCU and the encoder interface are matched to (the specification,
 section Clocking and resets). The chip balances the MCU against the block by
@@ -352,14 +355,16 @@ registers behind both pins are clocked that much after the pin.
 slave, the fabric side of the crossings and port A of the four obstacle
 SRAMs. It is asynchronous to ``clk``, and every crossing is synchronized
 inside the block, so the chip needs no phase relation between the two. Its
-mean arrival at the block's registers is 2.274, 1.485 and 1.031 ns at the
-slow, typical and fast corners (run r32), and the AHB budgets count from it,
-so the fabric's AHB master is balanced against that mean in the same way. The
-slow hand-off SDC of r32 counts them from ``u_obs3.write_address_pin[5]``,
-clocked 2.30 ns after the ``hclk`` pin (2.185 ns early and 2.415 ns late).
-Its port registers lie within 0.6068 ns of that mean at the slow corner
-(run r32), which misses the limit of 0.6 ns by 6.8 ps on 12 of its 524 port
-registers. The farthest is ``u_ahb.readback_copy[21]``, clocked at 2.881 ns.
+mean arrival at the block's port registers is 2.264, 1.475 and 1.022 ns at
+the slow, typical and fast corners (run r34), and the AHB budgets count from
+it, so the fabric's AHB master is balanced against that mean in the same
+way. The slow hand-off SDC of r34 counts them from
+``u_ahb.bridge_data[26]``, clocked about 2.30 ns after the ``hclk`` pin
+(2.189 ns early and 2.419 ns late). Its port registers lie within 0.446 ns
+of that mean at the slow corner (run r34, limit 0.6 ns). The farthest is
+``u_ahb.readback_copy[21]``, clocked at 2.710 ns; in run r32 it came at
+2.881 ns and missed the limit by 6.8 ps, until the ECO's second round
+moved its branch of the tree one level up.
 
 In the shift mode both clocks run at 50 ns.
 
@@ -636,8 +641,11 @@ each view to its level's flat timing. In run r32 all six views pass, with
 Because the views leave out the driving cell and use the hand-off
 extraction, these differ from the flat figures in section Clocks, which are
 the ones held to the 4.6 ns limit. In the top's slow view the minimum for
-the falling edge is 1.466 ns, lower than the 3.127 ns of the rising edge,
-and this is not explained. The tile's slow path
+the falling edge is 1.466 ns, lower than the 3.127 ns of the rising edge.
+The rising figure is close to the earliest tile clock pin's arrival with
+the tile's own clock-tree arc added, and the falling one close to the tile
+pins' arrival alone (run r34 record); why the writer adds no arc for the
+fall was not found. The block has no register on the falling edge. The tile's slow path
 spans its earliest to its latest register, so it brackets the 2.065 ns
 median of ``make tile-clock-latency``.
 
@@ -667,7 +675,7 @@ section Stages). The top's global and detailed route take most of its run
 time. The route stage's own antenna pass stays off at the top
 (``cdm_top_ANTENNA_PASS`` is 0), because on r30 its second route stalled
 at 141 violations. The routed ECO runs that pass on its result instead
-(flow/eco.tcl). The top's ECO runs twice, and in r32 its second round left
+(flow/eco.tcl). The top's ECO runs twice, and in r32 and r34 its second round left
 no antenna net.
 ``make signoff`` takes hours. ``bash .ci/run`` runs the function checks of
 both levels and the tile's flow through placement.
@@ -675,11 +683,13 @@ both levels and the tile's flow through placement.
 Open items
 ----------
 
-The sign-off command ends ``SIGNOFF PASS`` on the tile in run r32 (30
-checks passed). The top's run on the databases of r32, with the current
-pending list, ends ``SIGNOFF OPEN``: it passes 30 checks, slack, antenna,
-drc, lvs and levels among them, and leaves clocks open. Every open item of
-run r32 is listed below and in signoff/pending.
+The sign-off command ends ``SIGNOFF PASS`` on both levels in run r35,
+``make signoff`` on a clean checkout of commit 3670b24 (tile 30 checks
+passed, top 32), and under the release bars (``signoff run --release``).
+In run r32 the top had been open on 6.8 ps of ``hclk`` port skew. What
+stays open is the project's own target for the clock skew over both levels,
+and the surviving mutants, which both levels' mutant bars allow. Each is
+listed below and in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -689,60 +699,57 @@ run r32 is listed below and in signoff/pending.
      - Figure
      - Limit
      - Run
-   * - Top clocks (``cdm_top:clocks``)
-     - ``hclk`` port skew 0.6068 ns at the slow corner, on 12 of 524 port
-       registers (``u_ahb.readback_copy[21]`` at 2.881 ns against a mean
-       of 2.274 ns). Clock slew passes
-     - 0.6 ns
-     - r32
    * - Flat timing (``flat_timing``)
      - ``make flat-timing`` fails only on the clock skew of the functional mode
        at the slow and typical corners, which the row below lists. Setup
        and hold pass at every corner and in both modes (setup +0.074 ns
        slow, hold +0.030 ns fast)
      - Slack not negative, skew 0.7 ns
-     - r32
+     - r35
    * - Clock over both levels (``clock_insertion``)
      - Insertion 4.516 ns at the slow corner, met. Skew 1.116 ns, with the
        tiles' registers at 3.492 to 4.051 ns, the top's at 3.400 to
-       4.516 ns and the SRAM clock pins at 3.407 to 3.580 ns
+       4.516 ns and the SRAM clock pins at 3.407 to 3.580 ns. Trials that
+       moved late branches of the top's tree in the routed ECO reached
+       0.775 to 0.859 ns and were not kept (runs r34a to r34d)
      - 4.6 ns, 0.7 ns
-     - r32
+     - r35
    * - Top mutant (``mutant:top:29``)
      - The branch of an EVENTS write (offset 2) stuck at 1 survives
        (rtl/top/cdm_ahb_slave.sv line 154). It only loads BRIDGE_COUNT into
        ``u_ahb.bridge_kind``, which every bridge transfer loads anew before
        reading it
      - 26 of 30, 14 of 20
-     - r32
+     - r35
    * - Top mutant (``mutant:top:97``)
      - The feeder's ``srst_n`` stuck at 1 survives in the control draw
        (rtl/top/cdm_feeder.sv line 202). The stale ``feed_valid`` can only
        come on the edge that releases the reset, while the tiles are still
        held in their own reset
      - 26 of 30, 14 of 20
-     - r32
+     - r35
    * - Top mutant (``mutant:top:102``)
      - ``result_fire`` stuck at 0 for ``res_pose_q`` survives in the control
        draw (rtl/tile/cdm_tile.sv line 258). The top uses the pose index
        only to pick the current-pose minimum, which it takes before any
        later pose's result reaches the min tree
      - 26 of 30, 14 of 20
-     - r32
+     - r35
    * - Top mutant (``mutant:top:103``)
      - A tile's ``busy`` stuck at 1 survives in the control draw
        (rtl/tile/cdm_tile.sv line 456). It only holds the datapath and phase
        clock gates open, and every step register is written before it is
        read
      - 26 of 30, 14 of 20
-     - r32
+     - r35
    * - Tile mutant (``mutant:tile:108``)
      - ``ctrl_valid[3]`` without its reset survives in the control draw
        (rtl/tile/cdm_tile.sv line 431). The first clock edge in any reset
        loads it from the reset ``ctrl_valid[2]`` before an output can show
        it. The tile's run passes its mutants check with it
      - 26 of 30, 14 of 20
-     - r32
+     - r35
 
-The top's drc check passes in run r32 with density not checked. The top of
-r32 carries no fill on TopMetal1 or TopMetal2 (section Power).
+The top's drc check passes in runs r32 to r35 with density not checked. The
+top of r32, and so of r34, carries no fill on TopMetal1 or TopMetal2
+(section Power).

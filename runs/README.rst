@@ -205,7 +205,7 @@ Each row is one run of the flow or of a check that decided something. Figures ar
      - -0.317 (flow, one endpoint after repair)
      - 668
      -
-     - 
+     -
    * - r23
      - ``cdm_tile``
      - routed, sign-off (scan ports above their chains)
@@ -223,7 +223,7 @@ Each row is one run of the flow or of a check that decided something. Figures ar
      - +0.023 (flow, after repair)
      - 0 (10 after the last reroute)
      -
-     - 
+     -
    * - r25
      - ``cdm_top``
      - routed, sign-off (tile of r23)
@@ -241,7 +241,7 @@ Each row is one run of the flow or of a check that decided something. Figures ar
      - +0.080 (flow, after repair)
      - 0 (2 after the last reroute)
      -
-     - 
+     -
    * - r28
      - ``cdm_tile``
      - routed, sign-off (gates open in reset, scan input delay cells)
@@ -368,5 +368,59 @@ Each row is one run of the flow or of a check that decided something. Figures ar
      - 0
      - tile ``SIGNOFF PASS``; top open on the hclk port skew
      - as r32
+   * - r34
+     - ``cdm_top``
+     - r32 with the second ECO round's port skew step moving the AHB read-back registers' hclk branch one level up (tile of r31)
+     - +0.071
+     - 0
+     - +0.030
+     - 0
+     - ``SIGNOFF PASS`` (31 passed); hclk port skew 0.446 ns; 0 router violations, 0 antenna nets
+     - 748,304 standard cells (layout check), with 636,512 of SRAMs
+   * - r34a
+     - ``cdm_top``
+     - trial: r34's second round with late branches of clk's tree moved too, window 0.62 ns; flat timing with the flow's parasitics
+     -
+     -
+     - -0.088 (flow)
+     - 0
+     - clock skew over both levels 0.775 ns
+     -
+   * - r34b
+     - ``cdm_top``
+     - trial: as r34a, window 0.50 ns
+     -
+     -
+     - -0.058 (flow)
+     - 0
+     - clock skew over both levels 0.859 ns
+     -
+   * - r34c
+     - ``cdm_top``
+     - trial: as r34a, window 0.55 ns, each moved branch's earliest register held at the clock's earliest
+     -
+     -
+     - -0.091 (flow)
+     - 0
+     - clock skew over both levels 0.832 ns
+     -
+   * - r34d
+     - ``cdm_top``
+     - trial: as r34c, window 0.62 ns, clock gates movable too
+     -
+     -
+     - -0.087 (flow)
+     - 0
+     - clock skew over both levels 0.780 ns
+     -
+   * - r35
+     - both
+     - ``make signoff`` on a clean checkout of commit 3670b24 (release 1.0): the databases, netlists, views and sign-off figures of r34, byte for byte; ``signoff run --release`` on each level
+     - +0.071
+     - 0
+     - +0.030
+     - 0
+     - tile and top ``SIGNOFF PASS``; flat clock skew 1.116 ns open
+     - as r34
 
-Records: r01_first_synthesis, r02_first_placement, r03_tile_throughput, r04_first_mutants, r05_floorplan_check, r06_placement, r08_adders, r09_first_routed_tile, r10_tile_margin, r11_top_route, r12_tile_transition, r13_top_two_rows for runs r13 to r16, r17_top_reset_fill_eco, r18_top_clock_wires, r19_tile_read_copies (with r21), r20_top_on_new_tile, r22_top_row_b (with r24), r23_tile_scan_ports, r25_top_routed, r26_top_layer_cap, r28_clock_tree, r30_closure (with r29), r31_corner_capacitance, r32_second_eco_round (with r32b and r32c) and r33_clean_checkout (all .rst in this folder). From r09 on, WNS, TNS and hold are the sign-off command's, on extracted parasitics (hold at the fast corner), and DRC is the kit deck's count in that run. The pictures cdm_tile_placed.png and cdm_tile_routed.png are the placed tile of r30 (which r31 kept) and the routed tile of r31, cdm_top_placed.png the placed top of r31 and cdm_top_routed.png the routed top of r32 (r31's routed top is in commit e648ff0; r30's are in commit b2efdab, r28's are in commit 4ca3e6f, r23's routed tile and r25's top are in the commits that record them, r21's tile in 81323a7, r12's in 8b94a01; r16's placed top was committed in 3e50bb2, r17's routed top in the commit that records r17). Run r07 is the tile's placement by .ci/run on a clean clone of commit c98f402, with the corrected growth: utilization 57.8% and 0 failures of the floorplan check, and all 7 CI steps passed in 24 minutes.
+Records: r01_first_synthesis, r02_first_placement, r03_tile_throughput, r04_first_mutants, r05_floorplan_check, r06_placement, r08_adders, r09_first_routed_tile, r10_tile_margin, r11_top_route, r12_tile_transition, r13_top_two_rows for runs r13 to r16, r17_top_reset_fill_eco, r18_top_clock_wires, r19_tile_read_copies (with r21), r20_top_on_new_tile, r22_top_row_b (with r24), r23_tile_scan_ports, r25_top_routed, r26_top_layer_cap, r28_clock_tree, r30_closure (with r29), r31_corner_capacitance, r32_second_eco_round (with r32b and r32c), r33_clean_checkout, r34_hclk_branch (with r34a to r34d) and r35_clean_checkout (all .rst in this folder). From r09 on, WNS, TNS and hold are the sign-off command's, on extracted parasitics (hold at the fast corner), and DRC is the kit deck's count in that run. The pictures cdm_tile_placed.png and cdm_tile_routed.png are the placed tile of r30 (which r31 kept) and the routed tile of r31, cdm_top_placed.png the placed top of r31 and cdm_top_routed.png the routed top of r34 (r32's routed top is in commit 15bda61, r31's in commit e648ff0; r30's are in commit b2efdab, r28's are in commit 4ca3e6f, r23's routed tile and r25's top are in the commits that record them, r21's tile in 81323a7, r12's in 8b94a01; r16's placed top was committed in 3e50bb2, r17's routed top in the commit that records r17). Run r07 is the tile's placement by .ci/run on a clean clone of commit c98f402, with the corrected growth: utilization 57.8% and 0 failures of the floorplan check, and all 7 CI steps passed in 24 minutes.

@@ -4,7 +4,7 @@ Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety co
 
 ![Routed top](runs/cdm_top_routed.png)
 
-The picture is the routed top of run r32, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Figures marked r31 come from the databases that make built from the flow of commit 14e7c2c (record runs/r31_corner_capacitance.rst), and figures marked r32 from the top that the flow of commit 6f78337 built on them, with a second routed ECO round (record runs/r32_second_eco_round.rst); the hand-off views are those of commit c9a2f7d. Run r33, `make signoff` on a clean checkout of commit f02fd92, made the same databases, netlists, views and sign-off figures byte for byte (runs/r33_clean_checkout.rst), so every r32 figure comes from that commit's `make signoff`. Both levels are built by make from committed files without a hand step, and the whole sign-off command has run on both. The tile is signed off: its whole run ends `SIGNOFF PASS` (30 checks passed in run r32). The top is not: its whole run on r32's databases with the current pending list ends `SIGNOFF OPEN` with 30 checks passed, slack, antenna, drc, lvs and levels among them, and only clocks open, on an hclk port skew of 0.6068 ns against 0.6 ns, listed in signoff/pending.
+The picture is the routed top of run r34, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Release 1.0 is built by commit 3670b24 (see Release 1.0 below): run r35, `make signoff` on a clean checkout of that commit, made the databases, netlists, views and sign-off figures of run r34 byte for byte (runs/r35_clean_checkout.rst), so every figure marked r34 or r35 comes from that commit's `make signoff`. Run r34 is the top of run r32 with one branch of its hclk tree moved by the routed ECO's second round (runs/r34_hclk_branch.rst), on the tile of run r31 (runs/r31_corner_capacitance.rst); figures marked r31 or r32 were measured on those runs and hold for r34's databases too, since the tile and the top's first ECO round are unchanged and the second round changed only that branch, 11 hold buffers and 24 nets. Both levels are built by make from committed files without a hand step, and both are signed off: the whole sign-off run ends `SIGNOFF PASS` on the tile (30 checks passed) and on the top (32 checks passed in r35, 31 in r34's recorded run). The project's own checks pass but for the clock skew over both levels, which misses its target.
 
 ## Targets and results
 
@@ -21,37 +21,43 @@ The picture is the routed top of run r32, with the four routed tiles of run r31 
 | Setup, slow corner, placed, top (functional mode, estimated wires) | WNS no worse than -0.37 ns | +0.988 ns | r31 |
 | Setup, slow corner, tile (sign-off, extracted) | slack not negative | +0.156 ns (-0.689 ns in r30) | r31 |
 | Hold, tile (sign-off, extracted) | slack not negative | +0.075 ns, passes at every corner | r31 |
-| Setup and hold, top (sign-off, extracted) | slack not negative | setup +0.071 ns, hold +0.030 ns, every corner and mode (hold -0.013 ns in r31) | r32 |
+| Setup and hold, top (sign-off, extracted) | slack not negative | setup +0.071 ns, hold +0.030 ns, every corner and mode (hold -0.013 ns in r31) | r34, r35 |
 | Global route overflow, top | none | 0 after every reroute | r31 |
-| Router violations, top | none | 0 after the first route and after each routed ECO round's; routing passes | r32 |
-| Antenna nets, top | none | 0 (0 at global route, 112 after the first route, 121 after the first ECO round's route, 2 after its antenna pass, 0 after the second round's; 2 in r31) | r32 |
+| Router violations, top | none | 0 after the first route and after each routed ECO round's; routing passes | r34, r35 |
+| Antenna nets, top | none | 0 (0 at global route, 112 after the first route, 121 after the first ECO round's route, 2 after its antenna pass, 0 after the second round's; 2 in r31) | r34, r35 |
 | Utilization, tile (routed) | 58% | 59.1% | r31 |
-| Utilization, top (routed) | 52% | 52.4% | r32 |
-| Channels between tiles | 25 um at most | 19.68 to 20.16 um | r32 |
+| Utilization, top (routed) | 52% | 52.3% | r35 |
+| Channels between tiles | 25 um at most | 19.68 to 20.16 um | r35 |
 | Scan chains | 400 flip-flops at most, one clock each | tile 334, top 383 | r31 |
-| Scan shift through every chain | every chain shifts | tile 20 of 20 (r31), top 96 of 96 on the routed levels | r32 |
-| Four-state run, control outputs known after reset | none unknown | tile 6 of 6 (r31), top 14 of 14 | r32 |
-| Compute clock insertion delay through both levels | 4.6 ns | 4.516 ns at the slow corner, flat timing of both routed levels with the sign-off runs' parasitics (4.122 ns in r30) | r32 |
-| Clock skew over both levels | 0.7 ns | 1.116 ns at the slow corner (miss, as in r31; 0.713 ns in r30, 0.924 ns in r28): tiles' registers 3.492 to 4.051 ns, top's 3.400 to 4.516 ns, the latest in the kinematics, SRAM clock pins 3.407 to 3.580 ns | r32 |
-| hclk port skew, top | 0.6 ns | 0.6068 ns, 12 of 524 port registers (miss; 0.6085 ns in r31, passed in r30) | r32 |
-| Clock slew, typical corner | 150 ps | tile and top pass, top 117.29 ps (271.89 ps on 21 top pins in r30) | r32 |
-| Static IR drop | 1.5% a level, 3% in all | tile 0.165% and top 0.122% on VDD; sum over the levels 0.287% on VDD and 0.256% on VSS (`make ir-sum`) | r32 |
+| Scan shift through every chain | every chain shifts | tile 20 of 20, top 96 of 96 on the routed levels | r35 |
+| Four-state run, control outputs known after reset | none unknown | tile 6 of 6, top 14 of 14 | r35 |
+| Compute clock insertion delay through both levels | 4.6 ns | 4.516 ns at the slow corner, flat timing of both routed levels with the sign-off runs' parasitics (4.122 ns in r30) | r35 |
+| Clock skew over both levels | 0.7 ns | 1.116 ns at the slow corner (miss, as in r31 and r32; 0.713 ns in r30, 0.924 ns in r28; trials r34a to r34d, not kept, 0.775 to 0.859 ns): tiles' registers 3.492 to 4.051 ns, top's 3.400 to 4.516 ns, the latest in the kinematics, SRAM clock pins 3.407 to 3.580 ns | r35 |
+| hclk port skew, top | 0.6 ns | 0.446 ns at the slow corner, none of 524 port registers over (0.6068 ns in r32, 0.6085 ns in r31) | r34, r35 |
+| Clock slew, typical corner | 150 ps | tile and top pass, top 117.29 ps (271.89 ps on 21 top pins in r30) | r34, r35 |
+| Static IR drop | 1.5% a level, 3% in all | tile 0.165% and top 0.122% on VDD; sum over the levels 0.287% on VDD and 0.256% on VSS (`make ir-sum`) | r35 |
 | Sliced registers after routing | within 2 um of their sites | 0 of 980 off | r31 |
 | Coverage | 90% of lines and branches | tile and top pass | r31 |
-| Mutants | 26 of 30 and 14 of 20 | tile and top pass; survivors listed: tile 108, top 29, 97, 102 and 103, as in r30 and r31 | r32 |
-| Hand-off Liberty against flat timing | worst arcs within 1% or 5 ps | every view of both levels passes, 332 arcs of the tile and 805 of the top at each corner (in r31 the top's view was written without its macros' Liberty and 242 of its arcs were off) | r32 |
-| Power, workload | not bounded | tile 54.8 mW; top 251.57 mW with the four tiles counted by their own run | r32 |
+| Mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20, top 29 of 30 and 17 of 20; survivors listed: tile 108, top 29, 97, 102 and 103, as in r30 to r32 | r35 |
+| Hand-off Liberty against flat timing | worst arcs within 1% or 5 ps | every view of both levels passes, 332 arcs of the tile and 805 of the top at each corner (in r31 the top's view was written without its macros' Liberty and 242 of its arcs were off) | r35 |
+| Power, workload | not bounded | tile 54.8 mW; top 251.53 mW with the four tiles counted by their own run | r34, r35 |
 
 ## What is closed and what is open
 
-Closed: the specification with its kinematics, tile and top sections, the interface document, the integration notes, the design review table, the bit-exact reference model, the RTL of both levels at full size with all nine SRAMs (frozen at commit 1ba5283, with seven changes since, each with its reason in the design review), the self-checking benches with coverage and mutants in CI, constraints by mode, the flow from synthesis to GDS and the hand-off views (`make handoff`), both driven by the Makefile with one checkpoint a stage. The flow now times each corner with the capacitance that sign-off gives it, and both levels end in a routed ECO that repairs on the extracted wires, so the flow's final report reads what sign-off reads; the top runs it twice. The tile is signed off (`SIGNOFF PASS`, runs r31, r32 and r33), also under the release bars (`signoff run --release` on r32's tile, 30 checks passed). The top routes with no violations and no antenna net and passes 30 checks in its whole run (r32), slack, antenna, rtl, gatesim (24 of 24), equiv, structure, crossings, electrical, routing, drc, lvs, levels, grid, ir, macros and mutants among them, with setup and hold met at every corner and mode and its clock slew within its limit. Flat timing over both levels meets setup and hold at every corner, and the hand-off Liberty of both levels matches it. The outlines meet their goals, and both levels' routed utilization meets its target. The project's own scan shift simulation, four-state run, floorplan and layout check, flat timing, clock insertion, IR sum and Liberty check scripts run on both routed levels and are each seen to fail on a bad input in tests/cases.
+Closed: the specification with its kinematics, tile and top sections, the interface document, the integration notes, the design review table, the bit-exact reference model, the RTL of both levels at full size with all nine SRAMs (frozen at commit 1ba5283, with seven changes since, each with its reason in the design review), the self-checking benches with coverage and mutants in CI, constraints by mode, the flow from synthesis to GDS and the hand-off views (`make handoff`), both driven by the Makefile with one checkpoint a stage. The flow times each corner with the capacitance that sign-off gives it, and both levels end in a routed ECO that repairs on the extracted wires, so the flow's final report reads what sign-off reads; the top runs it twice, and its second round also moves the tree branch of a late port register to an earlier net of its tree. Both levels are signed off: the tile's whole run ends `SIGNOFF PASS` (runs r31 to r35) and the top's too (runs r34 and r35), with slack, clocks, antenna, rtl, gatesim (24 of 24), equiv, structure, crossings, electrical, routing, drc, lvs, levels, grid, ir, macros and mutants among its checks, setup and hold met at every corner and mode, its clock slew and port skew within their limits. Both pass the release bars too (`signoff run --release`, run r35, see Release 1.0). Flat timing over both levels meets setup and hold at every corner, and the hand-off Liberty of both levels matches it. The outlines meet their goals, and both levels' routed utilization meets its target. The project's own scan shift simulation, four-state run, floorplan and layout check, flat timing, clock insertion, IR sum and Liberty check scripts run on both routed levels and are each seen to fail on a bad input in tests/cases.
 
-Open, each with its figure here, in runs/r32_second_eco_round.rst or in signoff/pending:
+Open, each with its figure here, in runs/r35_clean_checkout.rst or in signoff/pending:
 
-- hclk port skew at the top: 0.6068 ns against 0.6 ns (12 of 524 port registers, the AHB read-back registers at the end of four long-wire stages of the tree). Stronger leaf drivers (r32), buffers of their own for a late leaf's distant loads (trials r32b and r32c) and clocking the registers from higher up their tree (a trial on r31) all missed, so the next attempt belongs in the tree stage.
-- Clock skew over both levels: 1.116 ns against 0.7 ns in flat timing (r28 0.924 ns, r30 0.713 ns, r31 and r32 1.116 ns); the kinematics' registers behind its clock gates come latest, and the insertion (4.516 ns) is within its limit. `make flat-timing` and `make clock-tree` fail on it.
-- Surviving mutants are listed in signoff/pending (rows mutant:*), each with the reason that no port shows it.
-- Release 1.0 is not declared, since the top is not signed off.
+- Clock skew over both levels: 1.116 ns against 0.7 ns in flat timing (r28 0.924 ns, r30 0.713 ns, r31 to r35 1.116 ns); the kinematics' registers behind its clock gates come latest, on tree branches whose registers the placer spread over more than a millimetre, and the insertion (4.516 ns) is within its limit. Four trials of moving late branches to earlier nets in the routed ECO (r34a to r34d) reached 0.775 to 0.859 ns and left hold misses, and were not kept. `make flat-timing` and `make clock-tree` fail on it, so `make signoff` ends with these two steps failed.
+- Surviving mutants are listed in signoff/pending (rows mutant:*), each with the reason that no port shows it; both levels pass their mutant bars.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Over commit 3670b24 it changes only documents, run records, the layout picture, the recorded sign-off figures (runs/signoff.csv, now r34's) and the text of two rows of signoff/pending. No build step reads any of them, and the sign-off command reads the last two only to compare figures and to list open items, so the release's `make signoff` builds and measures what that commit's does. Run r35 was that commit's `make signoff` on a clean checkout, and every figure above marked r34 or r35 comes from it (runs/r35_clean_checkout.rst).
+
+It contains the RTL of both levels, the benches, the case generator and the reference model, the constraints by mode, the flow (Makefile, flow/, mk/), the project's own checks (scripts/), the sign-off configurations and limits, the LEF and Liberty views of both levels at the slow, typical and fast corners (views/), the hand-off manifest (handoff/MANIFEST.csv) of the GDS, netlists, SPEF and SDC that `make handoff` writes into build/handoff, and the specification, interface document, physical design notes, integration notes and design review.
+
+Under the release bars (`signoff run --release` on r35's build, each level in a folder of its own) the tile ends `SIGNOFF PASS` with 30 checks passed and the top `SIGNOFF PASS` with 32 passed; both note that the kit's extra DRC rules are not run on a release of more than 10,000 cells. Open in release 1.0, as listed above and in signoff/pending: the clock skew over both levels (1.116 ns against 0.7 ns, so `make flat-timing`, `make clock-tree` and with them `make signoff` fail), the surviving mutants within both levels' mutant bars, and the falling-edge clock-tree arc of the top's Liberty, whose cause was not found (integration notes, Views).
 
 ## Tools
 
