@@ -711,7 +711,8 @@ listed below and in signoff/pending.
        tiles' registers at 3.492 to 4.051 ns, the top's at 3.400 to
        4.516 ns and the SRAM clock pins at 3.407 to 3.580 ns. Trials that
        moved late branches of the top's tree in the routed ECO reached
-       0.775 to 0.859 ns and were not kept (runs r34a to r34d)
+       0.775 to 0.859 ns, and one that cloned the widest clock gates
+       before the tree 1.111 ns; none was kept (runs r34a to r34e)
      - 4.6 ns, 0.7 ns
      - r35
    * - Top mutant (``mutant:top:29``)

@@ -160,8 +160,22 @@ first-round database at 4 threads in a folder of its own, and was judged by
      - 0.780 ns (top 3.400 to 4.180 ns)
      - -0.087 ns
 
-Every trial took the skew from 1.116 ns to between 0.775 and 0.859 ns, but
-none reached 0.7 ns, and each left hold misses that a further round would
+A fifth trial, r34e, went back to the tree stage instead: each clock gate
+whose registers spread wider than 600 um was cloned before the tree was
+built, its registers split by x into groups of equal count, one copy of
+the gate at each group's centre (14 copies; the kinematics' gate of 1,048
+registers over 2,932 um became five gates). The tree stage's own estimate
+of the top's register spread fell from 0.827 to 0.411 ns, but the routed
+top, with both ECO rounds as committed, read a skew of 1.111 ns over both
+levels and an insertion of 4.891 ns against 4.6 ns (flat timing with the
+flow's parasitics): the tree stage had put seven buffers at the root of the
+top's tree and one at the tiles' trunk to align the two levels' medians,
+and the latest registers again hung behind the first ECO round's buffers
+beside distant clock pins (``clock_split22340``, 5.136 ns in the flow's
+timing). It was not kept either.
+
+The four ECO trials took the skew from 1.116 ns to between 0.775 and
+0.859 ns, but none reached 0.7 ns, and each left hold misses that a further round would
 have to mend, so none was kept. After routing the moved branches came 0.1
 to 0.2 ns later than the estimate: the latest registers of r34d sit behind
 ``clock_split23106``, one of the buffers that the first round put beside

@@ -32,7 +32,7 @@ The picture is the routed top of run r34, with the four routed tiles of run r31 
 | Scan shift through every chain | every chain shifts | tile 20 of 20, top 96 of 96 on the routed levels | r35 |
 | Four-state run, control outputs known after reset | none unknown | tile 6 of 6, top 14 of 14 | r35 |
 | Compute clock insertion delay through both levels | 4.6 ns | 4.516 ns at the slow corner, flat timing of both routed levels with the sign-off runs' parasitics (4.122 ns in r30) | r35 |
-| Clock skew over both levels | 0.7 ns | 1.116 ns at the slow corner (miss, as in r31 and r32; 0.713 ns in r30, 0.924 ns in r28; trials r34a to r34d, not kept, 0.775 to 0.859 ns): tiles' registers 3.492 to 4.051 ns, top's 3.400 to 4.516 ns, the latest in the kinematics, SRAM clock pins 3.407 to 3.580 ns | r35 |
+| Clock skew over both levels | 0.7 ns | 1.116 ns at the slow corner (miss, as in r31 and r32; 0.713 ns in r30, 0.924 ns in r28; trials r34a to r34e, not kept, 0.775 to 1.111 ns): tiles' registers 3.492 to 4.051 ns, top's 3.400 to 4.516 ns, the latest in the kinematics, SRAM clock pins 3.407 to 3.580 ns | r35 |
 | hclk port skew, top | 0.6 ns | 0.446 ns at the slow corner, none of 524 port registers over (0.6068 ns in r32, 0.6085 ns in r31) | r34, r35 |
 | Clock slew, typical corner | 150 ps | tile and top pass, top 117.29 ps (271.89 ps on 21 top pins in r30) | r34, r35 |
 | Static IR drop | 1.5% a level, 3% in all | tile 0.165% and top 0.122% on VDD; sum over the levels 0.287% on VDD and 0.256% on VSS (`make ir-sum`) | r35 |
@@ -48,12 +48,12 @@ Closed: the specification with its kinematics, tile and top sections, the interf
 
 Open, each with its figure here, in runs/r35_clean_checkout.rst or in signoff/pending:
 
-- Clock skew over both levels: 1.116 ns against 0.7 ns in flat timing (r28 0.924 ns, r30 0.713 ns, r31 to r35 1.116 ns); the kinematics' registers behind its clock gates come latest, on tree branches whose registers the placer spread over more than a millimetre, and the insertion (4.516 ns) is within its limit. Four trials of moving late branches to earlier nets in the routed ECO (r34a to r34d) reached 0.775 to 0.859 ns and left hold misses, and were not kept. `make flat-timing` and `make clock-tree` fail on it, so `make signoff` ends with these two steps failed.
+- Clock skew over both levels: 1.116 ns against 0.7 ns in flat timing (r28 0.924 ns, r30 0.713 ns, r31 to r35 1.116 ns); the kinematics' registers behind its clock gates come latest, on tree branches whose registers the placer spread over more than a millimetre, and the insertion (4.516 ns) is within its limit. Four trials of moving late branches to earlier nets in the routed ECO (r34a to r34d) reached 0.775 to 0.859 ns and left hold misses, and a trial that cloned the widest clock gates before the tree (r34e) read 1.111 ns with an insertion of 4.891 ns; none was kept. `make flat-timing` and `make clock-tree` fail on it, so `make signoff` ends with these two steps failed.
 - Surviving mutants are listed in signoff/pending (rows mutant:*), each with the reason that no port shows it; both levels pass their mutant bars.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Over commit 3670b24 it changes only documents, run records, the layout picture, the recorded sign-off figures (runs/signoff.csv, now r34's) and the text of two rows of signoff/pending. No build step reads any of them, and the sign-off command reads the last two only to compare figures and to list open items, so the release's `make signoff` builds and measures what that commit's does. Run r35 was that commit's `make signoff` on a clean checkout, and every figure above marked r34 or r35 comes from it (runs/r35_clean_checkout.rst).
+Release 1.0 is the commit that adds this section. Over commit 3670b24 it changes only documents, run records, the layout picture, the recorded sign-off figures (runs/signoff.csv, now r34's) and the text of two rows of signoff/pending. No build step reads any of them, and the sign-off command reads the last two only to compare figures and to list open items, so the release's `make signoff` builds and measures what that commit's does. Run r35 was that commit's `make signoff` on a clean checkout, and every figure above marked r34 or r35 comes from it (runs/r35_clean_checkout.rst). The commit after it adds only the record of trial r34e, in the run records, this README, the integration notes and the text of a row of signoff/pending.
 
 It contains the RTL of both levels, the benches, the case generator and the reference model, the constraints by mode, the flow (Makefile, flow/, mk/), the project's own checks (scripts/), the sign-off configurations and limits, the LEF and Liberty views of both levels at the slow, typical and fast corners (views/), the hand-off manifest (handoff/MANIFEST.csv) of the GDS, netlists, SPEF and SDC that `make handoff` writes into build/handoff, and the specification, interface document, physical design notes, integration notes and design review.
 
