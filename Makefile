@@ -67,7 +67,7 @@ level_env = DESIGN=$(1) OUT=build/$(1) THREADS=$(call level_threads,$(1)) SDC="$
 	CTS_DIAMETER="$($(1)_CTS_DIAMETER)" CTS_DISTANCE="$($(1)_CTS_DISTANCE)" \
 	SETUP_MARGIN="$($(1)_SETUP_MARGIN)" HOLD_MARGIN="$($(1)_HOLD_MARGIN)" REPAIR_UTILIZATION="$($(1)_REPAIR_UTILIZATION)" CLOCK_LAYERS="$($(1)_CLOCK_LAYERS)" TILE_CLOCK_LATENCY="$($(1)_TILE_CLOCK_LATENCY)" \
 	GRT_ADJUSTMENTS="$($(1)_GRT_ADJUSTMENTS)" GRT_ALLOW_CONGESTION="$($(1)_GRT_ALLOW_CONGESTION)" DRT_ITERATIONS="$($(1)_DRT_ITERATIONS)" ANTENNA_PASS="$($(1)_ANTENNA_PASS)" MAX_TRANSITION="$($(1)_MAX_TRANSITION)" FINAL_INPUT="$($(1)_FINAL_INPUT)" FILL_LAYERS="$($(1)_FILL_LAYERS)" CLOCK_SLEW_SLOW="$($(1)_CLOCK_SLEW_SLOW)" ECO_REPAIR_DESIGN="$($(1)_ECO_REPAIR_DESIGN)" \
-	CLOCK_MAX_WIRE="$($(1)_CLOCK_MAX_WIRE)" BALANCE_GATES="$($(1)_BALANCE_GATES)" REPAIR_FUNCTIONAL_SETUP="$($(1)_REPAIR_FUNCTIONAL_SETUP)" LAYER_CAP="$($(1)_LAYER_CAP)" SYNTH_ARGS="$($(1)_SYNTH_ARGS)" \
+	CLOCK_MAX_WIRE="$($(1)_CLOCK_MAX_WIRE)" BALANCE_GATES="$($(1)_BALANCE_GATES)" REPAIR_FUNCTIONAL_SETUP="$($(1)_REPAIR_FUNCTIONAL_SETUP)" LAYER_CAP="$($(1)_LAYER_CAP)" GATE_SPAN="$($(1)_GATE_SPAN)" SYNTH_ARGS="$($(1)_SYNTH_ARGS)" \
 	MACRO_GDS="$(foreach m,$($(1)_MACROS),$(call macro_gds,$(m))) $($(1)_VIEW_GDS)"
 
 # The settings of each stage go into a stamp file that changes only when
@@ -84,7 +84,7 @@ $(foreach level,cdm_tile cdm_top, \
 	$(call stamp,$(level),eco,$($(level)_CLOCK_SLEW_SLOW) $($(level)_ECO_REPAIR_DESIGN)) \
 	$(call stamp,$(level),eco2,$($(level)_ECO2_HOLD_MARGIN) $($(level)_PORT_SKEW_TARGET) $($(level)_PORT_SKEW_REACH)) \
 	$(call stamp,$(level),final,$($(level)_FILL_LAYERS)) \
-	$(call stamp,$(level),cts,$($(level)_CTS_DIAMETER) $($(level)_CTS_DISTANCE) $($(level)_SETUP_MARGIN) $($(level)_HOLD_MARGIN) $($(level)_REPAIR_UTILIZATION) $($(level)_CLOCK_LAYERS) $($(level)_TILE_CLOCK_LATENCY) $($(level)_GRT_ADJUSTMENTS) $($(level)_GRT_ALLOW_CONGESTION) $($(level)_MAX_TRANSITION) $($(level)_CLOCK_MAX_WIRE) $($(level)_BALANCE_GATES) $($(level)_REPAIR_FUNCTIONAL_SETUP) $($(level)_LAYER_CAP)))
+	$(call stamp,$(level),cts,$($(level)_CTS_DIAMETER) $($(level)_CTS_DISTANCE) $($(level)_SETUP_MARGIN) $($(level)_HOLD_MARGIN) $($(level)_REPAIR_UTILIZATION) $($(level)_CLOCK_LAYERS) $($(level)_TILE_CLOCK_LATENCY) $($(level)_GRT_ADJUSTMENTS) $($(level)_GRT_ALLOW_CONGESTION) $($(level)_MAX_TRANSITION) $($(level)_CLOCK_MAX_WIRE) $($(level)_BALANCE_GATES) $($(level)_REPAIR_FUNCTIONAL_SETUP) $($(level)_LAYER_CAP) $($(level)_GATE_SPAN)))
 
 # Each stage appends its wall time and peak memory to logs/times.txt.
 stage_time = /usr/bin/time -a -o build/$(2)/logs/times.txt -f "$(1) %e s %M kB"

@@ -140,6 +140,9 @@ cdm_top_THREADS = 12
 cdm_top_CLOCK_MAX_WIRE = 800
 # clock gates moved up their trees to the free registers' arrival
 cdm_top_BALANCE_GATES = 1
+# A clock gate whose registers spread wider than this (um) is cloned, one
+# copy for each such width (flow/cts.tcl)
+cdm_top_GATE_SPAN = 600
 # setup repair in the functional mode, test controls held low
 cdm_top_REPAIR_FUNCTIONAL_SETUP = 1
 

@@ -72,6 +72,75 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gates over wide spans
+# Synthesis gives each enable one clock gate, and the placer spreads some
+# gates' registers along the band: at the top of run r34 the kinematics'
+# gate clocked 1,048 registers from x = 395 to 3327 um and its capsule gate
+# 111 registers over 2,639 um. The builder then made deep trees with long
+# wires behind them, whose last registers set the skew over both levels
+# (1.116 ns against 0.7 ns). Where GATE_SPAN (um) is set, a gate whose
+# registers spread wider than that is cloned: its registers are split by x
+# into as many groups of equal count as the span holds GATE_SPAN, and each
+# group after the first gets a copy of the gate at its centre, on the same
+# clock, enable and test enable, so each copy gets a tree of its own.
+if {[info exists ::env(GATE_SPAN)] && $::env(GATE_SPAN) ne ""} {
+    set span_dbu [ord::microns_to_dbu $::env(GATE_SPAN)]
+    set clones 0
+    foreach inst [$block getInsts] {
+        if {![string match *lgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set gclk [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gclk getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+            }
+        }
+        if {[llength $sinks] < 16} {
+            continue
+        }
+        set sinks [lsort -integer -index 0 $sinks]
+        set width [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+        set groups [expr {int(ceil(double($width) / $span_dbu))}]
+        if {$groups < 2} {
+            continue
+        }
+        set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+        for {set g 1} {$g < $groups} {incr g} {
+            set members [lrange $sinks [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+            if {[llength $members] == 0} {
+                continue
+            }
+            set name "[$inst getName]_clone$g"
+            set clone [odb::dbInst_create $block [$inst getMaster] $name]
+            set net [odb::dbNet_create $block "${name}_gclk"]
+            $net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$clone findITerm GCLK] connect $net
+            set sx 0
+            set sy 0
+            foreach member $members {
+                set iterm [lindex $member 1]
+                lassign [[$iterm getInst] getLocation] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $clone setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+            $clone setPlacementStatus PLACED
+            incr clones
+        }
+        puts "[$inst getName]: [llength $sinks] registers over [format %.0f [ord::dbu_to_microns $width]] um split over $groups gates"
+    }
+    global_connect
+    detailed_placement
+    puts "clock gates cloned: $clones"
+}
+
 # clock tree
 # The Liberty fanout limit of 8 holds on clock nets too, so leaves gather
 # at most 8 sinks within CTS_DIAMETER um, and the trunk gets a buffer at

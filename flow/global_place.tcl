@@ -18,6 +18,35 @@ set_routing_layers -signal Metal2-[lindex $::env(SIGNAL_LAYERS) end]
 # a buffer at every switching port
 buffer_ports -inputs -outputs
 
+# Nothing is placed above the top's row B. Global routing has no Metal4
+# over an SRAM (flow/sram_routing.tcl) and Metal5 runs along the row, so a
+# net from a cell above a link SRAM to the band runs round the SRAM's end.
+# In run r34 the placer had put about 200 registers besides the SRAM pin
+# registers there, with their logic; the clock tree's nets with sinks on
+# both sides were routed 2 to 3 times their estimated length, and the
+# registers behind them were clocked up to 0.53 ns later than the tree
+# stage estimated, all others 0.12 to 0.46 ns earlier. Soft blockages over
+# each link SRAM's width, from its top edge to the core's, keep global
+# placement out; the SRAM pin registers are already at their sites
+# (flow/sram_registers.tcl), and legalization and repair, which do not read
+# soft blockages, may still use the space. The blockages are removed once
+# the cells are placed.
+set soft_blockages {}
+if {$level eq "top"} {
+    set core_top [[$block getCoreArea] yMax]
+    foreach inst [$block getInsts] {
+        if {[string match u_link*.u_sram [$inst getName]]} {
+            set box [$inst getBBox]
+            set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $core_top]
+            $blockage setSoft
+            lappend soft_blockages $blockage
+        }
+    }
+    if {[llength $soft_blockages] != 4} {
+        error "expected four link SRAMs in row B, found [llength $soft_blockages]"
+    }
+}
+
 # A first pass without pins gives the pin placer its cell positions. The
 # timing-driven pass sizes and buffers as it goes.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
@@ -32,6 +61,10 @@ if {$level eq "top"} {
             $inst setPlacementStatus PLACED
         }
     }
+}
+
+foreach blockage $soft_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 # supplies of the new buffers
