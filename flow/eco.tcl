@@ -422,6 +422,115 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
 }
 puts "eco: $moved clock tree branches of late port registers moved"
 
+# SRAM clock pins before the level's registers
+# The tree stage joins each SRAM clock pin to the input net of the leaf
+# buffer nearest to it, one buffer before the registers there, since an
+# SRAM's inputs want hold (flow/cts.tcl). The skew over both levels counts
+# the SRAM clock pins with the registers: on the top's first-round
+# database of run r36 the clock pins of u_link3 and u_obs3 came 0.067 and
+# 0.041 ns before the top's earliest register (flat timing at the slow
+# corner), which made the skew over both levels 0.717 ns where the
+# registers spread over 0.641 ns, while their read paths kept more than
+# 1.0 ns of setup slack and their inputs more than 0.2 ns of hold slack.
+# SRAM_CLOCK_FLOOR names the clocks whose SRAM clock pins may come no
+# earlier than the level's earliest register of that clock (slow corner,
+# functional mode, the flow's timing). An earlier pin moves to the tree
+# net of its clock (no clock gate between) with room for a load (fewer
+# than 8), within PORT_SKEW_REACH um of it, whose estimated arrival at the
+# pin is the earliest that is no earlier than that register; the estimate
+# is the net's driver output arrival and 0.1 ns a millimetre from the
+# driver to the pin. The hold repair below sees the move.
+set sram_moved 0
+if {[info exists ::env(SRAM_CLOCK_FLOOR)] && $::env(SRAM_CLOCK_FLOOR) ne ""} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    foreach clock $::env(SRAM_CLOCK_FLOOR) {
+        set earliest ""
+        foreach pin [get_pins -hierarchical */CLK] {
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock ||
+                [string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+            }
+        }
+        if {$earliest eq ""} {
+            error "eco: no register of $clock for SRAM_CLOCK_FLOOR"
+        }
+        lassign [ungated_nets $clock] ungated
+        set sram_pins {}
+        foreach net $ungated {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend sram_pins $iterm
+                }
+            }
+        }
+        puts [format "eco: %s earliest register %.3f ns, %d SRAM clock pins on its tree" $clock $earliest [llength $sram_pins]]
+        foreach iterm $sram_pins {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            if {$arrival >= $earliest} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set old_net [$iterm getNet]
+            set best ""
+            foreach net $ungated {
+                set driver [tree_driver $net]
+                if {$net eq $old_net || $driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+                    continue
+                }
+                set loads [expr {[llength [$net getITerms]] - 1}]
+                if {$loads >= 8} {
+                    continue
+                }
+                set inst [$driver getInst]
+                lassign [$inst getLocation] x y
+                set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+                if {$distance > $::env(PORT_SKEW_REACH)} {
+                    continue
+                }
+                set estimate [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] + 0.1e-3 * $distance}]
+                if {$estimate >= $earliest && ($best eq "" || $estimate < [lindex $best 1])} {
+                    set best [list $net $estimate $distance [$inst getName]]
+                }
+            }
+            if {$best eq ""} {
+                puts [format "eco: %s SRAM clock pin %s at %.3f ns: no later tree net within %s um" $clock $name $arrival $::env(PORT_SKEW_REACH)]
+                continue
+            }
+            lassign $best net estimate distance driver_name
+            puts [format "eco: %s SRAM clock pin %s at %.3f ns moved from %s to %s (driven by %s, %.0f um away), %.3f ns estimated" \
+                $clock $name $arrival [$old_net getName] [$net getName] $driver_name $distance $estimate]
+            $iterm disconnect
+            $iterm connect $net
+            incr sram_moved
+        }
+    }
+    if {$sram_moved > 0} {
+        eco_parasitics
+        foreach clock $::env(SRAM_CLOCK_FLOOR) {
+            foreach net [lindex [ungated_nets $clock] 0] {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+                        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                        puts [format "eco: %s SRAM clock pin %s at %.3f ns" $clock $name [get_property [get_pins $name] arrival_max_rise]]
+                    }
+                }
+            }
+        }
+    }
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+}
+puts "eco: $sram_moved SRAM clock pins moved"
+
 # Slew and capacitance repair where ECO_REPAIR_DESIGN is 1. On r30's
 # routed top it resized 371 cells and added 282 buffers against the flow's
 # own transition bound, and the detailed router then took the 2,280 changed
