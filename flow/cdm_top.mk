@@ -94,8 +94,9 @@ cdm_top_PORT_SKEW_TARGET = hclk 0.5 clk 0.4
 # the AHB read-back registers lie, runs about 600 um from the west half's
 # branch that serves them.
 cdm_top_PORT_SKEW_REACH = 650
-# Clocks whose SRAM clock pins the routed ECO's second round holds no
-# earlier than the top's earliest register of the clock (flow/eco.tcl)
+# Clocks whose SRAM clock pins the routed ECO's second round holds no more
+# than 0.02 ns before the top's earliest register of the clock, by a buffer
+# beside an earlier pin (flow/eco.tcl)
 cdm_top_SRAM_CLOCK_FLOOR = clk
 # The top's ECO runs twice. On run r31 the first round left hold -0.013 ns
 # at the fast corner, where its estimate read +0.080 ns: a clock buffer that

@@ -426,21 +426,21 @@ puts "eco: $moved clock tree branches of late port registers moved"
 # The tree stage joins each SRAM clock pin to the input net of the leaf
 # buffer nearest to it, one buffer before the registers there, since an
 # SRAM's inputs want hold (flow/cts.tcl). The skew over both levels counts
-# the SRAM clock pins with the registers: on the top's first-round
-# database of run r36 the clock pins of u_link3 and u_obs3 came 0.067 and
-# 0.041 ns before the top's earliest register (flat timing at the slow
-# corner), which made the skew over both levels 0.717 ns where the
-# registers spread over 0.641 ns, while their read paths kept more than
-# 1.0 ns of setup slack and their inputs more than 0.2 ns of hold slack.
-# SRAM_CLOCK_FLOOR names the clocks whose SRAM clock pins may come no
-# earlier than the level's earliest register of that clock (slow corner,
-# functional mode, the flow's timing). An earlier pin moves to the tree
-# net of its clock (no clock gate between) with room for a load (fewer
-# than 8), within PORT_SKEW_REACH um of it, whose estimated arrival at the
-# pin is the earliest that is no earlier than that register; the estimate
-# is the net's driver output arrival and 0.1 ns a millimetre from the
-# driver to the pin. The hold repair below sees the move.
-set sram_moved 0
+# the SRAM clock pins with the registers: on the top's routed database of
+# run r36 the clock pins of u_link3 and u_obs3 came 0.077 and 0.050 ns
+# before the top's earliest register (flat timing at the slow corner), which
+# made the skew over both levels 0.718 ns where the registers spread over
+# 0.641 ns, while their read paths kept more than 1.0 ns of setup slack and
+# their inputs more than 0.2 ns of hold slack. SRAM_CLOCK_FLOOR names the
+# clocks whose SRAM clock pins may come no more than 0.02 ns before the
+# level's earliest register of that clock (slow corner, functional mode,
+# the flow's timing). An earlier pin gets a buffer of its own beside it, fed
+# from its net, which delays it by the buffer alone. Moving such a pin to a
+# later net of its tree instead, as the port skew step moves branches,
+# found no free leaf net near two of the three pins and took nets 445 and
+# 631 um away, one of which came earlier than before. The hold repair
+# below sees the buffer.
+set sram_delayed 0
 if {[info exists ::env(SRAM_CLOCK_FLOOR)] && $::env(SRAM_CLOCK_FLOOR) ne ""} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
@@ -460,60 +460,34 @@ if {[info exists ::env(SRAM_CLOCK_FLOOR)] && $::env(SRAM_CLOCK_FLOOR) ne ""} {
         if {$earliest eq ""} {
             error "eco: no register of $clock for SRAM_CLOCK_FLOOR"
         }
-        lassign [ungated_nets $clock] ungated
         set sram_pins {}
-        foreach net $ungated {
+        foreach net [lindex [ungated_nets $clock] 0] {
             foreach iterm [$net getITerms] {
                 if {[$iterm isInputSignal] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
-                    lappend sram_pins $iterm
+                    lappend sram_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
                 }
             }
+        }
+        if {[llength $sram_pins] == 0} {
+            error "eco: no SRAM clock pin on the tree of $clock for SRAM_CLOCK_FLOOR"
         }
         puts [format "eco: %s earliest register %.3f ns, %d SRAM clock pins on its tree" $clock $earliest [llength $sram_pins]]
-        foreach iterm $sram_pins {
-            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            set arrival [get_property [get_pins $name] arrival_max_rise]
-            if {$arrival >= $earliest} {
+        foreach name $sram_pins {
+            set pin [get_pins $name]
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival >= $earliest - 0.02} {
                 continue
             }
-            set box [$iterm getBBox]
-            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set old_net [$iterm getNet]
-            set best ""
-            foreach net $ungated {
-                set driver [tree_driver $net]
-                if {$net eq $old_net || $driver eq "" || ![is_tree_buffer [$driver getInst]]} {
-                    continue
-                }
-                set loads [expr {[llength [$net getITerms]] - 1}]
-                if {$loads >= 8} {
-                    continue
-                }
-                set inst [$driver getInst]
-                lassign [$inst getLocation] x y
-                set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-                if {$distance > $::env(PORT_SKEW_REACH)} {
-                    continue
-                }
-                set estimate [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] + 0.1e-3 * $distance}]
-                if {$estimate >= $earliest && ($best eq "" || $estimate < [lindex $best 1])} {
-                    set best [list $net $estimate $distance [$inst getName]]
-                }
-            }
-            if {$best eq ""} {
-                puts [format "eco: %s SRAM clock pin %s at %.3f ns: no later tree net within %s um" $clock $name $arrival $::env(PORT_SKEW_REACH)]
-                continue
-            }
-            lassign $best net estimate distance driver_name
-            puts [format "eco: %s SRAM clock pin %s at %.3f ns moved from %s to %s (driven by %s, %.0f um away), %.3f ns estimated" \
-                $clock $name $arrival [$old_net getName] [$net getName] $driver_name $distance $estimate]
-            $iterm disconnect
-            $iterm connect $net
-            incr sram_moved
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+            set x [ord::dbu_to_microns $x]
+            set y [ord::dbu_to_microns $y]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [list $x $y] \
+                -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+            incr sram_delayed
+            puts [format "eco: %s SRAM clock pin %s at %.3f ns gets a buffer at (%.1f, %.1f)" $clock $name $arrival $x $y]
         }
     }
-    if {$sram_moved > 0} {
+    if {$sram_delayed > 0} {
         eco_parasitics
         foreach clock $::env(SRAM_CLOCK_FLOOR) {
             foreach net [lindex [ungated_nets $clock] 0] {
@@ -529,7 +503,7 @@ if {[info exists ::env(SRAM_CLOCK_FLOOR)] && $::env(SRAM_CLOCK_FLOOR) ne ""} {
     unset_case_analysis [get_ports test_mode]
     unset_case_analysis [get_ports scan_en]
 }
-puts "eco: $sram_moved SRAM clock pins moved"
+puts "eco: $sram_delayed SRAM clock pins delayed"
 
 # Slew and capacitance repair where ECO_REPAIR_DESIGN is 1. On r30's
 # routed top it resized 371 cells and added 282 buffers against the flow's
