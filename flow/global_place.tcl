@@ -21,11 +21,11 @@ buffer_ports -inputs -outputs
 # Nothing is placed above the top's row B. Global routing has no Metal4
 # over an SRAM (flow/sram_routing.tcl) and Metal5 runs along the row, so a
 # net from a cell above a link SRAM to the band runs round the SRAM's end.
-# In run r34 the placer had put about 200 registers besides the SRAM pin
+# In run r34 the placer had put 134 registers besides the 174 SRAM pin
 # registers there, with their logic; the clock tree's nets with sinks on
 # both sides were routed 2 to 3 times their estimated length, and the
 # registers behind them were clocked up to 0.53 ns later than the tree
-# stage estimated, all others 0.12 to 0.46 ns earlier. Soft blockages over
+# stage estimated, all others 0.12 to 0.46 ns earlier (run r36 record). Soft blockages over
 # each link SRAM's width, from its top edge to the core's, keep global
 # placement out; the SRAM pin registers are already at their sites
 # (flow/sram_registers.tcl), and legalization and repair, which do not read
