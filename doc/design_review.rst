@@ -202,6 +202,11 @@ The plan was reviewed before any design work by engineers who had no part in it.
      - high
      - The hand-off rules are read after the library list, and the Liberty session stops on a macro without Liberty.
      - ``make check-liberty`` on the views of run r32 (805 of 805 arcs within 1% or 5 ps at every corner).
+   * - R7-1
+     - The top's registers spread over 1.116 ns of clock arrival in flat timing, against 0.7 ns over both levels (runs r31 to r35). Clock nets with sinks above and below row B ran round the link SRAMs, 2 to 3 times their estimated length, since the placer had put 134 registers besides the SRAM pin registers above the link SRAMs; and the kinematics' and ``u_control``'s gates clocked registers spread over 1 to 3 mm, behind deep trees that the tree stage itself estimated 0.827 ns apart.
+     - high
+     - Soft blockages keep global placement out of the space above row B, clock gates whose registers spread wider than 600 um are cloned before the tree, and the ECO's second round puts a buffer beside an SRAM clock pin that comes before the earliest register (physical design notes, Clock tree).
+     - ``make clock-tree`` on run r36 (0.641 ns over the registers and 0.646 ns with the SRAM clock pins at the slow corner, with the flow's parasitics) and the top's clocks item of run r36.
 
 Changes after RTL freeze
 ------------------------

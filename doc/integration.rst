@@ -9,16 +9,18 @@ the block belongs to the chip. The function and the clocking are given in
 the Magdalena-CDM specification, and every port and register in the
 Magdalena-CDM interface document.
 
-Run r34 is the top of run r32 with one branch of its ``hclk`` tree moved in
-the second round of the routed ECO, on the unchanged tile of r31 (the build
-of commit 14e7c2c); run r35, ``make signoff`` on a clean checkout of commit
-3670b24, built the same databases and hand-off set. Run r34 differs from
-r32 in that branch, 11 hold buffers and 24 rerouted nets, so the outline,
-pins, macros, straps and fill are those of r32, read from its final
-database and its hand-off set (commit c9a2f7d), and those of the tile are
-from run r31. The timing, clock, drop and power figures come from the
-sign-off runs, from flat timing over both levels and from our shift
-simulation, and each names its run.
+Run r36 is the top rebuilt from global placement on the unchanged tile of
+r31 (flow of commits 8987bdc to f6bc4b7, runs/r36_row_b_clock.rst): soft
+blockages over the space above row B, clock gates wider than 600 um cloned
+before the tree, and a buffer beside an SRAM clock pin that comes before the
+top's earliest register. Its outline, macros, supply straps and
+floorplan are those of r32 and r34, since the floorplan and grid stages did
+not change; its pins, cells, wires and fill are new. Release 1.0 (commit
+3670b24, runs r34 and r35) has the same outline, macros and straps. Figures
+marked r36 come from r36's final database, its hand-off set (commit
+bd1a622) and its sign-off run; the tile's are from run r31. The timing,
+clock, drop and power figures come from the sign-off runs, from flat timing
+over both levels and from our shift simulation, and each names its run.
 
 Outline and placement
 ---------------------
@@ -41,7 +43,7 @@ only the straps there. TopMetal2 is free. The abstract carries no halo, so
 the chip keeps its own spacing around hard blocks. The pins sit on Metal3 at
 the die edge, so the chip must leave Metal3 access to the west edge at
 y = 1079.40 um (``clk``) and between y = 1637 and 2017 um, and to the east
-edge between y = 1637 and 2044 um (r32).
+edge between y = 1637 and 1951 um (r36).
 
 The block's own keep-outs matter only inside it. Every SRAM keeps at least
 5 um free of rows (5.12 to 7.56 um to the nearest row in r32), and the three
@@ -102,7 +104,7 @@ the north end of the edge, except ``clk``. The scan ports of tiles 0 and 1
 are on the west edge and those of tiles 2 and 3 on the east edge, next to
 the tiles that they serve.
 
-.. list-table:: Signal pins of run r32
+.. list-table:: Signal pins of run r36
    :header-rows: 1
 
    * - Edge
@@ -122,31 +124,31 @@ the tiles that they serve.
      - Metal3
      - 0.84 um grid
      - 2
-     - 1662.36 to 1671.60
+     - 1670.76 to 1679.16
    * - West
      - ``test_mode``, ``scan_en``
      - Metal3
      - 0.84 um grid
      - 2
-     - 1672.44 to 1713.60
+     - 1680.00 to 1713.60
    * - West
      - ``joint_valid``, ``joint_data[31:0]``, ``joint_tick``, ``joint_ready``
      - Metal3
      - 0.84 um grid
      - 35
-     - 1655.64 to 1982.40
+     - 1671.60 to 1977.36
    * - West
      - ``ahb_*`` (63 inputs, 34 outputs)
      - Metal3
      - 0.84 um grid
      - 97
-     - 1718.64 to 2015.16
+     - 1753.92 to 2011.80
    * - West
      - ``hclk``
      - Metal3
      -
      - 1
-     - 1946.28
+     - 1984.08
    * - West
      - ``scan_in[39:0]``, ``scan_out[39:0]`` (tiles 0 and 1)
      - Metal3
@@ -158,33 +160,33 @@ the tiles that they serve.
      - Metal3
      - 0.84 um grid
      - 32
-     - 1947.12 to 2016.00
+     - 1957.20 to 2016.00
    * - East
      - ``east_cur_*``
      - Metal3
      - 0.84 um grid
      - 145
-     - 1654.80 to 2042.88
+     - 1649.76 to 1947.96
    * - East
      - ``east_all_*``
      - Metal3
      - 0.84 um grid
      - 145
-     - 1652.28 to 2043.72
+     - 1647.24 to 1950.48
    * - East
      - ``east_fault[3:0]``
      - Metal3
      - 0.84 um grid
      - 4
-     - 1708.56 to 1896.72
+     - 1755.60 to 1821.96
    * - East
      - ``scan_in[79:40]``, ``scan_out[79:40]`` (tiles 2 and 3)
      - Metal3
      - 0.84 um grid
      - 80
-     - 1637.16 to 1909.32
+     - 1637.16 to 1949.64
 
-That is 250 pins on the west edge and 374 on the east edge (r32).
+That is 250 pins on the west edge and 374 on the east edge (r36).
 
 Power
 -----
@@ -231,7 +233,7 @@ specification, section Floorplan). The sign-off command solves each level at
 the workload's power at the typical corner, with ideal supplies on the
 level's pins, and ``make ir-sum`` adds the two levels.
 
-.. list-table:: Static drop, run r32
+.. list-table:: Static drop, run r36
    :header-rows: 1
 
    * - Rail
@@ -241,8 +243,8 @@ level's pins, and ``make ir-sum`` adds the two levels.
      - Limit
    * - VDD
      - 0.165%
-     - 0.122%
-     - 0.287%
+     - 0.151%
+     - 0.316%
      - 3%
    * - VSS
      - 0.136%
@@ -251,14 +253,14 @@ level's pins, and ``make ir-sum`` adds the two levels.
      - 3%
 
 Each level's figure is its worst point, 1.98 mV (VDD) and 1.64 mV (VSS) in
-the tile and 1.47 mV and 1.44 mV at the top, so the sums are 3.45 mV and
-3.08 mV of the 1.2 V supply (run r32). The top's run counts each tile with
+the tile and 1.81 mV and 1.44 mV at the top, so the sums are 3.79 mV and
+3.08 mV of the 1.2 V supply (run r36). The top's run counts each tile with
 the power of the tile's own run, 54.80 mW in the workload at the typical
-corner, and the block takes 251.57 mW (run r32). The drop in the chip's grid
+corner, and the block takes 250.47 mW (run r36). The drop in the chip's grid
 down to the straps, and along a strap between the chip's vias, is outside
 these figures. On these figures a chip that holds the whole path from its
-supply to the cells to 3% a rail could give its own grid up to 2.71% on VDD
-and 2.74% on VSS (run r32).
+supply to the cells to 3% a rail could give its own grid up to 2.68% on VDD
+and 2.74% on VSS (run r36).
 
 The top fills only Metal1 to Metal5 (``cdm_top_FILL_LAYERS``), and takes its
 fill off the tiles' outlines, where each tile brings its own. The final
@@ -269,15 +271,16 @@ fill datatype carries the top's shapes plus four times the tile's (Metal2 to
 Metal5, the tile has no Metal1 fill), and it holds no fill on TopMetal1 and
 no shape at all on TopMetal2. TopMetal1 between the straps and TopMetal2
 over the block are therefore left empty for the chip, whose own fill must
-bring both layers to their density.
+bring both layers to their density. The fill of r36 was not counted; its
+stage and settings are those of r32.
 
 Clocks
 ------
 
 ``clk`` (136 MHz, 7.3529 ns) enters at the middle of the west edge. A
 balanced trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 takes it to the four
-tiles' pins, which it reaches at 1.719 to 1.833 ns at the slow corner
-(flat timing, run r32), and the top's own tree is balanced against the
+tiles' pins, which it reaches at 2.041 to 2.088 ns at the slow corner
+(flat timing, run r36), and the top's own tree is balanced against the
 tiles' registers (the physical design notes, section Clock tree). Inside the
 tile of r31 the registers are clocked at a median of 2.065 ns after the
 tile's pin at the slow corner, measured without a driving cell (``make
@@ -285,7 +288,7 @@ tile-clock-latency``).
 Flat timing over both routed levels with the sign-off parasitics (``make
 flat-timing``) gives the clock arrival after the pin below.
 
-.. list-table:: Arrival of ``clk`` after the pin, flat timing of run r32 (ns)
+.. list-table:: Arrival of ``clk`` after the pin, flat timing of run r36 (ns)
    :header-rows: 1
 
    * - Corner
@@ -293,78 +296,81 @@ flat-timing``) gives the clock arrival after the pin below.
      - Tiles' registers (4 x 6,679)
      - SRAM clock pins
      - Mean, all registers
-     - Skew
+     - Skew, registers and SRAM pins
    * - Slow
-     - 3.400 to 4.516
-     - 3.492 to 4.051
-     - 3.407 to 3.580
-     - 3.756
-     - 1.116
+     - 3.809 to 4.450
+     - 3.814 to 4.306
+     - 3.803 to 4.011
+     - 4.054
+     - 0.646
    * - Typical
-     - 2.181 to 3.009
-     - 2.294 to 2.667
-     - 2.180 to 2.320
-     - 2.466
-     - 0.827
+     - 2.436 to 2.886
+     - 2.474 to 2.784
+     - 2.430 to 2.585
+     - 2.624
+     - 0.456
    * - Fast
-     - 1.506 to 2.122
-     - 1.593 to 1.855
-     - 1.502 to 1.621
-     - 1.716
-     - 0.616
+     - 1.666 to 1.990
+     - 1.689 to 1.902
+     - 1.661 to 1.782
+     - 1.796
+     - 0.329
 
-The insertion through both levels is 4.516 ns at the slow corner (run
-r32), against its limit of 4.6 ns, and the skew over both levels is
-1.116 ns (run r32), which misses 0.7 ns by 416 ps. Both the latest and the
-earliest register are the top's own. These figures include the
-``sg13g2_buf_2`` that the constraints put on every input, ``clk`` included.
-Flat timing of r32 does not report the arrival at the pin itself, so the
-share of that driving cell was not measured. The chip's own driver at the
-pin takes its place.
+The insertion through both levels is 4.450 ns at the slow corner (run
+r36), against its limit of 4.6 ns, and the skew over both levels is
+0.641 ns over the registers and 0.646 ns with the SRAM clock pins (run
+r36), against 0.7 ns; in release 1.0 (runs r32 to r35) they were 4.516 ns
+and 1.116 ns. The latest register is the top's own, the earliest clock pin
+the SRAM ``u_link1``'s. These figures include the ``sg13g2_buf_2`` that
+the constraints put on every input, ``clk`` included. Flat timing does not
+report the arrival at the pin itself, so the share of that driving cell was
+not measured. The chip's own driver at the pin takes its place.
 
 The port budgets count from the mean clock arrival at the block's
 registers. The sign-off command takes that mean over the top's own
-registers, and it is 3.751, 2.437 and 1.691 ns at the slow, typical and
-fast corners (runs r32 and r34). Every port register lies within 0.377 ns
-of it at the slow corner (limit 0.5 ns, run r34). The hand-off SDC files
-write the arrival at the register nearest that mean into their port
-delays. At the slow corner of r34 that register is ``u_feeder.item[2]``,
-clocked about 3.79 ns after the ``clk`` pin with the input's driving cell
-(3.604 ns early and 3.983 ns late
-with the 5% derates). The limit of 4.6 ns is the insertion that the
+registers, and it is 4.074, 2.620 and 1.796 ns at the slow, typical and
+fast corners (run r36). Every port register lies within 0.319 ns of it at
+the slow corner (limit 0.5 ns, run r36). The hand-off SDC files write the
+arrival at a register near that mean into their port delays. At the slow
+corner of r36 that register is ``u_kin.g_set[0].g_row[0].rotation_q[24]``,
+clocked 3.915 ns early and 4.327 ns late after the ``clk`` pin with the
+input's driving cell and the 5% derates. The limit of 4.6 ns is the insertion that the
 safety MCU and the encoder interface are matched to (the specification,
 section Clocking and resets). The chip balances the MCU against the block by
 clocking the MCU's registers on the joint and east interfaces at the block's
 mean arrival, that is the arrival at the ``clk`` pin plus the mean above. An
 offset between the two moves into the budgets. An MCU clocked late takes it
 from the joint inputs' 2.9 ns and from hold at the east outputs, which have
-at least 0.402 ns of output hold slack at the fast corner against a smallest
-external delay of 0 ns (``east_all_dist[33]``, run r32). The worst output of
-the block in run r32 is ``scan_out[95]`` on ``hclk``, with 0.182 ns. An MCU
+at least 0.082 ns of output hold slack at the fast corner against a smallest
+external delay of 0 ns (``east_cur_dist[29]``, the flow's final timing of
+run r36 in the functional mode; 0.402 ns in r32), the block's worst output
+in that mode. An MCU
 clocked early takes it from the outputs' 3.7 ns and from hold at the joint
 inputs.
 
 The Liberty views carry the insertion in their arcs, so the chip's timing
 with propagated clocks shows any offset directly. For example, in the slow
-hand-off view of r32 ``joint_tick`` may arrive up to 1.808 ns after the
-capturing edge at the ``clk`` pin and must be held 1.916 ns after it, and
-``east_cur_valid`` switches 4.653 ns after the edge into 1 fF, because the
-registers behind both pins are clocked that much after the pin.
+hand-off view of r36 ``joint_tick`` may arrive up to 2.151 ns after the
+capturing edge at the ``clk`` pin and must be held 2.276 ns after it, and
+``east_cur_valid`` switches 3.920 ns after the edge into 1 fF (1.808,
+1.916 and 4.653 ns in r32), because the registers behind both pins are
+clocked that much after the pin.
 
 ``hclk`` (50 MHz, 20 ns) enters on the west edge and clocks only the AHB
 slave, the fabric side of the crossings and port A of the four obstacle
 SRAMs. It is asynchronous to ``clk``, and every crossing is synchronized
 inside the block, so the chip needs no phase relation between the two. Its
-mean arrival at the block's port registers is 2.264, 1.475 and 1.022 ns at
-the slow, typical and fast corners (run r34), and the AHB budgets count from
+mean arrival at the block's port registers is 2.334, 1.518 and 1.051 ns at
+the slow, typical and fast corners (run r36), and the AHB budgets count from
 it, so the fabric's AHB master is balanced against that mean in the same
-way. The slow hand-off SDC of r34 counts them from
-``u_ahb.bridge_data[26]``, clocked about 2.30 ns after the ``hclk`` pin
-(2.189 ns early and 2.419 ns late). Its port registers lie within 0.446 ns
-of that mean at the slow corner (run r34, limit 0.6 ns). The farthest is
-``u_ahb.readback_copy[21]``, clocked at 2.710 ns; in run r32 it came at
-2.881 ns and missed the limit by 6.8 ps, until the ECO's second round
-moved its branch of the tree one level up.
+way. The slow hand-off SDC of r36 counts them from
+``u_ahb.data_address[3]``, clocked 2.248 ns early and 2.485 ns late after
+the ``hclk`` pin. Its port registers lie within 0.401 ns of that mean at
+the slow corner (run r36, limit 0.6 ns). The farthest is
+``u_ahb.fabric_bank[1]``, clocked at 2.735 ns; in run r32 the AHB
+read-back registers came at 2.881 ns and missed the limit by 6.8 ps, until
+the ECO's second round moved their branch of the tree one level up (run
+r34).
 
 In the shift mode both clocks run at 50 ns.
 
@@ -551,7 +557,7 @@ Views
 from their final databases, with OpenROAD at 4 threads
 (``HANDOFF_THREADS``), and lists every file in handoff/MANIFEST.csv with its
 size, SHA-256, run and commit. The run is named on the command line (``make
-handoff RUN=r32``), and the commit is the checkout's. The tile's views serve
+handoff RUN=r36``), and the commit is the checkout's. The tile's views serve
 a chip flow that reads the top's netlist, which instantiates ``u_tile0`` to
 ``u_tile3`` and the SRAM macros. The SRAMs' views come from the PDK.
 
@@ -619,33 +625,36 @@ driving cell, which the model would otherwise add to every arc. The top's
 sessions read the SRAMs' Liberty at the PDK's corners, whose fast corner is
 1.32 V at -55 C, and the tile's hand-off Liberty of the same corner.
 ``make check-liberty`` holds the setup, hold and clock-to-output arcs of
-each view to its level's flat timing. In run r32 all six views pass, with
-332 arcs of the tile and 805 of the top at each corner.
+each view to its level's flat timing. In runs r32 and r36 all six views
+pass, with 332 arcs of the tile and 805 of the top at each corner.
 
-.. list-table:: ``clk`` clock tree path in the hand-off Liberty of run r32, rising edge (ns)
+.. list-table:: ``clk`` clock tree path in the hand-off Liberty of run r36, rising edge (ns)
    :header-rows: 1
 
    * - Corner
      - ``cdm_top``
      - ``cdm_tile``
    * - Slow
-     - 3.127 to 4.291
+     - 3.283 to 3.945
      - 1.770 to 2.216
    * - Typical
-     - 2.002 to 2.833
+     - 2.127 to 2.583
      - 1.128 to 1.402
    * - Fast
-     - 1.382 to 1.970
+     - 0.705 to 1.787
      - 0.756 to 0.937
 
 Because the views leave out the driving cell and use the hand-off
 extraction, these differ from the flat figures in section Clocks, which are
 the ones held to the 4.6 ns limit. In the top's slow view the minimum for
-the falling edge is 1.466 ns, lower than the 3.127 ns of the rising edge.
-The rising figure is close to the earliest tile clock pin's arrival with
-the tile's own clock-tree arc added, and the falling one close to the tile
-pins' arrival alone (run r34 record); why the writer adds no arc for the
-fall was not found. The block has no register on the falling edge. The tile's slow path
+the falling edge is 1.527 ns, lower than the 3.283 ns of the rising edge
+(1.466 and 3.127 ns in r32). The rising figure is close to the earliest
+tile clock pin's arrival with the tile's own clock-tree arc added, and the
+falling one close to the tile pins' arrival alone (run r34 record); why the
+writer adds no arc for the fall was not found. In r36's fast view the
+rising edge's minimum is low too, 0.705 ns for both edges (r32: 1.382 ns
+rising, 0.677 ns falling), close to the tile pins' arrival at that corner
+without the tile's arc; its cause was not read either. The block has no register on the falling edge. The tile's slow path
 spans its earliest to its latest register, so it brackets the 2.065 ns
 median of ``make tile-clock-latency``.
 
@@ -662,7 +671,7 @@ make. build/ may be a link to a folder outside the checkout.
 
    make final-tile views-tile    # tile to GDS, then its LEF and Liberty
    make final-top views-top      # top to GDS on the tile's views
-   make handoff RUN=r32          # hand-off set of both levels into build/handoff/
+   make handoff RUN=r36          # hand-off set of both levels into build/handoff/
    make handoff-views            # LEF and Liberty into views/cdm_tile and views/cdm_top
    make signoff                  # both levels, the sign-off command and our own checks
 
@@ -675,7 +684,7 @@ section Stages). The top's global and detailed route take most of its run
 time. The route stage's own antenna pass stays off at the top
 (``cdm_top_ANTENNA_PASS`` is 0), because on r30 its second route stalled
 at 141 violations. The routed ECO runs that pass on its result instead
-(flow/eco.tcl). The top's ECO runs twice, and in r32 and r34 its second round left
+(flow/eco.tcl). The top's ECO runs twice, and in r32, r34 and r36 its second round left
 no antenna net.
 ``make signoff`` takes hours. ``bash .ci/run`` runs the function checks of
 both levels and the tile's flow through placement.
@@ -684,12 +693,15 @@ Open items
 ----------
 
 The sign-off command ends ``SIGNOFF PASS`` on both levels in run r35,
-``make signoff`` on a clean checkout of commit 3670b24 (tile 30 checks
-passed, top 32), and under the release bars (``signoff run --release``).
-In run r32 the top had been open on 6.8 ps of ``hclk`` port skew. What
-stays open is the project's own target for the clock skew over both levels,
-and the surviving mutants, which both levels' mutant bars allow. Each is
-listed below and in signoff/pending.
+``make signoff`` on a clean checkout of commit 3670b24 (release 1.0, tile
+30 checks passed, top 32), and under the release bars (``signoff run
+--release``), and on the top of run r36 (31 passed). Run r36 also meets
+the project's own target for the clock skew over both levels, which
+release 1.0 missed (1.116 ns); it was built in the main checkout, and a
+clean checkout's ``make signoff`` of its commit has not been run. What
+stays open are the surviving mutants, which both levels' mutant bars
+allow, and the low minimum clock-tree arcs of the top's views (section
+Views). Each mutant is listed below and in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -699,58 +711,42 @@ listed below and in signoff/pending.
      - Figure
      - Limit
      - Run
-   * - Flat timing (``flat_timing``)
-     - ``make flat-timing`` fails only on the clock skew of the functional mode
-       at the slow and typical corners, which the row below lists. Setup
-       and hold pass at every corner and in both modes (setup +0.074 ns
-       slow, hold +0.030 ns fast)
-     - Slack not negative, skew 0.7 ns
-     - r35
-   * - Clock over both levels (``clock_insertion``)
-     - Insertion 4.516 ns at the slow corner, met. Skew 1.116 ns, with the
-       tiles' registers at 3.492 to 4.051 ns, the top's at 3.400 to
-       4.516 ns and the SRAM clock pins at 3.407 to 3.580 ns. Trials that
-       moved late branches of the top's tree in the routed ECO reached
-       0.775 to 0.859 ns, and one that cloned the widest clock gates
-       before the tree 1.111 ns; none was kept (runs r34a to r34e)
-     - 4.6 ns, 0.7 ns
-     - r35
    * - Top mutant (``mutant:top:29``)
      - The branch of an EVENTS write (offset 2) stuck at 1 survives
        (rtl/top/cdm_ahb_slave.sv line 154). It only loads BRIDGE_COUNT into
        ``u_ahb.bridge_kind``, which every bridge transfer loads anew before
        reading it
      - 26 of 30, 14 of 20
-     - r35
+     - r36
    * - Top mutant (``mutant:top:97``)
      - The feeder's ``srst_n`` stuck at 1 survives in the control draw
        (rtl/top/cdm_feeder.sv line 202). The stale ``feed_valid`` can only
        come on the edge that releases the reset, while the tiles are still
        held in their own reset
      - 26 of 30, 14 of 20
-     - r35
+     - r36
    * - Top mutant (``mutant:top:102``)
      - ``result_fire`` stuck at 0 for ``res_pose_q`` survives in the control
        draw (rtl/tile/cdm_tile.sv line 258). The top uses the pose index
        only to pick the current-pose minimum, which it takes before any
        later pose's result reaches the min tree
      - 26 of 30, 14 of 20
-     - r35
+     - r36
    * - Top mutant (``mutant:top:103``)
      - A tile's ``busy`` stuck at 1 survives in the control draw
        (rtl/tile/cdm_tile.sv line 456). It only holds the datapath and phase
        clock gates open, and every step register is written before it is
        read
      - 26 of 30, 14 of 20
-     - r35
+     - r36
    * - Tile mutant (``mutant:tile:108``)
      - ``ctrl_valid[3]`` without its reset survives in the control draw
        (rtl/tile/cdm_tile.sv line 431). The first clock edge in any reset
        loads it from the reset ``ctrl_valid[2]`` before an output can show
        it. The tile's run passes its mutants check with it
      - 26 of 30, 14 of 20
-     - r35
+     - r32
 
-The top's drc check passes in runs r32 to r35 with density not checked. The
+The top's drc check passes in runs r32 to r36 with density not checked. The
 top of r32, and so of r34, carries no fill on TopMetal1 or TopMetal2
-(section Power).
+(section Power); r36's fill comes from the same stage and settings.

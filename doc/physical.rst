@@ -70,6 +70,10 @@ The builder takes a clock gate's clock pin as one more sink and clocks it with t
 
 The top's own tree is then moved later by buffers at its root until the median clock arrival of its registers meets that of the tiles' registers, which are clocked ``cdm_top_TILE_CLOCK_LATENCY`` after their pin. Where the top's tree is the later one, the trunk to the tiles is delayed at its root instead. The latency is measured on the routed tile without a driving cell on its pin (``make tile-clock-latency``, 2.065 ns for the tile of run r31 with sign-off's capacitance at the slow corner, 1.991 ns for the tile of run r30 at nominal capacitance), because the tile's own report counts the driving cell that its constraints put on the clock port. In run r28 the tree stage estimated the top's registers at 3.264 to 3.750 ns and the tiles' pins at 1.812 ns. After routing, flat timing over both levels puts the tiles' registers at 3.401 to 3.885 ns and the top's at 3.266 to 4.190 ns: an insertion of 4.190 ns, within the limit of 4.6 ns, and a skew of 0.924 ns, over the limit of 0.7 ns. The top's routed tree spreads its registers about twice as far as the estimate.
 
+Two causes kept the top's routed tree spread over 1.116 ns until run r35 (runs/r36_row_b_clock.rst). Global routing has no Metal4 over an SRAM and Metal5 runs along the row, so a clock net with sinks above and below row B runs round a link SRAM's end: in r34 the placer had put 134 registers besides the SRAM pin registers above the link SRAMs, and the registers behind such nets came up to 0.53 ns later than the tree stage estimated, while all others came 0.12 to 0.46 ns earlier. Soft blockages over each link SRAM's width, from its top edge to the core's, now keep global placement out of that space; the SRAM pin registers stand there from the stage before, and legalization and repair, which do not read soft blockages, may still use it. And the gates of the kinematics, its capsules and ``u_control`` clocked registers spread over 1 to 3 mm of the band, behind deep trees that the tree stage itself estimated 0.827 ns apart. A gate whose registers spread wider than 600 um (``cdm_top_GATE_SPAN``) is cloned before the tree is built: its registers are split by x into groups of equal count, one for each 600 um of the span, and each group after the first gets a copy of the gate at its centre, on the same clock, enable and test enable (11 copies in r36). Cloning alone (trial r34e) had cut the tree stage's estimate of the spread to 0.411 ns, but the routed top read 1.111 ns behind the nets round row B; with both, the first route of r36 reads 0.646 ns over both levels' registers and an insertion of 4.450 ns.
+
+The SRAM clock pins join the input net of the leaf buffer nearest to them, one buffer before the registers there, for the hold of their inputs. With the registers this close, two of them came first: ``u_link3`` and ``u_obs3`` 0.077 and 0.050 ns before the top's earliest register of r36, which made the skew with the SRAM pins 0.718 ns. In the ECO's second round an SRAM clock pin of clk that comes more than 0.02 ns before the top's earliest register of clk gets a buffer of its own beside it, fed from its net (``cdm_top_SRAM_CLOCK_FLOOR``); moving such a pin to a later net of its tree instead found no free leaf net near two of the pins. Their read paths kept more than 1.0 ns of setup slack and their inputs more than 0.2 ns of hold slack.
+
 Timing repair
 -------------
 

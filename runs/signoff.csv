@@ -15,16 +15,16 @@ cdm_tile,wire_length_um,3.05136e+06
 cdm_top,bench_all_flags_cycles,10625
 cdm_top,bench_current_flags_cycles,1556
 cdm_top,bench_cycles,42529
-cdm_top,cell_area_um2,748304
+cdm_top,cell_area_um2,730459
 cdm_top,core_area_um2,9.17087e+06
 cdm_top,die_area_um2,9.3097e+06
-cdm_top,excepted_endpoints,1526
+cdm_top,excepted_endpoints,1522
 cdm_top,exceptions,14
-cdm_top,hold_slack_ns,0.030211
+cdm_top,hold_slack_ns,0.043556
 cdm_top,max_delays_ns,7.3529
 cdm_top,period_ns,7.3529
-cdm_top,power_mw,251.532
-cdm_top,setup_slack_ns,0.070958
+cdm_top,power_mw,250.474
+cdm_top,setup_slack_ns,0.080097
 cdm_top,synth_cells,23416
-cdm_top,timed_endpoints,31061
-cdm_top,wire_length_um,3.96029e+06
+cdm_top,timed_endpoints,31081
+cdm_top,wire_length_um,3.82711e+06

@@ -4,7 +4,7 @@ Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety co
 
 ![Routed top](runs/cdm_top_routed.png)
 
-The picture is the routed top of run r34, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Release 1.0 is built by commit 3670b24 (see Release 1.0 below): run r35, `make signoff` on a clean checkout of that commit, made the databases, netlists, views and sign-off figures of run r34 byte for byte (runs/r35_clean_checkout.rst), so every figure marked r34 or r35 comes from that commit's `make signoff`. Run r34 is the top of run r32 with one branch of its hclk tree moved by the routed ECO's second round (runs/r34_hclk_branch.rst), on the tile of run r31 (runs/r31_corner_capacitance.rst); figures marked r31 or r32 were measured on those runs and hold for r34's databases too, since the tile and the top's first ECO round are unchanged and the second round changed only that branch, 11 hold buffers and 24 nets. Both levels are built by make from committed files without a hand step, and both are signed off: the whole sign-off run ends `SIGNOFF PASS` on the tile (30 checks passed) and on the top (32 checks passed in r35, 31 in r34's recorded run). The project's own checks pass but for the clock skew over both levels, which misses its target.
+The picture is the routed top of run r36, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Run r36 (runs/r36_row_b_clock.rst) rebuilt the top from global placement with the flow of commits 8987bdc to f6bc4b7: soft blockages over the space above row B, clock gates wider than 600 um cloned before the tree, and a buffer beside an SRAM clock pin that comes before the top's earliest register. It closes the clock skew over both levels, the last open target. Figures marked r36 come from that build in the main checkout, made stage by stage by make from committed files (the tile's stages that read the changed scripts were run again and gave the same databases byte for byte); a clean checkout's `make signoff` of it has not been run yet. Release 1.0 (see below) is commit 3670b24, whose clean checkout's `make signoff` (run r35) made the databases and figures of run r34 byte for byte; figures marked r31 to r35 were measured on those runs, and the tile's hold for r36 too, since the tile is the same files. Both levels are signed off: the whole sign-off run ends `SIGNOFF PASS` on the tile (30 checks passed, r32) and on the top (31 passed, r36). The project's own checks all pass on r36.
 
 ## Targets and results
 
@@ -21,39 +21,40 @@ The picture is the routed top of run r34, with the four routed tiles of run r31 
 | Setup, slow corner, placed, top (functional mode, estimated wires) | WNS no worse than -0.37 ns | +0.988 ns | r31 |
 | Setup, slow corner, tile (sign-off, extracted) | slack not negative | +0.156 ns (-0.689 ns in r30) | r31 |
 | Hold, tile (sign-off, extracted) | slack not negative | +0.075 ns, passes at every corner | r31 |
-| Setup and hold, top (sign-off, extracted) | slack not negative | setup +0.071 ns, hold +0.030 ns, every corner and mode (hold -0.013 ns in r31) | r34, r35 |
+| Setup and hold, top (sign-off, extracted) | slack not negative | setup +0.080 ns, hold +0.044 ns, every corner and mode (+0.071 and +0.030 ns in r34) | r36 |
 | Global route overflow, top | none | 0 after every reroute | r31 |
-| Router violations, top | none | 0 after the first route and after each routed ECO round's; routing passes | r34, r35 |
-| Antenna nets, top | none | 0 (0 at global route, 112 after the first route, 121 after the first ECO round's route, 2 after its antenna pass, 0 after the second round's; 2 in r31) | r34, r35 |
+| Router violations, top | none | 0 after the first route and after each routed ECO round's; routing passes | r36 |
+| Antenna nets, top | none | 0 (118 after the first ECO round's route, 3 after its antenna pass, 0 after the second round's) | r36 |
 | Utilization, tile (routed) | 58% | 59.1% | r31 |
-| Utilization, top (routed) | 52% | 52.3% | r35 |
-| Channels between tiles | 25 um at most | 19.68 to 20.16 um | r35 |
+| Utilization, top (routed) | 52% | 51.7% (52.3% in r34) | r36 |
+| Channels between tiles | 25 um at most | 19.68 to 20.16 um | r36 |
 | Scan chains | 400 flip-flops at most, one clock each | tile 334, top 383 | r31 |
-| Scan shift through every chain | every chain shifts | tile 20 of 20, top 96 of 96 on the routed levels | r35 |
-| Four-state run, control outputs known after reset | none unknown | tile 6 of 6, top 14 of 14 | r35 |
-| Compute clock insertion delay through both levels | 4.6 ns | 4.516 ns at the slow corner, flat timing of both routed levels with the sign-off runs' parasitics (4.122 ns in r30) | r35 |
-| Clock skew over both levels | 0.7 ns | 1.116 ns at the slow corner (miss, as in r31 and r32; 0.713 ns in r30, 0.924 ns in r28; trials r34a to r34e, not kept, 0.775 to 1.111 ns): tiles' registers 3.492 to 4.051 ns, top's 3.400 to 4.516 ns, the latest in the kinematics, SRAM clock pins 3.407 to 3.580 ns | r35 |
-| hclk port skew, top | 0.6 ns | 0.446 ns at the slow corner, none of 524 port registers over (0.6068 ns in r32, 0.6085 ns in r31) | r34, r35 |
-| Clock slew, typical corner | 150 ps | tile and top pass, top 117.29 ps (271.89 ps on 21 top pins in r30) | r34, r35 |
-| Static IR drop | 1.5% a level, 3% in all | tile 0.165% and top 0.122% on VDD; sum over the levels 0.287% on VDD and 0.256% on VSS (`make ir-sum`) | r35 |
+| Scan shift through every chain | every chain shifts | tile 20 of 20, top 96 of 96 on the routed levels | r36 |
+| Four-state run, control outputs known after reset | none unknown | tile 6 of 6, top 14 of 14 | r36 |
+| Compute clock insertion delay through both levels | 4.6 ns | 4.450 ns at the slow corner, flat timing of both routed levels with the sign-off runs' parasitics (4.516 ns in r34) | r36 |
+| Clock skew over both levels | 0.7 ns | 0.641 ns over the registers and 0.646 ns with the SRAM clock pins at the slow corner (0.450 and 0.456 ns typical, 0.324 and 0.329 ns fast): tiles' registers 3.814 to 4.306 ns, top's 3.809 to 4.450 ns, SRAM clock pins 3.803 to 4.011 ns; 1.116 ns in r31 to r35, 0.713 ns in r30, 0.924 ns in r28 | r36 |
+| hclk port skew, top | 0.6 ns | 0.401 ns at the slow corner, none of 524 port registers over (0.446 ns in r34, 0.6085 ns in r31) | r36 |
+| Clock slew, typical corner | 150 ps | tile and top pass, top 104.19 ps (117.29 ps in r34) | r36 |
+| Static IR drop | 1.5% a level, 3% in all | tile 0.165% and top 0.151% on VDD; sum over the levels 0.316% on VDD and 0.256% on VSS (`make ir-sum`) | r36 |
 | Sliced registers after routing | within 2 um of their sites | 0 of 980 off | r31 |
 | Coverage | 90% of lines and branches | tile and top pass | r31 |
-| Mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20, top 29 of 30 and 17 of 20; survivors listed: tile 108, top 29, 97, 102 and 103, as in r30 to r32 | r35 |
-| Hand-off Liberty against flat timing | worst arcs within 1% or 5 ps | every view of both levels passes, 332 arcs of the tile and 805 of the top at each corner (in r31 the top's view was written without its macros' Liberty and 242 of its arcs were off) | r35 |
-| Power, workload | not bounded | tile 54.8 mW; top 251.53 mW with the four tiles counted by their own run | r34, r35 |
+| Mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20 (r32), top 29 of 30 and 17 of 20; survivors listed: tile 108, top 29, 97, 102 and 103, as in r30 to r35 | r36 |
+| Hand-off Liberty against flat timing | worst arcs within 1% or 5 ps | every view of both levels passes, 332 arcs of the tile and 805 of the top at each corner (in r31 the top's view was written without its macros' Liberty and 242 of its arcs were off) | r36 |
+| Power, workload | not bounded | tile 54.8 mW; top 250.47 mW with the four tiles counted by their own run (251.53 mW in r34) | r36 |
 
 ## What is closed and what is open
 
-Closed: the specification with its kinematics, tile and top sections, the interface document, the integration notes, the design review table, the bit-exact reference model, the RTL of both levels at full size with all nine SRAMs (frozen at commit 1ba5283, with seven changes since, each with its reason in the design review), the self-checking benches with coverage and mutants in CI, constraints by mode, the flow from synthesis to GDS and the hand-off views (`make handoff`), both driven by the Makefile with one checkpoint a stage. The flow times each corner with the capacitance that sign-off gives it, and both levels end in a routed ECO that repairs on the extracted wires, so the flow's final report reads what sign-off reads; the top runs it twice, and its second round also moves the tree branch of a late port register to an earlier net of its tree. Both levels are signed off: the tile's whole run ends `SIGNOFF PASS` (runs r31 to r35) and the top's too (runs r34 and r35), with slack, clocks, antenna, rtl, gatesim (24 of 24), equiv, structure, crossings, electrical, routing, drc, lvs, levels, grid, ir, macros and mutants among its checks, setup and hold met at every corner and mode, its clock slew and port skew within their limits. Both pass the release bars too (`signoff run --release`, run r35, see Release 1.0). Flat timing over both levels meets setup and hold at every corner, and the hand-off Liberty of both levels matches it. The outlines meet their goals, and both levels' routed utilization meets its target. The project's own scan shift simulation, four-state run, floorplan and layout check, flat timing, clock insertion, IR sum and Liberty check scripts run on both routed levels and are each seen to fail on a bad input in tests/cases.
+Closed: the specification with its kinematics, tile and top sections, the interface document, the integration notes, the design review table, the bit-exact reference model, the RTL of both levels at full size with all nine SRAMs (frozen at commit 1ba5283, with seven changes since, each with its reason in the design review), the self-checking benches with coverage and mutants in CI, constraints by mode, the flow from synthesis to GDS and the hand-off views (`make handoff`), both driven by the Makefile with one checkpoint a stage. The flow times each corner with the capacitance that sign-off gives it, and both levels end in a routed ECO that repairs on the extracted wires, so the flow's final report reads what sign-off reads; the top runs it twice, and its second round also moves the tree branch of a late port register to an earlier net of its tree and puts a buffer beside an SRAM clock pin that comes before the earliest register. Both levels are signed off: the tile's whole run ends `SIGNOFF PASS` (runs r31 to r35) and the top's too (runs r34 to r36), with slack, clocks, antenna, rtl, gatesim (24 of 24), equiv, structure, crossings, electrical, routing, drc, lvs, levels, grid, ir, macros and mutants among its checks, setup and hold met at every corner and mode, its clock slew and port skew within their limits. Both pass the release bars too (`signoff run --release`, run r35, see Release 1.0). Flat timing over both levels meets setup and hold at every corner and mode, and the clock's insertion delay and skew over both levels meet their targets at every corner (run r36); the hand-off Liberty of both levels matches it. The outlines meet their goals, and both levels' routed utilization meets its target. The project's own scan shift simulation, four-state run, floorplan and layout check, flat timing, clock insertion, IR sum and Liberty check scripts run on both routed levels and are each seen to fail on a bad input in tests/cases.
 
-Open, each with its figure here, in runs/r35_clean_checkout.rst or in signoff/pending:
+Open, each with its figure here, in runs/r36_row_b_clock.rst or in signoff/pending:
 
-- Clock skew over both levels: 1.116 ns against 0.7 ns in flat timing (r28 0.924 ns, r30 0.713 ns, r31 to r35 1.116 ns); the kinematics' registers behind its clock gates come latest, on tree branches whose registers the placer spread over more than a millimetre, and the insertion (4.516 ns) is within its limit. Four trials of moving late branches to earlier nets in the routed ECO (r34a to r34d) reached 0.775 to 0.859 ns and left hold misses, and a trial that cloned the widest clock gates before the tree (r34e) read 1.111 ns with an insertion of 4.891 ns; none was kept. `make flat-timing` and `make clock-tree` fail on it, so `make signoff` ends with these two steps failed.
+- Run r36 was built in the main checkout; `make signoff` on a clean checkout of its commit has not been run, so it is not a release yet (release 1.0 stays at commit 3670b24, below).
 - Surviving mutants are listed in signoff/pending (rows mutant:*), each with the reason that no port shows it; both levels pass their mutant bars.
+- The falling-edge clock-tree arc of the top's Liberty, whose cause was not found (integration notes, Views).
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Over commit 3670b24 it changes only documents, run records, the layout picture, the recorded sign-off figures (runs/signoff.csv, now r34's) and the text of two rows of signoff/pending. No build step reads any of them, and the sign-off command reads the last two only to compare figures and to list open items, so the release's `make signoff` builds and measures what that commit's does. Run r35 was that commit's `make signoff` on a clean checkout, and every figure above marked r34 or r35 comes from it (runs/r35_clean_checkout.rst). The commit after it adds only the record of trial r34e, in the run records, this README, the integration notes and the text of a row of signoff/pending.
+Release 1.0 is the commit that adds this section. Over commit 3670b24 it changes only documents, run records, the layout picture, the recorded sign-off figures (runs/signoff.csv, now r34's) and the text of two rows of signoff/pending. No build step reads any of them, and the sign-off command reads the last two only to compare figures and to list open items, so the release's `make signoff` builds and measures what that commit's does. Run r35 was that commit's `make signoff` on a clean checkout, and every figure above marked r34 or r35 comes from it (runs/r35_clean_checkout.rst). The commit after it adds only the record of trial r34e, in the run records, this README, the integration notes and the text of a row of signoff/pending. The commits after that, from 8987bdc on, change the top's flow and its views (run r36) and are not part of release 1.0.
 
 It contains the RTL of both levels, the benches, the case generator and the reference model, the constraints by mode, the flow (Makefile, flow/, mk/), the project's own checks (scripts/), the sign-off configurations and limits, the LEF and Liberty views of both levels at the slow, typical and fast corners (views/), the hand-off manifest (handoff/MANIFEST.csv) of the GDS, netlists, SPEF and SDC that `make handoff` writes into build/handoff, and the specification, interface document, physical design notes, integration notes and design review.
 
