@@ -207,6 +207,12 @@ passes on every view of both levels (332 and 805 arcs at each corner).
 Not run
 -------
 
-``make signoff`` on a clean checkout of this flow has not been run; the
-figures here come from the main checkout's build, stage by stage with
-make. The release bars (``signoff run --release``) were not run on r36.
+Under the release bars (``signoff run signoff/cdm_top.toml --release``,
+in a folder of its own, on the same build) the top ends ``SIGNOFF PASS``
+with 32 checks passed; the kit's extra DRC rules are not run on a release
+of more than 10,000 cells. The tile's release-bar run of r35 stands for
+the same tile files.
+
+``make signoff`` on a clean checkout of this flow had not been run when
+this record was written; the figures here come from the main checkout's
+build, stage by stage with make.

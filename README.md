@@ -48,7 +48,7 @@ Closed: the specification with its kinematics, tile and top sections, the interf
 
 Open, each with its figure here, in runs/r36_row_b_clock.rst or in signoff/pending:
 
-- Run r36 was built in the main checkout; `make signoff` on a clean checkout of its commit has not been run, so it is not a release yet (release 1.0 stays at commit 3670b24, below).
+- Run r36 was built in the main checkout; under the release bars (`signoff run --release`, a folder of its own) its top ends `SIGNOFF PASS` with 32 checks passed, the kit's extra DRC rules not run on a release of more than 10,000 cells, but `make signoff` on a clean checkout of its commit has not been compared with it yet, so it is not a release (release 1.0 stays at commit 3670b24, below).
 - Surviving mutants are listed in signoff/pending (rows mutant:*), each with the reason that no port shows it; both levels pass their mutant bars.
 - The falling-edge clock-tree arc of the top's Liberty, whose cause was not found (integration notes, Views).
 
