@@ -102,7 +102,7 @@ The operand registers and the two pipeline stages of each pool multiplier (``g_m
 Top floorplan
 -------------
 
-The tiles sit in a row along the south edge, west to east, 20 um apart. The SRAMs are pins-down macros and stand in two rows, both with their pins south. Row A hangs from the core's north edge: ``u_geom`` at the west end, next to the kinematics, then ``u_obs0`` to ``u_obs3``. Channel 1 under it is 50 um high and takes the obstacle SRAMs' capture and write registers with their hold delay cells. At 38 um it kept overflow of 1 or 2 over ``u_link1`` once each obstacle SRAM had pin registers of its own (run r29). Row B (``u_link0`` to ``u_link3``) stands under channel 1, spread over the core's width with equal free spaces of at least 150 um at both ends and between its SRAMs (195 um with the tile of run r21). Its pins face channel 2 (about 219 um high), which also faces the tiles' pins and holds the rest of the logic. The two channels meet through the three spaces between row B's SRAMs, which hold no cells, and at both ends of row B, where the logic has the band's full height. With one space of 150 um over the middle of the tile row and 20 um between the other SRAMs, global routing of run r22 took the obstacle SRAMs' nets straight over ``u_link0`` and ``u_link1`` (860 of its 884 congestion markers lay in cells of no capacity there). ``flow/floorplan_top.tcl`` places every macro by name from these rules, and the floorplan check holds the rows, their orientation and each space of row B.
+The tiles sit in a row along the south edge, west to east, 20 um apart. The SRAMs are pins-down macros and stand in two rows, both with their pins south. Row A hangs from the core's north edge: ``u_geom`` at the west end, next to the kinematics, then ``u_obs0`` to ``u_obs3``. Channel 1 under it is 50 um high and takes the obstacle SRAMs' capture and write registers with their hold delay cells; global placement is kept out of it and out of the rest of the space above row B's SRAMs by soft blockages, since in run r34 it had put 134 other registers there, whose clock nets then ran round the link SRAMs (section Clock tree). At 38 um it kept overflow of 1 or 2 over ``u_link1`` once each obstacle SRAM had pin registers of its own (run r29). Row B (``u_link0`` to ``u_link3``) stands under channel 1, spread over the core's width with equal free spaces of at least 150 um at both ends and between its SRAMs (195 um with the tile of run r21). Its pins face channel 2 (about 219 um high), which also faces the tiles' pins and holds the rest of the logic. The two channels meet through the three spaces between row B's SRAMs, which hold no cells, and at both ends of row B, where the logic has the band's full height. With one space of 150 um over the middle of the tile row and 20 um between the other SRAMs, global routing of run r22 took the obstacle SRAMs' nets straight over ``u_link0`` and ``u_link1`` (860 of its 884 congestion markers lay in cells of no capacity there). ``flow/floorplan_top.tcl`` places every macro by name from these rules, and the floorplan check holds the rows, their orientation and each space of row B.
 
 The AHB, joint, reset and test pins are on the west edge and the east outputs on the east edge, all below row A, which covers the north end of the west edge. ``clk`` enters at the middle of the west edge. The scan ports of each tile's chains are on the edge nearer that tile, found by tracing the port's net to the tile pin that it serves: tiles 0 and 1 west, tiles 2 and 3 east.
 

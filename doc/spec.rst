@@ -80,7 +80,7 @@ The spaces in row B carry the obstacle read data (128 signals) from channel 1 to
 
 This arrangement replaces a first one with three rows, two of them back to back at the band's west end (run r11 in runs/). There the channel under the rows was 47 um high and had to carry every net from the west pins to the logic east of the rows and to the tiles; global routing did not converge.
 
-Channel 1 is 50 um high, enough for the obstacle SRAMs' registers and their hold delay cells and for the horizontal wires from their pins to the spaces in row B, and low enough that the placer cannot fill it with logic that would then need the spaces. Channel 2 takes the rest of the band, about 240 um. The registers on the SRAM pins (the capture flip-flop of every DOUT bit and the register that drives each input pin, where it serves one SRAM) are fixed in the rows under their pins before global placement, so that the SRAM pins' nets stay short and no wrapper's nets cross the band.
+Channel 1 is 50 um high, enough for the obstacle SRAMs' registers and their hold delay cells and for the horizontal wires from their pins to the spaces in row B, and low enough that the placer cannot fill it with logic that would then need the spaces; soft blockages keep global placement out of it and out of the space above row B's SRAMs, so that no clock or signal net runs round a link SRAM. Channel 2 takes the rest of the band, about 240 um. The registers on the SRAM pins (the capture flip-flop of every DOUT bit and the register that drives each input pin, where it serves one SRAM) are fixed in the rows under their pins before global placement, so that the SRAM pins' nets stay short and no wrapper's nets cross the band.
 
 The feeder's broadcast register drives a second register stage for each half of the row. Each of those drives the same bit of two tiles, whose pins lie about 1,000 um apart, so the longest wire in a cycle runs about 1,000 um, which the slow corner allows with repeaters.
 
