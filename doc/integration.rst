@@ -15,8 +15,10 @@ blockages over the space above row B, clock gates wider than 600 um cloned
 before the tree, and a buffer beside an SRAM clock pin that comes before the
 top's earliest register. Its outline, macros, supply straps and
 floorplan are those of r32 and r34, since the floorplan and grid stages did
-not change; its pins, cells, wires and fill are new. Release 1.0 (commit
-3670b24, runs r34 and r35) has the same outline, macros and straps. Figures
+not change; its pins, cells, wires and fill are new. Run r37, ``make
+signoff`` on a clean checkout of commit c84c60f (release 1.1), built the
+same databases and hand-off set. Release 1.0 (commit 3670b24, runs r34 and
+r35) has the same outline, macros and straps. Figures
 marked r36 come from r36's final database, its hand-off set (commit
 bd1a622) and its sign-off run; the tile's are from run r31. The timing,
 clock, drop and power figures come from the sign-off runs, from flat timing
@@ -692,13 +694,12 @@ both levels and the tile's flow through placement.
 Open items
 ----------
 
-The sign-off command ends ``SIGNOFF PASS`` on both levels in run r35,
-``make signoff`` on a clean checkout of commit 3670b24 (release 1.0, tile
-30 checks passed, top 32), and under the release bars (``signoff run
---release``), and on the top of run r36 (31 passed). Run r36 also meets
-the project's own target for the clock skew over both levels, which
-release 1.0 missed (1.116 ns); it was built in the main checkout, and a
-clean checkout's ``make signoff`` of its commit has not been run. What
+The sign-off command ends ``SIGNOFF PASS`` on both levels in run r37,
+``make signoff`` on a clean checkout of commit c84c60f (release 1.1, tile
+30 checks passed, top 32), with every project check passing, and under the
+release bars (``signoff run --release``, runs r35 and r36). Release 1.1
+meets the project's own target for the clock skew over both levels, which
+release 1.0 (run r35, commit 3670b24) missed at 1.116 ns. What
 stays open are the surviving mutants, which both levels' mutant bars
 allow, and the low minimum clock-tree arcs of the top's views (section
 Views). Each mutant is listed below and in signoff/pending.

@@ -4,7 +4,7 @@ Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety co
 
 ![Routed top](runs/cdm_top_routed.png)
 
-The picture is the routed top of run r36, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Run r36 (runs/r36_row_b_clock.rst) rebuilt the top from global placement with the flow of commits 8987bdc to f6bc4b7: soft blockages over the space above row B, clock gates wider than 600 um cloned before the tree, and a buffer beside an SRAM clock pin that comes before the top's earliest register. It closes the clock skew over both levels, the last open target. Figures marked r36 come from that build in the main checkout, made stage by stage by make from committed files (the tile's stages that read the changed scripts were run again and gave the same databases byte for byte); a clean checkout's `make signoff` of it has not been run yet. Release 1.0 (see below) is commit 3670b24, whose clean checkout's `make signoff` (run r35) made the databases and figures of run r34 byte for byte; figures marked r31 to r35 were measured on those runs, and the tile's hold for r36 too, since the tile is the same files. Both levels are signed off: the whole sign-off run ends `SIGNOFF PASS` on the tile (30 checks passed, r32) and on the top (31 passed, r36). The project's own checks all pass on r36.
+The picture is the routed top of run r36, with the four routed tiles of run r31 along its south edge and the two SRAM rows in the band above them; runs/cdm_tile_routed.png shows the tile. Run r36 (runs/r36_row_b_clock.rst) rebuilt the top from global placement with the flow of commits 8987bdc to f6bc4b7: soft blockages over the space above row B, clock gates wider than 600 um cloned before the tree, and a buffer beside an SRAM clock pin that comes before the top's earliest register. It closes the clock skew over both levels, the last open target. Release 1.1 (see below) is built by commit c84c60f: run r37, `make signoff` on a clean checkout of that commit, made the databases, netlists, views and sign-off figures of run r36 byte for byte (runs/r37_clean_checkout.rst), so every figure marked r36 or r37 comes from that commit's `make signoff`. Figures marked r31 to r35 were measured on those runs and hold for release 1.1's tile too, since the tile is the same files; release 1.0 is commit 3670b24 (runs r34 and r35). Both levels are signed off: the whole sign-off run ends `SIGNOFF PASS` on the tile (30 checks passed, r32 and r37) and on the top (31 passed in r36's recorded run, 32 in r37), and `make signoff` ends with no step failed: the project's own checks all pass.
 
 ## Targets and results
 
@@ -44,13 +44,21 @@ The picture is the routed top of run r36, with the four routed tiles of run r31 
 
 ## What is closed and what is open
 
-Closed: the specification with its kinematics, tile and top sections, the interface document, the integration notes, the design review table, the bit-exact reference model, the RTL of both levels at full size with all nine SRAMs (frozen at commit 1ba5283, with seven changes since, each with its reason in the design review), the self-checking benches with coverage and mutants in CI, constraints by mode, the flow from synthesis to GDS and the hand-off views (`make handoff`), both driven by the Makefile with one checkpoint a stage. The flow times each corner with the capacitance that sign-off gives it, and both levels end in a routed ECO that repairs on the extracted wires, so the flow's final report reads what sign-off reads; the top runs it twice, and its second round also moves the tree branch of a late port register to an earlier net of its tree and puts a buffer beside an SRAM clock pin that comes before the earliest register. Both levels are signed off: the tile's whole run ends `SIGNOFF PASS` (runs r31 to r35) and the top's too (runs r34 to r36), with slack, clocks, antenna, rtl, gatesim (24 of 24), equiv, structure, crossings, electrical, routing, drc, lvs, levels, grid, ir, macros and mutants among its checks, setup and hold met at every corner and mode, its clock slew and port skew within their limits. Both pass the release bars too (`signoff run --release`, run r35, see Release 1.0). Flat timing over both levels meets setup and hold at every corner and mode, and the clock's insertion delay and skew over both levels meet their targets at every corner (run r36); the hand-off Liberty of both levels matches it. The outlines meet their goals, and both levels' routed utilization meets its target. The project's own scan shift simulation, four-state run, floorplan and layout check, flat timing, clock insertion, IR sum and Liberty check scripts run on both routed levels and are each seen to fail on a bad input in tests/cases.
+Closed: the specification with its kinematics, tile and top sections, the interface document, the integration notes, the design review table, the bit-exact reference model, the RTL of both levels at full size with all nine SRAMs (frozen at commit 1ba5283, with seven changes since, each with its reason in the design review), the self-checking benches with coverage and mutants in CI, constraints by mode, the flow from synthesis to GDS and the hand-off views (`make handoff`), both driven by the Makefile with one checkpoint a stage. The flow times each corner with the capacitance that sign-off gives it, and both levels end in a routed ECO that repairs on the extracted wires, so the flow's final report reads what sign-off reads; the top runs it twice, and its second round also moves the tree branch of a late port register to an earlier net of its tree and puts a buffer beside an SRAM clock pin that comes before the earliest register. Both levels are signed off: the tile's whole run ends `SIGNOFF PASS` (runs r31 to r35 and r37) and the top's too (runs r34 to r37), with slack, clocks, antenna, rtl, gatesim (24 of 24), equiv, structure, crossings, electrical, routing, drc, lvs, levels, grid, ir, macros and mutants among its checks, setup and hold met at every corner and mode, its clock slew and port skew within their limits. Both pass the release bars too (`signoff run --release`, runs r35 and r36, see Releases 1.1 and 1.0). Flat timing over both levels meets setup and hold at every corner and mode, and the clock's insertion delay and skew over both levels meet their targets at every corner (run r36); the hand-off Liberty of both levels matches it. The outlines meet their goals, and both levels' routed utilization meets its target. The project's own scan shift simulation, four-state run, floorplan and layout check, flat timing, clock insertion, IR sum and Liberty check scripts run on both routed levels and are each seen to fail on a bad input in tests/cases.
 
-Open, each with its figure here, in runs/r36_row_b_clock.rst or in signoff/pending:
+Open, each with its figure here, in runs/r36_row_b_clock.rst, runs/r37_clean_checkout.rst or in signoff/pending:
 
-- Run r36 was built in the main checkout; under the release bars (`signoff run --release`, a folder of its own) its top ends `SIGNOFF PASS` with 32 checks passed, the kit's extra DRC rules not run on a release of more than 10,000 cells, but `make signoff` on a clean checkout of its commit has not been compared with it yet, so it is not a release (release 1.0 stays at commit 3670b24, below).
+- Two targets of the table above are missed and stay as recorded, neither a sign-off target nor one of the finished levels: the top's own logic against its plan (23,429 cells against 15,000 planned, within the sign-off command's bar) and the tile's placed setup before timing repair (-0.691 ns against -0.37 ns, r31; the routed tile meets setup at +0.156 ns). Every other target is met in release 1.1.
 - Surviving mutants are listed in signoff/pending (rows mutant:*), each with the reason that no port shows it; both levels pass their mutant bars.
-- The falling-edge clock-tree arc of the top's Liberty, whose cause was not found (integration notes, Views).
+- The low minimum clock-tree arcs of the top's Liberty (the falling edge at the slow corner, both edges at the fast corner), whose cause was not found (integration notes, Views); the Liberty check, which compares setup, hold and clock-to-output arcs, passes.
+
+## Release 1.1
+
+Release 1.1 is the commit that adds this section. Over commit c84c60f it changes only documents, run records and the hand-off manifest (handoff/MANIFEST.csv, now the one that run r37 wrote); no build step reads them, so the release's `make signoff` builds and measures what that commit's does. Run r37 was that commit's `make signoff` on a clean checkout (1 hour 59 minutes): it built both levels from synthesis, ended `SIGNOFF PASS` on the tile (30 checks passed) and on the top (32 passed), passed every project check with no step failed, and made r36's databases, netlists, GDS, views and sign-off figures byte for byte (runs/r37_clean_checkout.rst). Every figure above marked r36 or r37 comes from it.
+
+Over release 1.0 it closes the clock skew over both levels (0.641 ns over the registers and 0.646 ns with the SRAM clock pins, against 0.7 ns; 1.116 ns in release 1.0) with an insertion of 4.450 ns (4.516 ns), through three changes to the top's flow: soft blockages over the space above row B, clock gates wider than 600 um cloned before the tree, and a buffer beside an SRAM clock pin that comes before the top's earliest register (runs/r36_row_b_clock.rst). The tile and its views are those of release 1.0; the top's views, pins, cells and wires are new, its outline, macros and supply straps are unchanged (integration notes).
+
+Under the release bars (`signoff run --release` on r36's build, a folder of its own) the top ends `SIGNOFF PASS` with 32 checks passed, noting that the kit's extra DRC rules are not run on a release of more than 10,000 cells; the tile's release run of r35 stands for the same tile files. Open in release 1.1, as listed above and in signoff/pending: the surviving mutants within both levels' mutant bars, and the low minimum clock-tree arcs of the top's Liberty, whose cause was not found (integration notes, Views).
 
 ## Release 1.0
 
