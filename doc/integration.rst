@@ -345,8 +345,9 @@ offset between the two moves into the budgets. An MCU clocked late takes it
 from the joint inputs' 2.9 ns and from hold at the east outputs, which have
 at least 0.082 ns of output hold slack at the fast corner against a smallest
 external delay of 0 ns (``east_cur_dist[29]``, the flow's final timing of
-run r36 in the functional mode; 0.402 ns in r32), the block's worst output
-in that mode. An MCU
+run r36 in the functional mode, the block's worst output in that mode;
+these notes gave 0.402 ns for r32, from a measurement whose setup was not
+recorded, so the two are not compared). An MCU
 clocked early takes it from the outputs' 3.7 ns and from hold at the joint
 inputs.
 
