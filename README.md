@@ -54,7 +54,7 @@ Open, each with its figure here, in runs/r36_row_b_clock.rst, runs/r37_clean_che
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. Over commit c84c60f it changes only documents, run records and the hand-off manifest (handoff/MANIFEST.csv, now the one that run r37 wrote); no build step reads them, so the release's `make signoff` builds and measures what that commit's does. Run r37 was that commit's `make signoff` on a clean checkout (1 hour 59 minutes): it built both levels from synthesis, ended `SIGNOFF PASS` on the tile (30 checks passed) and on the top (32 passed), passed every project check with no step failed, and made r36's databases, netlists, GDS, views and sign-off figures byte for byte (runs/r37_clean_checkout.rst). Every figure above marked r36 or r37 comes from it.
+Release 1.1 is the commit that adds this section. Over commit c84c60f it changes only documents, run records and the hand-off manifest (handoff/MANIFEST.csv, now the one that run r37 wrote); no build step reads them, so the release's `make signoff` builds and measures what that commit's does. Run r37 was that commit's `make signoff` on a clean checkout (1 hour 59 minutes): it built both levels from synthesis, ended `SIGNOFF PASS` on the tile (30 checks passed) and on the top (32 passed), passed every project check with no step failed, and made r36's databases, netlists, GDS, views and sign-off figures byte for byte (runs/r37_clean_checkout.rst). Every figure above marked r36 or r37 comes from it. The commits after it change only a sentence of the integration notes and this one.
 
 Over release 1.0 it closes the clock skew over both levels (0.641 ns over the registers and 0.646 ns with the SRAM clock pins, against 0.7 ns; 1.116 ns in release 1.0) with an insertion of 4.450 ns (4.516 ns), through three changes to the top's flow: soft blockages over the space above row B, clock gates wider than 600 um cloned before the tree, and a buffer beside an SRAM clock pin that comes before the top's earliest register (runs/r36_row_b_clock.rst). The tile and its views are those of release 1.0; the top's views, pins, cells and wires are new, its outline, macros and supply straps are unchanged (integration notes).
 
