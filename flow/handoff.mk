@@ -71,7 +71,7 @@ define handoff_corner
 $(HANDOFF_DIR)/$(1)_$(2).spef: build/$(1)/final.odb flow/handoff_spef.tcl
 	$$(call handoff_openroad,flow/handoff_spef.tcl,$(1),spef_$(1)_$(2),VIEW_CORNER=$(2))
 
-$(HANDOFF_DIR)/$(1)_$(2).lib: build/$(1)/final.odb $(HANDOFF_DIR)/$(1)_$(2).spef flow/handoff_liberty.tcl flow/platform.tcl $$($(1)_SDC) $(call handoff_libs,$(1),$(2))
+$(HANDOFF_DIR)/$(1)_$(2).lib: build/$(1)/final.odb $(HANDOFF_DIR)/$(1)_$(2).spef flow/handoff_liberty.tcl flow/clock_tree_arcs.tcl flow/platform.tcl $$($(1)_SDC) $(call handoff_libs,$(1),$(2))
 	$$(call handoff_openroad,flow/handoff_liberty.tcl,$(1),liberty_$(1)_$(2),VIEW_CORNER=$(2) LIBS_$(2)="$(call handoff_libs,$(1),$(2))")
 
 $(HANDOFF_DIR)/$(1)_%_$(2).sdc: build/$(1)/final.odb $(HANDOFF_DIR)/$(1)_$(2).spef flow/handoff_sdc.tcl constraints/$(1)_%.sdc $(call handoff_libs,$(1),$(2))
@@ -87,7 +87,9 @@ $(foreach level,$(handoff_levels),$(eval $(call handoff_level,$(level))) \
 # end if any of them failed.
 check_liberty = python3 scripts/check_liberty.py $(1) $(2) --liberty $(3) --netlist $(HANDOFF_DIR)/$(1).v \
 	--spef $(HANDOFF_DIR)/$(1)_$(2).spef --sdc $($(1)_SDC) --threads $(HANDOFF_THREADS) \
-	--libs "$(handoff_cell_lib_$(2)) $(call handoff_libs,$(1),$(2))" --out $(4)
+	--libs "$(handoff_cell_lib_$(2)) $(call handoff_libs,$(1),$(2))" --out $(4) \
+	$(if $($(1)_VIEW_LIBS),--tile cdm_tile --tile-netlist $(HANDOFF_DIR)/cdm_tile.v \
+		--tile-spef $(HANDOFF_DIR)/cdm_tile_$(2).spef --tile-liberty $(HANDOFF_DIR)/cdm_tile_$(2).lib)
 
 check-liberty: $(handoff_files) scripts/check_liberty.py flow/handoff_flat.tcl
 	@failed=; \

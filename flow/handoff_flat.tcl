@@ -1,10 +1,15 @@
 # Flat timing of a level as its Liberty view models it: worst setup and
 # hold at each input and worst clock-to-output at each output, written as
-# CSV for scripts/check_liberty.py
+# CSV for scripts/check_liberty.py. With CHECK_PART=clock_tree the session
+# writes instead the earliest and latest clock arrival at the level's
+# sinks, through the tiles' netlists where the level holds tiles.
+set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "arcs"}]
 foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
 }
-read_verilog $::env(CHECK_NETLIST)
+foreach netlist $::env(CHECK_NETLIST) {
+    read_verilog $netlist
+}
 link_design $::env(DESIGN)
 
 # the view's constraints
@@ -29,6 +34,56 @@ read_spef $::env(CHECK_SPEF)
 
 set csv [open $::env(CHECK_CSV) w]
 puts $csv "port,arc,clock,ns"
+
+# clock-tree arcs
+# Each tile is read as a module with its own parasitics, so the arrival at
+# its registers includes its own tree. Every register clock pin counts,
+# the SRAMs' among them, as write_timing_model counts them. The arrival
+# of a falling edge is taken from the clock's falling edge.
+if {$part eq "clock_tree"} {
+    if {[info exists ::env(CHECK_TILE_SPEF)] && $::env(CHECK_TILE_SPEF) ne ""} {
+        set tiles [get_cells -filter "ref_name == $::env(CHECK_TILE)" *]
+        if {![llength $tiles]} {
+            error "no instance of $::env(CHECK_TILE) in $::env(DESIGN)"
+        }
+        foreach tile $tiles {
+            if {![get_property $tile is_hierarchical]} {
+                error "[get_full_name $tile] is a leaf cell, so the tile's netlist was not linked"
+            }
+            read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
+        }
+    }
+    worst_slack -max
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set port [get_full_name [lindex [get_property $clock sources] 0]]
+        set sinks [all_registers -clock $clock_name -clock_pins]
+        if {![llength $sinks]} {
+            error "no register is clocked by $clock_name"
+        }
+        foreach edge {rise fall} {
+            set edge_time [[sta::find_clock $clock_name] time $edge]
+            foreach {side kind} {min min_clock_tree_path max max_clock_tree_path} {
+                set extreme {}
+                foreach pin $sinks {
+                    set arrival [get_property $pin arrival_${side}_$edge]
+                    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                        error "no $side $edge arrival of $clock_name at [get_full_name $pin] ($arrival)"
+                    }
+                    set delay [expr {$arrival - $edge_time}]
+                    if {$extreme eq "" || ($side eq "min" ? $delay < [lindex $extreme 0] : $delay > [lindex $extreme 0])} {
+                        set extreme [list $delay [get_full_name $pin]]
+                    }
+                }
+                puts [format "%s %s %s: %.5f ns at %s (%d sinks)" $port $kind $edge [lindex $extreme 0] [lindex $extreme 1] [llength $sinks]]
+                puts $csv [format "%s,%s_%s,%s,%.5f" $port $kind $edge $port [lindex $extreme 0]]
+            }
+        }
+    }
+    close $csv
+    puts "flat timing written: $::env(CHECK_CSV)"
+    exit
+}
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {

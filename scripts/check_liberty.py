@@ -97,6 +97,15 @@ def liberty_arcs(path):
                 arc, tables = "hold", ("rise_constraint", "fall_constraint")
             elif kind in ("rising_edge", "falling_edge"):
                 arc, tables = "clock_to_output", ("cell_rise", "cell_fall")
+            elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                # one arc for each edge, keyed by the clock pin itself
+                for group in timing[3]:
+                    if group[0] in ("cell_rise", "cell_fall"):
+                        key = (name, "%s_%s" % (kind, group[0][5:]), name)
+                        if key in arcs:
+                            raise ValueError("%s has two %s tables" % (name, key[1]))
+                        arcs[key] = table_value(group, 0.0)
+                continue
             else:
                 continue
             values = [table_value(group, load) for group in timing[3] if group[0] in tables]
@@ -123,29 +132,51 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--libs", required=True, help="cell and macro Liberty files of the corner")
     parser.add_argument("--out", required=True, help="folder for the flat timing and the report")
+    parser.add_argument("--tile", help="tile cell that the level holds, timed flat for the clock-tree arcs")
+    parser.add_argument("--tile-netlist")
+    parser.add_argument("--tile-spef")
+    parser.add_argument("--tile-liberty", help="the tile's view among --libs, left out of the flat session")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--timeout", type=int, default=3600)
     options = parser.parse_args()
 
     os.makedirs(options.out, exist_ok=True)
     stem = os.path.join(options.out, "%s_%s" % (options.design, options.corner))
-    flat_csv = stem + "_flat.csv"
-    if os.path.exists(flat_csv):
-        os.remove(flat_csv)
-    environment = dict(os.environ, DESIGN=options.design, CHECK_LIBS=options.libs,
-                       CHECK_NETLIST=options.netlist, CHECK_SPEF=options.spef,
-                       CHECK_SDC=options.sdc, CHECK_CSV=flat_csv)
-    command = ["sta", "-no_init", "-no_splash", "-threads", options.threads, "-exit", "flow/handoff_flat.tcl"]
-    with open(stem + "_flat.log", "w") as log:
-        try:
-            result = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=options.timeout)
-        except subprocess.TimeoutExpired:
-            sys.exit("check_liberty: FAIL, flat timing timed out after %d s" % options.timeout)
-    if result.returncode != 0 or not os.path.exists(flat_csv):
-        sys.exit("check_liberty: FAIL, flat timing ended with status %d (%s_flat.log)" % (result.returncode, stem))
+    tile_options = (options.tile, options.tile_netlist, options.tile_spef, options.tile_liberty)
+    if any(tile_options) and not all(tile_options):
+        sys.exit("check_liberty: FAIL, --tile, --tile-netlist, --tile-spef and --tile-liberty go together")
+    sessions = [("arcs", options.libs, options.netlist, "")]
+    if options.tile:
+        flat_libs = " ".join(lib for lib in options.libs.split() if lib != options.tile_liberty)
+        if flat_libs == " ".join(options.libs.split()):
+            sys.exit("check_liberty: FAIL, the tile's view %s is not among the libraries" % options.tile_liberty)
+        sessions.append(("clock_tree", flat_libs, options.tile_netlist + " " + options.netlist, options.tile_spef))
+    else:
+        sessions.append(("clock_tree", options.libs, options.netlist, ""))
+    flat = {}
+    for part, libs, netlists, tile_spef in sessions:
+        flat_csv = "%s_%s.csv" % (stem, part)
+        if os.path.exists(flat_csv):
+            os.remove(flat_csv)
+        environment = dict(os.environ, DESIGN=options.design, CHECK_LIBS=libs, CHECK_PART=part,
+                           CHECK_NETLIST=netlists, CHECK_SPEF=options.spef, CHECK_TILE=options.tile or "",
+                           CHECK_TILE_SPEF=tile_spef, CHECK_SDC=options.sdc, CHECK_CSV=flat_csv)
+        command = ["sta", "-no_init", "-no_splash", "-threads", options.threads, "-exit", "flow/handoff_flat.tcl"]
+        log_name = "%s_%s.log" % (stem, part)
+        with open(log_name, "w") as log:
+            try:
+                result = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                        timeout=options.timeout)
+            except subprocess.TimeoutExpired:
+                sys.exit("check_liberty: FAIL, flat timing (%s) timed out after %d s" % (part, options.timeout))
+        if result.returncode != 0 or not os.path.exists(flat_csv):
+            sys.exit("check_liberty: FAIL, flat timing (%s) ended with status %d (%s)"
+                     % (part, result.returncode, log_name))
+        rows = flat_arcs(flat_csv)
+        if not rows:
+            sys.exit("check_liberty: FAIL, flat timing (%s) wrote no arcs" % part)
+        flat.update(rows)
 
-    flat = flat_arcs(flat_csv)
     model = liberty_arcs(options.liberty)
     if not flat or not model:
         sys.exit("check_liberty: FAIL, no arcs (flat %d, Liberty %d)" % (len(flat), len(model)))
