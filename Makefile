@@ -88,7 +88,18 @@ $(foreach level,cdm_tile cdm_top, \
 
 # Each stage appends its wall time and peak memory to logs/times.txt.
 stage_time = /usr/bin/time -a -o build/$(2)/logs/times.txt -f "$(1) %e s %M kB"
-run_openroad = mkdir -p build/$(3)/logs && $(call level_env,$(3)) $(4) $(call stage_time,$(2),$(3)) openroad -no_init -exit -threads $(call level_threads,$(3)) -log build/$(3)/logs/$(2).log $(1)
+
+# A stage with a time bound (<level>_BOUND_<stage>, in seconds, see
+# flow/cdm_tile.mk) is stopped there and fails, so that a stalled router
+# is told apart from a slow one. TIME_BOUND_SCALE stretches every bound
+# on a slower machine.
+TIME_BOUND_SCALE ?= 1
+bound_seconds = $(shell awk 'BEGIN { printf "%d", $($(1)_BOUND_$(2)) * $(TIME_BOUND_SCALE) }')
+stage_bound = $(if $($(1)_BOUND_$(2)),timeout -k 60 $(call bound_seconds,$(1),$(2)))
+stage_bound_failed = { status=$$?; [ $$status -ne 124 ] || echo "stage $(2) of $(1) FAILED: stopped at its time bound of $(call bound_seconds,$(1),$(2)) s"; exit $$status; }
+run_openroad = mkdir -p build/$(3)/logs && $(call level_env,$(3)) $(4) $(call stage_time,$(2),$(3)) $(call stage_bound,$(3),$(2)) \
+	openroad -no_init -exit -threads $(call level_threads,$(3)) -log build/$(3)/logs/$(2).log $(1) \
+	$(if $($(3)_BOUND_$(2)),|| $(call stage_bound_failed,$(3),$(2)))
 
 # The check-flow-, check-floorplan- and early- targets are pattern rules
 # and must stay off the phony list, which make would not search rules for.
@@ -118,8 +129,9 @@ SIGNOFF_STEPS = \
 
 signoff: final-top views-tile views-top handoff
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
-		echo "signoff step: $$step"; \
+		echo "signoff step: $$step"; start=$$(date +%s); \
 		if ! $$step; then echo "signoff step FAILED: $$step"; failed=$$((failed + 1)); fi; \
+		echo "signoff step time: $$(( $$(date +%s) - start )) s: $$step"; \
 	done; \
 	echo "make signoff: $$failed steps failed"; \
 	[ $$failed -eq 0 ]
