@@ -18,21 +18,7 @@ set_max_transition $::env(MAX_TRANSITION) [current_design]
 set_routing_layers -signal Metal2-[lindex $::env(SIGNAL_LAYERS) end]
 
 # clock layers
-# Where CLOCK_LAYERS is set, clock nets route on those layers, and their
-# delay is estimated with the upper one. On the platform's default clock
-# wire (2.5 ohm/um) the top's trunk to the tiles took 0.45 ns a millimetre.
-if {$::env(CLOCK_LAYERS) ne ""} {
-    lassign $::env(CLOCK_LAYERS) clock_low clock_high
-    set_routing_layers -clock $clock_low-$clock_high
-    # Each corner takes its own layer values (flow/rc.tcl). Set without a
-    # corner, the clock wire took the technology file's Metal5: the first
-    # tree stage of run r31 estimated the tiles' pins 1.28 ns after the
-    # port, and 2.11 ns with each corner's values, and its routed top
-    # clocked its registers 0.65 ns later than the estimate (median).
-    foreach corner $corners {
-        set_wire_rc -corner $corner -clock -layer $clock_high
-    }
-}
+clock_layers
 
 # SRAM clock pins
 # The tree builder puts the SRAMs on one macro tree with the tiles and
@@ -233,13 +219,8 @@ proc median {values} {
     set values [lsort -real $values]
     return [lindex $values [expr {[llength $values] / 2}]]
 }
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
+proc median_clock_arrival {pins} {
+    return [median [lmap pin $pins {get_property $pin arrival_max_rise}]]
 }
 if {[info exists ::env(BALANCE_GATES)] && $::env(BALANCE_GATES) eq "1"} {
     set_propagated_clock [all_clocks]
@@ -261,13 +242,10 @@ if {[info exists ::env(BALANCE_GATES)] && $::env(BALANCE_GATES) eq "1"} {
             }
         }
         set free {}
-        foreach pin [get_pins -hierarchical */CLK] {
-            set clocks [get_property $pin clocks]
-            if {[llength $clocks] != 1 || [dict exists $gated [get_full_name $pin]] ||
-                [string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-                continue
+        foreach {pin clock} [register_clock_pins] {
+            if {![dict exists $gated [get_full_name $pin]]} {
+                dict lappend free $clock [get_property $pin arrival_max_rise]
             }
-            dict lappend free [get_full_name $clocks] [get_property $pin arrival_max_rise]
         }
         set moved 0
         foreach gate $gates {
@@ -279,7 +257,7 @@ if {[info exists ::env(BALANCE_GATES)] && $::env(BALANCE_GATES) eq "1"} {
             if {![dict exists $free $clock]} {
                 continue
             }
-            set excess [expr {[median [lmap pin $sinks {get_property $pin arrival_max_rise}]] - [median [dict get $free $clock]]}]
+            set excess [expr {[median_clock_arrival $sinks] - [median [dict get $free $clock]]}]
             set clock_iterm [$gate findITerm CLK]
             set driver [net_driver [$clock_iterm getNet]]
             if {$driver eq "" || ![regexp {^(delaybuf|clkbuf|wire|clock_split)} [[$driver getInst] getName]]} {
@@ -409,10 +387,6 @@ estimate_parasitics -placement
 # own tree is moved later by buffers at its root until the median clock
 # arrival of the top's registers meets that of the tiles' registers, so
 # that the skew over both levels stays near the spread within each.
-proc median_clock_arrival {pins} {
-    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
-    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
 if {[llength $tile_clock_pins] > 0} {
     set tile_pins [lmap iterm $tile_clock_pins {get_pins [[$iterm getInst] getName]/clk}]
     set target [expr {[median_clock_arrival $tile_pins] + $::env(TILE_CLOCK_LATENCY)}]
@@ -468,24 +442,6 @@ if {[llength $tile_clock_pins] > 0} {
     }
     detailed_placement
     estimate_parasitics -placement
-}
-
-# Setup repair in the functional mode
-# Where REPAIR_FUNCTIONAL_SETUP is 1, setup is repaired with test_mode and
-# scan_en held low, as sign-off times the functional mode, and hold with
-# them free, so that shift paths get hold repair too. With the test
-# controls free, the top's three worst setup paths at global route in run
-# r17 started at test_mode and scan_en (-1.66 ns at 136 MHz, paths that
-# only the 50 ns shift mode uses) and took the repair's effort.
-proc functional_setup_begin {} {
-    if {[info exists ::env(REPAIR_FUNCTIONAL_SETUP)] && $::env(REPAIR_FUNCTIONAL_SETUP) eq "1"} {
-        set_case_analysis 0 [get_ports {test_mode scan_en}]
-    }
-}
-proc functional_setup_end {} {
-    if {[info exists ::env(REPAIR_FUNCTIONAL_SETUP)] && $::env(REPAIR_FUNCTIONAL_SETUP) eq "1"} {
-        unset_case_analysis [get_ports {test_mode scan_en}]
-    }
 }
 
 # repair

@@ -254,14 +254,6 @@ proc port_skew_report {arrivals} {
             $clock [llength $list] $mean {*}$latest [expr {[lindex $latest 0] - $mean}]]
     }
 }
-proc tree_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
 proc is_tree_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
@@ -293,7 +285,7 @@ proc ungated_nets {port} {
                 }
             }
         }
-        set driver [tree_driver $net]
+        set driver [net_driver $net]
         if {$loads > 0 && $buffers == $loads && $driver ne "" && [is_tree_buffer [$driver getInst]]} {
             set inst [$driver getInst]
             lappend nets [list $net $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise] $loads]
@@ -326,7 +318,7 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
             if {$arrival <= $bound} {
                 break
             }
-            set driver [tree_driver [[sta::sta_to_db_pin [get_pins $name/CLK]] getNet]]
+            set driver [net_driver [[sta::sta_to_db_pin [get_pins $name/CLK]] getNet]]
             if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
                 puts "eco: $clock port register $name is not clocked by a tree buffer"
                 continue
@@ -345,7 +337,7 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
             set chain [list $leaf]
             set inst $leaf
             for {set level 0} {$level < 3} {incr level} {
-                set driver [tree_driver [[$inst findITerm A] getNet]]
+                set driver [net_driver [[$inst findITerm A] getNet]]
                 if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
                     break
                 }
@@ -422,6 +414,19 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
 }
 puts "eco: $moved clock tree branches of late port registers moved"
 
+# SRAM clock pins on the ungated nets of a clock's tree, as INSTANCE/PIN
+proc sram_clock_pins {clock} {
+    set names {}
+    foreach net [lindex [ungated_nets $clock] 0] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $names
+}
+
 # SRAM clock pins before the level's registers
 # The tree stage joins each SRAM clock pin to the input net of the leaf
 # buffer nearest to it, one buffer before the registers there, since an
@@ -446,10 +451,8 @@ if {[info exists ::env(SRAM_CLOCK_FLOOR)] && $::env(SRAM_CLOCK_FLOOR) ne ""} {
     set_case_analysis 0 [get_ports scan_en]
     foreach clock $::env(SRAM_CLOCK_FLOOR) {
         set earliest ""
-        foreach pin [get_pins -hierarchical */CLK] {
-            set clocks [get_property $pin clocks]
-            if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock ||
-                [string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        foreach {pin pin_clock} [register_clock_pins] {
+            if {$pin_clock ne $clock} {
                 continue
             }
             set arrival [get_property $pin arrival_max_rise]
@@ -460,14 +463,7 @@ if {[info exists ::env(SRAM_CLOCK_FLOOR)] && $::env(SRAM_CLOCK_FLOOR) ne ""} {
         if {$earliest eq ""} {
             error "eco: no register of $clock for SRAM_CLOCK_FLOOR"
         }
-        set sram_pins {}
-        foreach net [lindex [ungated_nets $clock] 0] {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
-                    lappend sram_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                }
-            }
-        }
+        set sram_pins [sram_clock_pins $clock]
         if {[llength $sram_pins] == 0} {
             error "eco: no SRAM clock pin on the tree of $clock for SRAM_CLOCK_FLOOR"
         }
@@ -490,13 +486,8 @@ if {[info exists ::env(SRAM_CLOCK_FLOOR)] && $::env(SRAM_CLOCK_FLOOR) ne ""} {
     if {$sram_delayed > 0} {
         eco_parasitics
         foreach clock $::env(SRAM_CLOCK_FLOOR) {
-            foreach net [lindex [ungated_nets $clock] 0] {
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
-                        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                        puts [format "eco: %s SRAM clock pin %s at %.3f ns" $clock $name [get_property [get_pins $name] arrival_max_rise]]
-                    }
-                }
+            foreach name [sram_clock_pins $clock] {
+                puts [format "eco: %s SRAM clock pin %s at %.3f ns" $clock $name [get_property [get_pins $name] arrival_max_rise]]
             }
         }
     }

@@ -23,21 +23,7 @@ set top_layer [lindex $::env(SIGNAL_LAYERS) end]
 set_routing_layers -signal Metal2-$top_layer
 
 # clock layers
-# Where CLOCK_LAYERS is set, clock nets route on those layers, and their
-# delay is estimated with the upper one. On the platform's default clock
-# wire (2.5 ohm/um) the top's trunk to the tiles took 0.45 ns a millimetre.
-if {$::env(CLOCK_LAYERS) ne ""} {
-    lassign $::env(CLOCK_LAYERS) clock_low clock_high
-    set_routing_layers -clock $clock_low-$clock_high
-    # Each corner takes its own layer values (flow/rc.tcl). Set without a
-    # corner, the clock wire took the technology file's Metal5: the first
-    # tree stage of run r31 estimated the tiles' pins 1.28 ns after the
-    # port, and 2.11 ns with each corner's values, and its routed top
-    # clocked its registers 0.65 ns later than the estimate (median).
-    foreach corner $corners {
-        set_wire_rc -corner $corner -clock -layer $clock_high
-    }
-}
+clock_layers
 
 # layer capacity
 # GRT_ADJUSTMENTS gives the share of each layer's tracks that the router
@@ -85,24 +71,6 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
     set congestion_args -allow_congestion
 }
 global_route -congestion_iterations 20 -congestion_report_file $reports/10_congestion.rpt -verbose {*}$congestion_args
-
-# Setup repair in the functional mode
-# Where REPAIR_FUNCTIONAL_SETUP is 1, setup is repaired with test_mode and
-# scan_en held low, as sign-off times the functional mode, and hold with
-# them free, so that shift paths get hold repair too. With the test
-# controls free, the top's three worst setup paths at global route in run
-# r17 started at test_mode and scan_en (-1.66 ns at 136 MHz, paths that
-# only the 50 ns shift mode uses) and took the repair's effort.
-proc functional_setup_begin {} {
-    if {[info exists ::env(REPAIR_FUNCTIONAL_SETUP)] && $::env(REPAIR_FUNCTIONAL_SETUP) eq "1"} {
-        set_case_analysis 0 [get_ports {test_mode scan_en}]
-    }
-}
-proc functional_setup_end {} {
-    if {[info exists ::env(REPAIR_FUNCTIONAL_SETUP)] && $::env(REPAIR_FUNCTIONAL_SETUP) eq "1"} {
-        unset_case_analysis [get_ports {test_mode scan_en}]
-    }
-}
 
 # repair
 # Repairs run on the routed parasitics outside the incremental window, which

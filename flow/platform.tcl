@@ -1,4 +1,4 @@
-# Liberty by corner, read by every OpenROAD stage
+# Liberty by corner and shared procs, read by every OpenROAD stage
 set platform $::env(PLATFORM_DIR)
 
 # The flow repairs at the slow and fast corners together. A view session
@@ -35,3 +35,44 @@ set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 # Without them every Via3 counted as a short. The platform's estimates take
 # a tenth of each.
 set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Driver pin of a net, or "" where it has none
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Register clock pins that have one clock, clock gates left out, as a list
+# of pin and clock name pairs in get_pins order
+proc register_clock_pins {} {
+    set pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 ||
+            [string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        lappend pins $pin [get_full_name $clocks]
+    }
+    return $pins
+}
+
+# Setup repair in the functional mode
+# Where REPAIR_FUNCTIONAL_SETUP is 1, test_mode and scan_en are held low
+# for setup repair, as sign-off times the functional mode, and left free for
+# hold repair so that the shift paths get hold repair too. Free, they gave
+# the worst setup paths, which only the slow shift mode uses.
+proc functional_setup_begin {} {
+    if {[info exists ::env(REPAIR_FUNCTIONAL_SETUP)] && $::env(REPAIR_FUNCTIONAL_SETUP) eq "1"} {
+        set_case_analysis 0 [get_ports {test_mode scan_en}]
+    }
+}
+proc functional_setup_end {} {
+    if {[info exists ::env(REPAIR_FUNCTIONAL_SETUP)] && $::env(REPAIR_FUNCTIONAL_SETUP) eq "1"} {
+        unset_case_analysis [get_ports {test_mode scan_en}]
+    }
+}

@@ -56,3 +56,18 @@ foreach corner $corners {
         set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
     }
 }
+
+# Clock routing layers
+# Where CLOCK_LAYERS is set, clock nets route on those layers and are
+# estimated with the upper one at each corner's values. Set without a
+# corner, the clock wire takes the technology file's values, which put the
+# top's tile clock pins far earlier than the routed wires do.
+proc clock_layers {} {
+    if {$::env(CLOCK_LAYERS) ne ""} {
+        lassign $::env(CLOCK_LAYERS) clock_low clock_high
+        set_routing_layers -clock $clock_low-$clock_high
+        foreach corner $::corners {
+            set_wire_rc -corner $corner -clock -layer $clock_high
+        }
+    }
+}
