@@ -8,6 +8,21 @@ set handoff $::env(HANDOFF_DIR)
 set sdc constraints/${design}_$mode.sdc
 source flow/platform.tcl
 read_db $out/final.odb
+
+# macros without Liberty
+# A block whose Liberty is not read at this corner has no arcs, and the
+# timer drops the paths through it without a word, so the session stops.
+set missing {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [llength [get_lib_cells -quiet [$master getName]]] == 0} {
+        lappend missing "[$inst getName] ([$master getName])"
+    }
+}
+if {[llength $missing] > 0} {
+    error "no Liberty at the $corner corner for [join $missing {, }]"
+}
+
 read_spef $handoff/${design}_$corner.spef
 
 # the constraints as sign-off reads them
