@@ -55,7 +55,7 @@ Stages
      - flow/views.tcl
      - build/cdm_tile/views/, build/cdm_top/views/
 
-The hand-off views are built by ``make handoff`` (flow/handoff.mk) and described in the integration notes. The flow extracts with the platform's rules, which hold a single nominal corner, and with the cut resistances that the sign-off extraction sets, and gives each corner the capacitance scale that sign-off gives it (1.12 at the slow corner, 0.88 at the fast); its estimates before routing take the same scale (see Timing repair). Flat timing reads the sign-off runs' corner parasitics. Synthesis keeps the RTL's state encoding (Yosys -nofsm): a state register recoded one-hot with a synchronous reset never left an all-zero power-on value (run r17 record). At the top, synthesis also keeps registers out of the tables that it infers (Yosys -nordff): otherwise it turned the CORDIC's arctangent case into a table with the step register merged into its read port, 17 registers that the sign-off command's rtl comparison could not match to the RTL (run r25 record). Registers with equal inputs are kept apart. Yosys otherwise merged them: one set of pin registers served all four obstacle SRAMs across the band and one set of feed registers all four tiles, and 412 registers of the RTL had no partner in the netlist (run r28). Arrays of registers are therefore mapped to flip-flops before the memory passes, which had widened the feeder's tag pipeline into one word, and every flip-flop is split to single bits and marked to keep until it is a library cell, because width reduction takes equal top bits of a register as a sign extension. ABC maps to the clock period: Yosys hands the delay target to a script of our own only where the script asks for it, and without it ABC had mapped each module for its own least delay, so the tile fell from 49,258 to 45,700 cells once it did (run r30 record). The tile's fill stays on its own layers, and the top takes its fill off the tiles and stops at Metal5, so TopMetal1 between the straps and TopMetal2 are left to the chip, because the top's TopMetal1 straps cross the tiles and the tile's abstract leaves Metal5 and the top metals open. ``make signoff`` builds both levels to GDS and then runs the sign-off command on each level and the project's own scripts, each in turn, and fails at the end if any of them failed.
+The hand-off views are built by ``make handoff`` (flow/handoff.mk) and described in the integration notes. The flow extracts with the platform's rules, which hold a single nominal corner, and with the cut resistances that the sign-off extraction sets, and gives each corner the capacitance scale that sign-off gives it (1.12 at the slow corner, 0.88 at the fast); its estimates before routing take the same scale (see Timing repair). Flat timing reads the sign-off runs' corner parasitics. Synthesis keeps the RTL's state encoding (Yosys -nofsm): a state register recoded one-hot with a synchronous reset never left an all-zero power-on value (run r17 record). At the top, synthesis also keeps registers out of the tables that it infers (Yosys -nordff): otherwise it turned the CORDIC's arctangent case into a table with the step register merged into its read port, 17 registers that the sign-off command's rtl comparison could not match to the RTL (run r25 record). Registers with equal inputs are kept apart. Yosys otherwise merged them: one set of pin registers served all four obstacle SRAMs across the band and one set of feed registers all four tiles, and 412 registers of the RTL had no partner in the netlist (run r28). Arrays of registers are therefore mapped to flip-flops before the memory passes, which had widened the feeder's tag pipeline into one word, and every flip-flop is split to single bits and marked to keep until it is a library cell, because width reduction takes equal top bits of a register as a sign extension. ABC maps to the clock period: Yosys hands the delay target to a script of our own only where the script asks for it, and without it ABC had mapped each module for its own least delay, so the tile fell from 49,258 to 45,700 cells once it did (run r30 record). Yosys's own Booth recoding (``synth -booth``) is not used, because it made the kinematics products 7.5 ns slower when it was tried with the generic ABC pass still in. The tile's fill stays on its own layers, and the top takes its fill off the tiles and stops at Metal5, so TopMetal1 between the straps and TopMetal2 are left to the chip, because the top's TopMetal1 straps cross the tiles and the tile's abstract leaves Metal5 and the top metals open. ``make signoff`` builds both levels to GDS and then runs the sign-off command on each level and the project's own scripts, each in turn, and fails at the end if any of them failed.
 
 Clock tree
 ----------
@@ -70,9 +70,11 @@ The builder takes a clock gate's clock pin as one more sink and clocks it with t
 
 The top's own tree is then moved later by buffers at its root until the median clock arrival of its registers meets that of the tiles' registers, which are clocked ``cdm_top_TILE_CLOCK_LATENCY`` after their pin. Where the top's tree is the later one, the trunk to the tiles is delayed at its root instead. The latency is measured on the routed tile without a driving cell on its pin (``make tile-clock-latency``, 2.065 ns for the tile of run r31 with sign-off's capacitance at the slow corner, 1.991 ns for the tile of run r30 at nominal capacitance), because the tile's own report counts the driving cell that its constraints put on the clock port. In run r28 the tree stage estimated the top's registers at 3.264 to 3.750 ns and the tiles' pins at 1.812 ns. After routing, flat timing over both levels puts the tiles' registers at 3.401 to 3.885 ns and the top's at 3.266 to 4.190 ns: an insertion of 4.190 ns, within the limit of 4.6 ns, and a skew of 0.924 ns, over the limit of 0.7 ns. The top's routed tree spreads its registers about twice as far as the estimate.
 
-Two causes kept the top's routed tree spread over 1.116 ns until run r35 (runs/r36_row_b_clock.rst). Global routing has no Metal4 over an SRAM and Metal5 runs along the row, so a clock net with sinks above and below row B runs round a link SRAM's end: in r34 the placer had put 134 registers besides the SRAM pin registers above the link SRAMs, and the registers behind such nets came up to 0.53 ns later than the tree stage estimated, while all others came 0.12 to 0.46 ns earlier. Soft blockages over each link SRAM's width, from its top edge to the core's, now keep global placement out of that space; the SRAM pin registers stand there from the stage before, and legalization and repair, which do not read soft blockages, may still use it. And the gates of the kinematics, its capsules and ``u_control`` clocked registers spread over 1 to 3 mm of the band, behind deep trees that the tree stage itself estimated 0.827 ns apart. A gate whose registers spread wider than 600 um (``cdm_top_GATE_SPAN``) is cloned before the tree is built: its registers are split by x into groups of equal count, one for each 600 um of the span, and each group after the first gets a copy of the gate at its centre, on the same clock, enable and test enable (11 copies in r36). Cloning alone (trial r34e) had cut the tree stage's estimate of the spread to 0.411 ns, but the routed top read 1.111 ns behind the nets round row B; with both, the first route of r36 reads 0.646 ns over both levels' registers and an insertion of 4.450 ns.
+Two causes kept the top's routed tree spread over 1.116 ns until run r35 (run r36 record). Global routing has no Metal4 over an SRAM and Metal5 runs along the row, so a clock net with sinks above and below row B runs round a link SRAM's end: in r34 the placer had put 134 registers besides the SRAM pin registers above the link SRAMs, and the registers behind such nets came up to 0.53 ns later than the tree stage estimated, while all others came 0.12 to 0.46 ns earlier. Soft blockages over each link SRAM's width, from its top edge to the core's, now keep global placement out of that space; the SRAM pin registers stand there from the stage before, and legalization and repair, which do not read soft blockages, may still use it. And the gates of the kinematics, its capsules and ``u_control`` clocked registers spread over 1 to 3 mm of the band, behind deep trees that the tree stage itself estimated 0.827 ns apart. A gate whose registers spread wider than 600 um (``cdm_top_GATE_SPAN``) is cloned before the tree is built: its registers are split by x into groups of equal count, one for each 600 um of the span, and each group after the first gets a copy of the gate at its centre, on the same clock, enable and test enable (11 copies in r36). Cloning alone (trial r34e) had cut the tree stage's estimate of the spread to 0.411 ns, but the routed top read 1.111 ns behind the nets round row B; with both, the first route of r36 reads 0.646 ns over both levels' registers and an insertion of 4.450 ns.
 
 The SRAM clock pins join the input net of the leaf buffer nearest to them, one buffer before the registers there, for the hold of their inputs. With the registers this close, two of them came first: ``u_link3`` and ``u_obs3`` 0.077 and 0.050 ns before the top's earliest register of r36, which made the skew with the SRAM pins 0.718 ns. In the ECO's second round an SRAM clock pin of clk that comes more than 0.02 ns before the top's earliest register of clk gets a buffer of its own beside it, fed from its net (``cdm_top_SRAM_CLOCK_FLOOR``); moving such a pin to a later net of its tree instead found no free leaf net near two of the pins. Their read paths kept more than 1.0 ns of setup slack and their inputs more than 0.2 ns of hold slack.
+
+The builder also gathers registers that stand under distant SRAM pins into one leaf. In run r16 one hclk leaf spanned 1.4 mm, and 39 register clock pins had up to 604 ps of transition at the typical corner, where sign-off allows 150 ps. The routed ECO therefore gives such pins a buffer beside them, fed from the same net, one for the pins within 100 um of each other. The flow times this at the slow corner only, whose clock transitions ran about 1.3 times the typical ones in r16, so the bound there is 0.18 ns (``cdm_tile_CLOCK_SLEW_SLOW``, ``cdm_top_CLOCK_SLEW_SLOW``).
 
 Timing repair
 -------------
@@ -81,16 +83,16 @@ The flow leaves ``test_mode`` and ``scan_en`` free, so that hold repair also see
 
 Sign-off extracts the routed wires once and times the slow corner with 1.12 times their capacitance and the fast corner with 0.88 times. Until run r31 the flow timed both corners at nominal capacitance: the routed tile of run r30 read -0.163 ns of setup in the flow's own final report and -0.689 ns at sign-off. The estimates of the tree and global-route stages (flow/rc.tcl), the routed ECO's parasitics and the final report now take sign-off's scale per corner (``corner_capacitance_scale`` in flow/platform.tcl); on r30's routed tile the ECO's first report read -0.689 ns and -3.273 ns in all, as sign-off did.
 
-The final stage of both levels reads the routed ECO (flow/eco.tcl). It repairs on the extracted wires; the nets that a repair changes are estimated from placement, and setup is repaired with the level's margin (``cdm_tile_SETUP_MARGIN``, 0.4 ns), because legalization and routing lengthen the repaired paths: a first trial on r30's routed tile ended its repair at +0.033 ns with no margin, and the same database read -0.342 ns both in the flow's final report and at sign-off once routed. The top repairs timing only (``cdm_top_ECO_REPAIR_DESIGN = 0``): with slew repair too, a trial on r30's top routed 2,280 nets again and the detailed router still had 973 violations after eight passes, while the top's sign-off electrical item passes without it. Sliced registers keep their cells, since the legalizer does not move them: in that trial 12 of them were upsized in place and overlapped their neighbours. The changed nets are routed in the router's incremental mode, which counts the wires that stay: a whole global route of the routed tile stopped on congestion (GRT-0116), and one of the routed top gave guides that the detailed router could not meet (300 violations, 260 of them Metal4 shorts, after ten passes). Nets left over the antenna ratio get the antenna pass of flow/detail_route.tcl in a session of its own: on the tile the one or two nets that the ECO's route breaks, on the top also the first route's, since the route stage's own pass is off there. On r31's top the pass took 121 antenna nets to 2 in five minutes with no router violation, where on r30's first route it had stalled.
+The final stage of both levels reads the routed ECO (flow/eco.tcl). It repairs on the extracted wires, and the nets that a repair changes are estimated from placement, because without an estimate they counted as having no wire at all and two resized gates on r30's routed top seemed to mend 0.46 ns of setup. Setup is repaired with the level's margin (``cdm_tile_SETUP_MARGIN``, 0.4 ns), because legalization and routing lengthen the repaired paths: a first trial on r30's routed tile ended its repair at +0.033 ns with no margin, and the same database read -0.342 ns both in the flow's final report and at sign-off once routed. The top repairs timing only (``cdm_top_ECO_REPAIR_DESIGN = 0``): with slew repair too, a trial on r30's top routed 2,280 nets again and the detailed router still had 973 violations after eight passes, while the top's sign-off electrical item passes without it. Sliced registers keep their cells, since the legalizer does not move them: in that trial 12 of them were upsized in place and overlapped their neighbours. The changed nets are routed in the router's incremental mode, which counts the wires that stay: a whole global route of the routed tile stopped on congestion (GRT-0116), and one of the routed top gave guides that the detailed router could not meet (300 violations, 260 of them Metal4 shorts, after ten passes). Nets left over the antenna ratio get the antenna pass of flow/detail_route.tcl in a session of its own: on the tile the one or two nets that the ECO's route breaks, on the top also the first route's, since the route stage's own pass is off there. On r31's top the pass took 121 antenna nets to 2 in five minutes with no router violation, where on r30's first route it had stalled.
 
 The top's ECO runs twice (``make eco-top``). Its first round left hold 13 ps short at the fast corner on run r31, where its own estimate had read +0.080 ns: a buffer that it put beside distant clock pins clocked a kinematics register 0.08 ns later once its wire was routed. The second round reads the first round's result, extracted in the same way, so only its own few new nets are estimated, and it repairs hold with a margin of 0.03 ns (``cdm_top_ECO2_HOLD_MARGIN``). It also holds the port registers of each clock to a window after their mean clock arrival (``cdm_top_PORT_SKEW_TARGET``, 0.5 ns for hclk in the flow's timing, which reads about 0.04 ns more than sign-off, whose limit is 0.6 ns). The branch of a later port register takes its clock from an earlier net of its own tree: its leaf or one of the three tree buffers above it moves to a net of tree buffers with room for a load, within ``cdm_top_PORT_SKEW_REACH`` (650 um), by the smallest shift that brings it within the window and not before the mean; no branch leaves or joins a clock gate's subtree, and a tree buffer left without loads is removed. The tree builder had split hclk's sinks by count, so the AHB read-back registers at x = 2400 to 2800 um hung on the west half of the tree, 700 um of wire and a repeater from their branch point, 0.65 ns later than the east half's nets beside them. On r32's first-round database the step moved that branch one level up, and the top's hclk port skew at sign-off went from 0.6068 ns to 0.446 ns (run r34); stronger leaf buffers, the earlier form of the step, had gained 1.7 ps, since the delay sits in the wires. The round also left no antenna net, since its antenna pass took the first round's last two.
 
 Outlines
 --------
 
-The outlines are derived from the measured cell areas, not from the plan's estimate. Each core is sized for its routed cells: the growth from the scan netlist to the routed database is applied when the core is sized, so that the routed utilization lands on its target. In run r28 the tile grew from 804,617 to 955,527 um2 (clock tree 82,595, repair 56,384, hold 6,009, antenna diodes 408) and the top from 510,882 to 687,884 um2 (tie cells 39,561, clock tree 68,245, repair 38,364, hold 20,762). The top's tie cells were one for each reset pin of a register without reset; a tie cell now serves up to eight pins (``cdm_top_TIE_FANOUT``). The growth is 1.18 for the tile and 1.38 for the top. In run r30 the top grew 1.35 times (532,791 to 717,648 um2, with 1,492 hold buffers at the tree stage) and routed at 54.2%; with 1.38 it routes at 52.3% in run r31, its routed ECO included. Both dies must stay within the specification's outline goals, 1,681,000 um2 for the tile and 9,418,000 um2 for the top. The utilization of the tile is its standard-cell area over its core (target 58%). The utilization of the top is its standard-cell area plus the SRAM area over the core less the four tile footprints (target 52%). ``scripts/check_floorplan.tcl`` measures both, and holds utilization to its target on the routed database.
+The outlines are derived from the measured cell areas, not from the plan's estimate. Each core is sized for its routed cells: the growth from the scan netlist to the routed database is applied when the core is sized, so that the routed utilization lands on its target. In run r28 the tile grew from 804,617 to 955,527 um2 (clock tree 82,595, repair 56,384, hold 6,009, antenna diodes 408) and the top from 510,882 to 687,884 um2 (tie cells 39,561, clock tree 68,245, repair 38,364, hold 20,762). The top's tie cells were one for each reset pin of a register without reset; a tie cell now serves up to eight pins (``cdm_top_TIE_FANOUT``). The growth is 1.18 for the tile and 1.38 for the top. In run r30 the top grew 1.35 times (532,791 to 717,648 um2, with 1,492 hold buffers at the tree stage) and routed at 54.2%. Its growth was then raised to 1.38, because the repairs now see sign-off's corner capacitance and a routed ECO on r30's top added 282 slew, 404 hold and 17 clock buffers. With 1.38 the top routes at 52.3% in run r31, its routed ECO included. Both dies must stay within the specification's outline goals, 1,681,000 um2 for the tile and 9,418,000 um2 for the top. The utilization of the tile is its standard-cell area over its core (target 58%). The utilization of the top is its standard-cell area plus the SRAM area over the core less the four tile footprints (target 52%). ``scripts/check_floorplan.tcl`` measures both, and holds utilization to its target on the routed database.
 
-The top's die is twice as wide as high. Four tiles and three channels of 20 um span its core, so the tile's width is fixed by the top's width, and the tile's height then follows from its area. The tile of runs r30 and r31 is 1003.68 x 1625.40 um (1,631,381 um2), and the top's outline follows it (4313.28 x 2158.38 um in run r31). The band above the tiles is about 500 um high, far less than the plan's, because the tile is far larger than planned (see the first synthesis record in runs/). The band holds two SRAM rows and the top's logic at about 60% density in its channels.
+The top's die is twice as wide as high. Four tiles and three channels of 20 um span its core, so the tile's width is fixed by the top's width, and the tile's height then follows from its area. With the top's own cells and SRAMs at 52% beside the tiles, the tile is 1.62 times as high as it is wide (``cdm_tile_ASPECT``). The tile of runs r30 and r31 is 1003.68 x 1625.40 um (1,631,381 um2), and the top's outline follows it (4313.28 x 2158.38 um in run r31). The band above the tiles is about 500 um high, far less than the plan's, because the tile is far larger than planned (see the first synthesis record in runs/). The band holds two SRAM rows and the top's logic at about 60% density in its channels.
 
 Tile floorplan
 --------------
@@ -102,7 +104,7 @@ The operand registers and the two pipeline stages of each pool multiplier (``g_m
 Top floorplan
 -------------
 
-The tiles sit in a row along the south edge, west to east, 20 um apart. The SRAMs are pins-down macros and stand in two rows, both with their pins south. Row A hangs from the core's north edge: ``u_geom`` at the west end, next to the kinematics, then ``u_obs0`` to ``u_obs3``. Channel 1 under it is 50 um high and takes the obstacle SRAMs' capture and write registers with their hold delay cells; global placement is kept out of it and out of the rest of the space above row B's SRAMs by soft blockages, since in run r34 it had put 134 other registers there, whose clock nets then ran round the link SRAMs (section Clock tree). At 38 um it kept overflow of 1 or 2 over ``u_link1`` once each obstacle SRAM had pin registers of its own (run r29). Row B (``u_link0`` to ``u_link3``) stands under channel 1, spread over the core's width with equal free spaces of at least 150 um at both ends and between its SRAMs (195 um with the tile of run r21). Its pins face channel 2 (about 219 um high), which also faces the tiles' pins and holds the rest of the logic. The two channels meet through the three spaces between row B's SRAMs, which hold no cells, and at both ends of row B, where the logic has the band's full height. With one space of 150 um over the middle of the tile row and 20 um between the other SRAMs, global routing of run r22 took the obstacle SRAMs' nets straight over ``u_link0`` and ``u_link1`` (860 of its 884 congestion markers lay in cells of no capacity there). ``flow/floorplan_top.tcl`` places every macro by name from these rules, and the floorplan check holds the rows, their orientation and each space of row B.
+The tiles sit in a row along the south edge, west to east, 20 um apart. The SRAMs are pins-down macros and stand in two rows, both with their pins south. Row A hangs from the core's north edge: ``u_geom`` at the west end, next to the kinematics, then ``u_obs0`` to ``u_obs3``. Channel 1 under it is 50 um high and takes the obstacle SRAMs' capture and write registers with their hold delay cells; global placement is kept out of it and out of the rest of the space above row B's SRAMs by soft blockages, since in run r34 it had put 134 other registers there, whose clock nets then ran round the link SRAMs (section Clock tree). At 38 um it kept overflow of 1 or 2 over ``u_link1`` once each obstacle SRAM had pin registers of its own (run r29). Row B (``u_link0`` to ``u_link3``) stands under channel 1, spread over the core's width with equal free spaces of at least 150 um at both ends and between its SRAMs (195 um with the tile of run r21). Its pins face channel 2 (about 219 um high), which also faces the tiles' pins and holds the rest of the logic. The two channels meet through the three spaces between row B's SRAMs, which hold no cells, and at both ends of row B, where the logic has the band's full height. With one space of 150 um over the middle of the tile row and 20 um between the other SRAMs, global routing of run r22 took the obstacle SRAMs' nets straight over ``u_link0`` and ``u_link1`` (860 of its 884 congestion markers lay in cells of no capacity there). ``flow/floorplan_top.tcl`` places every macro by name from these rules, and the floorplan check holds the rows, their orientation and each space of row B. The band's channels hold logic at about 60% density, so the global router's shares of unused tracks decide its overflow there (run r16). The top leaves 15% of Metal2 and 5% of Metal3 unused and all of Metal4 and Metal5 in use (``cdm_top_GRT_ADJUSTMENTS``). With 10% on Metal3 an overflow of 17 remained in channel 1, which the incremental routes of repair refused (GRT-0232), so Metal3 was given 5% more.
 
 The AHB, joint, reset and test pins are on the west edge and the east outputs on the east edge, all below row A, which covers the north end of the west edge. ``clk`` enters at the middle of the west edge. The scan ports of each tile's chains are on the edge nearer that tile, found by tracing the port's net to the tile pin that it serves: tiles 0 and 1 west, tiles 2 and 3 east.
 
@@ -113,7 +115,7 @@ An SRAM's Metal4 is its supply stripes and obstructions, and a strip of obstruct
 Detailed route
 --------------
 
-Where the first route leaves nets over the antenna ratio, the stage writes it out and starts a second OpenROAD session for the antenna pass. In the first route's own session the diode repair also dropped the wires of the nets around each new diode: on r28's first route it took the wires of 2,667 nets, 2,454 of them without a diode, while the pass reported 217 nets routed again, and the second route stood at 755 violations after 33 minutes. In a new session the same repair drops no other wire. The pass holds every placed cell while one iteration of diodes goes in, routes again only the nets with a new diode and the SRAM clock nets, and stops the second route after 16 passes, since the 17th rips up whole regions again. The stage fails with a message when a placed cell moved, another net lost its wires, the incremental global route stopped, or the route ended with more violations than the first. On r28's first route the pass ended at 17 violations and 9 antenna nets in 9 minutes. On r30's first route (0 violations, 217 antenna nets) its second route stood at 141 violations in its seventh pass, six minutes a pass, so the top's pass is off (``cdm_top_ANTENNA_PASS = 0``): the first route is the stage's result, and the stage says so in its log.
+Where the first route leaves nets over the antenna ratio, the stage writes it out and starts a second OpenROAD session for the antenna pass. In the first route's own session the diode repair also dropped the wires of the nets around each new diode: on r28's first route it took the wires of 2,667 nets, 2,454 of them without a diode, while the pass reported 217 nets routed again, and the second route stood at 755 violations after 33 minutes. In a new session the same repair drops no other wire. The pass holds every placed cell while one iteration of diodes goes in, routes again only the nets with a new diode and the SRAM clock nets, and stops the second route after 16 passes, since the 17th rips up whole regions again. The placed cells are held because, with three repair iterations on r28's first route, the diodes' legalizer moved 126 cells under the pins of ``u_link1``, and the global router drops the wires of every net on a moved cell. Only those nets are routed again, because a second route of the whole top took 48 minutes and left shorts that the first route had not (run r25). The stage fails with a message when a placed cell moved, another net lost its wires, the incremental global route stopped, or the route ended with more violations than the first. On r28's first route the pass ended at 17 violations and 9 antenna nets in 9 minutes. On r30's first route (0 violations, 217 antenna nets) its second route stood at 141 violations in its seventh pass, six minutes a pass, so the top's pass is off (``cdm_top_ANTENNA_PASS = 0``): the first route is the stage's result, and the stage says so in its log.
 
 Most of the top's antenna nets came from the global route stage itself. Its antenna repair ended at 0 violations on r30 (jumpers for 170 nets, then 77 diodes), and the whole-design reroute that followed, there to give the router routes for its estimate after a stopped repair, dropped the jumpers: 178 nets broke the ratio again. From run r31 the level is routed whole again only after a stopped repair.
 
