@@ -1,4 +1,4 @@
-# Electrical repair and detailed placement, with the placed timing reports
+# Electrical repair and detailed placement
 set out $::env(OUT)
 source flow/platform.tcl
 read_db $out/7_stitched.odb
@@ -7,22 +7,20 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# Clock gates, the hold latch, antenna cells, fill and decap stay out of
-# sizing and buffering.
+# cells kept from repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
-# Metal1 is left to the cells' pins.
+# signal layers above Metal1
 set_routing_layers -signal Metal2-[lindex $::env(SIGNAL_LAYERS) end]
 
 # scan port buffers
-# The chains were joined to the scan ports after buffer_ports ran, so a
-# scan port that now meets a flip-flop directly gets its buffer here.
-# Where SCAN_INPUT_CELL is set, scan inputs get that cell instead. With the
-# tile's scan ports beside their chains, the first flip-flops missed hold
-# by up to 0.072 ns (run r23), and repair adds no delay on them, since the
-# flow times them against the functional budget at 136 MHz. The cell is
-# kept from repair, which otherwise sized it down to sg13g2_buf_1, and so
-# gets its supplies here: global_connect passes over such cells.
+# The chains were stitched after buffer_ports, so a scan port that meets a
+# flip-flop directly gets its buffer here. Scan inputs take SCAN_INPUT_CELL
+# where it is set, a delay cell for the hold of the chain's first
+# flip-flop, which hold repair does not add because the flow times that
+# path against the functional budget. The cell is dont_touch, or repair
+# would size it down, and global_connect passes over such cells, so it is
+# connected to the supplies here.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set input_master $buffer_master
 if {[info exists ::env(SCAN_INPUT_CELL)] && $::env(SCAN_INPUT_CELL) ne ""} {
@@ -74,9 +72,8 @@ foreach bterm [$block getBTerms] {
 # electrical repair
 estimate_parasitics -placement
 repair_design
-# Where TIE_FANOUT is set, a tie cell serves that many nearby pins. One
-# tie cell for each reset pin of a register without reset took 5,451 cells
-# and 39,561 um2 of the top's routed area (run r28).
+
+# tie cells
 if {$::env(TIE_FANOUT) ne ""} {
     repair_tie_fanout -max_fanout $::env(TIE_FANOUT) sg13g2_tielo/L_LO
     repair_tie_fanout -max_fanout $::env(TIE_FANOUT) sg13g2_tiehi/L_HI
@@ -90,7 +87,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# reports at the slow corner
+# timing reports
 estimate_parasitics -placement
 set reports $out/reports
 file mkdir $reports
@@ -116,9 +113,9 @@ global_connect
 
 write_db $out/8_placed.odb
 
-# A picture of the placement: drawn at about a pixel a micron, so that the
-# viewer shows the standard cells, then cut down to about 120,000 pixels
-# and 32 colours to stay small.
+# placement picture
+# It is drawn at about a pixel a micron, so that the standard cells show,
+# then cut down to about 120,000 pixels and 32 colours.
 set die [$block getDieArea]
 set full_width [expr {min(3000, round([ord::dbu_to_microns [$die dx]]))}]
 save_image -width $full_width -display_option {Layers/* false} -display_option {Nets/* false} $out/8_placed_full.png

@@ -1,4 +1,4 @@
-# cdm_tile floorplan: outline from the cell area, rows, tracks and pins
+# cdm_tile floorplan
 set out $::env(OUT)
 source flow/platform.tcl
 read_db $out/2_scan.odb
@@ -7,9 +7,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# outline
-# The core is sized so that the cells, grown by the expected repair
-# buffering, fill the target share of it after placement.
+# die outline
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -27,13 +25,14 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-# Tracks on the cells' own grid: 0.48 um across and 0.42 um up on
-# Metal1 to Metal5. The platform's tracks miss the pins and slow routing.
+# routing tracks
+# Metal1 to Metal5 take the cells' own grid, because the platform's tracks
+# miss the pins and slow routing down.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 
-# pins
+# pin placement
 source flow/pins_tile.tcl
 
 write_db $out/3_floorplan.odb

@@ -1,5 +1,4 @@
-# cdm_top floorplan: outline from the measured area, tiles and SRAM rows
-# placed by name, halos, the gap in row B and pins
+# cdm_top floorplan
 set out $::env(OUT)
 source flow/platform.tcl
 read_db $out/2_scan.odb
@@ -30,16 +29,16 @@ set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 set tile_area [expr {4 * $tile_width * $tile_height}]
 
-# outline
-# Utilization here is standard cells and SRAMs over the core less the four
-# tile footprints. The die is twice as wide as high, so its height solves
-# (2h - 2mx)(h - 2my) = core area.
+# die outline
+# The die is twice as wide as high, so its height h solves
+# (2h - 2mx)(h - 2my) = core area, where the core area adds the four tile
+# footprints to the cells and SRAMs at UTILIZATION.
 set core_area [expr {($cell_area * $::env(PLACE_GROWTH) + $sram_area) / ($::env(UTILIZATION) / 100.0) + $tile_area}]
 lassign $::env(CORE_MARGIN) margin_x margin_y
 set b [expr {4 * $margin_y + 2 * $margin_x}]
 set die_height [expr {($b + sqrt($b * $b - 8 * (4 * $margin_x * $margin_y - $core_area))) / 4}]
 
-# The tile row and the SRAM rows must fit across the core.
+# rows across the core
 set channel $::env(TILE_CHANNEL)
 set spacing $::env(MACRO_SPACING)
 set halo $::env(MACRO_HALO)
@@ -70,9 +69,7 @@ proc row_width {names} {
 proc row_height {names} {
     return [tcl::mathfunc::max {*}[lmap name $names {height $name}]]
 }
-# Row A along the core's top edge: the geometry SRAM at the west end, by
-# the kinematics, then the four obstacle SRAMs. Row B: the four link SRAMs
-# with free spaces of at least ROW_GAP at its ends and between them.
+# SRAM rows A and B
 set row_a {u_geom.u_sram u_obs0.u_sram u_obs1.u_sram u_obs2.u_sram u_obs3.u_sram}
 set row_b {u_link0.u_sram u_link1.u_sram u_link2.u_sram u_link3.u_sram}
 set tile_row_width [expr {4 * $tile_width + 3 * $channel}]
@@ -80,8 +77,7 @@ set row_b_width [expr {[macro_widths $row_b] + $row_gap * ([llength $row_b] + 1)
 set needed [tcl::mathfunc::max $tile_row_width [row_width $row_a] $row_b_width]
 set die_height [expr {max($die_height, ($needed + 2 * $margin_x) / 2)}]
 
-# The band above the tiles holds row A, channel 1 (the obstacle SRAMs'
-# pins), row B and channel 2 (the logic).
+# band above the tiles
 set channel_1 $::env(CHANNEL_1)
 set rows_height [expr {[row_height $row_a] + [row_height $row_b]}]
 set die_height [expr {max($die_height, $tile_height + $rows_height + $channel_1 + $::env(MIN_CHANNEL) + 2 * $margin_y)}]
@@ -95,14 +91,15 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-# Tracks on the cells' own grid: 0.48 um across and 0.42 um up on
-# Metal1 to Metal5. The platform's tracks miss the pins and slow routing.
+# routing tracks
+# Metal1 to Metal5 take the cells' own grid, because the platform's tracks
+# miss the pins and slow routing down.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
-# Macros go on the site and row grid, so that the rows cut cleanly.
+# macros on the grid
 set left $margin_x
 set right [expr {$margin_x + $core_width}]
 set bottom $margin_y
@@ -116,33 +113,23 @@ proc place {name x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# tiles along the south edge, west to east
+# tiles along the south edge
 for {set tile 0} {$tile < 4} {incr tile} {
     place u_tile$tile [expr {$left + $tile * ($tile_width + $channel)}] $bottom R0
 }
 
-# SRAM rows, all with their pins south
-# Row A hangs from the core's top edge, west to east, and its pins face
-# channel 1, where the obstacle SRAMs' capture registers and write ports
-# sit. Row B stands below channel 1 with its pins facing channel 2, so that
-# the kinematics write the link SRAMs and the feeder reads them from the
-# same channel as the tiles' pins. The spaces in row B carry the obstacle
-# read data and write ports between the channels.
+# row A, pins south
 set x $left
 foreach name $row_a {
     place $name $x [expr {$top - [height $name]}] R0
     set x [expr {$x + [width $name] + $spacing}]
 }
 set row_b_top [expr {$top - [row_height $row_a] - $channel_1}]
-# Row B spreads over the core's width with equal free spaces at both ends
-# and between its SRAMs, each at least ROW_GAP um. The signals between the
-# two channels cross row B only there, on Metal2 and Metal4, since the
-# SRAMs block Metal1 to Metal4. With one gap of 150 um over the middle and
-# 20 um between the other SRAMs (run r22), global routing pushed the
-# obstacle SRAMs' nets straight over u_link0 and u_link1, in cells of no
-# capacity (860 of its 884 congestion markers lay there), and the router's
-# shorts of run r17 to u_link0's supply pins came from such routes. Equal
-# spaces put one within half an SRAM's width of each obstacle SRAM.
+# row B, spread evenly
+# The signals between the two channels can cross row B only in its free
+# spaces, since the SRAMs block Metal1 to Metal4. Equal spaces put one
+# within half an SRAM's width of each obstacle SRAM, so that its nets do not
+# run over a link SRAM.
 set free [expr {$right - $left - [macro_widths $row_b]}]
 set space [expr {$free / ([llength $row_b] + 1)}]
 if {$space < $row_gap} {
@@ -157,9 +144,9 @@ if {[microns [[[macro [lindex $row_b end]] getBBox] xMax]] > $right} {
     error "row B runs past the core's east edge"
 }
 
-# The spaces between row B's SRAMs carry the signals between the two
-# channels, so each gets a hard placement blockage and keeps its tracks
-# free.
+# row B spaces
+# Each space gets a hard placement blockage, so that its tracks stay free
+# for the signals between the channels.
 set row_b_bottom [tcl::mathfunc::min {*}[lmap name $row_b {microns [[[macro $name] getBBox] yMin]}]]
 foreach west [lrange $row_b 0 end-1] east [lrange $row_b 1 end] {
     set gap_left [microns [[[macro $west] getBBox] xMax]]
@@ -170,12 +157,13 @@ foreach west [lrange $row_b 0 end-1] east [lrange $row_b 1 end] {
         [ord::microns_to_dbu $gap_right] [ord::microns_to_dbu $row_b_top]
 }
 
-# Halos: no rows within the halo of a macro. Row pieces narrower than one
-# pitch of the TopMetal1 straps (75.6 um) would get no supply, so they go
-# too, among them the channels between the tiles.
+# macro halos
+# Row pieces narrower than one pitch of the TopMetal1 straps (75.6 um)
+# would get no supply, so they are cut too, the channels between the tiles
+# among them.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 80
 
-# pins
+# pin placement
 source flow/pins_top.tcl
 
 write_db $out/3_floorplan.odb

@@ -1,4 +1,4 @@
-# cdm_tile power grid: Metal1 rails, sparse Metal4 straps, Metal5 straps as pins
+# cdm_tile power grid
 set out $::env(OUT)
 read_db $out/3_floorplan.odb
 
@@ -7,8 +7,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# The top lands its TopMetal1 straps on the Metal5 straps, which are the
-# tile's power pins.
+# core grid
+# The Metal5 straps are the tile's power pins, where the top lands its
+# TopMetal1 straps.
 define_pdn_grid -name core -pins Metal5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 2.00 -pitch 96.00 -offset 24.00

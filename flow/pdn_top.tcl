@@ -1,5 +1,4 @@
-# cdm_top power grid: Metal1 rails, TopMetal1 straps as pins, Metal5 over
-# the SRAMs, and the tiles joined at their Metal5 pins
+# cdm_top power grid
 set out $::env(OUT)
 read_db $out/3_floorplan.odb
 set block [ord::get_db_block]
@@ -12,14 +11,15 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# core: TopMetal2 belongs to the chip and stays empty
+# core grid, TopMetal2 free
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross
-# them and carry them up to TopMetal1.
+# SRAM grid
+# The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them
+# and carry them up to TopMetal1.
 set srams {}
 foreach inst [$block getInsts] {
     if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -31,7 +31,7 @@ add_pdn_stripe -grid sram -layer Metal5 -width 1.80 -pitch 9.00 -offset 2.00
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# TopMetal1 crossing a tile's Metal5 pins lands on them directly.
+# tiles at their Metal5 pins
 define_pdn_grid -name tile -macro -cells cdm_tile
 add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
 

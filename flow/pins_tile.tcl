@@ -1,17 +1,13 @@
-# Tile pins, all on the north edge, clk at its middle
+# Tile pins, all on the north edge
 set die [$block getDieArea]
 set north [ord::dbu_to_microns [$die yMax]]
 set middle [expr {([ord::dbu_to_microns [$die xMin]] + [ord::dbu_to_microns [$die xMax]]) / 2}]
 place_pin -pin_name clk -layer Metal4 -location [list $middle $north] -pin_size {0.20 1.00} -force_to_die_boundary
 
-# Scan ports above their chains
-# The chains are stitched in upright strips of equal flip-flop count, the
-# first chain in the west strip, and each chain starts and ends near the
-# north edge. Each chain's scan_in and scan_out sit 2.4 um either side of
-# the middle of its share of the core's width. Left to place_pins, all of
-# them came to the east end of the edge, up to 930 um from their chains'
-# ends, and the placed tile of run r21 missed the functional mode's 1.1 ns
-# budget on scan_out by up to 0.590 ns on that wire.
+# scan ports above their chains
+# Each chain's scan_in and scan_out stand either side of the middle of its
+# strip, where the chain starts and ends. The pin placer put them all at the
+# east end of the edge, too far for scan_out's budget.
 lassign $::env(SCAN_CHAINS) scan_clock scan_first scan_last
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]

@@ -1,12 +1,11 @@
-# Top pins: clk at the middle of the west edge, the AHB, joint, reset and
-# test pins on the west edge beside the band, the east outputs on the east
-# edge beside the band, where the min tree sits. The scan ports of each
-# tile's chains go to the edge nearer that tile: tiles 0 and 1 west, tiles
-# 2 and 3 east. Pins stay below any SRAM at the end of their edge, whose
-# Metal1 to Metal4 obstructions they could not cross.
+# Top pins, on the west and east edges beside the band
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
+
+# band and edge SRAMs
+# Pins stay below an SRAM at the end of their edge, because they could not
+# cross its Metal1 to Metal4 obstructions.
 set band_bottom 0
 set west_top $die_height
 set east_top $die_height
@@ -25,10 +24,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# clock pin
 place_pin -pin_name clk -layer Metal3 -location [list 0 [expr {$die_height / 2}]] -pin_size {1.00 0.20} -force_to_die_boundary
 
 source flow/port_tile.tcl
 
+# pin sides
 set middle [expr {[ord::dbu_to_microns [[$block getCoreArea] xMin]] + [ord::dbu_to_microns [[$block getCoreArea] xMax]]}]
 set middle [expr {$middle / 2}]
 set east {}

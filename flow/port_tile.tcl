@@ -1,7 +1,5 @@
-# The tile that a scan port serves: the one tile pin that the port's net
-# reaches, directly or through the buffers and delay cells that placement
-# and hold repair put on it, antenna diodes aside. Empty where the net
-# reaches anything else, such as a tie cell's net.
+# Tile that a scan port's net reaches through buffers and delay cells
+# alone, or "" where the net reaches anything else
 proc port_tile {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} {

@@ -1,4 +1,4 @@
-# Netlist into the database, every flip-flop replaced by its scan version
+# Netlist into the database, with scan flip-flops
 set design $::env(DESIGN)
 set out $::env(OUT)
 
@@ -12,17 +12,18 @@ read_verilog $out/synth.v
 link_design $design
 set block [ord::get_db_block]
 
-# The kit's scan_replace crashes once the power grid exists, so it runs here.
+# scan_replace runs before the power grid, because it crashes once the grid
+# exists.
 scan_replace
 
-# scan enable to every scan flip-flop
+# scan enable connection
 set scan_enable [$block findNet scan_en]
 set scan_cells [get_cells -filter "ref_name =~ sg13g2_sdf*"]
 foreach cell $scan_cells {
     [[sta::sta_to_db_inst $cell] findITerm SCE] connect $scan_enable
 }
 
-# every register must now be a scan flip-flop
+# registers left without scan
 set plain [get_cells -quiet -filter "ref_name =~ sg13g2_df* || ref_name =~ sg13g2_dl*"]
 puts "scan flip-flops: [llength $scan_cells], other registers: [llength $plain]"
 if {[llength $plain] > 0} {

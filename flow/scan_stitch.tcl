@@ -3,8 +3,7 @@ set out $::env(OUT)
 read_db $out/6_global.odb
 set block [ord::get_db_block]
 
-# Clock of each scan flip-flop: its clock net traced back through clock
-# gates to a clock port.
+# Clock port of a clock net, traced back through clock gates
 proc clock_port {net} {
     while {1} {
         foreach bterm [$net getBTerms] {
@@ -28,8 +27,8 @@ proc clock_port {net} {
     }
 }
 
-# Length and load count of a flip-flop's Q net before stitching: the
-# half-perimeter of its pins' locations (um) and the number of its loads.
+# Half-perimeter (um) and load count of a flip-flop's Q net, for the last
+# tail_choice flip-flops of a chain
 set tail_choice 16
 proc q_net_key {inst} {
     set net [[$inst findITerm Q] getNet]
@@ -59,6 +58,7 @@ proc q_net_key {inst} {
     return [list $length $loads]
 }
 
+# scan flip-flops by clock
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -72,10 +72,10 @@ foreach inst [$block getInsts] {
     dict lappend flops $clock [list $x $y $inst]
 }
 
-# Chains of each clock: the flip-flops are cut into strips of equal count
-# running away from the edge that holds the scan pins. Each chain goes out
-# along the west (or south) half of its strip and back along the other, so
-# that both of its ends lie near the pins.
+# chains of each clock
+# The flip-flops are cut into strips of equal count, and each chain runs out
+# along one half of its strip and back along the other, so that both of its
+# ends lie near the scan pins.
 set report [open $out/scan_chains.csv w]
 puts $report "chain,clock,flops,first,last"
 foreach {clock first last} $::env(SCAN_CHAINS) {
@@ -83,7 +83,7 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
         error "no scan flip-flops on $clock"
     }
 
-    # Pins on the north or south edge give upright strips, else level ones.
+    # strips from the pin edge
     set pin_box [lindex [[lindex [[$block findBTerm "scan_in\[$first\]"] getBPins] 0] getBoxes] 0]
     set die [$block getDieArea]
     set upright [expr {[$pin_box yMax] == [$die yMax] || [$pin_box yMin] == [$die yMin]}]
@@ -108,15 +108,12 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
         }
         set port [expr {$first + $chain}]
 
-        # The last flip-flop drives the scan output as well as its own
-        # loads, and the functional mode gives that port 1.1 ns. Among the
-        # last tail_choice (16) flip-flops of the chain, the one whose Q net is
-        # shortest (half-perimeter at global placement, then fewest loads)
-        # becomes the last. This alone left the placed tile of run r21 at
-        # -0.515 ns on scan_out, since the wire to the port was the larger
-        # part; the tile's ports now stand above their chains (pins_tile).
-        # A chain must not end on a synchronizer's first stage, which would
-        # then face the tester's asynchronous sampling.
+        # chain end
+        # The last flip-flop also drives the scan output, which has 1.1 ns
+        # in the functional mode, so of the chain's last tail_choice
+        # flip-flops the one with the shortest Q net becomes the last. A
+        # synchronizer's first stage must not end a chain, because the
+        # tester would then sample it asynchronously.
         set best ""
         set best_key {}
         set count [llength $strip]
@@ -137,6 +134,7 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
         }
         set strip [concat [lreplace $strip $best $best] [list [lindex $strip $best]]]
 
+        # chain stitching
         set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block "scan_in\[$port\]"]
@@ -153,7 +151,7 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
             }
         }
 
-        # the scan output leaves its tie cell for the chain's last Q
+        # scan output connection
         set scan_out [$block findBTerm "scan_out\[$port\]"]
         set tied [$scan_out getNet]
         $scan_out disconnect

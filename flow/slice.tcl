@@ -1,12 +1,11 @@
-# Multiplier operand and pipeline registers in bit-ordered slices, fixed
-# before global placement so that the logic is placed around them
+# Multiplier registers in bit-ordered slices, fixed before global placement
 set out $::env(OUT)
 read_db $out/4_pdn.odb
 set block [ord::get_db_block]
 
-# Group the registers by multiplier instance and register, with the bit as
-# the last index. A multiplier is any instance that holds an op_a_reg, and
-# Yosys appends the flip-flop type after a dollar sign.
+# registers by multiplier and bit
+# A multiplier is any instance that holds an op_a_reg, and Yosys appends
+# the flip-flop type to a register's name after a dollar sign.
 set groups {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [lindex [split [$inst getName] $] 0]]
@@ -30,8 +29,9 @@ if {[llength $multipliers] == 0} {
 }
 puts "multipliers: $multipliers"
 
-# One column a multiplier across the core and one sub-column a register,
-# bit 0 at the bottom, the tallest register centred on the core's height.
+# one column a multiplier
+# Each register takes a sub-column with bit 0 at the bottom, and the
+# tallest register is centred on the core's height.
 set core [$block getCoreArea]
 set core_left [$core xMin]
 set core_bottom [$core yMin]

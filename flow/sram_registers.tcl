@@ -1,9 +1,4 @@
-# SRAM pin registers of the top, fixed beside their pins before global
-# placement: the capture flip-flop of every DOUT bit and the register that
-# drives every input pin, where one register serves one SRAM. Left to the
-# placer, the link SRAMs' registers drifted up to 1,500 um from their
-# macros, towards the feeder and the kinematics, and their 128 nets a macro
-# then crossed the middle of the band (run r15).
+# SRAM pin registers of the top, fixed beside their pins
 set out $::env(OUT)
 read_db $out/4_pdn.odb
 set block [ord::get_db_block]
@@ -13,7 +8,7 @@ proc is_register {inst} {
     return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
-# registers on each SRAM's pins, with the pin's x
+# registers on SRAM pins
 set owners {}
 set targets {}
 foreach sram [$block getInsts] {
@@ -41,7 +36,7 @@ foreach sram [$block getInsts] {
     }
 }
 
-# rows by height, each with its pieces
+# row pieces by height
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -52,10 +47,10 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# The SRAMs are taken west to east, and each one's registers in x order
-# into the rows under its pin edge, nearest row first, each as close to its
-# pin as the row allows. A register that meets more than one SRAM is left
-# to the placer.
+# registers under the pin edge
+# Each SRAM's capture and input registers go in x order into the rows under
+# its pins, because the placer let the link SRAMs' registers drift across
+# the band. A register that meets more than one SRAM is left to the placer.
 set placed 0
 set shared {}
 set cursor {}
