@@ -1,7 +1,7 @@
-# Clock arrival at the register clock pins, clock gates left out. With the
-# slow and fast corners loaded, the latest arrival of a pin is the slow
-# corner's and the earliest the fast corner's, so each spread below stays
-# within one corner. report_clock_latency mixes the two.
+# Register clock arrival by corner, clock gates left out
+# With the slow and fast corners loaded, a pin's latest arrival is the slow
+# corner's and its earliest the fast corner's, so each spread stays within
+# one corner, where report_clock_latency mixes the two.
 proc report_register_clock {file} {
     set late {}
     set early {}

@@ -1,4 +1,4 @@
-# Clock tree, then setup and hold repair with the tree's latencies
+# Clock tree, then setup and hold repair
 set out $::env(OUT)
 source flow/platform.tcl
 read_db $out/8_placed.odb
@@ -7,12 +7,12 @@ read_sdc $::env(SDC)
 source flow/rc.tcl
 set block [ord::get_db_block]
 
+# cells kept from repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
-# Repair holds data transitions to MAX_TRANSITION ns, well inside the
-# Liberty limit. The routed tile of run r10 had two pins over that limit
-# once extracted, and its worst setup path ran through a sg13g2_nand4_1
-# that drove 104 fF with a 1.88 ns transition.
+# data transition bound
+# Repair holds data transitions to MAX_TRANSITION, well inside the Liberty
+# limit, because the extracted wires come out slower than the estimates.
 set_max_transition $::env(MAX_TRANSITION) [current_design]
 
 set_routing_layers -signal Metal2-[lindex $::env(SIGNAL_LAYERS) end]
@@ -20,12 +20,10 @@ set_routing_layers -signal Metal2-[lindex $::env(SIGNAL_LAYERS) end]
 # clock layers
 clock_layers
 
-# SRAM clock pins
-# The tree builder puts the SRAMs on one macro tree with the tiles and
-# delays them to the tiles' insertion, which clocked them 0.9 ns after their
-# capture registers in the first run, while an SRAM's read and the hold of
-# its inputs want its clock early. Their clock pins are taken off the tree
-# here and joined to it afterwards.
+# SRAM clock pins detached
+# The builder would hang the SRAMs on one macro tree with the tiles and
+# delay them to the tiles' insertion, while an SRAM's read and the hold of
+# its inputs want its clock early. They rejoin the tree once it is built.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -40,12 +38,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Tile clock pins
-# The tiles are taken off the tree builder's macro tree as well. Through it
-# their pins were reached 3.4 to 3.7 ns after the port, behind the root
-# buffer at the middle of the die and a chain of delay buffers, where the
-# tile's own tree adds 2.5 ns and the specification allows 4.6 ns in all.
-# They get a trunk of their own after the tree is built.
+# tile clock pins detached
+# On the builder's macro tree the tiles' pins came behind the root buffer at
+# the middle of the die and a chain of delay buffers, too late for the
+# insertion limit, so they get a trunk of their own.
 set tile_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK" || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -58,17 +54,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock gates over wide spans
-# Synthesis gives each enable one clock gate, and the placer spreads some
-# gates' registers along the band: at the top of run r34 the kinematics'
-# gate clocked 1,048 registers from x = 395 to 3327 um and its capsule gate
-# 111 registers over 2,639 um. The builder then made deep trees with long
-# wires behind them, whose last registers set the skew over both levels
-# (1.116 ns against 0.7 ns). Where GATE_SPAN (um) is set, a gate whose
-# registers spread wider than that is cloned: its registers are split by x
-# into as many groups of equal count as the span holds GATE_SPAN, and each
-# group after the first gets a copy of the gate at its centre, on the same
-# clock, enable and test enable, so each copy gets a tree of its own.
+# clock gates over wide spans
+# Where GATE_SPAN is set, a gate whose registers spread wider than that is
+# cloned, because the builder puts a deep tree with long wires behind such
+# a gate, and its last registers set the skew over both levels. The
+# registers are split by x into groups of equal count, and each group after
+# the first gets a copy of the gate at its centre.
 if {[info exists ::env(GATE_SPAN)] && $::env(GATE_SPAN) ne ""} {
     set span_dbu [ord::microns_to_dbu $::env(GATE_SPAN)]
     set clones 0
@@ -128,12 +119,9 @@ if {[info exists ::env(GATE_SPAN)] && $::env(GATE_SPAN) ne ""} {
 }
 
 # clock tree
-# The Liberty fanout limit of 8 holds on clock nets too, so leaves gather
-# at most 8 sinks within CTS_DIAMETER um, and the trunk gets a buffer at
-# least every CTS_DISTANCE um. Only the two largest buffers drive the tree:
-# with sg13g2_buf_4 in the list, wide leaf clusters and 100 um spacing, the
-# tile's registers were clocked 2.70 to 3.06 ns after its pin, and with
-# these settings 2.19 to 2.59 ns.
+# Leaves gather at most 8 sinks, since the Liberty fanout limit of 8 holds
+# on clock nets too. Only the two largest buffers drive the tree, which
+# clocks the tile's registers about 0.5 ns earlier than smaller ones did.
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
@@ -144,11 +132,10 @@ clock_tree_synthesis \
     -distance_between_buffers $::env(CTS_DISTANCE) \
     -apply_ndr none
 
-# Long clock wires get repeaters. Where CLOCK_MAX_WIRE (um) is set, no
-# clock wire is left longer. Without it the repair's own bound left a net
-# of 0.917 pF on the top's hclk tree (run r17), whose far leaf buffer took
-# 1.152 ns at the fast corner, so the AHB write data registers on it were
-# clocked 1.3 ns after the other hclk registers and missed hold.
+# long clock wires
+# Where CLOCK_MAX_WIRE is set, the repair leaves no clock wire longer,
+# because its own bound left a leaf net on the top's hclk tree so slow that
+# the registers behind it missed hold.
 if {[info exists ::env(CLOCK_MAX_WIRE)] && $::env(CLOCK_MAX_WIRE) ne ""} {
     repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
 } else {
@@ -156,9 +143,8 @@ if {[info exists ::env(CLOCK_MAX_WIRE)] && $::env(CLOCK_MAX_WIRE) ne ""} {
 }
 
 # clock fanout
-# The builder left the root buffer of the CORDIC step clock driving 16
-# cluster buffers (run r25), where the Liberty limit of 8 holds on clocks
-# too. Such a buffer's loads are split by x into groups of at most 8, each
+# The builder can leave a tree buffer with more than 8 loads, over the
+# Liberty limit. Its loads are split by x into groups of at most 8, each
 # behind a buffer of its own.
 foreach net [$block getNets] {
     set driver ""
@@ -188,14 +174,15 @@ foreach net [$block getNets] {
     puts "[$net getName]: [llength $loads] loads split over $groups buffers"
 }
 
-# Clock gates
-# The tree builder takes a gate's clock pin as one more sink and clocks it
-# with the registers, so each register behind a gate came a gate and a
-# subtree later than the free registers of its clock: 4.0 to 4.4 ns against
-# 3.7 to 3.9 ns at the top (trial of the r29 netlist). Where BALANCE_GATES
-# is 1, each gate moves up its tree, past the delay buffers that the builder
-# put above it, until its registers' median arrival is no later than the
-# free registers' median.
+# clock gates balanced
+# The builder clocks a gate's clock pin as one more sink, so the registers
+# behind a gate come a gate and a subtree after the free registers. Where
+# BALANCE_GATES is 1, each gate moves up its tree, past the builder's delay
+# buffers, until its registers' median arrival is no later than the free
+# registers' median.
+
+# Register clock pins that a net reaches through tree buffers, gates left
+# out
 proc clock_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -285,8 +272,9 @@ if {[info exists ::env(BALANCE_GATES)] && $::env(BALANCE_GATES) eq "1"} {
     unset_propagated_clock [all_clocks]
 }
 
-# Each SRAM clock pin joins the input net of the leaf buffer nearest to it
-# in the tree of its own clock, one buffer above the registers there.
+# SRAM clock pins rejoined
+# Each SRAM clock pin joins the input net of the nearest leaf buffer of its
+# own clock, one buffer before the registers there.
 proc tree_buffers {net} {
     set buffers {}
     foreach iterm [$net getITerms] {
@@ -324,12 +312,11 @@ foreach entry $sram_clock_pins {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on the input of [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um away"
 }
 
-# Tile clock trunk
-# A balanced trunk of sg13g2_buf_16 from the clock port: up the west edge
-# to the band above the tiles, along it to the middle of the tile row, there split to the middle
-# of each half, and there split to a tap above each tile's pin. Every tile
-# pin is behind the same number of buffers and about the same wire length.
-# Wires of up to 1 mm cost little here next to a buffer's delay, so the
+# tile clock trunk
+# A balanced trunk of sg13g2_buf_16 runs from the clock port up the west
+# edge to the band above the tiles and along it to the middle of the tile
+# row, then splits to the middle of each half and to a tap above each
+# tile's pin. A wire of up to 1 mm costs little next to a buffer, so the
 # longer runs get one repeater each.
 if {[llength $tile_clock_pins] > 0} {
     set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -375,6 +362,7 @@ if {[llength $tile_clock_pins] > 0} {
 }
 detailed_placement
 
+# constraints with the tree
 # The port budgets count from the registers' mean clock arrival once the
 # tree is built, so the constraints are read again.
 set ::clock_tree_built 1
@@ -382,11 +370,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Latency of the top's own registers
-# A tile's registers are clocked TILE_CLOCK_LATENCY after its pin. The top's
-# own tree is moved later by buffers at its root until the median clock
-# arrival of the top's registers meets that of the tiles' registers, so
-# that the skew over both levels stays near the spread within each.
+# top register latency
+# Buffers at the root of the top's own tree move its registers' median
+# clock arrival to that of the tiles' registers, which are clocked
+# TILE_CLOCK_LATENCY after their pin, so that the skew over both levels
+# stays near the spread within each.
 if {[llength $tile_clock_pins] > 0} {
     set tile_pins [lmap iterm $tile_clock_pins {get_pins [[$iterm getInst] getName]/clk}]
     set target [expr {[median_clock_arrival $tile_pins] + $::env(TILE_CLOCK_LATENCY)}]
@@ -397,9 +385,9 @@ if {[llength $tile_clock_pins] > 0} {
             lappend register_pins $pin
         }
     }
-    # A few buffers a round, as many as the last round's gain per buffer
-    # suggests, and at least one. The first buffer can even make the tree
-    # earlier, since it takes the load off the port's weak driver.
+    # Each round adds as many buffers as the last round's gain per buffer
+    # suggests, at least one. The first buffer can make the tree earlier,
+    # because it takes the load off the port's weak driver.
     set root_net [[$block findBTerm clk] getNet]
     set stage 0
     set stage_delay 0.1
@@ -428,9 +416,9 @@ if {[llength $tile_clock_pins] > 0} {
         puts [format "top registers' median clock arrival %.3f ns after %d root buffers, tiles' %.3f ns" $median $stage $target]
     }
 
+    # trunk delay
     # Where the top's own tree is the later one, the trunk to the tiles is
-    # delayed at its root instead, one buffer at a time. On the tile of run
-    # r29 the top's registers came 0.26 ns after the tiles' without it.
+    # delayed at its root instead, one buffer at a time.
     set trunk_stage 0
     while {$trunk_stage < 12 && $median > $target + 0.05} {
         insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins tile_clock_trunk_0/A] \
@@ -444,9 +432,7 @@ if {[llength $tile_clock_pins] > 0} {
     estimate_parasitics -placement
 }
 
-# repair
-# Setup first, then hold with a margin over the sign-off uncertainty, at
-# both corners.
+# setup and hold repair
 functional_setup_begin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(REPAIR_UTILIZATION)
 functional_setup_end
@@ -456,7 +442,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-# reports at both corners
+# timing reports
 estimate_parasitics -placement
 set reports $out/reports
 file mkdir $reports

@@ -1,9 +1,9 @@
-# Detailed route, with a second antenna repair where the wires need it
+# Detailed route, with an antenna pass where the wires need it
 set out $::env(OUT)
 source flow/platform.tcl
 
-# The antenna pass runs in an openroad session of its own, which this
-# script starts with FIRST_ROUTE_VIOLATIONS set (see below).
+# The antenna pass runs in an OpenROAD session of its own, which this
+# script starts with FIRST_ROUTE_VIOLATIONS set.
 set antenna_pass [info exists ::env(FIRST_ROUTE_VIOLATIONS)]
 if {$antenna_pass} {
     read_db $out/11_route_first.odb
@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 
+# routing layers
 set top_layer [lindex $::env(SIGNAL_LAYERS) end]
 set_routing_layers -signal Metal2-$top_layer
 if {$::env(CLOCK_LAYERS) ne ""} {
@@ -34,7 +35,7 @@ if {!$antenna_pass} {
         exit
     }
 
-    # Where ANTENNA_PASS is 0, the first route is the stage's result and
+    # Where ANTENNA_PASS is 0, the first route is the stage's result, and
     # its antenna nets are left to the sign-off check, which lists them.
     if {[info exists ::env(ANTENNA_PASS)] && $::env(ANTENNA_PASS) eq "0"} {
         puts "antenna pass off (ANTENNA_PASS = 0): $first_antenna_nets nets over the antenna ratio and $first_violations router violations stand"
@@ -43,12 +44,10 @@ if {!$antenna_pass} {
         exit
     }
 
+    # pass in a new session
     # Once the router has run in a session, the diode repair there also
-    # drops the wires of the nets around the new diodes. On r28's first
-    # route it took the wires of 2,667 nets with pins up to 67 um from a
-    # diode, 2,454 of them without one, while the pass reported 217 nets
-    # routed again, and the second route stood at 755 violations after 33
-    # minutes. In a new session the same repair drops no other wires.
+    # drops the wires of the nets around each new diode, most of them
+    # without one. In a new session the same repair drops no other wire.
     write_db $out/11_route_first.odb
     set ::env(FIRST_ROUTE_VIOLATIONS) $first_violations
     file mkdir $out/logs
@@ -61,11 +60,11 @@ if {!$antenna_pass} {
     exit
 }
 
-# Detailed wires can differ from the guides enough to break an antenna
-# ratio that global routing met. Such nets get diodes, which need the
-# filler cells out of the way. Only the nets that get a diode are routed
-# again, with the SRAM clock nets: a second route of the whole top took
-# 48 minutes and left shorts that the first route had not (run r25).
+# antenna pass
+# Detailed wires can break an antenna ratio that global routing met. Such
+# nets get diodes, which need the fillers out of the way, and only they and
+# the SRAM clock nets are routed again, because a second route of the whole
+# top took far longer and left new shorts.
 proc diode_names {} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -76,9 +75,9 @@ proc diode_names {} {
     return $names
 }
 
-# A pass that cannot finish fails the stage and leaves its database in
-# 11_route_failed.odb. The stage used to take the first route as its result
-# then, which hid the antenna violations until sign-off.
+# A pass that cannot finish fails the stage and writes its database to
+# 11_route_failed.odb, so that its antenna violations do not stay hidden
+# until sign-off.
 proc antenna_pass_failed {message} {
     puts stderr "antenna pass FAILED: $message"
     write_db $::out/11_route_failed.odb
@@ -91,11 +90,10 @@ remove_fillers
 source flow/sram_routing.tcl
 
 # placed cells held
-# The placer that legalizes the diodes may move placed cells aside, and the
-# global router then drops the wires of every net on a moved cell. With
-# three repair iterations it moved 126 cells under the pins of u_link1 on
-# r28's first route. Every placed cell is held FIRM while the diodes go in,
-# so that the diodes take free sites only.
+# The legalizer of the diodes may move placed cells aside, and the global
+# router then drops the wires of every net on a moved cell. Every placed
+# cell is held FIRM while the diodes go in, so that they take free sites
+# only.
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -130,6 +128,7 @@ if {[llength $moved] > 0} {
     antenna_pass_failed "diode repair moved [llength $moved] placed cells, [lindex $moved 0] among them"
 }
 
+# nets with a new diode
 set repaired [dict create]
 foreach name [diode_names] {
     if {$name ni $before} {
@@ -147,9 +146,9 @@ if {[llength $unwired] > 0} {
     antenna_pass_failed "diode repair dropped the wires of [llength $unwired] nets without a diode, [lindex $unwired 0] among them"
 }
 
-# The router finds no access point on an SRAM clock pin whose net
-# kept its wires (DRT-1231 on u_link0.u_sram/A_CLK, in both reroutes
-# tried on r25's routed top), so those nets are routed again too.
+# SRAM clock nets
+# The router finds no access point on an SRAM clock pin whose net kept its
+# wires (DRT-1231), so those nets are routed again too.
 foreach inst [$block getInsts] {
     if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
         foreach iterm [$inst getITerms] {
@@ -172,10 +171,9 @@ if {[catch {global_route -end_incremental} message]} {
     antenna_pass_failed "incremental global route stopped: $message"
 }
 
-# The second route keeps to the router's repair passes, iterations 0 to
-# 16. Its 17th pass rips up whole regions again, which on r28's first
-# route raised the count from 17 to 60, and the route ended at 32 against
-# the first route's 24, all of them on Metal4 over u_link1.
+# second route
+# It keeps to the router's repair passes, iterations 0 to 16, because the
+# 17th pass rips up whole regions again.
 detailed_route \
     -output_drc $reports/11_route_drc.rpt \
     -droute_end_iter [expr {min($::env(DRT_ITERATIONS), 16)}] \

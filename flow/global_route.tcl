@@ -1,4 +1,4 @@
-# Global route, repair on routed parasitics, antenna diodes and filler cells
+# Global route with repair, antenna diodes and filler cells
 set out $::env(OUT)
 source flow/platform.tcl
 read_db $out/9_cts.odb
@@ -11,14 +11,15 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 
+# cells kept from repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
-# Repair holds data transitions to MAX_TRANSITION ns, well inside the
-# Liberty limit. The routed tile of run r10 had two pins over that limit
-# once extracted, and its worst setup path ran through a sg13g2_nand4_1
-# that drove 104 fF with a 1.88 ns transition.
+# data transition bound
+# Repair holds data transitions to MAX_TRANSITION, well inside the Liberty
+# limit, because the extracted wires come out slower than the estimates.
 set_max_transition $::env(MAX_TRANSITION) [current_design]
 
+# signal layers above Metal1
 set top_layer [lindex $::env(SIGNAL_LAYERS) end]
 set_routing_layers -signal Metal2-$top_layer
 
@@ -27,20 +28,19 @@ clock_layers
 
 # layer capacity
 # GRT_ADJUSTMENTS gives the share of each layer's tracks that the router
-# leaves unused. Pin access crowds Metal2, so the tile keeps most of it
-# free, and detailed routing then finishes in far fewer passes.
+# leaves unused. Pin access crowds Metal2, so the tile leaves most of it
+# unused, which lets detailed routing finish in far fewer passes.
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 source flow/sram_routing.tcl
 
-# Diodes at the tile boundary
+# diodes at the tile boundary
 # The tile's abstract carries no antenna areas, so a net into a tile can
 # break the antenna rule in the merged layout while the router's own check
-# passes. Each net into a tile gets a diode beside the tile's pin. The
-# gates that the tiles drive get none: a diode beside each of them (3,708
-# in all) crowded the band above the tiles until global routing could not
-# clear its overflow, and their nets keep the tile's output driver.
+# passes. Each net into a tile gets a diode beside the tile's pin. The gates
+# that the tiles drive get none, because a diode beside each of them
+# crowded the band past what global routing could clear.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach inst [$block getInsts] {
@@ -66,16 +66,17 @@ if {$diodes > 0} {
     global_connect
 }
 
+# first global route
 set congestion_args {}
 if {$::env(GRT_ALLOW_CONGESTION)} {
     set congestion_args -allow_congestion
 }
 global_route -congestion_iterations 20 -congestion_report_file $reports/10_congestion.rpt -verbose {*}$congestion_args
 
-# repair
-# Repairs run on the routed parasitics outside the incremental window, which
-# then only reroutes the nets that legalization moved. Repair inside it
-# stopped the router with an edge usage underflow (GRT-0228).
+# timing repair
+# Repairs run on the routed parasitics outside the incremental window,
+# which then reroutes only the nets that legalization moved, because repair
+# inside it stopped the router with an edge usage underflow (GRT-0228).
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
@@ -98,10 +99,10 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
     global_route -end_incremental -congestion_report_file $reports/10_congestion_repair.rpt
 }
 
-# antennas
-# Antenna repair reroutes incrementally, which stops on any overflow that
-# is left. Where a level may keep some, a stop leaves the violations to the
-# antenna check of the sign-off run, and the log says so.
+# antenna repair
+# Antenna repair reroutes incrementally and stops on any overflow that is
+# left. Where a level may keep some, a stop leaves the violations to the
+# sign-off run's antenna check, and the log says so.
 set antenna_stopped [catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]
 if {$antenna_stopped} {
     if {!$::env(GRT_ALLOW_CONGESTION)} {
@@ -110,26 +111,27 @@ if {$antenna_stopped} {
     puts "antenna repair stopped: $message"
 }
 
-# Filler cells go in before detailed routing. Decap cells are left out,
-# since they break the kit's Metal1 spacing rule beside some cells.
+# filler cells
+# Decap cells are left out, because they break the kit's Metal1 spacing rule
+# beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-# A stopped antenna repair leaves the router without routes for the
-# parasitic estimate (EST-0005), so the level is then routed once more,
-# diodes and fillers in place, for the reports and the guides. After a
-# finished repair the routes stand: a whole reroute drops the repair's
-# jumpers, and in run r30 the top's repair ended at 0 violations while
-# 178 nets broke the ratio again after that reroute.
+# reroute after a stop
+# A stopped repair leaves no routes for the parasitic estimate (EST-0005),
+# so the level is routed once more with diodes and fillers in place. After
+# a finished repair the routes stand, because a whole reroute drops the
+# repair's jumpers.
 if {$antenna_stopped} {
     global_route -congestion_iterations 20 -congestion_report_file $reports/10_congestion_final.rpt {*}$congestion_args
 }
-# The check comes after that last route: a stopped antenna repair leaves
-# no routes to check (ANT-0008), as in the first run of r17.
+# antenna check
+# It comes after that last route, since a stopped repair leaves no routes
+# to check (ANT-0008).
 check_antennas -report_file $reports/10_antenna.rpt
 
-# reports
+# timing reports
 estimate_parasitics -global_routing
 group_path -name in2reg -from [all_inputs] -to [all_registers]
 group_path -name reg2out -from [all_registers] -to [all_outputs]

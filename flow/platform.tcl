@@ -1,8 +1,9 @@
 # Liberty by corner and shared procs, read by every OpenROAD stage
 set platform $::env(PLATFORM_DIR)
 
-# The flow repairs at the slow and fast corners together. A view session
-# names its single corner in VIEW_CORNER.
+# analysis corners
+# The stages repair at the slow and fast corners together, and a view
+# session reads its own corner alone (VIEW_CORNER).
 set corners {slow fast}
 if {[info exists ::env(VIEW_CORNER)]} {
     set corners $::env(VIEW_CORNER)
@@ -21,19 +22,18 @@ foreach corner $corners {
 }
 
 
-# Capacitance of each corner over the nominal extraction. Sign-off extracts
-# the routed wires once with the platform's rules and times the slow corner
-# with 1.12 times that capacitance and the fast corner with 0.88 times (the
-# unit lines of its corner parasitics; its timing help gives the IHP corners
-# as about 11% from nominal). The flow's estimates (flow/rc.tcl) and its
-# corner parasitics (flow/spef_corner.tcl) take the same factors.
+# corner capacitance
+# Sign-off times the slow and fast corners on one nominal extraction with
+# the capacitance scaled by these factors (its timing help puts the IHP
+# corners about 11% from nominal), and the flow's estimates and corner
+# parasitics take the same.
 set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
-# Cut resistances in ohms, as the technology LEF gives them and sign-off's
-# extraction sets them. The LEF leaves Via3 and TopVia1 out; they take 20
-# and 4 ohms, ten times the kit's LibreLane values like the other cuts.
-# Without them every Via3 counted as a short. The platform's estimates take
-# a tenth of each.
+# cut resistances (ohm)
+# The technology LEF leaves Via3 and TopVia1 out, and without them every
+# Via3 counted as a short. They take 20 and 4 ohms as sign-off's extraction
+# does, ten times the kit's LibreLane values like the other cuts. The
+# platform's estimates take a tenth of each.
 set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Driver pin of a net, or "" where it has none
@@ -61,7 +61,7 @@ proc register_clock_pins {} {
     return $pins
 }
 
-# Setup repair in the functional mode
+# functional-mode setup repair
 # Where REPAIR_FUNCTIONAL_SETUP is 1, test_mode and scan_en are held low
 # for setup repair, as sign-off times the functional mode, and left free for
 # hold repair so that the shift paths get hold repair too. Free, they gave

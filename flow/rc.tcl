@@ -1,22 +1,6 @@
 # Wire parasitics of the estimates, by corner
-#
-# The platform's layer values are nominal. Each corner's capacitance is
-# scaled as sign-off scales it (corner_capacitance_scale, flow/platform.tcl),
-# so that the repairs see the corners that sign-off times: the routed tile of run r30
-# read -0.163 ns of setup in the flow's own report at nominal capacitance
-# and -0.689 ns at sign-off.
-#
-# LAYER_CAP (pairs of layer and pF/um) replaces a layer's nominal
-# capacitance before the scaling. The platform gives Metal5 0.086 fF/um and
-# Metal4 0.166 fF/um; on the routed top of run r25 the extracted wire
-# capacitance of the long clock nets was 1.6 to 2.6 times the estimate from
-# their global routes, and the top's registers were clocked at a median of
-# 5.055 ns against 4.381 ns estimated. With Metal4 and Metal5 at
-# 0.200 fF/um the same global routes gave 4.968 ns.
-#
-# Cuts take sign-off's resistances (cut_ohms, flow/platform.tcl).
 
-# the platform's values, read from its script
+# platform layer values
 set rc_layers [dict create]
 set rc_wires [dict create]
 set handle [open $platform/setRC.tcl]
@@ -31,6 +15,11 @@ close $handle
 if {[dict size $rc_layers] != 5 || [dict size $rc_wires] != 2} {
     error "rc.tcl: expected five layers and two wire kinds in $platform/setRC.tcl, read [dict keys $rc_layers] and [dict keys $rc_wires]"
 }
+
+# layer capacitance override
+# LAYER_CAP (pairs of layer and pF/um) replaces a layer's nominal
+# capacitance, because the platform's values are about half the extracted
+# ones on the top's long clock wires.
 if {[info exists ::env(LAYER_CAP)] && $::env(LAYER_CAP) ne ""} {
     foreach {layer capacitance} $::env(LAYER_CAP) {
         if {![dict exists $rc_layers $layer]} {
@@ -39,6 +28,11 @@ if {[info exists ::env(LAYER_CAP)] && $::env(LAYER_CAP) ne ""} {
         dict set rc_layers $layer [list [lindex [dict get $rc_layers $layer] 0] $capacitance]
     }
 }
+
+# values by corner
+# Each corner's capacitance is scaled as sign-off scales it, so that the
+# repairs see the corners that sign-off times, and the cuts take
+# sign-off's resistances.
 foreach corner $corners {
     set scale [dict get $corner_capacitance_scale $corner]
     dict for {layer rc} $rc_layers {

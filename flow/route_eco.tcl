@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 
+# routing layers
 set top_layer [lindex $::env(SIGNAL_LAYERS) end]
 set_routing_layers -signal Metal2-$top_layer
 if {$::env(CLOCK_LAYERS) ne ""} {
@@ -13,8 +14,6 @@ if {$::env(CLOCK_LAYERS) ne ""} {
 }
 
 # nets at the violations
-# The router's last report names the nets of each violation. Supply nets
-# keep their special wires.
 set channel [open $reports/11_route_drc.rpt]
 set report [read $channel]
 close $channel
@@ -30,10 +29,10 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
     }
 }
 
+# nets of pins without access
 # Nets of pins that the router then finds without an access point
 # (DRT-1231), named as INSTANCE/PIN in ROUTE_ECO_PINS, are routed again
-# too. On run r25 the router stopped on u_link0.u_sram/A_CLK, a net that
-# the ECO had not touched.
+# too, although the ECO did not touch them.
 if {[info exists ::env(ROUTE_ECO_PINS)]} {
     foreach pin $::env(ROUTE_ECO_PINS) {
         set iterm [$block findITerm $pin]
@@ -46,9 +45,8 @@ if {[info exists ::env(ROUTE_ECO_PINS)]} {
 puts "route eco: [dict size $names] nets at $violations violations"
 
 # Metal4 over the link SRAMs
-# Where ROUTE_ECO_SRAM_BLOCKAGE is 1, the rerouted nets keep off Metal4
-# over the SRAMs of the row that they cross, whose supply pins run upright
-# on Metal4 there; in run r17 the router left shorts to those pins.
+# Where ROUTE_ECO_SRAM_BLOCKAGE is 1, the rerouted nets keep off Metal4 over
+# the link SRAMs, whose supply pins run upright on Metal4 and drew shorts.
 if {[info exists ::env(ROUTE_ECO_SRAM_BLOCKAGE)] && $::env(ROUTE_ECO_SRAM_BLOCKAGE) eq "1"} {
     set metal4 [[ord::get_db_tech] findLayer Metal4]
     foreach inst [$block getInsts] {
@@ -59,6 +57,7 @@ if {[info exists ::env(ROUTE_ECO_SRAM_BLOCKAGE)] && $::env(ROUTE_ECO_SRAM_BLOCKA
     }
 }
 
+# incremental reroute
 source flow/sram_routing.tcl
 global_route -start_incremental
 dict for {name net} $names {
