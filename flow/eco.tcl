@@ -1,19 +1,4 @@
-# Routed ECO: electrical, hold and setup repair on the extracted wires of
-# the routed database, then only the changed nets are routed again.
-#
-# Global and detailed routing estimate the wires, and the last reroute of
-# a level that may keep congestion comes after the repairs of the global
-# route stage. The routed top of run r16 held -0.93 ns of hold in the flow's
-# own report after that reroute, and sign-off found 258 hold endpoints and
-# 51 slew misses on its extracted wires. This stage repairs on the wires
-# as drawn: existing cells keep their place, new and resized cells are
-# legalized around them, and the nets whose pins changed or moved lose
-# their wires and are routed again.
-#
-# ECO_INPUT names the routed database and its extracted corner parasitics
-# (11_route: 11_route.odb and 11_route_<corner>.spef, from flow/extract.tcl)
-# and ECO_OUTPUT the result (12_eco.odb). A second round reads the first
-# round's result, extracted in the same way.
+# Routed ECO on the extracted wires
 set out $::env(OUT)
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "11_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "12_eco"}]
@@ -23,29 +8,30 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 
+# routing layers
 set top_layer [lindex $::env(SIGNAL_LAYERS) end]
 set_routing_layers -signal Metal2-$top_layer
 if {$::env(CLOCK_LAYERS) ne ""} {
     set_routing_layers -clock [join $::env(CLOCK_LAYERS) -]
 }
 source flow/rc.tcl
+
+# cells kept from repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
-# timing on the extracted wires of the routed database, each corner with
-# its own capacitance scale as sign-off times it (flow/extract.tcl), shift
-# paths included (flow_test_free); new nets are estimated (flow/rc.tcl)
-# until the final stage extracts them
+# timing on the extracted wires
 set flow_test_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_max_transition $::env(MAX_TRANSITION) [current_design]
+
+# parasitics of changed nets
 # Nets that the repairs change lose their extracted parasitics and are
-# estimated from placement; without an estimate they counted as having no
-# wire at all, and on the routed top of run r30 two resized gates seemed to
-# mend 0.46 ns of setup. The extracted files, read after the estimate, stand
-# for every other net. The estimate follows every edit of the database
-# before a repair, or the repair stops (EST-0104).
+# estimated from placement, because without an estimate they count as
+# having no wire at all. The extracted files, read after the estimate, stand
+# for every other net. The estimate must follow every edit before a repair,
+# or the repair stops (EST-0104).
 proc eco_parasitics {} {
     estimate_parasitics -placement
     foreach corner $::corners {
@@ -54,6 +40,7 @@ proc eco_parasitics {} {
 }
 eco_parasitics
 
+# slack and electrical report
 proc eco_report {stage} {
     puts "eco $stage:"
     report_worst_slack -max -digits 3
@@ -63,9 +50,9 @@ proc eco_report {stage} {
 }
 eco_report before
 
-# Each instance's master and place, and each signal net's pins, before the
-# repairs; a net is routed again when any of these changes for one of its
-# pins.
+# state before the repairs
+# A net is routed again when any of its pins changes its instance's master
+# or place.
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -89,25 +76,22 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repairs
+# fillers removed
 remove_fillers
 
-# The changed nets are routed in the router's incremental mode, which
-# follows every edit from here on and counts the wires that stay. A whole
-# global route of the routed tile of run r30 stopped on congestion
-# (GRT-0116), and one of the routed top of run r30 (congestion allowed) gave
-# guides that the detailed router could not meet: 300 violations, 260 of
-# them Metal4 shorts, after ten passes.
+# incremental routing
+# The router's incremental mode follows every edit from here on and counts
+# the wires that stay. A whole global route stopped on congestion
+# (GRT-0116) or gave guides that the detailed router could not meet.
 source flow/sram_routing.tcl
 global_route -start_incremental
 eco_parasitics
 
-# Sliced registers (flow/slice.tcl) stand FIRM on their sites, which the
-# legalizer does not move: in the first trial on the routed tile of run
-# r30, 12 of them were upsized in place and overlapped their neighbours.
-# Marked dont_touch, their input pins took no buffer and the repair
-# stopped (RSZ-3006). Each keeps its cell: one that a repair resizes gets
-# its own cell back after the repairs.
+# sliced registers
+# The sliced registers stand FIRM, which the legalizer does not move, so one
+# that a repair resizes gets its own cell back after the repairs. Marked
+# dont_touch instead, their input pins took no buffer and the repair
+# stopped (RSZ-3006).
 set firm [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {
@@ -115,13 +99,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock pins that a leaf reaches over a long wire
-# The tree builder gathered some registers that stand under distant SRAM
-# pins into one leaf: in run r16 one hclk leaf spanned 1.4 mm, and 39
-# register clock pins had up to 604 ps of transition at the typical corner,
-# where sign-off allows 150. Such pins get a buffer of their own beside
-# them, fed from the same net. The flow times only the slow corner for
-# this; CLOCK_SLEW_SLOW is the bound there.
+# buffers beside distant clock pins
+# The builder can gather registers under distant SRAM pins into one long
+# leaf. A register clock pin whose transition at the slow corner exceeds
+# CLOCK_SLEW_SLOW gets a buffer beside it, fed from the same net, one
+# buffer for the pins within 100 um of each other.
 set split 0
 set far_pins [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
@@ -137,7 +119,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
 }
 dict for {net_name pins} $far_pins {
-    # groups of pins within 100 um of the group's first pin
+    # pins within 100 um grouped
     while {[llength $pins] > 0} {
         set first [lindex $pins 0]
         set first_iterm [sta::sta_to_db_pin $first]
@@ -168,32 +150,16 @@ dict for {net_name pins} $far_pins {
 puts "eco: $split clock buffers beside distant clock pins"
 eco_parasitics
 
-# Registers on port paths, clocked late
-# Sign-off holds the registers on port paths of each clock within a window
-# around their mean clock arrival (the port skew), at every corner. On the
-# routed top of run r31, 7 of 524 hclk port registers were 0.6085 ns after
-# the mean at the slow corner, against 0.6 ns: the AHB read-back registers
-# at the end of a long branch of the tree's west half, which the builder
-# had carried 700 um east into the middle of the AHB registers, where a
-# repeater on the long wire came after the builder's balancing. Stronger
-# leaf drivers (run r32) gained 1.7 ps, since the delay sits in the wires.
-# PORT_SKEW_TARGET gives, for each clock, the window that the flow aims at
-# (below sign-off's limit). The branch of each later port register takes
-# its clock from an earlier net of its tree instead: the leaf or one of
-# the three tree buffers above it moves to another tree net with room for
-# a load (fewer than 8), within PORT_SKEW_REACH um, and of all such moves
-# (none behind a clock gate, none onto one)
-# the one with the smallest shift that brings the register within the
-# window, less 0.05 ns, and not before the mean, is taken. A tree buffer
-# left without loads is removed. The shift is estimated as the new net's
-# driver output arrival and 0.1 ns a millimetre of distance, against the
-# moved buffer's input arrival. On r32's first-round database the one move
-# took the west half's branch above the four late leaves one level up,
-# estimated -0.200 ns, timed -0.213 ns after it with the emptied buffer
-# removed, and sign-off's hclk port skew went from 0.6068 to 0.446 ns.
-# The port paths are found in the functional mode, as sign-off times them,
-# from every input and to every output but the clocks, resets and test
-# ports.
+# late port registers
+# Where PORT_SKEW_TARGET gives a clock's window after the mean clock arrival
+# of its port registers, the branch of each later register takes its clock
+# from an earlier net of its own tree. The leaf or one of the three tree
+# buffers above it moves to a tree net with fewer than 8 loads within
+# PORT_SKEW_REACH, by the smallest shift that brings the register 0.05 ns
+# inside the window and not before the mean.
+
+# Registers on port paths in the functional mode, the clock, reset and test
+# ports aside
 proc port_registers {} {
     set inputs {}
     foreach port [all_inputs -no_clocks] {
@@ -225,7 +191,7 @@ proc port_registers {} {
     }
     return [dict keys $registers]
 }
-# Clock arrival of each port register at the slow corner, by clock:
+# Clock arrival of each port register at the slow corner, by clock, as
 # {clock {{arrival register} ...}}
 proc port_arrivals {registers} {
     set arrivals [dict create]
@@ -257,10 +223,9 @@ proc port_skew_report {arrivals} {
 proc is_tree_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
-# Nets that a clock port reaches through tree buffers alone, without a
-# clock gate between, as {net ...}; and of those, the nets whose loads are
-# all tree buffers, with each driver and its output arrival at the slow
-# corner, as {{net driver arrival loads} ...}
+# Nets that a clock port reaches through tree buffers alone, and of those
+# the nets whose loads are all tree buffers, with driver, output arrival
+# and load count
 proc ungated_nets {port} {
     set reached {}
     set nets {}
@@ -311,7 +276,7 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
         }
         set mean [port_mean $list]
         set bound [expr {$mean + [dict get $::env(PORT_SKEW_TARGET) $clock]}]
-        # the leaves of the late registers, latest first
+        # leaves of the late registers
         set leaves [dict create]
         foreach entry [lsort -real -index 0 -decreasing $list] {
             lassign $entry arrival name
@@ -352,7 +317,7 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
             set best ""
             foreach root $chain {
                 set root_net [[$root findITerm A] getNet]
-                # a branch behind a clock gate stays behind it
+                # gated branches stay gated
                 if {$root_net ni $ungated} {
                     continue
                 }
@@ -366,6 +331,8 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
                     if {$distance > $::env(PORT_SKEW_REACH)} {
                         continue
                     }
+                    # the new driver's arrival and 0.1 ns a millimetre,
+                    # against the moved buffer's input
                     set shift [expr {$driver_out + 0.1e-3 * $distance - $root_in}]
                     if {$late + $shift > $bound - 0.05 || $late + $shift < $mean} {
                         continue
@@ -427,24 +394,12 @@ proc sram_clock_pins {clock} {
     return $names
 }
 
-# SRAM clock pins before the level's registers
-# The tree stage joins each SRAM clock pin to the input net of the leaf
-# buffer nearest to it, one buffer before the registers there, since an
-# SRAM's inputs want hold (flow/cts.tcl). The skew over both levels counts
-# the SRAM clock pins with the registers: on the top's routed database of
-# run r36 the clock pins of u_link3 and u_obs3 came 0.077 and 0.050 ns
-# before the top's earliest register (flat timing at the slow corner), which
-# made the skew over both levels 0.718 ns where the registers spread over
-# 0.641 ns, while their read paths kept more than 1.0 ns of setup slack and
-# their inputs more than 0.2 ns of hold slack. SRAM_CLOCK_FLOOR names the
-# clocks whose SRAM clock pins may come no more than 0.02 ns before the
-# level's earliest register of that clock (slow corner, functional mode,
-# the flow's timing). An earlier pin gets a buffer of its own beside it, fed
-# from its net, which delays it by the buffer alone. Moving such a pin to a
-# later net of its tree instead, as the port skew step moves branches,
-# found no free leaf net near two of the three pins and took nets 445 and
-# 631 um away, one of which came earlier than before. The hold repair
-# below sees the buffer.
+# SRAM clock floor
+# The tree stage puts each SRAM clock pin one buffer before the registers
+# near it, and the skew over both levels counts those pins too. Where
+# SRAM_CLOCK_FLOOR names a clock, an SRAM clock pin more than 0.02 ns before
+# the level's earliest register of that clock gets a buffer beside it, fed
+# from its net, which the hold repair below then sees.
 set sram_delayed 0
 if {[info exists ::env(SRAM_CLOCK_FLOOR)] && $::env(SRAM_CLOCK_FLOOR) ne ""} {
     set_case_analysis 0 [get_ports test_mode]
@@ -496,27 +451,24 @@ if {[info exists ::env(SRAM_CLOCK_FLOOR)] && $::env(SRAM_CLOCK_FLOOR) ne ""} {
 }
 puts "eco: $sram_delayed SRAM clock pins delayed"
 
-# Slew and capacitance repair where ECO_REPAIR_DESIGN is 1. On r30's
-# routed top it resized 371 cells and added 282 buffers against the flow's
-# own transition bound, and the detailed router then took the 2,280 changed
-# nets from 50,812 violations to 973 in eight passes; the top's sign-off
-# electrical item passes without it.
+# slew and capacitance repair
 if {$::env(ECO_REPAIR_DESIGN) eq "1"} {
     repair_design -slew_margin 20 -cap_margin 20
 }
+
+# hold repair
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)
-# Setup is repaired in the functional mode alone, as sign-off times it:
-# with the test controls free, the scan enable's fanout to the tiles
-# (-2.1 ns at 136 MHz, a path that only the 50 ns shift mode uses) took the
-# repair's effort.
+
+# setup repair, functional mode
+# Setup is repaired with the test controls held low, as sign-off times it,
+# because with them free the scan enable's fanout to the tiles took the
+# repair's effort. SETUP_MARGIN stands for what legalization and routing
+# add to the repaired paths.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-# The level's setup margin (SETUP_MARGIN) stands for what legalization and
-# routing add to the repaired paths: in the first trial on the routed tile
-# of run r30 the repair ended at +0.033 ns with no margin, and the extracted
-# result of the same database read -0.342 ns on g_mul[4]'s operand path,
-# whose new buffer and its nets were longer once placed and routed.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(REPAIR_UTILIZATION)
+
+# sliced registers' own cells back
 set restored 0
 dict for {inst master} $firm {
     if {[$inst getMaster] ne $master} {
@@ -527,7 +479,7 @@ dict for {inst master} $firm {
 puts "eco: $restored of [dict size $firm] firm cells given their own cells back"
 eco_report repaired
 
-# Unchanged cells are locked while the new and resized ones are legalized.
+# legalization, unchanged cells locked
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -574,20 +526,18 @@ global_connect
 set antenna_nets [check_antennas -report_file $reports/${eco_output}_antenna.rpt]
 puts "eco: $eco_violations router violations, $antenna_nets nets over the antenna ratio"
 
-# The new wires are extracted and timed by the final stage.
+# result without antenna nets
+# The final stage extracts and times the new wires.
 if {$antenna_nets == 0} {
     write_db $out/$eco_output.odb
     exit
 }
 
-# Nets over the antenna ratio get the antenna pass of flow/detail_route.tcl,
-# in a session of its own and a folder of its own, which fails the stage
-# when it cannot finish. Rerouted nets can break the rule: on the routed
-# tile of run r30 the ECO's route left two nets over the ratio (410 on
-# Metal3). The top's route stage leaves its first route's antenna nets
-# (ANTENNA_PASS = 0), and the pass takes them here: on the routed ECO of
-# r31's top it left 2 of 121 in five minutes, with no router violation,
-# where on r30's first route it had stalled.
+# antenna pass
+# Nets over the antenna ratio get the antenna pass of flow/detail_route.tcl
+# in a session and folder of their own, and the stage fails when the pass
+# cannot finish. Rerouted nets can break the rule, and the top's route stage
+# leaves its own antenna nets to this pass (ANTENNA_PASS = 0).
 set pass_out $out/${eco_output}_antenna
 file mkdir $pass_out
 write_db $pass_out/11_route_first.odb

@@ -1,8 +1,8 @@
-# Metal fill, the final database, netlist, DEF, GDS, parasitics and picture
+# Metal fill, then the final database and its files
 set out $::env(OUT)
 set design $::env(DESIGN)
 source flow/platform.tcl
-# FINAL_INPUT names the routed database: 11_route.odb, or the routed ECO's
+# routed database or ECO
 set final_input 11_route.odb
 if {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne ""} {
     set final_input $::env(FINAL_INPUT)
@@ -12,11 +12,9 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 
-# metal fill to the kit's density rules
-# FILL_LAYERS, where set, keeps the fill to those layers, through a
-# run-time copy of the platform's rules. The tile fills only its own
-# layers: the top's TopMetal1 straps cross it, and a tile's TopMetal1 and
-# TopMetal2 fill stood against them in the top's layout.
+# metal fill
+# FILL_LAYERS, where set, keeps the fill to those layers through a copy of
+# the platform's rules.
 set fill_rules $platform/fill.json
 if {[info exists ::env(FILL_LAYERS)] && $::env(FILL_LAYERS) ne ""} {
     set fill_rules $out/fill.json
@@ -32,11 +30,11 @@ json.dump(rules, open(sys.argv[2], "w"), indent=1)
 } $platform/fill.json $fill_rules $::env(FILL_LAYERS)
 }
 density_fill -rules $fill_rules
-# A hardened block of our own brings its own fill on every layer, and its
-# abstract leaves Metal5 and the top metals open, so the top's fill over a
-# tile met the tile's fill: the kit's deck found 10 fill rules broken over
-# the tiles of the routed top of run r16 (Metal5, TopMetal1 and TopMetal2
-# filler width and space). The top's fill is taken off the tiles' outlines.
+
+# fill off the tiles
+# A tile brings its own fill, and its abstract leaves Metal5 and the top
+# metals open, so the top's fill over a tile would meet the tile's and break
+# the kit's fill rules. The top's fill is taken off the tiles' outlines.
 set blocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -59,14 +57,16 @@ if {[llength $blocks] > 0} {
     }
     puts "fill shapes taken off hardened blocks: $removed"
 }
+
+# database, DEF and netlist
 global_connect
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 
-# GDS: the DEF streamed with the cells' and macros' layouts. KLayout finds
-# the LEF files relative to the DEF's folder, so its technology file is
-# written for that folder.
+# GDS merge
+# KLayout finds the LEF files relative to the DEF's folder, so its
+# technology file is written for that folder.
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --template $platform/sg13g2.lyt \
     --output $out/klayout.lyt \
@@ -75,8 +75,8 @@ exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --map-files $platform/sg13g2.map
 set gds_files [list $platform/gds/sg13g2_stdcell.gds {*}$::env(MACRO_GDS)]
 # The SRAM LEF files also describe the macros' bit-cell kits, which no
-# instance uses and which have no cell of their own in the GDS. The merge
-# reports each of them as an error, and those alone are let pass.
+# instance uses and the GDS does not hold. The merge reports each of them
+# as an error, and those errors alone are let pass.
 file delete $out/final.gds
 set status [catch {exec klayout -zz \
     -rd design_name=$design \
@@ -105,11 +105,10 @@ if {$status && ![file exists $out/final.gds]} {
     error "GDS merge failed"
 }
 
-# parasitics
-# The platform's extraction rules hold one, nominal, corner, with the cut
-# resistances of flow/platform.tcl. final.spef is nominal; each corner's
-# file scales its capacitance as sign-off does (flow/spef_corner.tcl), and
-# the flow's own final report and the level's timing views read those.
+# corner parasitics
+# The platform's rules hold one nominal corner, so final.spef is nominal and
+# each corner's file scales its capacitance as sign-off does. The final
+# report and the level's timing views read the corner files.
 foreach {layer ohms} $cut_ohms {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
@@ -145,8 +144,9 @@ source flow/clock_report.tcl
 report_register_clock $reports/12_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_electrical.rpt
 
-# A picture of the routed level, about a pixel a micron, then cut down to
-# about 120,000 pixels and 32 colours.
+# routed picture
+# It is drawn at about a pixel a micron, then cut down to about 120,000
+# pixels and 32 colours.
 set die [$block getDieArea]
 set full_width [expr {min(3000, round([ord::dbu_to_microns [$die dx]]))}]
 save_image -width $full_width $out/final_full.png

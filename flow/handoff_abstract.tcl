@@ -22,16 +22,14 @@ set power_level [[$tech findLayer $power_layer] getRoutingLevel]
 set spacing [[$tech findLayer $power_layer] getSpacing]
 puts "power pins: [llength $power_boxes] on $power_layer"
 
-# fill and other shapes by layer
+# fill shapes by layer
 set fills {}
 foreach fill [$block getFills] {
     dict incr fills [[$fill getTechLayer] getName]
 }
 puts "fill shapes: $fills"
 
-# Outline less a set of boxes, as rectangles: the outline is cut into
-# slabs at every box edge in x, and each slab keeps the spans in y that no
-# box covers.
+# Outline less a set of boxes, as rectangles cut at every box edge in x
 proc outline_less {outline boxes} {
     lassign $outline left bottom right top
     set edges [list $left $right]
@@ -61,7 +59,7 @@ proc outline_less {outline boxes} {
             lappend rects [list $x0 $y $x1 $top]
         }
     }
-    # join neighbouring slabs with the same spans
+    # slabs with equal spans joined
     set joined {}
     foreach rect [lsort -integer -index 1 [lsort -integer -index 0 $rects]] {
         lassign $rect x0 y0 x1 y1
@@ -90,13 +88,11 @@ proc lef_rects {rects} {
     return [join $lines "\n"]
 }
 
-# obstructions
-# The writer puts one blanket over the power layer, which would cover the
-# pins where the next level's straps land. It is replaced by the outline
-# less every power pin and its spacing, because fill lies between the
-# straps. A layer above the power layer is obstructed only where this level
-# left shapes on it (the top's fill on TopMetal2 in run r28), and is
-# otherwise left to the next level.
+# power layer obstructions
+# The writer's blanket over the power layer would cover the pins where the
+# next level's straps land. It is replaced by the outline less every power
+# pin and its spacing, because fill lies between the straps. A layer above
+# the power layer is obstructed only where this level left fill on it.
 set die [$block getDieArea]
 set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set cutouts [lmap box $power_boxes {

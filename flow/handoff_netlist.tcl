@@ -5,8 +5,8 @@ set handoff $::env(HANDOFF_DIR)
 read_db $out/final.odb
 set block [ord::get_db_block]
 
-# Every supply pin of every cell and macro must be on a supply net, or
-# the netlist would leave it floating.
+# supply pins on the grid
+# A supply pin off the supply nets would float in the netlist.
 set connected 0
 set open {}
 foreach inst [$block getInsts] {

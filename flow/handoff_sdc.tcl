@@ -1,5 +1,4 @@
-# Stand-alone SDC of a routed level for one mode and corner, for the
-# hand-off
+# Stand-alone SDC of a routed level for one mode and corner
 set out $::env(OUT)
 set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
@@ -25,7 +24,7 @@ if {[llength $missing] > 0} {
 
 read_spef $handoff/${design}_$corner.spef
 
-# the constraints as sign-off reads them
+# sign-off constraints
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -33,12 +32,11 @@ report_worst_slack -max -digits 3
 set raw $handoff/${design}_${mode}_$corner.raw.sdc
 write_sdc -no_timestamp -digits 4 $raw
 
-# Port delays against a reference register become numbers. The sign-off
-# helper picks, for each clock, the register nearest the mean arrival, and
-# the timer counts a -max delay from that pin's late arrival and a -min
-# delay from its early one. The same arrivals are added to input delays
-# and taken off output delays here, so the file times exactly as the
-# project's SDC does at this corner.
+# reference pins to numbers
+# The project's port delays count from a register near each clock's mean
+# arrival, a -max delay from its late arrival and a -min delay from its
+# early one. Those arrivals are added to input delays and taken off output
+# delays, so that the file times as the project's SDC does at this corner.
 set handle [open $raw]
 set lines [split [read $handle] "\n"]
 close $handle

@@ -6,21 +6,17 @@ set handoff $::env(HANDOFF_DIR)
 set platform $::env(PLATFORM_DIR)
 read_db $out/final.odb
 
-# cut resistances, as flow/extract.tcl sets them
+# cut resistances
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
 # corner rules
-# The platform's rules hold one nominal corner, which is the typical one.
-# The kit gives its own tables at minimum, nominal and maximum RC. Its
-# maximum raises every resistance of a metal layer by one factor (17% on
-# Metal2 to Metal5) and the capacitances by 1% to 11% with the geometry.
-# Each value of the platform's rules is scaled by the kit's mean ratio for
-# the same layer, table and column: the slow corner takes the maximum, the
-# fast corner the minimum. The kit's own nominal tables give about three
-# times the platform's capacitance on the tile, so they are not used
-# directly.
+# The platform's rules hold one nominal corner, taken as the typical one.
+# For the slow and fast corners each value is scaled by the mean ratio of
+# the kit's maximum or minimum tables to its nominal ones, for the same
+# layer, table and column. The kit's tables are not used directly, because
+# its nominal ones give about three times the platform's capacitance.
 set rules $platform/rcx_patterns.rules
 if {$corner ne "typ"} {
     set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2

@@ -1,6 +1,5 @@
-# spef_corner IN OUT CORNER: a copy of the nominal parasitics IN whose
-# capacitance unit carries the corner's scale (corner_capacitance_scale in
-# flow/platform.tcl), the form in which sign-off times its corners
+# Copy of nominal parasitics whose capacitance unit carries the corner's
+# scale, the form in which sign-off times its corners
 proc spef_corner {in out corner} {
     set scale [dict get $::corner_capacitance_scale $corner]
     set source [open $in]

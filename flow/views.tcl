@@ -1,17 +1,16 @@
-# Abstract and timing views of a routed level: the tile's for the top, and
-# both levels' for the hand-off
+# Abstract and timing views of a routed level
 set out $::env(OUT)
 set design $::env(DESIGN)
 file mkdir $out/views
 
+# abstract view
 if {![info exists ::env(VIEW_CORNER)]} {
     read_db $out/final.odb
     write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
 
-    # The layer of the power pins (Metal5 in the tile, TopMetal1 in the
-    # top) carries nothing else, so the obstruction that the writer puts
-    # over the whole layer is dropped. Left in, it would cover the pins
-    # where the next level's straps land.
+    # The power pins' layer carries nothing else, so the writer's
+    # obstruction over the whole layer is dropped, since it would cover the
+    # pins where the next level's straps land.
     set block [ord::get_db_block]
     set bpin [lindex [[$block findBTerm VDD] getBPins] 0]
     set power_layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
@@ -25,19 +24,20 @@ if {![info exists ::env(VIEW_CORNER)]} {
     exit
 }
 
-# One corner a session: with several loaded, every view would get the slow
-# corner's clock-to-output and hide hold misses at the next level.
+# timing view by corner
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output and hide hold misses at the next level.
 set corner $::env(VIEW_CORNER)
 source flow/platform.tcl
 read_db $out/final.odb
 
 # The test controls stay free, so that the model keeps the scan arcs, and
-# the inputs have no driving cell.
+# the inputs have no driving cell, whose delay would go into every arc.
 set flow_test_free 1
 set views_without_driver 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-# the corner's parasitics, scaled as sign-off scales them (flow/final.tcl)
+# the corner's parasitics
 read_spef $out/final_$corner.spef
 write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib
