@@ -1,5 +1,4 @@
-# Holds a placed level and its flow settings to the floorplan and scan
-# targets of the specification. Exits non-zero on any miss.
+# Floorplan and scan check of a placed or routed level
 set design $::env(DESIGN)
 set out $::env(OUT)
 read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/8_placed.odb"}]
@@ -18,7 +17,7 @@ proc microns {value} {
     return [ord::dbu_to_microns $value]
 }
 
-# targets
+# specification targets
 set targets {
     cdm_tile {utilization 58 top_layer Metal4 power_layer Metal5}
     cdm_top {utilization 52 top_layer Metal5 power_layer TopMetal1}
@@ -33,7 +32,7 @@ set row_gap_target 150.0
 set slice_tolerance 2.0
 set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
-# flow settings, read from the level's settings file
+# level flow settings
 set settings {}
 set handle [open $::env(SETTINGS)]
 foreach line [split [read $handle] "\n"] {
@@ -74,7 +73,7 @@ foreach inst [$block getInsts] {
     }
 }
 # The core is sized for the routed cells, so the target holds on the routed
-# database; on a placed one the figure is only reported.
+# database, and a placed one only reports the figure.
 set utilization [expr {100.0 * ($cell_area + $sram_area) / ($core_area - $tile_area)}]
 set utilization_text [format "utilization %.1f%% (target %d%% within %.0f points; cells %.0f, SRAMs %.0f, core %.0f less tiles %.0f um2)" \
     $utilization $utilization_target $utilization_tolerance $cell_area $sram_area $core_area $tile_area]
@@ -84,7 +83,7 @@ if {[info exists ::env(CHECK_DB)]} {
     puts "note  placed $utilization_text; the target is held on the routed database (make check-layout-[string range $design 4 end])"
 }
 
-# pins
+# pin sides
 set die [$block getDieArea]
 set die_left [$die xMin]
 set die_right [$die xMax]
@@ -155,7 +154,7 @@ if {$design eq "cdm_tile"} {
 }
 result [expr {abs([microns $offset]) <= 2.0}] [format "clk %.2f um from the middle of its edge" [microns $offset]]
 
-# power pins and the chip's layer
+# power pins and TopMetal2
 set power_layers {}
 foreach net {VDD VSS} {
     foreach bterm [[$block findNet $net] getBTerms] {
@@ -199,8 +198,7 @@ if {$design eq "cdm_top"} {
         set previous $inst
     }
 
-    # SRAM rows, all with pins south: row A along the core's north edge,
-    # row B under it with spaces at its ends and between its SRAMs
+    # SRAM rows, pins south
     set row_a {u_geom.u_sram u_obs0.u_sram u_obs1.u_sram u_obs2.u_sram u_obs3.u_sram}
     set row_b {u_link0.u_sram u_link1.u_sram u_link2.u_sram u_link3.u_sram}
     foreach name [concat $row_a $row_b] {
@@ -211,8 +209,7 @@ if {$design eq "cdm_top"} {
     result [expr {[microns [expr {[$core yMax] - $a_top}]] < 3.78}] "row A on the core's north edge"
     set b_top [tcl::mathfunc::max {*}[lmap name $row_b {[[inst $name] getBBox] yMax}]]
     result [expr {$b_top < $a_bottom}] [format "row B below row A (channel 1 %.2f um)" [microns [expr {$a_bottom - $b_top}]]]
-    # Row B's spaces: at both ends and between its SRAMs, each at least
-    # the target
+    # spaces in row B
     set edges [list [$core xMin]]
     foreach name $row_b {
         lappend edges [[[inst $name] getBBox] xMin] [[[inst $name] getBBox] xMax]
@@ -223,7 +220,7 @@ if {$design eq "cdm_top"} {
         result [expr {$space >= $row_gap_target}] [format "space in row B at x %.1f um: %.1f um (at least %.0f)" [microns $west] $space $row_gap_target]
     }
 
-    # keep-outs: no standard cell within the halo of a macro
+    # standard cells off the halos
     set halo [ord::microns_to_dbu [dict get $settings MACRO_HALO]]
     set intruders 0
     foreach inst $cells {
@@ -238,8 +235,7 @@ if {$design eq "cdm_top"} {
     }
     result [expr {$intruders == 0}] "standard cells inside a macro halo: $intruders"
 
-    # only repeaters and pipeline flip-flops in the spaces between row B's
-    # SRAMs (each under a placement blockage)
+    # cells in row B's spaces
     set other 0
     foreach blockage [$block getBlockages] {
         set gap [$blockage getBBox]
@@ -255,7 +251,7 @@ if {$design eq "cdm_top"} {
     result [expr {$other == 0}] "logic other than repeaters and flip-flops in row B's spaces: $other cells"
 }
 
-# sliced registers of the tile still on their sites
+# sliced registers on their sites
 if {$design eq "cdm_tile"} {
     set handle [open $out/slice_sites.csv]
     gets $handle
@@ -278,7 +274,7 @@ if {$design eq "cdm_tile"} {
     result [expr {$total > 0 && $moved == 0}] "sliced registers off their sites by more than $slice_tolerance um: $moved of $total"
 }
 
-# scan chains traced from each scan input
+# scan chains
 proc clock_of {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {$net ne "NULL"} {

@@ -1,5 +1,4 @@
-# CI gate on a placed level: constraints that match nothing, unconstrained
-# endpoints, illegal macros and unconnected supply pins
+# Constraint, macro and supply check of a placed level
 set design $::env(DESIGN)
 set out $::env(OUT)
 source flow/platform.tcl
@@ -7,8 +6,7 @@ read_db $out/8_placed.odb
 set block [ord::get_db_block]
 set failures 0
 
-# constraints, in the flow's reading (test controls free) or as sign-off
-# reads them (CHECK_SDC, CHECK_FREE)
+# constraint reading
 if {$::env(CHECK_FREE)} {
     set flow_test_free 1
 }
@@ -30,7 +28,7 @@ if {$setup ne ""} {
     incr failures
 }
 
-# macros: inside the core, fixed, on the manufacturing grid, apart
+# macro placement
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
@@ -71,7 +69,7 @@ if {$legal} {
     incr failures
 }
 
-# every supply pin on its net
+# supply pins connected
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ni {POWER GROUND}} {
