@@ -417,8 +417,6 @@ if {[llength $tile_clock_pins] > 0} {
     }
 
     # trunk delay
-    # Where the top's own tree is the later one, the trunk to the tiles is
-    # delayed at its root instead, one buffer at a time.
     set trunk_stage 0
     while {$trunk_stage < 12 && $median > $target + 0.05} {
         insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins tile_clock_trunk_0/A] \

@@ -179,7 +179,7 @@ detailed_route \
     -droute_end_iter [expr {min($::env(DRT_ITERATIONS), 16)}] \
     -verbose 1
 
-# The pass must leave no more router violations than the first route.
+# violation check
 set violations [detailed_route_num_drvs]
 set antenna_left [check_antennas -report_file $reports/11_antenna.rpt]
 puts "antenna pass: router violations $first_violations before and $violations after, antenna nets $antenna_nets before and $antenna_left after"

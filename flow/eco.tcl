@@ -527,7 +527,6 @@ set antenna_nets [check_antennas -report_file $reports/${eco_output}_antenna.rpt
 puts "eco: $eco_violations router violations, $antenna_nets nets over the antenna ratio"
 
 # result without antenna nets
-# The final stage extracts and times the new wires.
 if {$antenna_nets == 0} {
     write_db $out/$eco_output.odb
     exit

@@ -13,8 +13,6 @@ set reports $out/reports
 file mkdir $reports
 
 # metal fill
-# FILL_LAYERS, where set, keeps the fill to those layers through a copy of
-# the platform's rules.
 set fill_rules $platform/fill.json
 if {[info exists ::env(FILL_LAYERS)] && $::env(FILL_LAYERS) ne ""} {
     set fill_rules $out/fill.json
@@ -145,8 +143,6 @@ report_register_clock $reports/12_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_electrical.rpt
 
 # routed picture
-# It is drawn at about a pixel a micron, then cut down to about 120,000
-# pixels and 32 colours.
 set die [$block getDieArea]
 set full_width [expr {min(3000, round([ord::dbu_to_microns [$die dx]]))}]
 save_image -width $full_width $out/final_full.png

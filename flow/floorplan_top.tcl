@@ -144,9 +144,7 @@ if {[microns [[[macro [lindex $row_b end]] getBBox] xMax]] > $right} {
     error "row B runs past the core's east edge"
 }
 
-# row B spaces
-# Each space gets a hard placement blockage, so that its tracks stay free
-# for the signals between the channels.
+# row B spaces blocked
 set row_b_bottom [tcl::mathfunc::min {*}[lmap name $row_b {microns [[[macro $name] getBBox] yMin]}]]
 foreach west [lrange $row_b 0 end-1] east [lrange $row_b 1 end] {
     set gap_left [microns [[[macro $west] getBBox] xMax]]

@@ -39,8 +39,7 @@ if {$level eq "top"} {
     }
 }
 
-# placement, pins between the passes
-# A first pass without pins gives the pin placer its cell positions.
+# placement, pins between passes
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins_$level.tcl
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven

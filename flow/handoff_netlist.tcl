@@ -6,7 +6,6 @@ read_db $out/final.odb
 set block [ord::get_db_block]
 
 # supply pins on the grid
-# A supply pin off the supply nets would float in the netlist.
 set connected 0
 set open {}
 foreach inst [$block getInsts] {

@@ -7,9 +7,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# core grid
-# The Metal5 straps are the tile's power pins, where the top lands its
-# TopMetal1 straps.
+# core grid, Metal5 pins
 define_pdn_grid -name core -pins Metal5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 2.00 -pitch 96.00 -offset 24.00

@@ -2,8 +2,6 @@
 set platform $::env(PLATFORM_DIR)
 
 # analysis corners
-# The stages repair at the slow and fast corners together, and a view
-# session reads its own corner alone (VIEW_CORNER).
 set corners {slow fast}
 if {[info exists ::env(VIEW_CORNER)]} {
     set corners $::env(VIEW_CORNER)

@@ -30,9 +30,6 @@ if {[info exists ::env(LAYER_CAP)] && $::env(LAYER_CAP) ne ""} {
 }
 
 # values by corner
-# Each corner's capacitance is scaled as sign-off scales it, so that the
-# repairs see the corners that sign-off times, and the cuts take
-# sign-off's resistances.
 foreach corner $corners {
     set scale [dict get $corner_capacitance_scale $corner]
     dict for {layer rc} $rc_layers {

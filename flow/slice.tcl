@@ -30,8 +30,6 @@ if {[llength $multipliers] == 0} {
 puts "multipliers: $multipliers"
 
 # one column a multiplier
-# Each register takes a sub-column with bit 0 at the bottom, and the
-# tallest register is centred on the core's height.
 set core [$block getCoreArea]
 set core_left [$core xMin]
 set core_bottom [$core yMin]

@@ -42,7 +42,6 @@ foreach module $env(BLACKBOX) {
 }
 
 # datapath modules kept whole
-# Slice placement finds the multipliers' registers by their instance paths.
 if {$env(KEEP_MODULES) ne ""} {
     setattr -mod -set keep_hierarchy 1 {*}$env(KEEP_MODULES)
 }
