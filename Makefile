@@ -68,7 +68,8 @@ level_env = DESIGN=$(1) OUT=build/$(1) THREADS=$(call level_threads,$(1)) SDC="$
 	SETUP_MARGIN="$($(1)_SETUP_MARGIN)" HOLD_MARGIN="$($(1)_HOLD_MARGIN)" REPAIR_UTILIZATION="$($(1)_REPAIR_UTILIZATION)" CLOCK_LAYERS="$($(1)_CLOCK_LAYERS)" TILE_CLOCK_LATENCY="$($(1)_TILE_CLOCK_LATENCY)" \
 	GRT_ADJUSTMENTS="$($(1)_GRT_ADJUSTMENTS)" GRT_ALLOW_CONGESTION="$($(1)_GRT_ALLOW_CONGESTION)" DRT_ITERATIONS="$($(1)_DRT_ITERATIONS)" ANTENNA_PASS="$($(1)_ANTENNA_PASS)" MAX_TRANSITION="$($(1)_MAX_TRANSITION)" FINAL_INPUT="$($(1)_FINAL_INPUT)" FILL_LAYERS="$($(1)_FILL_LAYERS)" CLOCK_SLEW_SLOW="$($(1)_CLOCK_SLEW_SLOW)" ECO_REPAIR_DESIGN="$($(1)_ECO_REPAIR_DESIGN)" \
 	CLOCK_MAX_WIRE="$($(1)_CLOCK_MAX_WIRE)" BALANCE_GATES="$($(1)_BALANCE_GATES)" REPAIR_FUNCTIONAL_SETUP="$($(1)_REPAIR_FUNCTIONAL_SETUP)" LAYER_CAP="$($(1)_LAYER_CAP)" GATE_SPAN="$($(1)_GATE_SPAN)" SYNTH_ARGS="$($(1)_SYNTH_ARGS)" \
-	MACRO_GDS="$(foreach m,$($(1)_MACROS),$(call macro_gds,$(m))) $($(1)_VIEW_GDS)"
+	MACRO_GDS="$(foreach m,$($(1)_MACROS),$(call macro_gds,$(m))) $($(1)_VIEW_GDS)" \
+	ANTENNA_BOUND="$(if $($(1)_BOUND_antenna),$(call bound_seconds,$(1),antenna))"
 
 # The settings of each stage go into a stamp file that changes only when
 # they do, so that a changed setting reruns only the stages that read it.
@@ -94,7 +95,7 @@ stage_time = /usr/bin/time -a -o build/$(2)/logs/times.txt -f "$(1) %e s %M kB"
 # is told apart from a slow one. TIME_BOUND_SCALE stretches every bound
 # on a slower machine.
 TIME_BOUND_SCALE ?= 1
-bound_seconds = $(shell awk 'BEGIN { printf "%d", $($(1)_BOUND_$(2)) * $(TIME_BOUND_SCALE) }')
+bound_seconds = $(shell awk 'BEGIN { bound = $($(1)_BOUND_$(2)) * $(TIME_BOUND_SCALE); printf "%d", bound < 1 ? 1 : bound }')
 stage_bound = $(if $($(1)_BOUND_$(2)),timeout -k 60 $(call bound_seconds,$(1),$(2)))
 stage_bound_failed = { status=$$?; [ $$status -ne 124 ] || echo "stage $(2) of $(1) FAILED: stopped at its time bound of $(call bound_seconds,$(1),$(2)) s"; exit $$status; }
 run_openroad = mkdir -p build/$(3)/logs && $(call level_env,$(3)) $(4) $(call stage_time,$(2),$(3)) $(call stage_bound,$(3),$(2)) \
@@ -264,7 +265,7 @@ views-top: $(TOP_VIEWS)/cdm_top.lef $(TOP_VIEWS)/cdm_top_slow.lib $(TOP_VIEWS)/c
 $(TOP_VIEWS)/cdm_top.lef: build/cdm_top/final.odb flow/views.tcl
 	$(call run_openroad,flow/views.tcl,views_abstract,cdm_top)
 
-$(TOP_VIEWS)/cdm_top_%.lib: build/cdm_top/final.odb flow/views.tcl constraints/cdm_top_func.sdc
+$(TOP_VIEWS)/cdm_top_%.lib: build/cdm_top/final.odb flow/views.tcl flow/clock_tree_arcs.tcl constraints/cdm_top_func.sdc
 	mkdir -p build/cdm_top/logs
 	$(call level_env,cdm_top) VIEW_CORNER=$* $(call stage_time,views_$*,cdm_top) $(OPENROAD) -log build/cdm_top/logs/views_$*.log flow/views.tcl
 
@@ -273,7 +274,7 @@ $(TOP_VIEWS)/cdm_top_%.lib: build/cdm_top/final.odb flow/views.tcl constraints/c
 $(TILE_VIEWS)/cdm_tile.lef: build/cdm_tile/final.odb flow/views.tcl
 	$(call run_openroad,flow/views.tcl,views_abstract,cdm_tile)
 
-$(TILE_VIEWS)/cdm_tile_%.lib: build/cdm_tile/final.odb flow/views.tcl constraints/cdm_tile_func.sdc
+$(TILE_VIEWS)/cdm_tile_%.lib: build/cdm_tile/final.odb flow/views.tcl flow/clock_tree_arcs.tcl constraints/cdm_tile_func.sdc
 	mkdir -p build/cdm_tile/logs
 	$(call level_env,cdm_tile) VIEW_CORNER=$* $(call stage_time,views_$*,cdm_tile) $(OPENROAD) -log build/cdm_tile/logs/views_$*.log flow/views.tcl
 

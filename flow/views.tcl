@@ -40,4 +40,15 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 # the corner's parasitics
 read_spef $out/final_$corner.spef
-write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib
+set view $out/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view
+
+# clock-tree arcs, without the derates as the writer measures
+source flow/clock_tree_arcs.tcl
+unset_timing_derate
+set handle [open $view]
+set liberty [read $handle]
+close $handle
+set handle [open $view w]
+puts -nonewline $handle [rewrite_clock_tree_arcs $liberty]
+close $handle
