@@ -23,10 +23,12 @@ if {$::env(CLOCK_LAYERS) ne ""} {
 
 # first route
 if {!$antenna_pass} {
+    set start [clock seconds]
     detailed_route \
         -output_drc $reports/11_route_drc.rpt \
         -droute_end_iter $::env(DRT_ITERATIONS) \
         -verbose 1
+    puts "detailed route time: [expr {[clock seconds] - $start}] s"
     set first_violations [detailed_route_num_drvs]
     set first_antenna_nets [check_antennas -report_file $reports/11_antenna.rpt]
     if {$first_antenna_nets == 0} {
@@ -51,12 +53,7 @@ if {!$antenna_pass} {
     write_db $out/11_route_first.odb
     set ::env(FIRST_ROUTE_VIOLATIONS) $first_violations
     file mkdir $out/logs
-    set command [list openroad -no_init -exit -threads $::env(THREADS) \
-        -log $out/logs/11_route_antenna.log [info script]]
-    if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
-        puts stderr "antenna pass FAILED, see $out/logs/11_route_antenna.log: $message"
-        exit 1
-    }
+    run_antenna_pass $out/logs/11_route_antenna.log [info script]
     exit
 }
 
@@ -165,6 +162,9 @@ dict for {name net} $repaired {
     }
 }
 puts "antenna repair: [dict size $repaired] nets routed again"
+set handle [open $reports/11_antenna_rerouted.txt w]
+puts $handle [join [lsort [dict keys $repaired]] \n]
+close $handle
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 if {[catch {global_route -end_incremental} message]} {
@@ -174,10 +174,12 @@ if {[catch {global_route -end_incremental} message]} {
 # second route
 # It keeps to the router's repair passes, iterations 0 to 16, because the
 # 17th pass rips up whole regions again.
+set start [clock seconds]
 detailed_route \
     -output_drc $reports/11_route_drc.rpt \
     -droute_end_iter [expr {min($::env(DRT_ITERATIONS), 16)}] \
     -verbose 1
+puts "detailed route time: [expr {[clock seconds] - $start}] s"
 
 # violation check
 set violations [detailed_route_num_drvs]

@@ -515,10 +515,12 @@ puts "eco: $changed nets to route again"
 
 # routing of the changed nets
 global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
+set start [clock seconds]
 detailed_route \
     -output_drc $reports/${eco_output}_drc.rpt \
     -droute_end_iter $::env(DRT_ITERATIONS) \
     -verbose 1
+puts "detailed route time: [expr {[clock seconds] - $start}] s"
 set eco_violations [detailed_route_num_drvs]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
@@ -542,10 +544,5 @@ file mkdir $pass_out
 write_db $pass_out/11_route_first.odb
 set ::env(OUT) $pass_out
 set ::env(FIRST_ROUTE_VIOLATIONS) $eco_violations
-set command [list openroad -no_init -exit -threads $::env(THREADS) \
-    -log $out/logs/${eco_output}_antenna.log flow/detail_route.tcl]
-if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
-    puts stderr "eco antenna pass FAILED, see $out/logs/${eco_output}_antenna.log: $message"
-    exit 1
-}
+run_antenna_pass $out/logs/${eco_output}_antenna.log flow/detail_route.tcl
 file copy -force $pass_out/11_route.odb $out/$eco_output.odb

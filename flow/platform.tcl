@@ -74,3 +74,23 @@ proc functional_setup_end {} {
         unset_case_analysis [get_ports {test_mode scan_en}]
     }
 }
+
+# antenna pass
+# The pass runs in an openroad session of its own. Where ANTENNA_BOUND is
+# set (s), the session is stopped there and the stage fails, so that a
+# stalled router shows as such.
+proc run_antenna_pass {log script} {
+    set command [list openroad -no_init -exit -threads $::env(THREADS) -log $log $script]
+    if {[info exists ::env(ANTENNA_BOUND)] && $::env(ANTENNA_BOUND) ne ""} {
+        set command [list timeout -k 60 $::env(ANTENNA_BOUND) {*}$command]
+    }
+    set start [clock seconds]
+    if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+        if {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
+            set message "stopped at its time bound of $::env(ANTENNA_BOUND) s"
+        }
+        puts stderr "antenna pass FAILED, see $log: $message"
+        exit 1
+    }
+    puts "antenna pass time: [expr {[clock seconds] - $start}] s"
+}
