@@ -6,6 +6,7 @@ FLAT_CORNERS ?= slow typ fast
 FLAT_THREADS ?= 4
 FLAT_TIMEOUT ?= 3600
 FLAT_OUT ?= build/own_checks/flat
+FLAT_NO_DRIVER ?= 0
 
 # Inputs are the netlists and corner parasitics that the sign-off runs wrote
 # (FLAT_FROM=signoff, the default), or with FLAT_FROM=flow the flow's final
@@ -30,7 +31,7 @@ FLAT_TOP_NETLIST ?= $(call flat_netlist,cdm_top)
 
 # One sta session for corner $(1) and mode $(2), its checks in $(3).
 # FLAT_SDC replaces the mode's constraints.
-flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_CHECKS="$(3)" FLAT_REPORTS=$(FLAT_OUT) \
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_CHECKS="$(3)" FLAT_REPORTS=$(FLAT_OUT) FLAT_NO_DRIVER=$(FLAT_NO_DRIVER) \
 	FLAT_MACROS="$(cdm_top_MACROS)" FLAT_SDC=$(FLAT_SDC) \
 	TILE_NETLIST=$(FLAT_TILE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	TILE_SPEF=$(or $(FLAT_TILE_SPEF),$(call flat_spef,cdm_tile,$(1))) \

@@ -67,6 +67,11 @@ puts "$label: netlists $top_netlist and $tile_netlist, [llength $tiles] tiles: [
 # wrongly until the SPEF is read again.
 set sdc [setting FLAT_SDC constraints/cdm_top_$mode.sdc]
 set ::clock_tree_built 1
+# FLAT_NO_DRIVER=1 reads the constraints as the hand-off views do, with no
+# driving cell on the inputs and an ideal edge at the clock pins.
+if {[setting FLAT_NO_DRIVER 0]} {
+    set views_without_driver 1
+}
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts "$label: constraints $sdc"
@@ -237,6 +242,33 @@ if {"clock" in $checks} {
         puts [format "%s: %s enters %s at %.3f ns" $label $clock [get_full_name $tile] [tcl::mathfunc::min {*}$entry]]
     }
     puts "$label: $clock at all registers       [spread $registers], OCV derates off"
+
+    # clock entry
+    # The arrival and transition at the cells that the pin drives and one
+    # level further, which show the share of the input's driving cell and
+    # of the wire from the pin.
+    set port [get_ports $clock]
+    puts [format "%s: %s pin transition %.3f ns" $label $clock [get_property $port slew_max_rise]]
+    set level_pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    foreach depth {1 2} {
+        set next_pins {}
+        foreach pin $level_pins {
+            set cell [get_cells -of_objects $pin]
+            set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            set line [format "%s: %s entry %d: %-40s %-16s in %.3f ns (transition %.3f)" $label $clock $depth \
+                [get_full_name $pin] [get_property $cell ref_name] \
+                [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+            if {[llength $output] == 1 && [get_property $output direction] eq "output"} {
+                append line [format ", out %.3f ns" [get_property $output arrival_max_rise]]
+                set net [get_nets -quiet -of_objects $output]
+                if {$net ne ""} {
+                    lappend next_pins {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+                }
+            }
+            puts $line
+        }
+        set level_pins [lrange $next_pins 0 7]
+    }
 
     set values [dict values $registers]
     set earliest [tcl::mathfunc::min {*}$values]
