@@ -62,7 +62,8 @@ if {$part eq "clock_tree"} {
             error "no register is clocked by $clock_name"
         }
         foreach edge {rise fall} {
-            set edge_time [[sta::find_clock $clock_name] time $edge]
+            # The edge's time is in seconds, the arrival property in ns.
+            set edge_time [expr {[[sta::find_clock $clock_name] time $edge] * 1e9}]
             foreach {side kind} {min min_clock_tree_path max max_clock_tree_path} {
                 set extreme {}
                 foreach pin $sinks {
