@@ -36,9 +36,10 @@ proc clock_tree_latency {clock} {
     return $latency
 }
 
-# Replace the value of one scalar table in the clock pin's arc of the given
-# kind, and fail where the writer left no such table.
-proc set_clock_tree_arc {liberty pin kind edge value} {
+# Replace the scalar table of one edge in the clock pin's arc of the given
+# kind by the values given, one for each transition of the template, and
+# fail where the writer left no such table.
+proc set_clock_tree_arc {liberty pin kind edge values} {
     set pin_start [string first "pin(\"$pin\")" $liberty]
     if {$pin_start < 0} {
         error "no pin $pin in the timing model"
@@ -52,27 +53,64 @@ proc set_clock_tree_arc {liberty pin kind edge value} {
     if {$arc < 0 || $arc > $pin_end || $table < 0 || $table > $pin_end} {
         error "no $kind $edge table at pin $pin in the timing model"
     }
-    if {![regexp -start $table -indices {values\("([-0-9.eE+]+)"\)} $liberty -> indices]} {
+    if {[llength $values] == 1} {
+        if {![regexp -start $table -indices {values\("([-0-9.eE+]+)"\)} $liberty -> indices]} {
+            error "unparsed $kind $edge table at pin $pin"
+        }
+        lassign $indices first last
+        return [string replace $liberty $first $last [format %.5f [lindex $values 0]]]
+    }
+    if {![regexp -start $table -indices {cell_(rise|fall)\(scalar\) \{\s*values\("[-0-9.eE+]+"\);\s*\}} $liberty indices]} {
         error "unparsed $kind $edge table at pin $pin"
     }
     lassign $indices first last
-    return [string replace $liberty $first $last [format %.5f $value]]
+    set indent [string repeat " " 10]
+    set text "cell_$edge\(clock_tree_template\) \{\n"
+    append text "$indent[format {values("%s");} [join [lmap value $values {format %.5f $value}] {, }]]\n"
+    append text "[string range $indent 2 end]\}"
+    return [string replace $liberty $first $last $text]
 }
 
-proc rewrite_clock_tree_arcs {liberty} {
+# Rewrite every clock pin's clock-tree arcs. With several transitions the
+# arcs become tables over the transition at the pin, because a level's
+# latency grows with it (about half the transition on the tile), and the
+# next level's view and timing then read the latency at its own transition.
+proc rewrite_clock_tree_arcs {liberty {transitions 0}} {
     foreach clock [all_clocks] {
         set sources [get_property $clock sources]
         if {[llength $sources] != 1 || [get_ports -quiet [get_full_name [lindex $sources 0]]] eq ""} {
             error "clock [get_name $clock] must have one port as its source"
         }
         set pin [get_full_name [lindex $sources 0]]
-        set latency [clock_tree_latency [get_name $clock]]
+        set latencies {}
+        foreach transition $transitions {
+            set_input_transition $transition [get_ports $pin]
+            lappend latencies [clock_tree_latency [get_name $clock]]
+        }
+        set_input_transition 0 [get_ports $pin]
         foreach {side kind} {min min_clock_tree_path max max_clock_tree_path} {
-            dict for {edge value} [dict get $latency $side] {
-                set liberty [set_clock_tree_arc $liberty $pin $kind $edge $value]
-                puts [format "clock-tree arc %s %s %s: %.5f ns" $pin $kind $edge $value]
+            foreach edge [dict keys [dict get [lindex $latencies 0] $side]] {
+                set values [lmap latency $latencies {dict get $latency $side $edge}]
+                set liberty [set_clock_tree_arc $liberty $pin $kind $edge $values]
+                puts "clock-tree arc $pin $kind $edge: $values ns at transitions $transitions ns"
             }
         }
+    }
+
+    # template of the tables
+    if {[llength $transitions] > 1} {
+        set template "  lu_table_template(clock_tree_template) \{\n    variable_1 : input_net_transition;\n"
+        append template "    index_1(\"[join [lmap transition $transitions {format %.5f $transition}] {, }]\");\n  \}\n"
+        set place [string first "\n  cell (" $liberty]
+        set type [string first "\n  type (" $liberty]
+        if {$type >= 0 && $type < $place} {
+            set place $type
+        }
+        if {$place < 0 || [string first "lu_table_template(clock_tree_template)" $liberty] >= 0} {
+            error "no place for the clock-tree template in the timing model"
+        }
+        incr place
+        set liberty "[string range $liberty 0 [expr {$place - 1}]]$template[string range $liberty $place end]"
     }
     return $liberty
 }

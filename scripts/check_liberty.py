@@ -76,6 +76,8 @@ def table_value(group, load):
 def liberty_arcs(path):
     """{(port, arc, clock): ns}, the worst of rise and fall."""
     root = parse_groups(open(path).read())
+    templates = {group[1][0]: group for library in root[3] for group in library[3]
+                 if group[0] == "lu_table_template"}
     cells = [group for library in root[3] for group in library[3] if group[0] == "cell"]
     if len(cells) != 1:
         raise ValueError("%s holds %d cells, not one" % (path, len(cells)))
@@ -98,12 +100,23 @@ def liberty_arcs(path):
             elif kind in ("rising_edge", "falling_edge"):
                 arc, tables = "clock_to_output", ("cell_rise", "cell_fall")
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                # one arc for each edge, keyed by the clock pin itself
+                # One arc for each edge, keyed by the clock pin itself and
+                # read at an ideal edge, as the view's constraints give it.
+                # A table over the pin's transition takes its axis from its
+                # template.
                 for group in timing[3]:
                     if group[0] in ("cell_rise", "cell_fall"):
                         key = (name, "%s_%s" % (kind, group[0][5:]), name)
                         if key in arcs:
                             raise ValueError("%s has two %s tables" % (name, key[1]))
+                        template = group[1][0] if group[1] else "scalar"
+                        if "index_1" not in group[2] and template != "scalar":
+                            if template not in templates:
+                                raise ValueError("%s %s: no template %s" % (name, key[1], template))
+                            if templates[template][2].get("variable_1") != "input_net_transition":
+                                raise ValueError("%s %s: template %s is not over the input transition"
+                                                 % (name, key[1], template))
+                            group[2]["index_1"] = templates[template][2]["index_1"]
                         arcs[key] = table_value(group, 0.0)
                 continue
             else:
