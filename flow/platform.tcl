@@ -78,11 +78,12 @@ proc functional_setup_end {} {
 # antenna pass
 # The pass runs in an openroad session of its own. Where ANTENNA_BOUND is
 # set (s), the session is stopped there and the stage fails, so that a
-# stalled router shows as such.
+# stalled router shows as such. The bound stays in the stage's process
+# group, so that the stage's own bound also stops the pass.
 proc run_antenna_pass {log script} {
     set command [list openroad -no_init -exit -threads $::env(THREADS) -log $log $script]
     if {[info exists ::env(ANTENNA_BOUND)] && $::env(ANTENNA_BOUND) ne ""} {
-        set command [list timeout -k 60 $::env(ANTENNA_BOUND) {*}$command]
+        set command [list timeout --foreground -k 60 $::env(ANTENNA_BOUND) {*}$command]
     }
     set start [clock seconds]
     if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
