@@ -64,6 +64,14 @@ cdm_tile_GRT_ALLOW_CONGESTION = 0
 # detailed route: most passes of the router
 cdm_tile_DRT_ITERATIONS = 64
 
+# time bounds (s)
+# Three times each stage's time in run r38 on a machine of 15 cores, so
+# that a slower machine of the same kind still passes and a stalled router
+# stops. TIME_BOUND_SCALE stretches them on a slower machine.
+cdm_tile_BOUND_11_route = 10200
+cdm_tile_BOUND_12_eco = 5400
+cdm_tile_BOUND_antenna = 2100
+
 # Metal fill on the tile's own layers only, since the top's TopMetal1
 # straps cross the tile.
 cdm_tile_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
