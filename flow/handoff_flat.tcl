@@ -57,7 +57,19 @@ if {$part eq "clock_tree"} {
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         set port [get_full_name [lindex [get_property $clock sources] 0]]
-        set sinks [all_registers -clock $clock_name -clock_pins]
+        # A macro clocked by this clock lists all its clock pins, so each
+        # pin is kept only where the clock reaches it.
+        set sinks {}
+        foreach pin [all_registers -clock $clock_name -clock_pins] {
+            set pin_clocks [lmap found [get_property $pin clocks] {get_name $found}]
+            if {$clock_name ni $pin_clocks} {
+                continue
+            }
+            if {[llength $pin_clocks] > 1} {
+                error "[get_full_name $pin] has the clocks $pin_clocks, whose arrivals this measurement cannot tell apart"
+            }
+            lappend sinks $pin
+        }
         if {![llength $sinks]} {
             error "no register is clocked by $clock_name"
         }
