@@ -249,7 +249,7 @@ if {"clock" in $checks} {
     # of the wire from the pin.
     set port [get_ports $clock]
     puts [format "%s: %s pin transition %.3f ns" $label $clock [get_property $port slew_max_rise]]
-    set level_pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    set level_pins [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
     foreach depth {1 2} {
         set next_pins {}
         foreach pin $level_pins {
