@@ -117,6 +117,12 @@ cdm_top_DRT_ITERATIONS = 24
 # (see Detailed route in the physical notes).
 cdm_top_ANTENNA_PASS = 0
 
+# time bounds (s)
+# Three times the stage's time in run r38 on a machine of 15 cores (see
+# flow/cdm_tile.mk). The routed ECO rounds and their antenna pass get theirs
+# from a run whose first round has finished.
+cdm_top_BOUND_11_route = 7200
+
 # OpenROAD threads
 # The top runs alone once the tile is built, and 12 threads leave three
 # cores to the checks that run beside it.
