@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it. They were given the requirements and the plan only, and reported the faults that they could show with a concrete failing case. A second reading of the plan later added the cases R2-1 to R2-5, and a review of the top's second floorplan (two SRAM rows, after run r11) the cases R3-1 to R3-11, again from the requirements and the plan only. A review of the routed top of run r28 added the cases R4-1 to R4-4, each shown by that run's reports, and the reports of run r30 the cases R5-1 to R5-3. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A bench run is named as it appears in the sign-off report (``test=NAME``).
+The plan was reviewed before any design work by engineers who had no part in it. They were given the requirements and the plan only, and reported the faults that they could show with a concrete failing case. A second reading of the plan later added the cases R2-1 to R2-5, and a review of the top's second floorplan (two SRAM rows, after run r11) the cases R3-1 to R3-11, again from the requirements and the plan only. A review of the routed top of run r28 added the cases R4-1 to R4-4, each shown by that run's reports, and the reports of run r30 the cases R5-1 to R5-3. The later cases come from the runs that they name, and R8-1 to R8-4 from the hand-off and flow of release 1.1. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A bench run is named as it appears in the sign-off report (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +207,26 @@ The plan was reviewed before any design work by engineers who had no part in it.
      - high
      - Soft blockages keep global placement out of the space above row B, clock gates whose registers spread wider than 600 um are cloned before the tree, and the ECO's second round puts a buffer beside an SRAM clock pin that comes before the earliest register (physical design notes, Clock tree).
      - ``make clock-tree`` on run r36 (0.641 ns over the registers and 0.646 ns with the SRAM clock pins at the slow corner, with the flow's parasitics) and the top's clocks item of run r36.
+   * - R8-1
+     - The top's hand-off Liberty of release 1.1 gave ``clk`` a minimum clock-tree arc far below its registers' arrival: 1.527 ns for the falling edge at the slow corner against 3.283 ns for the rising edge, and 0.705 ns for both edges at the fast corner, where flat timing puts every register 1.67 to 1.99 ns after the pin. A chip's tree and hold analysis would have taken the block's registers up to 1.7 ns earlier than they are. ``make check-liberty`` compared setup, hold and clock-to-output arcs only.
+     - high
+     - OpenSTA's ``write_timing_model`` picks the earliest and latest sink of a clock by its whole latency, a tile's own clock-tree arc included, but writes only the delay up to the sink's pin, so a tile pin chosen as the earliest sink gives the tile pin's arrival alone. The hand-off and flow views now rewrite each clock pin's arcs with the latency that ``report_clock_latency -include_internal_latency`` gives for the same sinks in the same session (flow/clock_tree_arcs.tcl). The hand-off arcs are also tables over the pin's transition, because the tile's latency grows by about half the transition at its pin. ``make check-liberty`` now holds both arcs of every clock, edge and corner to flat timing through both levels (integration notes, Views).
+     - The tile's views of run r38 (336 arcs at each corner, the four clock-tree arcs equal to flat timing), ``make check-liberty-case LIBERTY_CASE=tests/cases/liberty_clock_tree_arc.sed`` (fails as it must), and the views written from r38's routed top before its ECO (813 arcs pass at every corner, where views written as in release 1.1 miss the falling edge's minimum by 1.764 ns at the slow corner). The committed top views are still release 1.1's (signoff/pending).
+   * - R8-2
+     - The 4.450 ns insertion of ``clk`` through both levels counts the ``sg13g2_buf_2`` that the constraints put on the pin, driving the pin's load of 0.193 pF at the slow corner, but the share of that driving cell and of the wire from the pin was never measured, so the chip could not tell which insertion the 4.6 ns limit assumes.
+     - medium
+     - ``make clock-tree`` reports the clock entry (the pin's transition and the arrivals at the first two levels of cells behind it), and ``FLAT_NO_DRIVER=1`` times the inputs as the views do. The integration notes give the pin's load, the driver and transition that the 4.6 ns figure assumes, and the insertion from the pin without a driving cell (section Clocks).
+     - Flat timing of run r38's routed top before its ECO over the routed tile, with and without the driving cell (0.563 ns of the 4.450 ns at the slow corner). A buffer at the pin is not added yet (integration notes, Open items).
+   * - R8-3
+     - The routed ECO (flow/eco.tcl, 611 lines) and the tree stage (flow/cts.tcl, 525 lines) held most of the closure logic, with about 690 comment lines of run history across flow/, the same driver walk twice (``tree_driver``, ``net_driver``), two walks of the ungated clock nets for SRAM clock pins in one step, and near twins of the earliest-register loop.
+     - low
+     - Comments give the action and its reason, the history stands in the physical design notes and run records, and each repeated walk is one procedure in flow/platform.tcl or flow/rc.tcl. The hand-off SDC session stops on a macro without Liberty, as the Liberty session does.
+     - Each stage run again with the reworked scripts gave its database byte for byte (run r38 record: the tile to 11_route, the top's tree and global-route stages so far), and CI on commit 7397161 (7 of 7 steps).
+   * - R8-4
+     - No stage had a time bound and no record gave stage times, so a stalled detailed route or antenna pass and a slow machine looked the same from outside. A clean ``make signoff`` of commit 5402107 took 7 h 26 min on another machine of this kind, against 1 h 59 min for run r37, and its first ECO round's antenna pass spent 1 h 19 min in one router iteration.
+     - medium
+     - Every stage writes its time to logs/times.txt, ``make signoff`` prints each step's time, each detailed route and antenna pass prints its own, and the antenna pass lists the nets that it routes again. The tile's route and ECO stages, its antenna passes and the top's route stage have time bounds, three times their time in run r38, which stop and fail the stage with a message; the top's ECO rounds get theirs from a run that finishes them (physical design notes, Run time). The slow iteration itself was traced to one worker's design-rule setup, neither caused by the SRAM clock nets nor fixed to one iteration, and its net was not found (run r38 record).
+     - A 10 s bound on the tile's global placement stopped it with ``stage 6_global of cdm_tile FAILED: stopped at its time bound of 10 s``, and a 2 s bound on a test session stopped the antenna pass's runner with ``antenna pass FAILED ... stopped at its time bound of 2 s``. Stage times of run r38 (run r38 record).
 
 Changes after RTL freeze
 ------------------------

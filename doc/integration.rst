@@ -324,9 +324,58 @@ r36), against its limit of 4.6 ns, and the skew over both levels is
 r36), against 0.7 ns; in release 1.0 (runs r32 to r35) they were 4.516 ns
 and 1.116 ns. The latest register is the top's own, the earliest clock pin
 the SRAM ``u_link1``'s. These figures include the ``sg13g2_buf_2`` that
-the constraints put on every input, ``clk`` included. Flat timing does not
-report the arrival at the pin itself, so the share of that driving cell was
-not measured. The chip's own driver at the pin takes its place.
+the constraints put on every input, ``clk`` included, and the chip's own
+driver at the pin takes its place.
+
+The 4.6 ns limit therefore assumes an ``sg13g2_buf_2`` driving the ``clk``
+pin, whose load is 0.193 pF at the slow corner, 0.177 pF at the typical
+and 0.162 pF at the fast corner (the pin capacitance of the hand-off
+views). The pin feeds an unbuffered net of about 1.1 mm: up the west edge
+from the pin at y = 1079 um to the trunk's first ``sg13g2_buf_16`` at
+(11, 1648) um, and on to the ``sg13g2_buf_16`` at the root of the top's own
+tree at (517, 1644) um. Driving that load, the ``sg13g2_buf_2`` gives the
+pin a transition of 0.613 ns at the slow corner, and the clock edge reaches
+the two buffers' inputs 0.432 and 0.458 ns after it starts. From an ideal
+edge at the pin, with no driving cell, the same inputs see it after 0.037
+and 0.056 ns with 0.075 and 0.112 ns of transition. The table gives the
+insertion over both levels both ways (flat timing of run r38's routed top
+before its ECO, whose clock entry the ECO does not change, over the routed
+tile).
+
+.. list-table:: ``clk`` entry and insertion over both levels (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Pin transition with ``sg13g2_buf_2``
+     - Insertion with ``sg13g2_buf_2``
+     - Insertion from an ideal edge at the pin
+     - Share of the driving cell
+   * - Slow
+     - 0.613
+     - 4.450
+     - 3.887
+     - 0.563
+   * - Typical
+     - 0.367
+     - 2.883
+     - 2.580
+     - 0.303
+   * - Fast
+     - 0.212
+     - 1.988
+     - 1.831
+     - 0.157
+
+A chip that drives ``clk`` harder than an ``sg13g2_buf_2`` gets a smaller
+insertion than 4.450 ns, and the hand-off Liberty gives it as a function of
+the transition at the pin (section Views). We think a buffer at the pin belongs in the block. It would hide the
+1.1 mm net from the chip's driver, so that the insertion no longer depends
+on that driver by up to 0.56 ns at the slow corner and the pin presents one
+buffer's input instead of 0.19 pF. Against it stand one buffer's delay,
+about 0.1 to 0.15 ns at the slow corner on top of the ideal-edge figure,
+and the change to the tree: the top must be built again from the tree
+stage and closed anew, with every target met again. That change is not
+made yet (section Open items).
 
 The port budgets count from the mean clock arrival at the block's
 registers. The sign-off command takes that mean over the top's own
@@ -627,39 +676,68 @@ the scan arcs stay, and with a 0.15 ns input transition in place of a
 driving cell, which the model would otherwise add to every arc. The top's
 sessions read the SRAMs' Liberty at the PDK's corners, whose fast corner is
 1.32 V at -55 C, and the tile's hand-off Liberty of the same corner.
-``make check-liberty`` holds the setup, hold and clock-to-output arcs of
-each view to its level's flat timing. In runs r32 and r36 all six views
-pass, with 332 arcs of the tile and 805 of the top at each corner.
+``make check-liberty`` holds each view to its level's flat timing at its
+corner. It compares the setup, hold and clock-to-output arcs (332 of the
+tile and 805 of the top at each corner in runs r32 and r36) and both
+clock-tree arcs of every clock pin at each edge. For the clock-tree arcs the
+flat timing runs through both levels, with each tile read as its netlist
+and its own hand-off SPEF. It starts at the clock pin with no driving cell
+and an ideal edge, as the views' constraints give it, and takes the
+earliest and latest arrival over every register clock pin of the level.
+These include the tiles' registers and the SRAMs' clock pins, as the
+specification counts the insertion.
 
-.. list-table:: ``clk`` clock tree path in the hand-off Liberty of run r36, rising edge (ns)
+OpenSTA's writer picks the earliest and the latest sink of a clock by its
+whole latency, which for a tile pin includes the tile's own clock-tree arc,
+but then writes only the delay up to that sink's pin. Release 1.1's top
+views therefore carried the tile pins' arrival alone wherever a tile pin
+was the earliest sink: 1.527 ns for the falling edge at the slow corner
+against 3.283 ns for the rising edge, and 0.705 ns for both edges at the
+fast corner, where every register of both levels is clocked 1.67 to
+1.99 ns after the pin. The views are now written in two steps. The writer
+writes the model, and the same session then rewrites each clock pin's arcs
+with the latency that ``report_clock_latency -include_internal_latency``
+gives for the same sinks (flow/clock_tree_arcs.tcl). For a level without
+hardened blocks the two figures are the same, so the tile's arcs did not
+change. In the hand-off views each arc is a table over the transition at
+the clock pin, from an ideal edge to 0.4 ns, because a level's latency
+grows with that transition. At the slow corner the tile's earliest
+register comes 0.029 ns later with 0.05 ns at its pin, 0.057 ns later with
+0.1 ns and 0.101 ns later with 0.2 ns (run r38). The top's view thus reads
+the tile's latency at the transition that the top's tree gives each tile
+pin, and a chip reads the top's latency at its own driver's transition.
+
+.. list-table:: ``clk`` clock-tree arcs at an ideal edge, rising / falling edge, earliest to latest sink (ns): the tile's hand-off views of run r38, and the views that the new generator writes from r38's routed top before its ECO
    :header-rows: 1
 
    * - Corner
      - ``cdm_top``
      - ``cdm_tile``
    * - Slow
-     - 3.283 to 3.945
-     - 1.770 to 2.216
+     - 3.219 / 3.291 to 3.942 / 3.977
+     - 1.770 / 1.747 to 2.216 / 2.222
    * - Typical
-     - 2.127 to 2.583
-     - 1.128 to 1.402
+     - 2.085 / 2.158 to 2.580 / 2.624
+     - 1.128 / 1.121 to 1.402 / 1.429
    * - Fast
-     - 0.705 to 1.787
-     - 0.756 to 0.937
+     - 1.444 / 1.464 to 1.786 / 1.812
+     - 0.756 / 0.752 to 0.937 / 0.966
 
-Because the views leave out the driving cell and use the hand-off
-extraction, these differ from the flat figures in section Clocks, which are
-the ones held to the 4.6 ns limit. In the top's slow view the minimum for
-the falling edge is 1.527 ns, lower than the 3.283 ns of the rising edge
-(1.466 and 3.127 ns in r32). The rising figure is close to the earliest
-tile clock pin's arrival with the tile's own clock-tree arc added, and the
-falling one close to the tile pins' arrival alone (run r34 record); why the
-writer adds no arc for the fall was not found. In r36's fast view the
-rising edge's minimum is low too, 0.705 ns for both edges (r32: 1.382 ns
-rising, 0.677 ns falling), close to the tile pins' arrival at that corner
-without the tile's arc; its cause was not read either. The block has no register on the falling edge. The tile's slow path
-spans its earliest to its latest register, so it brackets the 2.065 ns
-median of ``make tile-clock-latency``.
+The clock-tree arcs are held to the same 1% or 5 ps as the other arcs.
+What remains between a view and flat timing is the linear reading of each
+tile's table between its points, at most 0.6 ps on r38's routed top, so
+the rule leaves room for rounding, while a sink counted without its own
+tree fails it by far more. On that
+routed top the new views pass at every corner, 813 arcs each, while views
+written as in release 1.1 fail on the falling edge's minimum by 1.764 ns
+at the slow corner, 1.131 ns at the typical and 0.758 ns at the fast. The
+tile's views of run r38 pass with every clock-tree arc equal to flat timing
+to 0.1 ps. The views leave out the
+driving cell and use the hand-off extraction, so they differ from the flat
+figures in section Clocks, which are the ones held to the 4.6 ns limit.
+The block has no register on the falling edge. The tile's slow arcs span
+its earliest to its latest register, so they bracket the 2.065 ns median
+of ``make tile-clock-latency``.
 
 Rebuilding
 ----------
@@ -702,8 +780,17 @@ release bars (``signoff run --release``, runs r35 and r36). Release 1.1
 meets the project's own target for the clock skew over both levels, which
 release 1.0 (run r35, commit 3670b24) missed at 1.116 ns. What
 stays open are the surviving mutants, which both levels' mutant bars
-allow, and the low minimum clock-tree arcs of the top's views (section
-Views). Each mutant is listed below and in signoff/pending.
+allow. Each mutant is listed below and in signoff/pending.
+
+Since release 1.1 the views' generator writes the clock-tree arcs with the
+whole latency of their sinks, as tables over the clock pin's transition,
+and ``make check-liberty`` holds them to flat timing (section Views). The
+tile's committed views are rewritten from run r38 and pass. The top's
+committed views are still release 1.1's, with the low minimum arcs, until a
+final top is built with this flow. Until then the sign-off command's
+rebuilt check of the top fails on them (signoff/pending), and the hand-off
+manifest's rows for the tile's Liberty files name release 1.1's checksums.
+The buffer at the ``clk`` pin (section Clocks) is open as well.
 
 .. list-table::
    :header-rows: 1

@@ -86,45 +86,38 @@ was not found. The Liberty check, which compares the setup, hold and
 clock-to-output arcs, passes. The commits after the release (13fc596 and
 5402107) change only a sentence of the integration notes and the README.
 
-Release 1.2
------------
+Release 1.2 (in preparation)
+----------------------------
 
-Release 1.2 is commit @@REL12_COMMIT@@. Over commit @@R39_COMMIT@@ it
-changes only @@REL12_CHANGED_FILES@@, which no build step reads, so the
-release builds what commit @@R39_COMMIT@@ builds.
-
-Run r39 was ``make signoff RUN=r39`` on a clean checkout of commit
-@@R39_COMMIT@@ and took @@R39_TIME@@ (runs/@@R39_RECORD@@). Against run
-r37 it gave @@R39_AGAINST_R37@@. The sign-off command ends ``SIGNOFF PASS``
-on the tile with @@R39_TILE_PASSED@@ checks passed and on the top with
-@@R39_TOP_PASSED@@. Under the release bars @@R39_RELEASE_BARS@@.
-
-Over release 1.1 it changes the following.
+Release 1.2 is not declared yet. Its changes are on the main line after
+commit 5402107, and the release waits for ``make signoff`` on a clean
+checkout of its commit, compared with run r36, and for the release bars on
+that build. Run r38, ``make signoff`` of commit 5402107 on a clean checkout
+on a slower machine, is the reference for it: it made the databases of run
+r36 again (runs/r38_views_and_run_time.rst).
 
 The top's hand-off Liberty gets correct clock-tree arcs. In release 1.1 the
 slow view's minimum clock-tree path for the falling edge of ``clk`` was
 1.527 ns against 3.283 ns for the rising edge, and the fast view's was
-0.705 ns for both edges, close to the tile pins' arrival without the tile's
-own arc. These arcs are now checked against flat timing, within
-@@R39_LIB_CLOCK_LIMIT@@, and @@R39_LIB_CLOCK_RESULT@@.
+0.705 ns for both edges, the tile pins' arrival without the tile's own
+tree. The writer chose those sinks by their whole latency but wrote only
+the delay to their pins. The views now carry the whole latency, as tables
+over the transition at the clock pin, and ``make check-liberty`` holds
+every clock-tree arc to flat timing through both levels. The tile's views
+change in form only (their values at an ideal edge are those of release
+1.1). The committed top views are still release 1.1's, because r38's top had not reached its final stage when this was written. On r38's routed top before its ECO the new views pass the check at every corner, where views written as in release 1.1 fail on the falling edge's minimum.
 
-The clock entry is measured. Flat timing did not report the arrival at the
-``clk`` pin, so the share of the ``sg13g2_buf_2`` that the constraints put
-on every input was not known within the insertion of 4.450 ns. At the slow
-corner that driving cell takes @@R39_CLK_ENTRY_NS@@ ns of it.
+The clock entry is measured. The ``sg13g2_buf_2`` that the constraints put on the ``clk`` pin drives 0.193 pF over an unbuffered net of about 1.1 mm and takes 0.563 ns of the 4.450 ns insertion at the slow corner. From an ideal edge at the pin the insertion is 3.887 ns (integration notes, Clocks).
 
-The flow scripts are reworked so that they read more easily, with no change
-to what they build. Run r39 checks this against the databases of run r37
-(above).
+The flow scripts are reworked so that they read as a sequence of tool
+commands, with one procedure for each repeated walk and the run history in
+the physical design notes and run records. Every stage run again so far
+with the reworked scripts gave its database byte for byte
+(runs/r38_views_and_run_time.rst).
 
-The time of every flow stage is recorded, and each stage is bounded
-(@@STAGE_TIME_BOUNDS@@).
+The time of every flow stage and sign-off step is recorded, and the
+detailed routes and antenna passes have time bounds, three times their
+time in run r38, which stop and fail the stage.
 
-The README is cut to what chip integration reads: the design, the targets
-and results, what is closed and open, the tools, the test command and the
-build. The release notes move into this document. What the README no longer
-says stands in the specification, the physical design notes, the
-integration notes and the run records.
-
-Open in release 1.2 are the surviving mutants, which both levels' mutant
-bars allow (signoff/pending).
+The README is cut to what chip integration reads, and the release notes
+move into this document.

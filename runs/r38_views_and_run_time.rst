@@ -1,0 +1,180 @@
+Release 1.1 rebuilt: clock-tree arcs, clock entry and run time
+==============================================================
+
+Run r38 is ``make signoff RUN=r38`` on a fresh clone of commit 5402107
+(release 1.1 and two document commits) with an empty build folder, on a
+machine of 15 cores and 48 GB, with the tile at 6 threads and the top at
+12. It serves as the reference for the flow rework, and the views, the
+Liberty check and the clock entry of the main line were measured on its
+databases. When this record was written the run had built the tile to its
+views and the top through its detailed route, and the top's first ECO round
+was in its antenna pass (section Run time). The rest of the top, the
+hand-off and the sign-off steps of r38 are not part of this record.
+
+Databases
+---------
+
+Every database of r38 that run r36 recorded is the same (first eight hex
+digits of the MD5): the tile's 6_global c9366600, 9_cts c819822d, 12_eco
+d13a3aed and final dfaaae1a, and the top's 6_global 2815a544, 9_cts
+3f18e561 and 11_route b7e28102.
+
+Flow rework
+-----------
+
+The stages below were run again from r38's databases in work trees of the
+main line, with the reworked scripts at the same thread counts, and each
+gave its database byte for byte (MD5). The tile's final stage also gave the
+same netlist (``cmp``) and GDS (``strmcmp``, exit 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stages run again
+     - Scripts read
+   * - ``cdm_tile``
+     - 6_global, 7_stitched, 8_placed, 9_cts, 10_groute, 11_route with its antenna pass, 11_extract, 12_eco with its antenna pass, 12_final
+     - every script of the tile's stages, platform.tcl and rc.tcl among them
+   * - ``cdm_top``
+     - 9_cts, 10_groute
+     - cts.tcl (gate balancing and cloning, clock layers), global_route.tcl (functional setup repair, clock layers)
+
+The tile's flow views written by the new flow/views.tcl, which rewrites the
+clock-tree arcs, equal r38's byte for byte, so the top's flow reads the
+same tile. Not run again with the reworked scripts: the top's synthesis to
+placement (comments only), its detailed route (started, stopped to free the
+machine), both ECO rounds (flow/eco.tcl, whose SRAM clock floor step and
+earliest-register loop only the top uses) and its final stage. The
+release's clean run covers them.
+
+Clock-tree arcs
+---------------
+
+On r38's routed top (11_route, before its ECO) the views were written from
+the same database and hand-off extraction twice, with release 1.1's
+generator and with the new one, and held to flat timing through both
+levels. The new generator's latency report names the sinks that set each
+arc at the slow corner:
+
+.. code-block:: text
+
+   rise -> rise   3.21876 min  network latency u_link3.u_sram/A_CLK
+                  3.94175 max  network latency u_kin.g_set[0].g_row[2].rotation_q[29]$_SDFF_PP0_/CLK
+   fall -> fall   1.52658 min  network latency u_tile3/clk
+                  1.76491      internal clock latency
+                  3.29149 min  latency
+
+The falling edge's earliest sink is the pin of ``u_tile3``, chosen for its
+whole latency of 3.291 ns, and release 1.1's writer wrote its pin arrival of
+1.527 ns (1.52668 ns in r36's final view). At the fast corner the same
+happens on both edges in r36's final database.
+
+.. list-table:: ``make check-liberty`` on r38's routed top (813 arcs a corner)
+   :header-rows: 1
+
+   * - Corner
+     - Flat timing, earliest fall
+     - Release 1.1's generator
+     - New generator
+   * - Slow
+     - 3.2909
+     - 1.5266, off by 1.7643, FAIL
+     - 3.2915, PASS
+   * - Typical
+     - 2.1572
+     - 1.0264, off by 1.1308, FAIL
+     - 2.1577, PASS
+   * - Fast
+     - 1.4634
+     - 0.7058, off by 0.7576, FAIL
+     - 1.4637, PASS
+
+Every other clock-tree arc of both clocks equals flat timing in both views,
+and the new views' largest difference is 0.6 ps, where the earliest sink is
+a tile register read through the tile's table. The tile's views of r38 pass
+at every corner (336 arcs), and ``make check-liberty-case
+LIBERTY_CASE=tests/cases/liberty_clock_tree_arc.sed`` fails as it must. Two
+faults of the first form of the check were found on these runs and mended:
+the clock's falling edge time came in seconds, and an obstacle SRAM
+clocked by ``clk`` brought its ``hclk`` pin into ``clk``'s sinks.
+
+Clock entry
+-----------
+
+Flat timing over the routed tile and r38's routed top before its ECO, once
+with the constraints' ``sg13g2_buf_2`` on the pins and once with an ideal
+edge (``FLAT_NO_DRIVER=1``):
+
+.. code-block:: text
+
+   slow func: clk pin transition 0.613 ns
+   slow func: clk entry 1: tile_clock_trunk_0/A      sg13g2_buf_16  in 0.432 ns (transition 0.620), out 0.747 ns
+   slow func: clk entry 1: clock_root_delay18983/A   sg13g2_buf_16  in 0.458 ns (transition 0.629), out 0.742 ns
+   slow func: clk at all registers 32076 pins, min 3.804, mean 4.051, max 4.450, skew 0.646 ns
+   slow func: clk pin transition 0.000 ns
+   slow func: clk entry 1: tile_clock_trunk_0/A      sg13g2_buf_16  in 0.037 ns (transition 0.075), out 0.178 ns
+   slow func: clk entry 1: clock_root_delay18983/A   sg13g2_buf_16  in 0.056 ns (transition 0.112), out 0.195 ns
+   slow func: clk at all registers 32076 pins, min 3.240, mean 3.479, max 3.887, skew 0.647 ns
+
+The driving cell and the slow edge that it gives the 1.1 mm net take 0.563,
+0.303 and 0.157 ns of the insertion at the slow, typical and fast corners
+(integration notes, Clocks). The skew with the SRAM clock pins reads
+0.713 ns at the slow corner here, as on r36's first route, because the
+ECO's second round, which gives the early SRAM pins their buffers, had not
+run on this database.
+
+Run time
+--------
+
+Stage times of r38 (logs/times.txt of each level, wall seconds and peak
+memory):
+
+.. code-block:: text
+
+   cdm_tile  6_global 289  9_cts 420  10_groute 931  11_route 3321  12_eco 1757  12_final 122
+   cdm_top   6_global 382  9_cts 178  10_groute 559  11_route 2356  11_extract 32
+
+The tile's antenna passes took about 666 s (route stage) and 602 s (ECO),
+from the passes' input databases to their logs' last lines. The top's first
+ECO round started its antenna pass at 16:18 with 131 nets to route again,
+118 with a new diode and the 13 SRAM clock nets. Its second route ran
+iterations 0 and 1 in 77 and 58 s, and then stood in iteration 2 from 16:24
+on, and was still there at 17:47, when this record was written. Thread
+samples every 30 s (``gdb``, backtraces of all 13 threads) showed one
+thread in ``FlexGCWorker::Impl::init``, in
+``initNet_pins_polygonCorners_helper``, and the other twelve waiting, in
+every sample from 16:25 on.
+
+Copies of that pass on its own input database (12 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Iteration 2
+   * - 1
+     - none
+     - stood at 10% with one thread in the same function for 11 min, until stopped
+   * - 2
+     - a DRC report after every iteration
+     - the same for 3 min, until stopped
+   * - 3
+     - the 13 SRAM clock nets left as routed (118 nets)
+     - the same for 10 min, until stopped
+   * - 4
+     - route ends after iteration 2, DRC report after every iteration
+     - 16 s, 95 violations at the end, against the ECO route's 0
+   * - 5
+     - router verbosity 2
+     - 18 s; the same function then held one thread in the next iteration
+
+So the slow setup is not the SRAM clock nets', it does not come in the
+same iteration in every run, and stopping the route at iteration 2 avoids
+it only by leaving 95 violations, which the pass must not. The worker's
+region and net were not found: at verbosity 2 the router lists each
+worker's box as it starts, but the log was still held in its buffer when
+the thread stood, and the binary has no debug information to read the net
+from the stack. Copy 5 had stood in its next iteration for 8 minutes by
+then.

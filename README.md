@@ -4,7 +4,7 @@ Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety co
 
 ![Routed top of run r36, the four tiles along its south edge](runs/cdm_top_routed.png)
 
-Figures marked r36 and r37 come from commit c84c60f, the build of release 1.1, where r37 (`make signoff` on a clean checkout) repeated r36 byte for byte. That build's tile is the tile of run r31. Release 1.2 is built by commit @@R39_COMMIT@@ (run r39), and its flow rework should leave those databases unchanged, so its own figures are marked r39 only where it changes something. Release notes are in doc/releases.rst.
+Figures marked r36 and r37 come from commit c84c60f, the build of release 1.1, where r37 (`make signoff` on a clean checkout) repeated r36 byte for byte. That build's tile is the tile of run r31. Run r38, `make signoff` of commit 5402107 (release 1.1 and two document commits) on a clean checkout on a slower machine, made the same databases again; the figures marked r38 were measured on them (the tile, and the top routed before its ECO) with the scripts of commit dc347d0. Release 1.2 is in preparation, and the release notes are in doc/releases.rst.
 
 ## Targets and results
 
@@ -20,23 +20,25 @@ Figures marked r36 and r37 come from commit c84c60f, the build of release 1.1, w
 | Setup after placement, estimated wires | WNS -0.37 ns | tile -0.691 ns (miss), top +0.988 ns | r31 |
 | Sign-off setup and hold, every corner | 0 ns slack | tile +0.156 and +0.075 ns, top +0.080 and +0.044 ns | r31, r36 |
 | `clk` insertion through both levels | 4.6 ns | 4.450 ns | r36 |
-| `clk` entry, through the input's driving cell | not bounded | @@R39_CLK_ENTRY_NS@@ ns | r39 |
+| `clk` insertion from an ideal edge at the pin | not bounded | 3.887 ns, 0.563 ns less than with `sg13g2_buf_2` | r38 |
 | `clk` skew over both levels and SRAM pins | 0.7 ns | 0.646 ns | r36 |
 | `hclk` port skew | 0.6 ns | 0.401 ns | r36 |
 | Static IR drop, both levels | 3% | 0.316% VDD, 0.256% VSS | r36 |
 | Mutants caught | 26 of 30, 14 of 20 | tile 30 and 19 (r32), top 29 and 17 | r36 |
 | Hand-off Liberty against flat timing | 1% or 5 ps | 332 tile and 805 top arcs pass | r37 |
-| Top's Liberty clock-tree arcs | @@R39_LIB_CLOCK_LIMIT@@ | @@R39_LIB_CLOCK_RESULT@@ | r39 |
+| Liberty clock-tree arcs against flat timing | 1% or 5 ps | tile pass, top pass before its ECO (release 1.1's views off by up to 1.764 ns) | r38 |
 | Power, workload | not bounded | top 250.47 mW, tile 54.8 mW | r36 |
-| Flow stage times | @@STAGE_TIME_BOUNDS@@ | `make signoff` @@R39_TIME@@ (1 h 59 min in r37) | r39 |
+| Detailed route times, 15 cores | bound at three times r38's | tile 3,321 s, top 2,356 s | r38 |
 
 Size limits give the requirements' estimate, the size that the specification derives from the first synthesis at `MULTIPLIERS` = 6 (section Main sizes) and the sign-off bar. Run r31 built both levels from commit 14e7c2c, r32 signed r31's tile off again, and r03 measured the tile RTL of commit 8b689c0.
 
 ## Closed and open
 
-The specification, the RTL (frozen at commit 1ba5283, seven changes since, each with its reason in the design review), benches, model, constraints, flow and hand-off are complete. In run r37 the sign-off command ends `SIGNOFF PASS` on the tile (30 checks passed) and the top (32), and every step of `make signoff` passes. In r39 (release 1.2) they pass @@R39_TILE_PASSED@@ and @@R39_TOP_PASSED@@ checks. Under the release bars (`signoff run --release`) the tile passed in r35 and the top in r36, without the kit's extra DRC rules, which are not run above 10,000 cells.
+The specification, the RTL (frozen at commit 1ba5283, seven changes since, each with its reason in the design review), benches, model, constraints, flow and hand-off are complete. In run r37 the sign-off command ends `SIGNOFF PASS` on the tile (30 checks passed) and the top (32), and every step of `make signoff` passes. Under the release bars (`signoff run --release`) the tile passed in r35 and the top in r36, without the kit's extra DRC rules, which are not run above 10,000 cells.
 
-Every target is met except the tile's setup after placement, an estimate before timing repair (the routed tile meets setup). The top's low Liberty clock-tree arcs, open in release 1.1, are corrected in 1.2. Only the surviving mutants stay open, within the mutant bars, each with its reason in signoff/pending.
+Every target is met except the tile's setup after placement, an estimate before timing repair (the routed tile meets setup). The surviving mutants stay open within the mutant bars, each with its reason in signoff/pending.
+
+Since release 1.1 the views' clock-tree arcs are corrected and checked against flat timing, the clock entry is measured, the flow scripts are reworked with identical databases so far, and the routing stages are timed and bounded. Still open before release 1.2: the top's committed views are release 1.1's until a final top is built with this flow (so the sign-off command's rebuilt check of the top fails on them, listed in signoff/pending), the top's ECO rounds are neither bounded nor run again with the reworked scripts, a buffer at the `clk` pin is not decided, and the clean-checkout run of the release is still to be made. `make signoff` took 1 h 59 min in r37 and, on r38's machine, over 4 h of flow stages alone.
 
 ## Tools
 
