@@ -122,7 +122,7 @@ Most of the top's antenna nets came from the global route stage itself. Its ante
 Run time
 --------
 
-Every stage appends its wall time and peak memory to build/LEVEL/logs/times.txt, ``make signoff`` prints the time of each of its steps, and each detailed route and antenna pass prints its own time in its log. Run r38, ``make signoff`` on a clean checkout of commit 5402107 on a machine of 15 cores and 48 GB, gives the stage times below. The same commit took 1 h 59 min in all on the machine of run r37 and 7 h 26 min on another machine of this kind, so machines of one kind differ by more than a factor of two.
+Every stage appends its wall time and peak memory to build/LEVEL/logs/times.txt, ``make signoff`` prints the time of each of its steps, and each detailed route and antenna pass prints its own time in its log. Run r38, ``make signoff`` on a clean checkout of commit 5402107 on a machine of 15 cores and 48 GB, gives the stage times below. The same build, since the commits after c84c60f change only documents, took 1 h 59 min in all on the machine of run r37 and 7 h 26 min on another machine of this kind, so machines of one kind differ by more than a factor of two.
 
 .. list-table:: Longest stages of run r38 (s)
    :header-rows: 1
