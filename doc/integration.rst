@@ -693,8 +693,8 @@ but then writes only the delay up to that sink's pin. Release 1.1's top
 views therefore carried the tile pins' arrival alone wherever a tile pin
 was the earliest sink: 1.527 ns for the falling edge at the slow corner
 against 3.283 ns for the rising edge, and 0.705 ns for both edges at the
-fast corner, where every register of both levels is clocked 1.67 to
-1.99 ns after the pin. The views are now written in two steps. The writer
+fast corner, where flat timing with the constraints' driving cell clocks
+every register of both levels 1.67 to 1.99 ns after the pin. The views are now written in two steps. The writer
 writes the model, and the same session then rewrites each clock pin's arcs
 with the latency that ``report_clock_latency -include_internal_latency``
 gives for the same sinks (flow/clock_tree_arcs.tcl). For a level without
@@ -723,21 +723,20 @@ pin, and a chip reads the top's latency at its own driver's transition.
      - 1.444 / 1.464 to 1.786 / 1.812
      - 0.756 / 0.752 to 0.937 / 0.966
 
-The clock-tree arcs are held to the same 1% or 5 ps as the other arcs.
-What remains between a view and flat timing is the linear reading of each
-tile's table between its points, at most 0.6 ps on r38's routed top, so
-the rule leaves room for rounding, while a sink counted without its own
-tree fails it by far more. On that
-routed top the new views pass at every corner, 813 arcs each, while views
-written as in release 1.1 fail on the falling edge's minimum by 1.764 ns
-at the slow corner, 1.131 ns at the typical and 0.758 ns at the fast. The
-tile's views of run r38 pass with every clock-tree arc equal to flat timing
-to 0.1 ps. The views leave out the
-driving cell and use the hand-off extraction, so they differ from the flat
-figures in section Clocks, which are the ones held to the 4.6 ns limit.
-The block has no register on the falling edge. The tile's slow arcs span
-its earliest to its latest register, so they bracket the 2.065 ns median
-of ``make tile-clock-latency``.
+The clock-tree arcs are held to the same 1% or 5 ps as the other arcs. What
+remains between a view and flat timing is the linear reading of each tile's
+table between its points, at most 0.6 ps on r38's routed top, so the rule
+leaves room for rounding, while a sink counted without its own tree fails
+it by far more. On that routed top the new views pass at every corner, 813
+arcs each, while views written as in release 1.1 fail on the falling edge's
+minimum by 1.764 ns at the slow corner, 1.131 ns at the typical and 0.758
+ns at the fast. The tile's views of run r38 pass with every clock-tree arc
+equal to flat timing to 0.1 ps. The views leave out the driving cell and
+use the hand-off extraction, so they differ from the flat figures in
+section Clocks, which are the ones held to the 4.6 ns limit. The block has
+no register on the falling edge. The tile's slow arcs span its earliest to
+its latest register, so they bracket the 2.065 ns median of ``make tile-
+clock-latency``.
 
 Rebuilding
 ----------
