@@ -735,8 +735,8 @@ equal to flat timing to 0.1 ps. The views leave out the driving cell and
 use the hand-off extraction, so they differ from the flat figures in
 section Clocks, which are the ones held to the 4.6 ns limit. The block has
 no register on the falling edge. The tile's slow arcs span its earliest to
-its latest register, so they bracket the 2.065 ns median of ``make tile-
-clock-latency``.
+its latest register, so they bracket the 2.065 ns median of
+``make tile-clock-latency``.
 
 Rebuilding
 ----------
@@ -766,7 +766,11 @@ time. The route stage's own antenna pass stays off at the top
 at 141 violations. The routed ECO runs that pass on its result instead
 (flow/eco.tcl). The top's ECO runs twice, and in r32, r34 and r36 its second round left
 no antenna net.
-``make signoff`` takes hours. ``bash .ci/run`` runs the function checks of
+``make signoff`` takes hours, and over four on a machine of 15 cores like
+run r38's. Every stage writes its time to logs/times.txt, and the stages
+that run the detailed router stop and fail past their time bounds, which
+``TIME_BOUND_SCALE`` stretches on a slower machine (the physical design
+notes, section Run time). ``bash .ci/run`` runs the function checks of
 both levels and the tile's flow through placement.
 
 Open items
