@@ -221,7 +221,7 @@ The plan was reviewed before any design work by engineers who had no part in it.
      - The routed ECO (flow/eco.tcl, 611 lines) and the tree stage (flow/cts.tcl, 525 lines) held most of the closure logic, with about 690 comment lines of run history across flow/, the same driver walk twice (``tree_driver``, ``net_driver``), two walks of the ungated clock nets for SRAM clock pins in one step, and near twins of the earliest-register loop.
      - low
      - Comments give the action and its reason, the history stands in the physical design notes and run records, and each repeated walk is one procedure in flow/platform.tcl or flow/rc.tcl. The hand-off SDC session stops on a macro without Liberty, as the Liberty session does.
-     - Each stage run again with the reworked scripts gave its database byte for byte (run r38 record: the tile to 11_route, the top's tree and global-route stages so far), and CI on commit 7397161 (7 of 7 steps).
+     - Each stage run again with the reworked scripts gave its database byte for byte: every stage of the tile to its final database, netlist and GDS, and the top's tree and global-route stages (run r38 record). The top's route, ECO and final stages are not run again yet. CI on commits 7397161 and b697618 (7 of 7 steps each).
    * - R8-4
      - No stage had a time bound and no record gave stage times, so a stalled detailed route or antenna pass and a slow machine looked the same from outside. A clean ``make signoff`` of commit 5402107 took 7 h 26 min on another machine of this kind, against 1 h 59 min for run r37, and its first ECO round's antenna pass spent 1 h 19 min in one router iteration.
      - medium
