@@ -149,7 +149,9 @@ Every stage appends its wall time and peak memory to build/LEVEL/logs/times.txt,
      - 122
      - not reached in the run's record
 
-The stages that run the detailed router have time bounds, and so has the antenna pass, which runs in an OpenROAD session of its own. Each bound is three times the stage's or the pass's time in run r38, rounded up to 300 s (``cdm_tile_BOUND_11_route`` and the like in the level's settings, ``<level>_BOUND_antenna`` for the pass, which the stage hands on as ``ANTENNA_BOUND``). The tile's route, ECO and antenna pass and the top's route are bounded so far. The top's ECO rounds and their antenna pass get their bounds from a run in which they finished, because r38's record ends inside the first round. A stage past its bound is stopped and fails with ``stage 11_route of cdm_tile FAILED: stopped at its time bound of 10200 s``, and a pass with ``antenna pass FAILED ... stopped at its time bound``, since the router gives no sign of a stall otherwise. On a slower machine ``TIME_BOUND_SCALE`` stretches every bound. The top's first ECO round spends most of its time in one router iteration of its antenna pass. In r38 the pass routed 131 nets again, and its second route stood in iteration 2 for over 80 minutes with one thread setting up a worker's design-rule checker on a net's pin polygons (``FlexGCWorker`` init) and the other eleven waiting, as on the machine that took 7 h 26 min. Copies of the pass on the same database stood the same way with the SRAM clock nets left as routed, and at router verbosity 2 the slow setup came one iteration later, so it is neither those nets nor one fixed worker. Ending the route after iteration 2 avoids it but leaves 95 violations. The pass therefore stays as it is, its time is printed, and its bound must allow for that iteration (run r38 record).
+The stages that run the detailed router have time bounds, and so has the antenna pass, which runs in an OpenROAD session of its own. Each bound is three times the stage's or the pass's time in run r38, rounded up to 300 s (``cdm_tile_BOUND_11_route`` and the like in the level's settings, ``<level>_BOUND_antenna`` for the pass, which the stage hands on as ``ANTENNA_BOUND``). The tile's route, ECO and antenna pass and the top's route are bounded so far. The top's ECO rounds and their antenna pass get their bounds from a run in which they finished, because r38's record ends inside the first round. A stage past its bound is stopped and fails with ``stage 11_route of cdm_tile FAILED: stopped at its time bound of 10200 s``, and a pass with ``antenna pass FAILED ... stopped at its time bound``, since the router gives no sign of a stall otherwise. On a slower machine ``TIME_BOUND_SCALE`` stretches every bound.
+
+The top's first ECO round spends most of its time in one router iteration of its antenna pass. In r38 the pass routed 131 nets again, and its second route stood in iteration 2 for over 80 minutes with one thread setting up a worker's design-rule checker on a net's pin polygons (``FlexGCWorker`` init) and every other thread waiting, as on the machine that took 7 h 26 min. Copies of the pass on the same database stood the same way with the SRAM clock nets left as routed, and at router verbosity 2 the slow setup came one iteration later, so it is neither those nets nor one fixed worker. Ending the route after iteration 2 avoids it but leaves 95 violations. The pass therefore stays as it is, its time is printed, and its bound must allow for that iteration (run r38 record).
 
 Scan
 ----
