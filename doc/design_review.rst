@@ -225,7 +225,7 @@ The plan was reviewed before any design work by engineers who had no part in it.
    * - R8-4
      - No stage had a time bound and no record gave stage times, so a stalled detailed route or antenna pass and a slow machine looked the same from outside. A clean ``make signoff`` of commit 5402107 took 7 h 26 min on another machine of this kind, against 1 h 59 min for run r37, and its first ECO round's antenna pass spent 1 h 19 min in one router iteration.
      - medium
-     - Every stage writes its time to logs/times.txt, ``make signoff`` prints each step's time, each detailed route and antenna pass prints its own, and the antenna pass lists the nets that it routes again. The tile's route and ECO stages, its antenna passes and the top's route stage have time bounds, three times their time in run r38, which stop and fail the stage with a message; the top's ECO rounds get theirs from a run that finishes them (physical design notes, Run time). The slow iteration itself was traced to one worker's design-rule setup, neither caused by the SRAM clock nets nor fixed to one iteration, and its net was not found (run r38 record).
+     - Every stage writes its time to logs/times.txt, ``make signoff`` prints each step's time, each detailed route and antenna pass prints its own, and the antenna pass lists the nets that it routes again. The tile's route and ECO stages, its antenna passes and the top's route stage have time bounds, three times their time in run r38, which stop and fail the stage with a message; the top's ECO rounds get theirs from a run that finishes them (physical design notes, Run time). The slow iteration itself was traced to one worker's design-rule setup in the route's first pass over guide tiles (iteration 3), not caused by the SRAM clock nets, and its net was not found (run r38 record).
      - A 10 s bound on the tile's global placement stopped it with ``stage 6_global of cdm_tile FAILED: stopped at its time bound of 10 s``, and a 2 s bound on a test session stopped the antenna pass's runner with ``antenna pass FAILED ... stopped at its time bound of 2 s``. Stage times of run r38 (run r38 record).
 
 Changes after RTL freeze

@@ -119,9 +119,11 @@ cdm_top_ANTENNA_PASS = 0
 
 # time bounds (s)
 # Three times the stage's time in run r38 on a machine of 15 cores (see
-# flow/cdm_tile.mk). The routed ECO rounds and their antenna pass get theirs
-# from a run whose first round has finished.
+# flow/cdm_tile.mk). The first ECO round's antenna pass spends most of its
+# time in one slow router iteration (see Run time in the physical notes).
 cdm_top_BOUND_11_route = 7200
+cdm_top_BOUND_12_eco = 19200
+cdm_top_BOUND_antenna = 18000
 
 # OpenROAD threads
 # The top runs alone once the tile is built, and 12 threads leave three

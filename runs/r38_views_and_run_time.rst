@@ -7,9 +7,9 @@ machine of 15 cores and 48 GB, with the tile at 6 threads and the top at
 12. It serves as the reference for the flow rework, and the views, the
 Liberty check and the clock entry of the main line were measured on its
 databases. When this record was written the run had built the tile to its
-views and the top through its detailed route, and the top's first ECO round
-was in its antenna pass (section Run time). The rest of the top, the
-hand-off and the sign-off steps of r38 are not part of this record.
+views and the top through its first ECO round, and was in the second. The
+rest of the top, the hand-off and the sign-off steps of r38 are not part of
+this record.
 
 Databases
 ---------
@@ -17,7 +17,7 @@ Databases
 Every database of r38 that run r36 recorded is the same (first eight hex
 digits of the MD5): the tile's 6_global c9366600, 9_cts c819822d, 12_eco
 d13a3aed and final dfaaae1a, and the top's 6_global 2815a544, 9_cts
-3f18e561 and 11_route b7e28102.
+3f18e561, 11_route b7e28102 and 12_eco 5cd4fb92.
 
 Flow rework
 -----------
@@ -133,48 +133,66 @@ memory):
 .. code-block:: text
 
    cdm_tile  6_global 289  9_cts 420  10_groute 931  11_route 3321  12_eco 1757  12_final 122
-   cdm_top   6_global 382  9_cts 178  10_groute 559  11_route 2356  11_extract 32
+   cdm_top   6_global 382  9_cts 178  10_groute 559  11_route 2356  11_extract 32  12_eco 6374  12_extract 27
 
 The tile's antenna passes took about 666 s (route stage) and 602 s (ECO),
 from the passes' input databases to their logs' last lines. The top's first
-ECO round started its antenna pass at 16:18 with 131 nets to route again,
-118 with a new diode and the 13 SRAM clock nets. Its second route ran
-iterations 0 and 1 in 77 and 58 s, and then stood in iteration 2 from 16:24
-on, and was still there at 17:47, when this record was written. Thread
-samples every 30 s (``gdb``, backtraces of all 13 threads) showed one
-thread in ``FlexGCWorker::Impl::init``, in
-``initNet_pins_polygonCorners_helper``, and the other twelve waiting, in
-every sample from 16:25 on.
+ECO round took 6,374 s. Its antenna pass ran from 16:18 to 17:58 with 131
+nets to route again, 118 with a new diode and the 13 SRAM clock nets, and
+left 3 of 118 antenna nets with 0 router violations, as in r36. Its second
+route ran iterations 0 to 2, which rip up and route whole regions, in 77,
+58 and 21 s, down to 95 violations, and then stood in iteration 3, the
+router's first pass over guide tiles, for 93 of its 96 minutes, ending at 0
+violations:
 
-Copies of that pass on its own input database (12 threads each):
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 100% with 95 violations.
+       elapsed time = 00:00:20, memory = 3963.89 (MB).
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 01:53:34, elapsed time = 01:35:40, memory = 4402.14 (MB), peak = 10201.37 (MB)
+
+Thread samples every 30 s (``gdb``, backtraces of all 13 threads) showed
+one thread in ``FlexGCWorker::Impl::init``, in
+``initNet_pins_polygonCorners_helper``, under ``FlexDR::guideTilesFlow``,
+and every other thread waiting, in every sample from 16:25 to the end. The
+router writes its log late, so while it stood the log still ended at
+iteration 2's first line. The round's database is r36's all the same
+(12_eco 5cd4fb92).
+
+Copies of that pass on its own input database (12 threads each), whose
+logs also stopped at iteration 2's first line while one thread stood in
+the same function:
 
 .. list-table::
    :header-rows: 1
 
    * - Copy
      - Change
-     - Iteration 2
+     - Result
    * - 1
      - none
-     - stood at 10% with one thread in the same function for 11 min, until stopped
+     - stood for 11 min, until stopped
    * - 2
      - a DRC report after every iteration
-     - the same for 3 min, until stopped
+     - stood for 3 min, until stopped
    * - 3
      - the 13 SRAM clock nets left as routed (118 nets)
-     - the same for 10 min, until stopped
+     - stood for 10 min, until stopped
    * - 4
      - route ends after iteration 2, DRC report after every iteration
-     - 16 s, 95 violations at the end, against the ECO route's 0
+     - iteration 2 in 16 s, route ends with 95 violations against the ECO route's 0
    * - 5
      - router verbosity 2
-     - 18 s; the same function then held one thread in the next iteration
+     - iteration 2 in 18 s, then stood in iteration 3 (``guideTilesFlow`` in the stack) until stopped
 
-So the slow setup is not the SRAM clock nets', it does not come in the
-same iteration in every run, and stopping the route at iteration 2 avoids
-it only by leaving 95 violations, which the pass must not. The worker's
-region and net were not found: at verbosity 2 the router lists each
-worker's box as it starts, but the log was still held in its buffer when
-the thread stood, and the binary has no debug information to read the net
-from the stack. Copy 5 had stood in its next iteration for 8 minutes by
-then.
+So the stand is the first guide-tiles iteration's, not the SRAM clock
+nets', and ending the route before it leaves 95 violations, which the pass
+must not. The worker's region and net were not found: at verbosity 2 the
+router lists each worker's box as it starts, but that part of its log was
+still unwritten when the thread stood, and the binary has no debug
+information to read the net from the stack. The bounds of the top's first
+round (19,200 s) and of the antenna pass (18,000 s) are three times these
+times.
