@@ -38,7 +38,7 @@ The specification, the RTL (frozen at commit 1ba5283, seven changes since, each 
 
 Every target is met except the tile's setup after placement, an estimate before timing repair (the routed tile meets setup). The surviving mutants stay open within the mutant bars, each with its reason in signoff/pending.
 
-Since release 1.1 the views' clock-tree arcs are corrected and checked against flat timing, the clock entry is measured, the flow scripts are reworked with identical databases so far, and the routing stages are timed and bounded. Still open before release 1.2: the top's committed views are release 1.1's until a final top is built with this flow (so the sign-off command's rebuilt check of the top fails on them, listed in signoff/pending), the top's ECO rounds are neither bounded nor run again with the reworked scripts, the buffer at the `clk` pin that the integration notes call for is not added, and the clean-checkout run of the release is still to be made. `make signoff` took 1 h 59 min in r37 and, on r38's machine, over 4 h of flow stages alone.
+Since release 1.1 the views' clock-tree arcs are corrected and checked against flat timing, the clock entry is measured, the flow scripts are reworked with identical databases so far, and the routing stages are timed and bounded. Still open before release 1.2: the top's committed views are release 1.1's until a final top is built with this flow (so the sign-off command's rebuilt check of the top fails on them, listed in signoff/pending), the top's second ECO round has no time bound yet and neither ECO round was run again with the reworked scripts, the buffer at the `clk` pin that the integration notes call for is not added, and the clean-checkout run of the release is still to be made. `make signoff` took 1 h 59 min in r37 and, on r38's machine, over 4 h of flow stages alone.
 
 ## Tools
 
