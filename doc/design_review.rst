@@ -211,12 +211,12 @@ The plan was reviewed before any design work by engineers who had no part in it.
      - The top's hand-off Liberty of release 1.1 gave ``clk`` a minimum clock-tree arc far below its registers' arrival: 1.527 ns for the falling edge at the slow corner against 3.283 ns for the rising edge, and 0.705 ns for both edges at the fast corner, where flat timing puts every register 1.67 to 1.99 ns after the pin. A chip's tree and hold analysis would have taken the block's registers up to 1.7 ns earlier than they are. ``make check-liberty`` compared setup, hold and clock-to-output arcs only.
      - high
      - OpenSTA's ``write_timing_model`` picks the earliest and latest sink of a clock by its whole latency, a tile's own clock-tree arc included, but writes only the delay up to the sink's pin, so a tile pin chosen as the earliest sink gives the tile pin's arrival alone. The hand-off and flow views now rewrite each clock pin's arcs with the latency that ``report_clock_latency -include_internal_latency`` gives for the same sinks in the same session (flow/clock_tree_arcs.tcl). The hand-off arcs are also tables over the pin's transition, because the tile's latency grows by about half the transition at its pin. ``make check-liberty`` now holds both arcs of every clock, edge and corner to flat timing through both levels (integration notes, Views).
-     - The tile's views of run r38 (336 arcs at each corner, the four clock-tree arcs equal to flat timing), ``make check-liberty-case LIBERTY_CASE=tests/cases/liberty_clock_tree_arc.sed`` (fails as it must), and the views written from r38's routed top before its ECO (813 arcs pass at every corner, where views written as in release 1.1 miss the falling edge's minimum by 1.764 ns at the slow corner). The committed top views are still release 1.1's (signoff/pending).
+     - The tile's views of run r38 (336 arcs at each corner, the four clock-tree arcs equal to flat timing), ``make check-liberty-case LIBERTY_CASE=tests/cases/liberty_clock_tree_arc.sed`` (fails as it must), and the top's views of run r38, whose databases are r36's (813 arcs pass at every corner, where release 1.1's views miss the falling edge's minimum by 1.764 ns at the slow corner and both edges' by 0.76 ns at the fast).
    * - R8-2
      - The 4.450 ns insertion of ``clk`` through both levels counts the ``sg13g2_buf_2`` that the constraints put on the pin, driving the pin's load of 0.193 pF at the slow corner, but the share of that driving cell and of the wire from the pin was never measured, so the chip could not tell which insertion the 4.6 ns limit assumes.
      - medium
      - ``make clock-tree`` reports the clock entry (the pin's transition and the arrivals at the first two levels of cells behind it), and ``FLAT_NO_DRIVER=1`` times the inputs as the views do. The integration notes give the pin's load, the driver and transition that the 4.6 ns figure assumes, and the insertion from the pin without a driving cell (section Clocks).
-     - Flat timing of run r38's routed top before its ECO over the routed tile, with and without the driving cell (0.563 ns of the 4.450 ns at the slow corner). A buffer at the pin is not added yet (integration notes, Open items).
+     - Flat timing of run r38's final top over the routed tile, with and without the driving cell (0.563 ns of the 4.450 ns at the slow corner). A buffer at the pin is not added yet (integration notes, Open items).
    * - R8-3
      - The routed ECO (flow/eco.tcl, 611 lines) and the tree stage (flow/cts.tcl, 525 lines) held most of the closure logic, with about 690 comment lines of run history across flow/, the same driver walk twice (``tree_driver``, ``net_driver``), two walks of the ungated clock nets for SRAM clock pins in one step, and near twins of the earliest-register loop.
      - low

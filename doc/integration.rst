@@ -338,9 +338,9 @@ pin a transition of 0.613 ns at the slow corner, and the clock edge reaches
 the two buffers' inputs 0.432 and 0.458 ns after it starts. From an ideal
 edge at the pin, with no driving cell, the same inputs see it after 0.037
 and 0.056 ns with 0.075 and 0.112 ns of transition. The table gives the
-insertion over both levels both ways (flat timing of run r38's routed top
-before its ECO, whose clock entry the ECO does not change, over the routed
-tile).
+insertion over both levels both ways (flat timing of run r38's final top
+over the routed tile, ``make clock-tree FLAT_FROM=flow`` with and without
+``FLAT_NO_DRIVER=1``).
 
 .. list-table:: ``clk`` entry and insertion over both levels (ns)
    :header-rows: 1
@@ -357,14 +357,14 @@ tile).
      - 0.563
    * - Typical
      - 0.367
-     - 2.883
-     - 2.580
+     - 2.886
+     - 2.583
      - 0.303
    * - Fast
      - 0.212
-     - 1.988
-     - 1.831
-     - 0.157
+     - 1.990
+     - 1.832
+     - 0.158
 
 A chip that drives ``clk`` harder than an ``sg13g2_buf_2`` gets a smaller
 insertion than 4.450 ns, and the hand-off Liberty gives it as a function of
@@ -707,36 +707,36 @@ register comes 0.029 ns later with 0.05 ns at its pin, 0.057 ns later with
 the tile's latency at the transition that the top's tree gives each tile
 pin, and a chip reads the top's latency at its own driver's transition.
 
-.. list-table:: ``clk`` clock-tree arcs at an ideal edge, rising / falling edge, earliest to latest sink (ns): the tile's hand-off views of run r38, and the views that the new generator writes from r38's routed top before its ECO
+.. list-table:: ``clk`` clock-tree arcs at an ideal edge, rising / falling edge, earliest to latest sink (ns): hand-off views of run r38, whose databases are run r36's
    :header-rows: 1
 
    * - Corner
      - ``cdm_top``
      - ``cdm_tile``
    * - Slow
-     - 3.219 / 3.291 to 3.942 / 3.977
+     - 3.283 / 3.292 to 3.945 / 3.977
      - 1.770 / 1.747 to 2.216 / 2.222
    * - Typical
-     - 2.085 / 2.158 to 2.580 / 2.624
+     - 2.127 / 2.158 to 2.583 / 2.626
      - 1.128 / 1.121 to 1.402 / 1.429
    * - Fast
-     - 1.444 / 1.464 to 1.786 / 1.812
+     - 1.467 / 1.464 to 1.787 / 1.814
      - 0.756 / 0.752 to 0.937 / 0.966
 
 The clock-tree arcs are held to the same 1% or 5 ps as the other arcs. What
 remains between a view and flat timing is the linear reading of each tile's
-table between its points, at most 0.6 ps on r38's routed top, so the rule
-leaves room for rounding, while a sink counted without its own tree fails
-it by far more. On that routed top the new views pass at every corner, 813
-arcs each, while views written as in release 1.1 fail on the falling edge's
-minimum by 1.764 ns at the slow corner, 1.131 ns at the typical and 0.758
-ns at the fast. The tile's views of run r38 pass with every clock-tree arc
-equal to flat timing to 0.1 ps. The views leave out the driving cell and
-use the hand-off extraction, so they differ from the flat figures in
-section Clocks, which are the ones held to the 4.6 ns limit. The block has
-no register on the falling edge. The tile's slow arcs span its earliest to
-its latest register, so they bracket the 2.065 ns median of
-``make tile-clock-latency``.
+table between its points, at most 0.6 ps in run r38, so the rule leaves
+room for rounding, while a sink counted without its own tree fails it by
+far more. Run r38's views of the top pass at every corner, 813 arcs each,
+while release 1.1's views fail on the falling edge's minimum by 1.764 ns at
+the slow corner and 1.131 ns at the typical, and on both edges' minimum by
+0.758 and 0.762 ns at the fast corner. The tile's views of run r38 pass
+with every clock-tree arc equal to flat timing to 0.1 ps. The views leave
+out the driving cell and use the hand-off extraction, so they differ from
+the flat figures in section Clocks, which are the ones held to the 4.6 ns
+limit. The block has no register on the falling edge. The tile's slow arcs
+span its earliest to its latest register, so they bracket the 2.065 ns
+median of ``make tile-clock-latency``.
 
 Rebuilding
 ----------
@@ -766,8 +766,8 @@ time. The route stage's own antenna pass stays off at the top
 at 141 violations. The routed ECO runs that pass on its result instead
 (flow/eco.tcl). The top's ECO runs twice, and in r32, r34 and r36 its second round left
 no antenna net.
-``make signoff`` takes hours, and over four on a machine of 15 cores like
-run r38's. Every stage writes its time to logs/times.txt, and the stages
+``make signoff`` takes hours, and its flow stages alone took 5 h 2 min on
+run r38's machine of 15 cores. Every stage writes its time to logs/times.txt, and the stages
 that run the detailed router stop and fail past their time bounds, which
 ``TIME_BOUND_SCALE`` stretches on a slower machine (the physical design
 notes, section Run time). ``bash .ci/run`` runs the function checks of
@@ -787,12 +787,10 @@ allow. Each mutant is listed below and in signoff/pending.
 
 Since release 1.1 the views' generator writes the clock-tree arcs with the
 whole latency of their sinks, as tables over the clock pin's transition,
-and ``make check-liberty`` holds them to flat timing (section Views). The
-tile's committed views are rewritten from run r38 and pass. The top's
-committed views are still release 1.1's, with the low minimum arcs, until a
-final top is built with this flow. Until then the sign-off command's
-rebuilt check of the top fails on them (signoff/pending), and the hand-off
-manifest's rows for the tile's Liberty files name release 1.1's checksums.
+and ``make check-liberty`` holds them to flat timing (section Views). Both
+levels' committed Liberty views are rewritten from run r38, whose databases
+are run r36's, and pass. The hand-off manifest's rows for the six Liberty
+files still name release 1.1's checksums until the next ``make handoff``.
 The buffer at the ``clk`` pin (section Clocks) is open as well.
 
 .. list-table::

@@ -145,11 +145,14 @@ Every stage appends its wall time and peak memory to build/LEVEL/logs/times.txt,
    * - Routed ECO (12_eco), first round at the top
      - 1,757, its antenna pass about 602
      - 6,374, its antenna pass about 5,962 (see below)
+   * - Second ECO round (13_eco)
+     -
+     - 743
    * - Final stage (12_final)
      - 122
-     - not reached in the run's record
+     - 132
 
-The stages that run the detailed router have time bounds, and so has the antenna pass, which runs in an OpenROAD session of its own. Each bound is three times the stage's or the pass's time in run r38, rounded up to 300 s (``cdm_tile_BOUND_11_route`` and the like in the level's settings, ``<level>_BOUND_antenna`` for the pass, which the stage hands on as ``ANTENNA_BOUND``). The tile's stages and passes, the top's route, its first ECO round and its antenna pass are bounded so far. The top's second round gets its bound from a run that finishes it, since r38's was in its own antenna pass when this was written. A stage past its bound is stopped and fails with ``stage 11_route of cdm_tile FAILED: stopped at its time bound of 10200 s``, and a pass with ``antenna pass FAILED ... stopped at its time bound``, since the router gives no sign of a stall otherwise. On a slower machine ``TIME_BOUND_SCALE`` stretches every bound.
+The stages that run the detailed router have time bounds, and so has the antenna pass, which runs in an OpenROAD session of its own. Each bound is three times the stage's or the pass's time in run r38, rounded up to 300 s (``cdm_tile_BOUND_11_route`` and the like in the level's settings, ``<level>_BOUND_antenna`` for the pass, which the stage hands on as ``ANTENNA_BOUND``). The second ECO round's antenna pass, which takes the first round's last few nets, shares the top's pass bound. A stage past its bound is stopped and fails with ``stage 11_route of cdm_tile FAILED: stopped at its time bound of 10200 s``, and a pass with ``antenna pass FAILED ... stopped at its time bound``, since the router gives no sign of a stall otherwise. On a slower machine ``TIME_BOUND_SCALE`` stretches every bound.
 
 The top's first ECO round spends most of its time in one router iteration of its antenna pass. In r38 the pass routed 131 nets again. Its second route ran iterations 0 to 2, which rip up and route whole regions, in 77, 58 and 21 s, down to 95 violations, and then stood for 93 minutes in iteration 3, the router's first pass over guide tiles, with one thread setting up a worker's design-rule checker on a net's pin polygons (``FlexGCWorker`` init) and every other thread waiting, as on the machine that took 7 h 26 min. That iteration ended at 0 violations. Copies of the pass on the same database stood the same way, also with the SRAM clock nets left as routed, so it is not those nets. Ending the route after iteration 2 avoids the stand but leaves 95 violations, which the pass must not. The round's database came out as in run r36 all the same (12_eco 5cd4fb92), so the slow setup costs time only. The pass therefore stays as it is, its time is printed, and its bound allows for that iteration (run r38 record).
 

@@ -105,7 +105,7 @@ the delay to their pins. The views now carry the whole latency, as tables
 over the transition at the clock pin, and ``make check-liberty`` holds
 every clock-tree arc to flat timing through both levels. The tile's views
 change in form only (their values at an ideal edge are those of release
-1.1). The committed top views are still release 1.1's, because r38's top had not reached its final stage when this was written. On r38's routed top before its ECO the new views pass the check at every corner, where views written as in release 1.1 fail on the falling edge's minimum.
+1.1). The top's views are rewritten from run r38's final database, which is run r36's, and pass the check at every corner, where release 1.1's views fail on the minimum arcs.
 
 The clock entry is measured. The ``sg13g2_buf_2`` that the constraints put on the ``clk`` pin drives 0.193 pF over an unbuffered net of about 1.1 mm and takes 0.563 ns of the 4.450 ns insertion at the slow corner. From an ideal edge at the pin the insertion is 3.887 ns (integration notes, Clocks).
 

@@ -123,6 +123,7 @@ cdm_top_ANTENNA_PASS = 0
 # time in one slow router iteration (see Run time in the physical notes).
 cdm_top_BOUND_11_route = 7200
 cdm_top_BOUND_12_eco = 19200
+cdm_top_BOUND_13_eco = 2400
 cdm_top_BOUND_antenna = 18000
 
 # OpenROAD threads

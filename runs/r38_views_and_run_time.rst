@@ -6,10 +6,11 @@ Run r38 is ``make signoff RUN=r38`` on a fresh clone of commit 5402107
 machine of 15 cores and 48 GB, with the tile at 6 threads and the top at
 12. It serves as the reference for the flow rework, and the views, the
 Liberty check and the clock entry of the main line were measured on its
-databases. When this record was written the run had built the tile to its
-views and the top through its first ECO round, and was in the second. The
-rest of the top, the hand-off and the sign-off steps of r38 are not part of
-this record.
+databases. The run built both levels to their final databases and flow
+views in 5 h 2 min, and it was stopped in its hand-off step to free the
+machine, so its own hand-off and sign-off steps were not run. The hand-off
+views below were written from its final databases with the main line's
+generator.
 
 Databases
 ---------
@@ -17,7 +18,8 @@ Databases
 Every database of r38 that run r36 recorded is the same (first eight hex
 digits of the MD5): the tile's 6_global c9366600, 9_cts c819822d, 12_eco
 d13a3aed and final dfaaae1a, and the top's 6_global 2815a544, 9_cts
-3f18e561, 11_route b7e28102 and 12_eco 5cd4fb92.
+3f18e561, 11_route b7e28102, 12_eco 5cd4fb92, 13_eco 4c0bac4d and final
+ceda640d.
 
 Flow rework
 -----------
@@ -51,10 +53,11 @@ release's clean run covers them.
 Clock-tree arcs
 ---------------
 
-On r38's routed top (11_route, before its ECO) the views were written from
-the same database and hand-off extraction twice, with release 1.1's
-generator and with the new one, and held to flat timing through both
-levels. The new generator's latency report names the sinks that set each
+On r38's final top the hand-off views were written with the new
+generator and held to flat timing through both levels, beside release
+1.1's committed views, which come from the same database (r36's). The same
+was done first on r38's routed top before its ECO, there with both
+generators, with the same outcome. The new generator's latency report names the sinks that set each
 arc at the slow corner:
 
 .. code-block:: text
@@ -67,27 +70,27 @@ arc at the slow corner:
 
 The falling edge's earliest sink is the pin of ``u_tile3``, chosen for its
 whole latency of 3.291 ns, and release 1.1's writer wrote its pin arrival of
-1.527 ns (1.52668 ns in r36's final view). At the fast corner the same
-happens on both edges in r36's final database.
+1.527 ns. At the fast corner the same happens on both edges (0.70541 ns
+network and 0.76198 ns internal for the rising edge).
 
-.. list-table:: ``make check-liberty`` on r38's routed top (813 arcs a corner)
+.. list-table:: ``make check-liberty`` on r38's final top (813 arcs a corner), earliest falling-edge sink (ns)
    :header-rows: 1
 
    * - Corner
      - Flat timing, earliest fall
-     - Release 1.1's generator
+     - Release 1.1's views
      - New generator
    * - Slow
-     - 3.2909
-     - 1.5266, off by 1.7643, FAIL
-     - 3.2915, PASS
+     - 3.2910
+     - 1.5267, off by 1.7643, FAIL
+     - 3.2916, PASS
    * - Typical
-     - 2.1572
-     - 1.0264, off by 1.1308, FAIL
+     - 2.1573
+     - 1.0265, off by 1.1308, FAIL
      - 2.1577, PASS
    * - Fast
-     - 1.4634
-     - 0.7058, off by 0.7576, FAIL
+     - 1.4635
+     - 0.7059, off by 0.7576, FAIL, and the rising edge's 0.7054 against 1.4672
      - 1.4637, PASS
 
 Every other clock-tree arc of both clocks equals flat timing in both views,
@@ -102,27 +105,25 @@ clocked by ``clk`` brought its ``hclk`` pin into ``clk``'s sinks.
 Clock entry
 -----------
 
-Flat timing over the routed tile and r38's routed top before its ECO, once
-with the constraints' ``sg13g2_buf_2`` on the pins and once with an ideal
-edge (``FLAT_NO_DRIVER=1``):
+Flat timing over the routed tile and r38's final top (``make clock-tree
+FLAT_FROM=flow``), once with the constraints' ``sg13g2_buf_2`` on the pins
+and once with an ideal edge (``FLAT_NO_DRIVER=1``):
 
 .. code-block:: text
 
    slow func: clk pin transition 0.613 ns
    slow func: clk entry 1: tile_clock_trunk_0/A      sg13g2_buf_16  in 0.432 ns (transition 0.620), out 0.747 ns
    slow func: clk entry 1: clock_root_delay18983/A   sg13g2_buf_16  in 0.458 ns (transition 0.629), out 0.742 ns
-   slow func: clk at all registers 32076 pins, min 3.804, mean 4.051, max 4.450, skew 0.646 ns
+   slow func: clk at all registers 32076 pins, min 3.809, mean 4.054, max 4.450, skew 0.641 ns
    slow func: clk pin transition 0.000 ns
    slow func: clk entry 1: tile_clock_trunk_0/A      sg13g2_buf_16  in 0.037 ns (transition 0.075), out 0.178 ns
    slow func: clk entry 1: clock_root_delay18983/A   sg13g2_buf_16  in 0.056 ns (transition 0.112), out 0.195 ns
-   slow func: clk at all registers 32076 pins, min 3.240, mean 3.479, max 3.887, skew 0.647 ns
+   slow func: clk at all registers 32076 pins, min 3.240, mean 3.482, max 3.887, skew 0.647 ns
 
-The driving cell and the slow edge that it gives the 1.1 mm net take 0.563,
-0.303 and 0.157 ns of the insertion at the slow, typical and fast corners
-(integration notes, Clocks). The skew with the SRAM clock pins reads
-0.713 ns at the slow corner here, as on r36's first route, because the
-ECO's second round, which gives the early SRAM pins their buffers, had not
-run on this database.
+The driving cell and the slow edge that it gives the 1.1 mm net take
+0.563, 0.303 and 0.158 ns of the insertion at the slow, typical and fast corners
+(integration notes, Clocks). The routed top before its ECO gave the same
+entry figures.
 
 Run time
 --------
@@ -133,7 +134,7 @@ memory):
 .. code-block:: text
 
    cdm_tile  6_global 289  9_cts 420  10_groute 931  11_route 3321  12_eco 1757  12_final 122
-   cdm_top   6_global 382  9_cts 178  10_groute 559  11_route 2356  11_extract 32  12_eco 6374  12_extract 27
+   cdm_top   6_global 382  9_cts 178  10_groute 559  11_route 2356  11_extract 32  12_eco 6374  12_extract 27  13_eco 743  12_final 132
 
 The tile's antenna passes took about 666 s (route stage) and 602 s (ECO),
 from the passes' input databases to their logs' last lines. The top's first
