@@ -469,7 +469,7 @@ Each row is one run of the flow or of a check that decided something. Figures ar
      - as r36
    * - r38
      - both
-     - ``make signoff`` on a clean checkout of commit 5402107 on a slower machine of 15 cores, stopped in its hand-off step after 5 h 2 min: the databases of r36 at every stage, byte for byte; the reworked flow gave the same databases stage by stage (the tile to its final stage, the top's tree and global route); clock-tree arcs, clock entry and stage times measured, both levels' Liberty views written again
+     - ``make signoff`` on a clean checkout of commit 5402107 on a slower machine of 15 cores, stopped in its hand-off step after 5 h 2 min: the databases that r36 recorded, byte for byte; the reworked flow gave the same databases stage by stage (the tile to its final stage, the top's tree and global route); clock-tree arcs, clock entry and stage times measured, both levels' Liberty views written again
      - 
      - 
      - 
