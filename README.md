@@ -4,7 +4,7 @@ Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety co
 
 ![Routed top of run r36, the four tiles along its south edge](runs/cdm_top_routed.png)
 
-Figures marked r36 and r37 come from commit c84c60f, the build of release 1.1, where r37 (`make signoff` on a clean checkout) repeated r36 byte for byte. That build's tile is the tile of run r31. Run r38, `make signoff` of commit 5402107 (release 1.1 and two document commits) on a clean checkout on a slower machine, made the same databases again; the figures marked r38 were measured on them with the scripts of this commit's flow. Release 1.2 is in preparation, and the release notes are in doc/releases.rst.
+Figures marked r36 and r37 come from commit c84c60f, the build of release 1.1, where r37 (`make signoff` on a clean checkout) repeated r36 byte for byte. That build's tile is the tile of run r31. Run r38, `make signoff` of commit 5402107 (release 1.1 and two document commits) on a clean checkout on a slower machine, made the same databases again; the figures marked r38 were measured on them with the view generator and checks of commit dc347d0, unchanged since. Release 1.2 is in preparation, and the release notes are in doc/releases.rst.
 
 ## Targets and results
 
