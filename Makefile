@@ -256,7 +256,10 @@ build/cdm_top/12_route_eco.odb: build/cdm_top/11_route.odb flow/route_eco.tcl fl
 build/%/final.odb: build/%/$$($$*_FINAL_INPUT) flow/final.tcl $$($$*_VIEW_GDS) $$($$*_SDC) build/%/final.settings
 	$(call run_openroad,flow/final.tcl,12_final,$*)
 
-build/cdm_tile/final.gds: build/cdm_tile/final.odb ;
+# The GDS and netlist come with final.odb: these rules tell a parallel make
+# where they come from.
+build/cdm_tile/final.gds build/cdm_top/final.gds: build/%/final.gds: build/%/final.odb ;
+build/cdm_tile/final.v build/cdm_top/final.v: build/%/final.v: build/%/final.odb ;
 
 # The top's hand-off views, written like the tile's
 TOP_VIEWS := build/cdm_top/views
