@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it. They were given the requirements and the plan only, and reported the faults that they could show with a concrete failing case. A second reading of the plan later added the cases R2-1 to R2-5, and a review of the top's second floorplan (two SRAM rows, after run r11) the cases R3-1 to R3-11, again from the requirements and the plan only. A review of the routed top of run r28 added the cases R4-1 to R4-4, each shown by that run's reports, and the reports of run r30 the cases R5-1 to R5-3. The later cases come from the runs that they name, and R8-1 to R8-4 from the hand-off and flow of release 1.1. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A bench run is named as it appears in the sign-off report (``test=NAME``).
+The plan was reviewed before any design work by engineers who had no part in it. They were given the requirements and the plan only, and reported the faults that they could show with a concrete failing case. A second reading of the plan later added the cases R2-1 to R2-5, and a review of the top's second floorplan (two SRAM rows, after run r11) the cases R3-1 to R3-11, again from the requirements and the plan only. A review of the routed top of run r28 added the cases R4-1 to R4-4, each shown by that run's reports, and the reports of run r30 the cases R5-1 to R5-3. The later cases come from the runs that they name, and R8-1 to R8-5 from the hand-off and flow of release 1.1. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A bench run is named as it appears in the sign-off report (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -221,12 +221,17 @@ The plan was reviewed before any design work by engineers who had no part in it.
      - The routed ECO (flow/eco.tcl, 611 lines) and the tree stage (flow/cts.tcl, 525 lines) held most of the closure logic, with about 690 comment lines of run history across flow/, the same driver walk twice (``tree_driver``, ``net_driver``), two walks of the ungated clock nets for SRAM clock pins in one step, and near twins of the earliest-register loop.
      - low
      - Comments give the action and its reason, the history stands in the physical design notes and run records, and each repeated walk is one procedure in flow/platform.tcl or flow/rc.tcl. The hand-off SDC session stops on a macro without Liberty, as the Liberty session does.
-     - Each stage run again with the reworked scripts gave its database byte for byte: every stage of the tile to its final database, netlist and GDS, and the top's tree and global-route stages (run r38 record). The top's route, ECO and final stages are not run again yet. CI on commits 7397161 and b697618 (7 of 7 steps each).
+     - Each stage run again with the reworked scripts gave its database byte for byte: every stage of the tile to its final database, netlist and GDS, and the top's tree and global-route stages, and the top's two ECO rounds and final stage from r38's routed top (run r38 record). The top's detailed route with the reworked scripts is covered by the release's clean run only. CI on commits 7397161 and b697618 (7 of 7 steps each).
    * - R8-4
      - No stage had a time bound and no record gave stage times, so a stalled detailed route or antenna pass and a slow machine looked the same from outside. A clean ``make signoff`` of commit 5402107 took 7 h 26 min on another machine of this kind, against 1 h 59 min for run r37, and its first ECO round's antenna pass spent 1 h 19 min in one router iteration.
      - medium
-     - Every stage writes its time to logs/times.txt, ``make signoff`` prints each step's time, each detailed route and antenna pass prints its own, and the antenna pass lists the nets that it routes again. The tile's route and ECO stages, its antenna passes and the top's route stage have time bounds, three times their time in run r38, which stop and fail the stage with a message; the top's ECO rounds get theirs from a run that finishes them (physical design notes, Run time). The slow iteration itself was traced to one worker's design-rule setup in the route's first pass over guide tiles (iteration 3), not caused by the SRAM clock nets, and its net was not found (run r38 record).
+     - Every stage writes its time to logs/times.txt, ``make signoff`` prints each step's time, each detailed route and antenna pass prints its own, and the antenna pass lists the nets that it routes again. The detailed routes, the routed ECO rounds and the antenna passes of both levels have time bounds, three times their time in run r38, which stop and fail the stage with a message (physical design notes, Run time). The slow iteration is the route's first pass over guide tiles (iteration 3): a worker built from a long net's global-route guide, a strip of 2,253.6 x 57.6 um in the top's channel 2, routes the channel's long east-west nets again one after another on one thread (run r38 record). It costs time only, and it is kept, since avoiding it changes the database.
      - A 10 s bound on the tile's global placement stopped it with ``stage 6_global of cdm_tile FAILED: stopped at its time bound of 10 s``, and a 2 s bound on a test session stopped the antenna pass's runner with ``antenna pass FAILED ... stopped at its time bound of 2 s``. Stage times of run r38 (run r38 record).
+   * - R8-5
+     - ``make -n -j3 signoff`` on a clean checkout stopped with ``No rule to make target 'build/cdm_tile/final.v'``: the final stage writes the GDS and netlist beside final.odb, and only the tile's GDS had a rule, so a parallel make could not tell where the hand-off's inputs come from. A sequential ``make signoff`` passed only because the final stage had run by the time the hand-off was reached.
+     - low
+     - Rules with an empty recipe tie both levels' final.gds and final.v to their final.odb (Makefile).
+     - ``make -n -j3 signoff`` on a clean checkout of commit 4ee7348 lists every step; the same on commit 109634e stops as above.
 
 Changes after RTL freeze
 ------------------------

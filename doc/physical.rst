@@ -154,7 +154,7 @@ Every stage appends its wall time and peak memory to build/LEVEL/logs/times.txt,
 
 The stages that run the detailed router have time bounds, and so has the antenna pass, which runs in an OpenROAD session of its own. Each bound is three times the stage's or the pass's time in run r38, rounded up to 300 s (``cdm_tile_BOUND_11_route`` and the like in the level's settings, ``<level>_BOUND_antenna`` for the pass, which the stage hands on as ``ANTENNA_BOUND``). The second ECO round's antenna pass, which takes the first round's last few nets, shares the top's pass bound. A stage past its bound is stopped and fails with ``stage 11_route of cdm_tile FAILED: stopped at its time bound of 10200 s``, and a pass with ``antenna pass FAILED ... stopped at its time bound``, since the router gives no sign of a stall otherwise. On a slower machine ``TIME_BOUND_SCALE`` stretches every bound.
 
-The top's first ECO round spends most of its time in one router iteration of its antenna pass. In r38 the pass routed 131 nets again. Its second route ran iterations 0 to 2, which rip up and route whole regions, in 77, 58 and 21 s, down to 95 violations, and then stood for 93 minutes in iteration 3, the router's first pass over guide tiles, with one thread setting up a worker's design-rule checker on a net's pin polygons (``FlexGCWorker`` init) and every other thread waiting, as on the machine that took 7 h 26 min. That iteration ended at 0 violations. Copies of the pass on the same database stood the same way, also with the SRAM clock nets left as routed, so it is not those nets. Ending the route after iteration 2 avoids the stand but leaves 95 violations, which the pass must not. The round's database came out as in run r36 all the same (12_eco 5cd4fb92), so the slow setup costs time only. The pass therefore stays as it is, its time is printed, and its bound allows for that iteration (run r38 record).
+The top's first ECO round spends most of its time in one router iteration of its antenna pass. In r38 the pass routed 131 nets again. Its route ran iterations 0 to 2, which rip up and route whole regions, in 77, 58 and 21 s, down to 95 violations, and then stood for 93 minutes in iteration 3, the router's first pass over guide tiles, with one thread at work and every other thread waiting, as on the machine that took 7 h 26 min. That iteration ended at 0 violations. The pass over guide tiles builds its workers from the global-route guides of the nets in each violation (``FlexDR::guideTilesFlow`` in OpenROAD's detailed router), and a guide of a long net is a long strip. Thread samples of the same pass, run again on r38's routed top with the reworked scripts, read the busy worker's box by a debugger from the router's memory: 2,253.6 x 57.6 um in channel 2 (x from 727.2 to 2980.8 um, y from 1742.4 to 1800.0 um), where that one worker routed the long east-west nets of the channel again one after another by maze search (``net9305``, ``net21345``, ``net21397``, ``net21494`` and ``net11032`` among them, repeater chains of up to 1.3 mm). The iteration stood twice, for 54 and for 15 minutes, so two such workers ran alone, of which the first was sampled; in r38 the samples had found the thread under the same pass setting up a worker's design-rule checker on its nets' pin polygons (``FlexGCWorker`` init). Copies of the pass on the same database stood the same way with the SRAM clock nets left as routed, and ending the route after iteration 2 avoids the stand but leaves 95 violations, which the pass must not. The round's database came out as in run r36 each time (12_eco 5cd4fb92), so the long workers cost time only. Fewer violations before that iteration, or shorter guides in channel 2, might avoid them; either changes the database and was not tried. The pass therefore stays as it is, its time is printed, and its bound allows for that iteration (run r38 record).
 
 Scan
 ----

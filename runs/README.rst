@@ -469,7 +469,7 @@ Each row is one run of the flow or of a check that decided something. Figures ar
      - as r36
    * - r38
      - both
-     - ``make signoff`` on a clean checkout of commit 5402107 on a slower machine of 15 cores, stopped in its hand-off step after 5 h 2 min: the databases that r36 recorded, byte for byte; the reworked flow gave the same databases stage by stage (the tile to its final stage, the top's tree and global route); clock-tree arcs, clock entry and stage times measured, both levels' Liberty views written again
+     - ``make signoff`` on a clean checkout of commit 5402107 on a slower machine of 15 cores, stopped in its hand-off step after 5 h 2 min: the databases that r36 recorded, byte for byte; the reworked flow gave the same databases stage by stage (the tile to its final stage, the top's tree and global route, and the top from its first ECO round to its final stage, GDS by ``strmcmp``); the antenna pass's slow worker found (a 2.25 mm guide strip in channel 2); clock-tree arcs, clock entry and stage times measured, both levels' Liberty views written again
      - 
      - 
      - 

@@ -39,16 +39,19 @@ same netlist (``cmp``) and GDS (``strmcmp``, exit 0).
      - 6_global, 7_stitched, 8_placed, 9_cts, 10_groute, 11_route with its antenna pass, 11_extract, 12_eco with its antenna pass, 12_final
      - every script of the tile's stages, platform.tcl and rc.tcl among them
    * - ``cdm_top``
-     - 9_cts, 10_groute
-     - cts.tcl (gate balancing and cloning, clock layers), global_route.tcl (functional setup repair, clock layers)
+     - 9_cts, 10_groute; and from r38's 11_route, 12_eco with its antenna pass, 12_extract, 13_eco with its antenna pass, 12_final
+     - cts.tcl (gate balancing and cloning, clock layers), global_route.tcl (functional setup repair, clock layers), eco.tcl (SRAM clock floor, earliest register, port skew), detail_route.tcl, final.tcl
 
 The tile's flow views written by the new flow/views.tcl, which rewrites the
 clock-tree arcs, equal r38's byte for byte, so the top's flow reads the
-same tile. Not run again with the reworked scripts: the top's synthesis to
-placement (comments only), its detailed route (started, stopped to free the
-machine), both ECO rounds (flow/eco.tcl, whose SRAM clock floor step and
-earliest-register loop only the top uses) and its final stage. The
-release's clean run covers them.
+same tile. The top's stages from its first ECO round on were run again
+from r38's routed top (11_route b7e28102) with the scripts of commit
+4ee7348, at 12 threads: 12_eco 5cd4fb92, 13_eco 4c0bac4d, final
+ceda640d, and the final netlist and DEF, all as in r38; the GDS was
+compared with ``strmcmp``. Not run again with the reworked scripts: the
+top's synthesis to placement (comments only) and its detailed route
+(started, stopped to free the machine). The release's clean run covers
+them.
 
 Clock-tree arcs
 ---------------
@@ -197,3 +200,53 @@ still unwritten when the thread stood, and the binary has no debug
 information to read the net from the stack. The bounds of the top's first
 round (19,200 s) and of the antenna pass (18,000 s) are three times these
 times.
+
+The worker of the slow iteration
+--------------------------------
+
+The first ECO round, run again from r38's routed top with the reworked
+scripts (see Flow rework), stood in the same iteration of its antenna
+pass, and its log, once written, shows where the time went:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+       Completing 50% with 95 violations.
+       elapsed time = 00:00:21, memory = 9111.84 (MB).
+       Completing 60% with 14 violations.
+       elapsed time = 00:54:33, memory = 4147.83 (MB).
+       Completing 90% with 14 violations.
+       elapsed time = 00:54:33, memory = 4147.83 (MB).
+       Completing 100% with 0 violations.
+       elapsed time = 01:10:04, memory = 4147.83 (MB).
+
+While it stood, ``gdb`` was attached to the router for a moment at a
+time, about a dozen times from 20:28 to 20:36, and read the busy thread's stack and,
+from the router's memory, the worker's box and the name of the net that it
+was routing (the binary has no debug information, so both were found as a
+box of four coordinates and a string behind the worker's registers). Every
+sample had the thread in ``FlexDRWorker::main``, routing one net by maze
+search (``FlexGridGraph::search`` under ``routeNet``), in the same worker:
+
+.. code-block:: text
+
+   route box   727.2 1742.4 2980.8 1800.0 um   (2,253.6 x 57.6 um)
+   ext box     725.2 1740.4 2982.8 1802.0 um
+   nets seen   net9305 net21345 net11897 net20736 net21397 net21494 net11032
+
+The box lies in channel 2, between the tiles' north edge (y = 1636.7 um)
+and the link SRAMs (y = 1893.8 um), under ``u_link0`` to ``u_link2``. The
+nets are long east-west nets of the channel, repeater chains such as
+``net9305`` from ``place9305`` at x = 1154 um to ``_31689_`` at 798 um
+and ``place9304`` at 2107 um, several of them with the pass's new diodes.
+The pass over guide tiles builds its workers from the global-route guides
+of the nets in each violation (``FlexDR::guideTilesFlow`` in OpenROAD's
+detailed router), so a long net's guide gives a worker 2.25 mm long, which
+then routes every net inside it again, one after another, on one thread,
+while the other workers are long done. The iteration stood twice (54 and 15
+minutes), so there were two such workers; only the first was sampled.
+r38's samples, with the thread in ``FlexGCWorker::Impl::init`` under the
+same pass, fit a worker of that size setting up its design-rule checker
+over the nets in its box, but its box was not read then. Fewer violations before that
+iteration, or shorter guides in channel 2, might avoid such workers; either
+changes the database and was not tried.
