@@ -789,9 +789,10 @@ Since release 1.1 the views' generator writes the clock-tree arcs with the
 whole latency of their sinks, as tables over the clock pin's transition,
 and ``make check-liberty`` holds them to flat timing (section Views). Both
 levels' committed Liberty views are rewritten from run r38, whose databases
-are run r36's, and pass. The hand-off manifest's rows for the six Liberty
-files still name release 1.1's checksums until the next ``make handoff``.
-The buffer at the ``clk`` pin (section Clocks) is open as well.
+are run r36's, and pass. Run r39, ``make signoff`` on a clean checkout of
+commit 4ee7348, made the same views and wrote the hand-off manifest, whose
+rows now name run r39. The buffer at the ``clk`` pin (section Clocks) is
+open as well.
 
 .. list-table::
    :header-rows: 1

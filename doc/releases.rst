@@ -94,7 +94,12 @@ commit 5402107, and the release waits for ``make signoff`` on a clean
 checkout of its commit, compared with run r36, and for the release bars on
 that build. Run r38, ``make signoff`` of commit 5402107 on a clean checkout
 on a slower machine, is the reference for it: it made the databases of run
-r36 again (runs/r38_views_and_run_time.rst).
+r36 again (runs/r38_views_and_run_time.rst). Run r39, ``make signoff
+RUN=r39`` on a clean checkout of commit 4ee7348, built both levels and the
+hand-off set with every database of run r36 byte for byte, and the tile
+ends ``SIGNOFF PASS`` under the release bars on that build; its sign-off
+steps and the top's release bars are still to run
+(runs/r39_release_1_2.rst).
 
 The top's hand-off Liberty gets correct clock-tree arcs. In release 1.1 the
 slow view's minimum clock-tree path for the falling edge of ``clk`` was
@@ -111,13 +116,17 @@ The clock entry is measured. The ``sg13g2_buf_2`` that the constraints put on th
 
 The flow scripts are reworked so that they read as a sequence of tool
 commands, with one procedure for each repeated walk and the run history in
-the physical design notes and run records. Every stage run again so far
-with the reworked scripts gave its database byte for byte
-(runs/r38_views_and_run_time.rst).
+the physical design notes and run records. Every stage run again with the
+reworked scripts gave its database byte for byte, in steps from r38's
+databases and in run r39 from synthesis on.
 
 The time of every flow stage and sign-off step is recorded, and the
 detailed routes and antenna passes have time bounds, three times their
-time in run r38, which stop and fail the stage.
+time in run r38, which stop and fail the stage. The slow iteration of the
+top's antenna pass is a worker built from a 2.25 mm global-route guide in
+the top's channel 2, which routes the channel's long nets again on one
+thread; it costs time only and is kept. A parallel make now finds where the
+final GDS and netlist of both levels come from (design review R8-5).
 
 The README is cut to what chip integration reads, and the release notes
 move into this document.

@@ -4,7 +4,7 @@ Magdalena-CDM is the capsule distance monitor of a collaborative-robot safety co
 
 ![Routed top of run r36, the four tiles along its south edge](runs/cdm_top_routed.png)
 
-Figures marked r36 and r37 come from commit c84c60f, the build of release 1.1, where r37 (`make signoff` on a clean checkout) repeated r36 byte for byte. That build's tile is the tile of run r31. Run r38, `make signoff` of commit 5402107 (release 1.1 and two document commits) on a clean checkout on a slower machine, made the same databases again; the figures marked r38 were measured on them with the view generator and checks of commit dc347d0, unchanged since. Release 1.2 is in preparation, and the release notes are in doc/releases.rst.
+Figures marked r36 and r37 come from commit c84c60f, the build of release 1.1, where r37 (`make signoff` on a clean checkout) repeated r36 byte for byte. That build's tile is the tile of run r31. Run r38, `make signoff` of commit 5402107 (release 1.1 and two document commits) on a clean checkout on a slower machine, made the same databases again; the figures marked r38 were measured on them with the view generator and checks of commit dc347d0, unchanged since. Release 1.2 is being built by run r39, `make signoff` on a clean checkout of commit 4ee7348, which made every database of r36 again with the reworked flow; its sign-off steps are still to run. The release notes are in doc/releases.rst.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Figures marked r36 and r37 come from commit c84c60f, the build of release 1.1, w
 | Hand-off Liberty against flat timing | 1% or 5 ps | 332 tile and 805 top arcs pass | r37 |
 | Liberty clock-tree arcs against flat timing | 1% or 5 ps | tile and top pass, 336 and 813 arcs (release 1.1's top views off by up to 1.764 ns) | r38 |
 | Power, workload | not bounded | top 250.47 mW, tile 54.8 mW | r36 |
-| Detailed route times, 15 cores | bound at three times r38's | tile 3,321 s, top 2,356 s | r38 |
+| Detailed route times, 15 cores | bound at three times r38's | tile 2,805 s, top 1,341 s (r38: 3,321 and 2,356 s) | r39 |
 
 Size limits give the requirements' estimate, the size that the specification derives from the first synthesis at `MULTIPLIERS` = 6 (section Main sizes) and the sign-off bar. Run r31 built both levels from commit 14e7c2c, r32 signed r31's tile off again, and r03 measured the tile RTL of commit 8b689c0.
 
@@ -38,7 +38,7 @@ The specification, the RTL (frozen at commit 1ba5283, seven changes since, each 
 
 Every target is met except the tile's setup after placement, an estimate before timing repair (the routed tile meets setup). The surviving mutants stay open within the mutant bars, each with its reason in signoff/pending.
 
-Since release 1.1 the views' clock-tree arcs are corrected and checked against flat timing, the clock entry is measured, the flow scripts are reworked with identical databases so far, and the routing stages are timed and bounded. Still open before release 1.2: the top's route, ECO and final stages were not run again with the reworked scripts, the hand-off manifest still names release 1.1's Liberty checksums, the buffer at the `clk` pin that the integration notes call for is not added, and the clean-checkout run of the release is still to be made. `make signoff` took 1 h 59 min in r37, and on r38's machine of 15 cores the flow stages of both levels alone took 5 h 2 min.
+Since release 1.1 the views' clock-tree arcs are corrected and checked against flat timing, the clock entry is measured, the flow scripts are reworked, and the routing stages are timed and bounded. Run r39 built both levels from a clean checkout of commit 4ee7348 to the hand-off set with every database of r36, byte for byte, and the same views as committed, and the tile passes the release bars on that build (30 checks). Still open before release 1.2: r39's sign-off steps and the top's release bars, which were still running when the run had to stop, and the buffer at the `clk` pin that the integration notes call for, which is not added. `make signoff` took 1 h 59 min in r37. On a machine of 15 cores of the kind that this project runs on, the flow stages and hand-off of both levels took 3 h 50 min in r39 and over 5 h in r38, which ran beside other work; the sign-off steps come on top.
 
 ## Tools
 
