@@ -96,9 +96,9 @@ that build. Run r38, ``make signoff`` of commit 5402107 on a clean checkout
 on a slower machine, is the reference for it: it made the databases of run
 r36 again (runs/r38_views_and_run_time.rst). Run r39, ``make signoff
 RUN=r39`` on a clean checkout of commit 4ee7348, built both levels and the
-hand-off set with every database of run r36 byte for byte, and the tile
-ends ``SIGNOFF PASS`` under the release bars on that build; its sign-off
-steps and the top's release bars are still to run
+hand-off set with every database of run r36 byte for byte, and both
+levels end ``SIGNOFF PASS`` under the release bars on that build (tile 30
+checks passed, top 32); its own sign-off steps are still to run
 (runs/r39_release_1_2.rst).
 
 The top's hand-off Liberty gets correct clock-tree arcs. In release 1.1 the

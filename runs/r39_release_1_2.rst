@@ -7,10 +7,10 @@ with the tile at 6 threads, the top at 12 and each sign-off run of the
 target at 8 cores. Commit 4ee7348 is the main line with every change of
 release 1.2 to the flow, the views and the checks. It started at 19:25 UTC
 and built both levels, their flow views and the hand-off set by 23:16,
-3 h 50 min. Its sign-off steps and the release bars of the top were still
-running when the run had to stop, so this record gives the build and the
-comparison with run r36; the steps are run again on the same build folder,
-where ``make signoff`` finds every stage up to date.
+3 h 50 min. Its sign-off steps were still running when the run had to
+stop, so this record gives the build, the comparison with run r36 and the
+release bars of both levels; the steps are run again on the same build
+folder, where ``make signoff`` finds every stage up to date.
 
 Two things were done beside the target, on the same build: the tile's
 hand-off LEF and Liberty were made at 21:11 by a second ``make`` of those
@@ -82,3 +82,16 @@ build/signoff_release/cdm_tile, with the top's stages running beside it:
 It took 1,468 s. A first run from the same clone could not reach the
 locked limits, so its lock check was not applicable (29 passed, otherwise
 the same); the run above compared them, and ``signoff lock`` passes.
+
+``signoff run signoff/cdm_top.toml --release -j 6`` on the same build, in
+build/signoff_release/cdm_top, beside the target's own sign-off steps,
+took 1,921 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS cdm_top: 32 passed; not applicable: frozen, faults
+
+Its DRC and LVS take the tile as a black box that passed in the tile's
+release run, and note that the kit's extra DRC rules are not run on a
+release of over 10,000 cells. The mutant check passes within the bars with
+the four surviving top mutants of signoff/pending (29, 97, 102 and 103).

@@ -38,7 +38,7 @@ The specification, the RTL (frozen at commit 1ba5283, seven changes since, each 
 
 Every target is met except the tile's setup after placement, an estimate before timing repair (the routed tile meets setup). The surviving mutants stay open within the mutant bars, each with its reason in signoff/pending.
 
-Since release 1.1 the views' clock-tree arcs are corrected and checked against flat timing, the clock entry is measured, the flow scripts are reworked, and the routing stages are timed and bounded. Run r39 built both levels from a clean checkout of commit 4ee7348 to the hand-off set with every database of r36, byte for byte, and the same views as committed, and the tile passes the release bars on that build (30 checks). Still open before release 1.2: r39's sign-off steps and the top's release bars, which were still running when the run had to stop, and the buffer at the `clk` pin that the integration notes call for, which is not added. `make signoff` took 1 h 59 min in r37. On a machine of 15 cores of the kind that this project runs on, the flow stages and hand-off of both levels took 3 h 50 min in r39 and over 5 h in r38, which ran beside other work; the sign-off steps come on top.
+Since release 1.1 the views' clock-tree arcs are corrected and checked against flat timing, the clock entry is measured, the flow scripts are reworked, and the routing stages are timed and bounded. Run r39 built both levels from a clean checkout of commit 4ee7348 to the hand-off set with every database of r36, byte for byte, and the same views as committed, and both levels pass the release bars on that build (`SIGNOFF PASS`, tile 30 checks, top 32). Still open before release 1.2: r39's own sign-off steps, which were still running when the run had to stop, and the buffer at the `clk` pin that the integration notes call for, which is not added. `make signoff` took 1 h 59 min in r37. On a machine of 15 cores of the kind that this project runs on, the flow stages and hand-off of both levels took 3 h 50 min in r39 and over 5 h in r38, which ran beside other work; the sign-off steps come on top.
 
 ## Tools
 
