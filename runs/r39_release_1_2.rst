@@ -95,3 +95,16 @@ Its DRC and LVS take the tile as a black box that passed in the tile's
 release run, and note that the kit's extra DRC rules are not run on a
 release of over 10,000 cells. The mutant check passes within the bars with
 the four surviving top mutants of signoff/pending (29, 97, 102 and 103).
+
+Sign-off steps
+--------------
+
+``make signoff`` began its steps at 23:16. The first, ``signoff run
+signoff/cdm_tile.toml -j 8``, ended ``SIGNOFF PASS cdm_tile: 30 passed``
+in 2,190 s, with the top's release run beside it. The second, the top's
+sign-off run at 8 cores, was in the kit's extra DRC rules, which the
+release bars leave out on a level of over 10,000 cells, when the run had to
+stop at 00:50, so neither it nor the project's own checks after it
+(layout, scan shift, four-state, flat timing, clock tree, IR sum, Liberty)
+ran in r39. They are run by ``make signoff RUN=r39`` again on the same
+build folder.
