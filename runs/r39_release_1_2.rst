@@ -104,7 +104,7 @@ signoff/cdm_tile.toml -j 8``, ended ``SIGNOFF PASS cdm_tile: 30 passed``
 in 2,190 s, with the top's release run beside it. The second, the top's
 sign-off run at 8 cores, was in the kit's extra DRC rules, which the
 release bars leave out on a level of over 10,000 cells, when the run had to
-stop at 00:50, so neither it nor the project's own checks after it
+stop at 00:30, so neither it nor the project's own checks after it
 (layout, scan shift, four-state, flat timing, clock tree, IR sum, Liberty)
 ran in r39. They are run by ``make signoff RUN=r39`` again on the same
 build folder.
