@@ -47,8 +47,8 @@ clock-tree arcs, equal r38's byte for byte, so the top's flow reads the
 same tile. The top's stages from its first ECO round on were run again
 from r38's routed top (11_route b7e28102) with the scripts of commit
 4ee7348, at 12 threads: 12_eco 5cd4fb92, 13_eco 4c0bac4d, final
-ceda640d, and the final netlist and DEF, all as in r38; the GDS was
-compared with ``strmcmp``. Not run again with the reworked scripts: the
+ceda640d, and the final netlist and DEF, all as in r38, and the GDS
+equal under ``strmcmp`` (exit 0). Not run again with the reworked scripts: the
 top's synthesis to placement (comments only) and its detailed route
 (started, stopped to free the machine). The release's clean run covers
 them.

@@ -64,8 +64,9 @@ machine of the same kind, which ran other work beside it:
              r38: 1_synth 38  6_global 382  8_placed 32  9_cts 178  10_groute 559  11_route 2356  12_eco 6374  13_eco 743  12_final 132
 
 The tile's stages took 1 h 45 min in all and the top's 1 h 56 min. The top's first
-ECO round's antenna pass took 3,563 s of its 3,931 s in its route, most of
-it again in the route's first pass over guide tiles (run r38 record). No
+ECO round's antenna pass took 3,563 s of its 3,931 s in its route, 55 min
+of it again in the route's first pass over guide tiles, which stood from
+50% to 60% (38 min) and from 90% to 100% (16 min) (run r38 record). No
 stage came near its time bound. The hand-off sessions took 6 to 38 s each,
 700 s in all.
 
