@@ -213,11 +213,16 @@ module cdm_ahb_slave (
 
   // The reset branch answers a transfer with ERROR instead of dropping it,
   // because hreadyout is high during reset and the master sees the phase.
+  // A transfer still in its wait states ends with the two-cycle ERROR too.
   always_ff @(posedge hclk) begin
     if (!srst_n) begin
       if (state == ERROR1) begin
         state         <= ERROR2;
         ahb_hreadyout <= 1'b1;
+        ahb_hresp     <= 1'b1;
+      end else if (state == BRIDGE_START || state == BRIDGE_WAIT) begin
+        state         <= ERROR1;
+        ahb_hreadyout <= 1'b0;
         ahb_hresp     <= 1'b1;
       end else begin
         if (transfer) begin
@@ -291,9 +296,10 @@ module cdm_ahb_slave (
   assign obstacle_address = {~fabric_bank[1], data_address[8:2]};
   assign obstacle_data    = ahb_hwdata;
 
-  // staged registers
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Staged registers. They take the clocked reset, so that a read whose
+  // data phase is under way when hresetn falls still carries their value.
+  always_ff @(posedge hclk) begin
+    if (!srst_n) begin
       commit_select      <= 2'b00;
       cfg_run            <= 1'b1;
       cfg_obstacle_count <= '0;
@@ -364,8 +370,8 @@ module cdm_ahb_slave (
 
   assign fault_seen_clear = register_write & (data_address[5:0] == 6'd2);
 
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge hclk) begin
+    if (!srst_n) begin
       fault_seen <= 4'b0000;
     end else if (fault_seen_clear) begin
       fault_seen <= (fault_seen & ~ahb_hwdata[7:4]) | compute_status_sync[5:2];
@@ -374,11 +380,11 @@ module cdm_ahb_slave (
     end
   end
 
-  // bank bits, copied from the compute side after a fabric reset
+  // Bank bits, copied from the compute side when the fabric side realigns
+  // after its reset, which waits for the compute side to be ready. No reset
+  // clears them, so that one copy survives both resets in any order.
   always_ff @(posedge hclk) begin
-    if (!srst_n) begin
-      fabric_bank <= 2'b00;
-    end else if (realign) begin
+    if (realign) begin
       fabric_bank <= compute_bank_sync;
     end else if (commit_done) begin
       fabric_bank <= fabric_bank ^ commit_select;
@@ -421,8 +427,10 @@ module cdm_ahb_slave (
   assign take_capsule = bridge_done & (bridge_kind == BRIDGE_CAPSULE);
   assign take_count   = bridge_done & (bridge_kind == BRIDGE_COUNT);
 
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The copies take the clocked reset, so that a read that has ended its
+  // wait states when hresetn falls still carries its data.
+  always_ff @(posedge hclk) begin
+    if (!srst_n) begin
       readback_copy <= '0;
       count_copy    <= '0;
     end else begin

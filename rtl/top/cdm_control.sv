@@ -2,8 +2,9 @@
 // A commit is copied from the staged registers once its request has been
 // seen for a few cycles with the fabric side ready, and is applied at the
 // next accepted tick, which also swaps the selected banks and returns the
-// acknowledge. After the compute reset the toggles and bank bits are loaded
-// from the fabric side before the compute side reports itself ready.
+// acknowledge. After the compute reset the toggles are loaded from the
+// fabric side, and the bank bits too when the fabric side is ready, before
+// the compute side reports itself ready.
 module cdm_control (
   input  logic         clk,
   input  logic         rst_n,
@@ -216,24 +217,26 @@ module cdm_control (
     end
   end
 
-  // bank bits, loaded from the fabric side after the compute reset
+  // Bank bits. No reset clears them, so that they survive both resets in
+  // any order and overlap. After the compute reset they are loaded from the
+  // fabric side only when the fabric side is ready, since a fabric side in
+  // reset or not yet realigned has no copy to give; the compute side then
+  // keeps its own, and the fabric side loads it when it realigns.
+  always_ff @(posedge clk) begin
+    if (realign && fabric_ready_sync) begin
+      geometry_bank <= fabric_bank_sync[0];
+      obstacle_bank <= fabric_bank_sync[1];
+    end else if (apply) begin
+      geometry_bank <= geometry_bank ^ copy_select[0];
+      obstacle_bank <= obstacle_bank ^ copy_select[1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      geometry_bank <= 1'b0;
-      obstacle_bank <= 1'b0;
-      link_bank     <= 1'b0;
-    end else begin
-      if (realign) begin
-        geometry_bank <= fabric_bank_sync[0];
-        obstacle_bank <= fabric_bank_sync[1];
-      end else if (apply) begin
-        geometry_bank <= geometry_bank ^ copy_select[0];
-        obstacle_bank <= obstacle_bank ^ copy_select[1];
-      end
-
-      if (begin_cycle) begin
-        link_bank <= ~link_bank;
-      end
+      link_bank <= 1'b0;
+    end else if (begin_cycle) begin
+      link_bank <= ~link_bank;
     end
   end
 

@@ -93,10 +93,12 @@ module cdm_geom_bridge (
     end else begin
       write_ready   <= execute & (kind == BRIDGE_GEOMETRY) & ~write_go & ~finish;
       readback_read <= execute & (kind == BRIDGE_CAPSULE) & ~read_issued & ~(readback_read & readback_grant);
+      // A request withdrawn by a fabric reset ends the read as its finish
+      // would, so that the next request issues its own.
       if (readback_read && readback_grant) begin
         read_issued <= 1'b1;
         read_bank   <= readback_bank;
-      end else if (finish) begin
+      end else if (finish || !seen) begin
         read_issued <= 1'b0;
       end
       read_delay <= {read_delay[1:0], readback_read & readback_grant};
@@ -139,25 +141,23 @@ module cdm_geom_bridge (
 
   assign readback_address = address[5:0];
 
+  // The fabric side copies the hold registers after it sees the acknowledge
+  // toggle, which can be after the compute side has entered reset, so no
+  // reset clears them: they hold from the acknowledge until the next finish.
   logic hold_clock;
 
   cdm_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (finish | ~rst_n),
+    .enable      (finish),
     .test_enable (test_mode | scan_en),
     .gated_clk   (hold_clock)
   );
 
-  always_ff @(posedge hold_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      readback_hold <= '0;
-      count_hold    <= '0;
-    end else begin
-      if (kind == BRIDGE_CAPSULE) begin
-        readback_hold <= read_bank ? link_read_data[255:128] : link_read_data[127:0];
-      end
-      count_hold <= cycle_count;
+  always_ff @(posedge hold_clock) begin
+    if (kind == BRIDGE_CAPSULE) begin
+      readback_hold <= read_bank ? link_read_data[255:128] : link_read_data[127:0];
     end
+    count_hold <= cycle_count;
   end
 
   // range check of the active geometry bank
