@@ -463,7 +463,9 @@ compute period (7.3529 ns) from the pin, with no hold check. While
      - The staged registers, EVENTS, COMMIT_PENDING and the kept readback
        capsule take their reset values. The compute side keeps its applied
        configuration and keeps running. A commit that waits for its tick is
-       cancelled unless the tick came first. The SRAM contents are kept
+       cancelled unless the tick came first. The SRAM contents and the
+       active-bank bits are kept. A transfer in its wait states ends with
+       ERROR
 
 After ``hresetn`` rises, a transfer sampled up to the third ``hclk`` edge
 gets ERROR, and READY is set on the eighth edge if the compute side is

@@ -21,7 +21,9 @@ the mean clock arrival at the block's registers, and the smallest external
 delay is 0 ns for every port. AHB-Lite ports are driven by ``sg13g2_buf_2``
 and load 30 fF, joint inputs are driven by ``sg13g2_buf_2``, east outputs
 load 20 fF, and ``joint_ready`` loads 10 fF. The reset value is the value
-while the reset of the port's clock is asserted.
+while the reset of the port's clock is asserted (for the AHB-Lite outputs,
+from the second rising edge of ``hclk`` after ``hresetn`` falls, as given
+under Resets).
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +226,7 @@ The slave also gives ERROR when it refuses a transfer:
 * a read of CYCLE_COUNT or of word 0 in the link readback window while
   READY is clear;
 * a geometry write, a CYCLE_COUNT read or a word 0 read that is waiting for
-  the compute side when the compute side enters reset.
+  the compute side when either side enters reset.
 
 The refusal takes a COMMIT write in the preceding data phase into account,
 so the transfer right after a COMMIT write already gets ERROR. Writes to
@@ -280,11 +282,14 @@ STATUS bits 2, 3, 6 and 8 to 11 are compute-side levels passed through a
 two-flop synchronizer, so they lag the compute side by up to three ``hclk``
 cycles and read as zero while the compute side is in reset. They have no
 reset value of their own. GEOMETRY_BANK and OBSTACLE_BANK are the fabric
-side's copy of the active-bank bits. The copy is loaded from the compute
-side when the fabric side leaves reset, and it changes when the fabric side
-sees the acknowledge of a commit that selects the bank. Because the copy drives
-SRAM addresses, it takes the clocked reset, so a STATUS read can still show
-the two bank bits for up to two ``hclk`` edges after ``hresetn`` falls.
+side's copy of the active-bank bits. The copies of both sides have no
+reset, so they survive both resets in any order and overlap, and after
+power-on both sides show the same banks, which can be either. The fabric
+side loads its copy from the compute side when it realigns after its own
+reset, which waits for the compute side to be ready, and the copy changes
+when the fabric side sees the acknowledge of a commit that selects the
+bank. After a compute reset the compute side loads its bits from the fabric
+side if the fabric side is ready, and otherwise keeps its own.
 
 A write of 1 clears an EVENTS bit. COMMIT_LOST is set when the fabric side
 sees the compute side in reset while COMMIT_PENDING is set, and the set wins
@@ -459,12 +464,23 @@ alone           readback capsule take their reset values. The compute side
                 that waits for its tick is cancelled, unless its tick came
                 first, and the reset never makes a commit
 Both            Both sides reset as above, in any order and overlap. The
-                SRAM contents are kept
+                SRAM contents and the active-bank bits are kept
 ==============  ===========================================================
 
-A transfer whose address phase is sampled while the fabric side is in
-reset, up to and including the third rising edge of ``hclk`` after
-``hresetn`` rises, gets ERROR. From the fourth edge on, transfers are
+The fabric side takes ``hresetn`` on the second rising edge of ``hclk``
+after it falls. From that edge on, while no transfer is sampled or waiting,
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` hold their reset values
+(1, 0 and 0). A data phase that is past its wait states when ``hresetn``
+falls ends on the next edge with its data, and a transfer still in its wait
+states ends with ERROR, a geometry write in it made or not. COMMIT_PENDING,
+READY, COMMIT_LOST and the synchronized compute-side bits of STATUS clear
+as ``hresetn`` falls, so a read of STATUS or EVENTS under way then can show
+them cleared. A transfer sampled on the first rising edge after the fall is
+served as without the reset, except that READY is already clear.
+
+A transfer whose address phase is sampled from the second rising edge of
+``hclk`` after ``hresetn`` falls up to and including the third rising edge
+after it rises gets ERROR. From the fourth edge on, transfers are
 accepted, but the transfers listed under AHB-Lite slave get ERROR until
 READY is set. With the compute side ready, READY is set on the eighth
 rising edge of ``hclk`` after ``hresetn`` rises, so a transfer sampled from
@@ -484,11 +500,10 @@ Reset          Minimum low time                       Reason
                                                       ``hclk`` edges to see the compute
                                                       side leave ready, before the
                                                       compute side realigns its toggles
-``hresetn``    2 ``hclk`` cycles (40 ns)              The clocked copy of the reset and
-                                                      the bank bits must clear, and the
-                                                      compute side sees the fabric side
-                                                      not ready within three ``clk``
-                                                      edges
+``hresetn``    2 ``hclk`` cycles (40 ns)              The clocked copy of the reset
+                                                      must clear, and the compute side
+                                                      sees the fabric side not ready
+                                                      within three ``clk`` edges
 =============  =====================================  =================================
 
 Both clocks must run during and after each reset.
@@ -528,8 +543,10 @@ Requests that meet
      - A capsule is always read whole from one bank. CYCLE_COUNT before and after the set shows whether the bank changed
    * - Word 0 read in the cycle in which pose 7 is written
      - Order is free. The capsule comes whole from the old or the new bank, and CYCLE_COUNT shows the change
-   * - Any transfer sampled during a fabric reset and up to the third ``hclk`` edge after it
+   * - Any transfer sampled from the second ``hclk`` edge after ``hresetn`` falls up to the third edge after it rises
      - ERROR
+   * - Geometry write, CYCLE_COUNT or word 0 read waiting when ``hresetn`` falls
+     - ERROR. The geometry word may or may not have been written, so software writes it again
    * - Transfer after the fabric reset and before READY
      - ERROR for the transfers that need READY. Other reads and EVENTS writes are served
    * - Transfer during a compute reset and before READY

@@ -101,10 +101,18 @@ Resets
 ------
 
 The clocked copy of each reset clears the registers that drive SRAM pins or
-feed them: the AHB address phase, the write control, the bank bits, the
-feeder and the kinematics. A write that has been issued therefore completes
-whole and never moves to another address. The kinematics takes the clocked
-copy as its reset for the same reason.
+feed them: the AHB address phase, the write control, the feeder and the
+kinematics. A write that has been issued therefore completes whole and never
+moves to another address. The kinematics takes the clocked copy as its reset
+for the same reason. The bank bits take no reset at all (see below).
+
+Data registers that the other side or the bus copies are never cleared
+under it by an asynchronous reset. The compute side's readback and count hold
+registers have no reset and change only when a request finishes, so the
+fabric side copies what was served even when the compute side enters reset
+after its acknowledge. The fabric side's copies of them, its staged
+registers and FAULT_SEEN take the clocked copy of ``hresetn``, so a read in
+its last data cycle still carries its data when ``hresetn`` falls.
 
 Each crossing toggle is a receiver's edge detector or a sender's toggle. A
 receiver acts on a toggle difference only after it has seen it with the
@@ -116,8 +124,14 @@ realigns its own toggles from the synchronized ones of the other side,
 without making an event, and then raises its ready level. The compute side
 does this at once and raises its ready level five cycles later. The fabric
 side waits until it sees the compute side ready. After a compute reset the
-compute side loads its active-bank bits from the fabric side's copy, and
-after a fabric reset the fabric side takes its copy from the compute side.
+compute side loads its active-bank bits from the fabric side's copy when the
+fabric side is ready, and otherwise keeps its own. After a fabric reset the
+fabric side takes its copy from the compute side, once the compute side is
+ready. Because neither copy is ever cleared and neither side takes the bits
+from a side in reset or not yet realigned, the bits survive both resets in
+any order and overlap. A request that the other side's reset withdraws ends
+its progress flags as its completion would, so the next request starts
+afresh.
 
 Crossings
 ---------
