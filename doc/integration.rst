@@ -449,7 +449,7 @@ compute period (7.3529 ns) from the pin, with no hold check. While
      - Reset of this side alone
    * - ``rst_n``
      - ``clk``
-     - 4 ``hclk`` cycles (80 ns, 11 ``clk`` cycles)
+     - 4 ``hclk`` cycles (80 ns)
      - ``joint_ready`` goes low, the east outputs clear with ``east_fault``
        at 1000 and the servo cycle stops. The fabric side sees READY clear
        within four ``hclk`` cycles, answers a waiting geometry write,

@@ -151,7 +151,7 @@ while the reset of the port's clock is asserted.
      - out
      - see Scan
      - see Scan
-     - 0
+     -
      - Scan chain outputs
 
 Every output except ``ahb_hrdata`` comes straight from a flip-flop.
@@ -233,8 +233,10 @@ EVENTS and reads of every other register are always accepted.
 Geometry writes, CYCLE_COUNT reads and word 0 reads are served by the
 compute side through one request channel. They take 7 to 10 wait states when
 the SRAM port they need is free. The kinematics reads the geometry SRAM in
-bursts during the first 1,050 ``clk`` cycles after a tick, and a geometry
-write can take a few cycles more then.
+bursts of at most four ``clk`` cycles during the first 1,050 ``clk`` cycles
+after a tick, and a geometry write that meets a burst takes up to 11 wait
+states. A word 0 read can meet the feeder's link reads, which hold the link
+buffer for at most four ``clk`` cycles in a row, and it then takes up to 12.
 
 Registers
 ---------
@@ -278,7 +280,12 @@ kinematics section of the specification.
 
 STATUS bits 2, 3, 6 and 8 to 11 are compute-side levels passed through a
 two-flop synchronizer, so they lag the compute side by up to three ``hclk``
-cycles and read as zero while the compute side is in reset. They have no
+cycles. On the compute side, an accepted tick sets CONFIGURED when it
+applies a commit and RUNNING when it starts a servo cycle, both on the
+``clk`` edge after the one that samples ``joint_tick``. RUNNING clears on
+the edge that loads the all-pose outputs, and FAULT follows ``east_fault``.
+Bits 2, 3 and 6 read as zero while the compute side is in reset, and FAULT
+reads as 1000. They have no
 reset value of their own. GEOMETRY_BANK and OBSTACLE_BANK are the fabric
 side's copy of the active-bank bits. The copy is loaded from the compute
 side when the fabric side leaves reset, and it changes when the fabric side
@@ -360,7 +367,9 @@ Word   Contents
 rising edge of ``clk`` after ``rst_n`` rises. It falls after the 11th word
 and stays low until the next tick. ``joint_tick`` is registered at the pin,
 and every tick, accepted or not, restarts the count at word 0. A word taken
-in the cycle after ``joint_tick`` is high belongs to the next set.
+in the cycle after ``joint_tick`` is high belongs to the next set, and one
+taken in the cycle in which ``joint_tick`` is high belongs to the set before
+it.
 
 A tick is accepted when the compute side is ready and no servo cycle is
 running. An accepted tick applies a commit that is waiting, and then starts
@@ -385,8 +394,9 @@ solved and the all-pose outputs once pose 7 has been solved, in the cycle
 after the event and only while the thresholds of the servo cycle are valid.
 A pose is solved when every tile has returned all of its results. At an
 update the distances, flags and valid bit are loaded together, and they then
-hold until the next update. The servo cycle ends with the all-pose update,
-and the next tick can then be accepted.
+hold until the next update. The servo cycle ends with the all-pose update.
+A tick sampled on the ``clk`` edge that loads the all-pose outputs is
+accepted, and one sampled an edge earlier finds the servo cycle running.
 
 For every link l the flags compare the minimum against the thresholds of
 the kinematics section, as signed 16-bit values:
@@ -399,14 +409,16 @@ the distances read 32767 and no flag is set.
 
 Both valid bits and all the east outputs are cleared to zero by a compute
 reset and by an accepted tick that leaves the block configured with RUN
-clear. They stay low while the block is not configured. The current
-and all-pose deadlines are 1,800 and 16,000 ``clk`` cycles from the tick, as
-given in the specification.
+clear. After such a tick they clear on the second rising edge of ``clk``
+after the edge that samples ``joint_tick``. They stay low while the block is
+not configured. The current and all-pose deadlines are 1,800 and 16,000
+``clk`` cycles from the tick, as given in the specification.
 
 Faults
 ------
 
-``east_fault`` comes from a register, one cycle after the condition.
+``east_fault`` comes from a register. Bits 0, 1 and 3 change on the second
+rising edge of ``clk`` after the edge that samples ``joint_tick``.
 
 ========  ========================  =====================================================
 Bit       Fault                     Set and cleared
@@ -457,7 +469,10 @@ alone           at 1000, servo cycle stopped. The fabric side sees READY
 alone           readback capsule take their reset values. The compute side
                 keeps its applied configuration and keeps running. A commit
                 that waits for its tick is cancelled, unless its tick came
-                first, and the reset never makes a commit
+                first, and the reset never makes a commit. A tick sampled
+                within three ``clk`` edges after ``hresetn`` falls may still
+                apply it, and for a commit that selects a bank the bank bits
+                after the release show which
 Both            Both sides reset as above, in any order and overlap. The
                 SRAM contents are kept
 ==============  ===========================================================
@@ -471,7 +486,9 @@ rising edge of ``hclk`` after ``hresetn`` rises, so a transfer sampled from
 the ninth edge on is served. After ``rst_n`` rises the compute side is
 ready from the tenth rising edge of ``clk``, so a tick sampled on that edge
 or later can be accepted. The fabric side sees it within three ``hclk``
-cycles more.
+cycles more. When the fabric side is leaving its own reset, READY is set on
+the later of the eighth ``hclk`` edge after ``hresetn`` rises and the fourth
+``hclk`` edge after the fabric side sees the compute side ready.
 
 A geometry or obstacle write that is in progress when either reset falls
 either completes to its inactive-bank address with its own data or is not
@@ -480,7 +497,7 @@ made at all. The active banks and other addresses are never written.
 =============  =====================================  =================================
 Reset          Minimum low time                       Reason
 =============  =====================================  =================================
-``rst_n``      4 ``hclk`` cycles (80 ns, 11 ``clk``)  The fabric side needs three
+``rst_n``      4 ``hclk`` cycles (80 ns)              The fabric side needs three
                                                       ``hclk`` edges to see the compute
                                                       side leave ready, before the
                                                       compute side realigns its toggles
@@ -503,11 +520,11 @@ Requests that meet
    * - Case
      - Outcome
    * - Geometry write and kinematics read at ``u_geom``
-     - The read wins and the write waits for the next idle cycle, which adds wait states. The write goes to the inactive bank, so the servo cycle never sees it
+     - The read wins and the write waits for the next idle cycle, at most four ``clk`` cycles (see AHB-Lite slave). The write goes to the inactive bank, so the servo cycle never sees it
    * - Geometry write and the range check at ``u_geom``
      - The write wins. The check reads only in cycles that both leave free
    * - Kinematics write, feeder read and readback read at the link buffer
-     - The kinematics wins, then the feeder, then the readback. Readback normally reads the other bank, so it waits only when it reads the bank of the running servo cycle after pose 7 has been written
+     - The kinematics wins, then the feeder, then the readback. Readback normally reads the other bank, so it waits only when it reads the bank of the running servo cycle after pose 7 has been written, and then for at most four ``clk`` cycles
    * - Obstacle write (port A) and feeder read (port B)
      - Never the same bank, because AHB writes the inactive bank and the banks swap only at a tick
    * - Two writes to one geometry or obstacle address
@@ -539,7 +556,7 @@ Requests that meet
    * - Pending commit and ``rst_n``
      - The commit is cancelled and COMMIT_LOST is set. Both active banks stay as they were before the commit, even when a tick had already applied it
    * - Pending commit and ``hresetn``
-     - The commit is cancelled unless its tick came first, and no commit is made by the reset. After the release the fabric side takes the bank bits from the compute side
+     - The commit is cancelled unless its tick came first or is sampled within three ``clk`` edges after ``hresetn`` falls (see Resets), and no commit is made by the reset. After the release the fabric side takes the bank bits from the compute side
    * - Tick while a servo cycle runs
      - Ignored for the servo cycle and the commit. It restarts the joint word count and sets ``east_fault[0]``
    * - Tick before the compute side is ready
@@ -581,7 +598,8 @@ Port                   Dir    Description
 
 ``res_link``, ``res_pose`` and ``res_clear`` hold between results and are
 meaningful only while ``res_valid`` is high. ``feed_ready`` and
-``res_valid`` are low during reset and in the first cycle after it.
+``res_valid`` are low during reset and in the first cycle after it. A feed
+word is taken from the second rising edge of ``clk`` after ``rst_n`` rises.
 
 Feed and results
 ~~~~~~~~~~~~~~~~
@@ -592,10 +610,11 @@ tile, spends one for every word that it sends and gets one back for every
 ``feed_ready`` pulse of that tile. It sends a word, with ``feed_valid`` high
 for one cycle, only while it holds a credit for every tile. A tile returns
 one credit for every word it receives. A link word meant for another tile is
-dropped at the pin register and its credit comes back at once. A kept word
-takes one of the four input entries, and its credit comes back when it
-leaves the buffer. Credits leave one a cycle, so a credit can come back a
-cycle late when two fall due together.
+dropped at the pin register, and its ``feed_ready`` pulse comes two cycles
+after the cycle in which the word is on ``feed_valid``. A kept word takes one
+of the four input entries, and its credit comes back when it leaves the
+buffer. Credits leave one a cycle, so a pulse comes a cycle later when two
+credits fall due together.
 
 Per pose the top sends the 8 link words (links 0 to 7 in order, pose field
 set) and then the active obstacles 0 to N-1 (N = 0 to 128). Tile i keeps
@@ -656,11 +675,13 @@ bits 95 and 94         The top's own chains         ``hclk``
 =====================  ===========================  ========================================
 
 Until the chains are stitched, the tile's ``scan_out`` and bits 95 to 80 of
-the top's ``scan_out`` are tied low. In the shift mode both clocks run at
-50 ns, ``test_mode`` and ``scan_en`` are high, and the tester drives
-``scan_in`` and samples ``scan_out`` 10 ns from the edge of the chain's
-clock. In the functional mode a scan port has the budget of the other ports
-of its clock (2.9 ns in and 3.7 ns out for ``clk``, 9.0 ns for ``hclk``).
+the top's ``scan_out`` are tied low. Once stitched, each bit shows its
+chain's last flip-flop, which need not be reset. In the shift mode both
+clocks run at 50 ns, ``test_mode`` and ``scan_en`` are high, and the tester
+drives ``scan_in`` and samples ``scan_out`` 10 ns from the edge of the
+chain's clock. In the functional mode a scan port has the budget of the
+other ports of its clock (2.9 ns in and 3.7 ns out for ``clk``, 9.0 ns for
+``hclk``).
 
 While ``test_mode`` is high both reset synchronizers are bypassed, so that
 ``rst_n`` and ``hresetn`` reach the logic directly and scan controls the

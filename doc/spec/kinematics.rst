@@ -164,9 +164,10 @@ x1, y1, z1 and the radius in bits [111:0] and zero in bits [127:112].
 
 Positions are not saturated. The range checks below keep every coordinate
 inside 16 bits. A world coordinate is the base origin plus at most seven
-offsets and one endpoint turned by rotations, so it is bounded by
-4096 + 8 x sqrt(3) x 2048 = 32,474, and the arithmetic error (below 4 LSB,
-see the accuracy section) keeps it under 32,767.
+offsets and one endpoint turned by rotations, so in the exact chain it is
+bounded by 4096 + 8 x sqrt(3) x 2048 = 32,474. The integer chain is at most
+18 LSB away from the exact one (see Accuracy), so every coordinate stays
+within 32,492.
 
 Braking poses
 -------------
@@ -362,20 +363,64 @@ Every value of every field is accepted.
 Accuracy
 --------
 
-The reference model repeats the integer arithmetic exactly and also gives a
-floating-point chain with exact sine and cosine and no rounding. We compared
-the two on 20,000 random poses of random geometry within range, and on
-20,000 poses with every geometry component at a limit of its range (the
-largest world coordinate seen there was 26,360).
+We compare the integer chain with the exact chain, which uses the exact sine
+and cosine of the same integer angles and no rounding. For any geometry
+within the range rules and any angles, every endpoint coordinate of the
+integer chain is within 18 LSB (4.5 mm) of the exact one, and the endpoint
+is within 24.1 LSB (6.0 mm) of it in length. Links 6 and 7 have the longest
+chains and set the bound.
 
-===============================================  ===============
-Case                                             Worst error
-===============================================  ===============
-Sine and cosine, all 65,536 angles               1.29 LSB Q2.14
-Endpoints, random geometry in range              3.35 LSB
-Endpoints, every component at a limit            3.82 LSB
-===============================================  ===============
+The bound adds up the error that each step brings in. Every position row and
+every endpoint row is rounded once, by at most 0.5 LSB, and an endpoint of
+link 6 or 7 passes eight such roundings. The base rotation R0 is exact.
+Joint m (1 to 7) adds an error to every row of its rotation in two ways. Two
+entries of the row are rounded, by at most 0.5 LSB of Q2.14 each, and the
+CORDIC pair (c, s) differs from the exact (cos, sin) by a vector of length
+at most 1.60 LSB of Q2.14 (over all 65,536 angles), which moves the row by
+at most that much. The later rotations of the exact chain are orthogonal, so
+this error reaches the endpoint multiplied by the lever arm from the origin
+of frame m to the endpoint. That arm is made of 7 - m offsets and the
+endpoint, each at most 2048 x sqrt(3) = 3547 LSB long under the range rules,
+so the arms of joints 1 to 7 add up to 28 x 3547 = 99,323 LSB. An error of 1
+LSB of Q2.14 on a row at every joint therefore gives 99,323 / 16,384 = 6.06
+LSB in that coordinate of the endpoint. The rotations grow by less than
+0.11 % along the chain, which the figures include.
 
-Endpoint errors are per coordinate, in LSB of 0.25 mm, so the kinematics
-adds less than 1 mm to each endpoint. The base thresholds should include at
-least 4 LSB for it.
+The terms are, in LSB of 0.25 mm:
+
+==============================  ============================  ==============  ======
+Term                            Each                          Per coordinate  Length
+==============================  ============================  ==============  ======
+Position and endpoint rounding  0.5 LSB per coordinate, 8     4.0             6.9
+                                times
+Rotation rounding, joints 1-7   0.5 LSB of Q2.14 per entry    4.3             7.4
+CORDIC error, joints 1-7        1.60 LSB of Q2.14             9.7             9.7
+Total                                                         18.0            24.1
+==============================  ============================  ==============  ======
+
+The length column takes each term as a vector. A rounded position is off by
+at most 0.87 LSB in length, and the six rounded entries of a rotation come
+to at most 1.22 LSB of Q2.14 as a matrix, against 0.71 for one row.
+
+Every point of a link segment moves by no more than its endpoints, so a
+clearance is off by at most 24.1 LSB, and the base thresholds should include
+at least 25 LSB (6.25 mm) for the kinematics.
+
+Sampled poses stay well below the bound. The reference model repeats the
+integer arithmetic exactly and also gives the exact chain in floating point.
+We compared the two on 20,000 random poses of random geometry within range,
+and on 20,000 poses with every geometry component at a limit of its range
+(the largest world coordinate seen there was 26,360). One further pose with
+every component at a limit (tool 7, angles 3724, 56763, 41539, 17279, 7989,
+3172 and 20047) puts link 7 at x = -12628, where the exact chain gives
+-12621.05. The table gives the largest errors, over all angles for the sine
+and cosine and over the sampled poses for the endpoints.
+
+=================================================  ===============
+Case                                               Largest error
+=================================================  ===============
+Sine and cosine, all 65,536 angles                 1.29 LSB Q2.14
+Endpoints, 20,000 poses of random geometry         3.35 LSB
+Endpoints, 20,000 poses, components at a limit     3.82 LSB
+Endpoints, the pose above                          6.95 LSB
+=================================================  ===============

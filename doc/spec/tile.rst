@@ -35,11 +35,11 @@ Windows
 -------
 
 A link word of another tile is dropped at the pin register and gives its
-credit back at once, so it never takes a window. Every other word is
-written into the four-entry input buffer, with its direction Q - P and the
-major axis of the direction already formed. A kept link word leaves the
-buffer when it enters the pipeline, and an obstacle word leaves it after
-both of its pairs have entered.
+credit back without entering the buffer, so it never takes a window. Every
+other word is written into the four-entry input buffer, with its direction
+Q - P and the major axis of the direction already formed. A kept link word
+leaves the buffer when it enters the pipeline, and an obstacle word leaves
+it after both of its pairs have entered.
 
 The pipeline takes a job at the start of every window of II cycles. A job
 is a pair, or a kept link word, which spends one window on its own

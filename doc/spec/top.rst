@@ -84,7 +84,8 @@ finished it and the feeder has passed it. The thresholds come from the kinematic
 with ``thr_valid``), and the east registers compare both minima against
 them. The clear of the east outputs after a tick with RUN clear is
 registered in the control first, because it fans out to every east
-register, so the outputs clear two cycles after the tick is accepted.
+register, so the outputs clear on the second ``clk`` edge after the edge
+that registers ``joint_tick``.
 
 Commit and request channel
 --------------------------
