@@ -287,9 +287,10 @@ applies a commit and RUNNING when it starts a servo cycle, both on the
 ``clk`` edge after the one that samples ``joint_tick``. RUNNING clears on
 the edge that loads the all-pose outputs, and FAULT follows ``east_fault``.
 Bits 2, 3 and 6 read as zero while the compute side is in reset, and FAULT
-reads as 1000. They have no
-reset value of their own. GEOMETRY_BANK and OBSTACLE_BANK are the fabric
-side's copy of the active-bank bits. The copies of both sides have no
+reads as 1000. These bits have no reset value of their own.
+
+GEOMETRY_BANK and OBSTACLE_BANK are the fabric side's copy of the
+active-bank bits. The copies of both sides have no
 reset, so they survive both resets in any order and overlap, and after
 power-on both sides show the same banks, which can be either. The fabric
 side loads its copy from the compute side when it realigns after its own
