@@ -241,13 +241,20 @@ module cdm_top_tb;
   // rising edge.
   logic [31:0] sampled_hrdata;
   logic        sampled_hresp;
+  logic        sampled_first_error;
+  int          sampled_cycles;
 
+  // sampled_cycles is the length of the phase in hclk cycles, and
+  // sampled_first_error tells that the cycle before the last was the first
+  // cycle of an ERROR response.
   task automatic ahb_wait_ready();
     int waits;
     logic ready;
     waits = 0;
+    sampled_first_error = 1'b0;
     do begin
       @(negedge hclk);
+      sampled_first_error = waits > 0 && sampled_hresp === 1'b1;
       ready = ahb_hready;
       sampled_hrdata = ahb_hrdata;
       sampled_hresp = ahb_hresp;
@@ -258,6 +265,7 @@ module cdm_top_tb;
         fail("HREADYOUT stayed low");
       end
     end while (ready !== 1'b1 && waits <= AHB_WAIT_LIMIT);
+    sampled_cycles = waits;
   endtask
 
   // Runs the queued transfers back to back, one read word and one response
@@ -388,24 +396,24 @@ module cdm_top_tb;
     previous_hreadyout <= ahb_hreadyout;
   end
 
-  // ahb_hrdata reads zero while hresetn is low, from the falling edge on.
-  // The bank bits of STATUS (GEOMETRY_BANK, OBSTACLE_BANK) clear only with
-  // the clocked copy of the reset, up to two hclk edges later, so they are
-  // left out of this check.
-  localparam logic [31:0] RESET_READ_MASK = ~32'h0000_0030;
+  // The fabric side takes hresetn on the second rising hclk edge after the
+  // fall; a data phase that ends before that edge still carries its data.
+  // From that edge on, after every edge at which no transfer is sampled or
+  // waiting, the slave outputs hold their reset values. The check reads
+  // them at the following edge, which sees the values of the cycle before.
   bit fabric_reset_seen = 1'b0;
-  always @(negedge hresetn) begin
-    #0.5;
-    if (fabric_reset_seen && (ahb_hrdata & RESET_READ_MASK) !== 32'd0) begin
-      fail($sformatf("ahb_hrdata %h just after hresetn fell, zero expected", ahb_hrdata));
-    end
-  end
-
+  int fabric_reset_edges = 0;
+  bit fabric_quiet_in_reset = 1'b0;
   always @(posedge hclk) begin
+    if (fabric_quiet_in_reset && {ahb_hreadyout, ahb_hresp, ahb_hrdata} !== {1'b1, 1'b0, 32'd0}) begin
+      fail($sformatf("hreadyout %b hresp %b hrdata %h in the fabric reset with no transfer, 1 0 0 expected",
+                     ahb_hreadyout, ahb_hresp, ahb_hrdata));
+    end
+    fabric_quiet_in_reset <= fabric_reset_seen && hresetn === 1'b0 && fabric_reset_edges >= 1
+                             && ahb_hreadyout === 1'b1 && !(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
+    fabric_reset_edges <= (hresetn === 1'b0) ? fabric_reset_edges + 1 : 0;
     if (hresetn === 1'b1) begin
       fabric_reset_seen <= 1'b1;
-    end else if (fabric_reset_seen && (ahb_hrdata & RESET_READ_MASK) !== 32'd0) begin
-      fail($sformatf("ahb_hrdata %h during the fabric reset, zero expected", ahb_hrdata));
     end
   end
 
@@ -1019,9 +1027,16 @@ module cdm_top_tb;
   endtask
 
 
-  task automatic fabric_reset_pulse(input real length);
+  // A swept transfer stays on the bus through the fall, so that its address
+  // phase can be sampled in the reset.
+  logic hreadyout_at_fall;
+
+  task automatic fabric_reset_pulse(input real length, input bit keep_bus = 1'b0);
+    hreadyout_at_fall = ahb_hreadyout;
     hresetn = 1'b0;
-    ahb_idle();
+    if (!keep_bus) begin
+      ahb_idle();
+    end
     #(length);
     hresetn = 1'b1;
     staged_registers = -1;
@@ -1055,6 +1070,7 @@ module cdm_top_tb;
 
   // power-on: both resets, released one after the other
   task automatic power_on();
+    logic [31:0] status;
     hresetn = 1'b0;
     rst_n = 1'b0;
     in_compute_reset = 1'b1;
@@ -1075,6 +1091,10 @@ module cdm_top_tb;
     fault_shown = 4'b1000;
     fault_free = 1'b0;
     wait_ready();
+    // the bank bits have no reset value
+    read_status(status);
+    active_geometry_bank = status[GEOMETRY_BANK];
+    active_obstacle_bank = status[OBSTACLE_BANK];
   endtask
 
   // Staged registers, the geometry and the obstacles of one configuration,
@@ -1728,6 +1748,413 @@ module cdm_top_tb;
     end
   endtask
 
+  // six overlaps of the two resets
+  function automatic string overlap_name(input int order);
+    case (order)
+      0: return "rst_n released first";
+      1: return "hresetn released first";
+      2: return "rst_n inside hresetn";
+      3: return "hresetn inside rst_n";
+      4: return "rst_n first, released together";
+      default: return "hresetn first, released together";
+    endcase
+  endfunction
+
+  // times in ns from the first fall
+  task automatic overlapping_resets(input int order);
+    real compute_start;
+    real compute_length;
+    real fabric_start;
+    real fabric_length;
+    case (order)
+      0: begin compute_start = 0.0;  compute_length = 81.0;  fabric_start = 20.0; fabric_length = 100.0; end
+      1: begin compute_start = 20.0; compute_length = 101.0; fabric_start = 0.0;  fabric_length = 60.0;  end
+      2: begin compute_start = 20.0; compute_length = 81.0;  fabric_start = 0.0;  fabric_length = 120.0; end
+      3: begin compute_start = 0.0;  compute_length = 101.0; fabric_start = 20.0; fabric_length = 60.0;  end
+      4: begin compute_start = 0.0;  compute_length = 101.0; fabric_start = 20.0; fabric_length = 81.0;  end
+      default: begin compute_start = 20.0; compute_length = 81.0; fabric_start = 0.0; fabric_length = 101.0; end
+    endcase
+    fork
+      begin
+        #(compute_start);
+        compute_reset_pulse(compute_length);
+      end
+      begin
+        #(fabric_start);
+        fabric_reset_pulse(fabric_length);
+      end
+    join
+    // transfers up to the third edge after the release get ERROR
+    repeat (3) begin
+      hclk_edge();
+    end
+  endtask
+
+  // A hung bus is freed with both resets, so that the checks after it
+  // still run on a known configuration.
+  task automatic recover_with_both_resets();
+    logic [31:0] status;
+    overlapping_resets(0);
+    wait_ready();
+    read_status(status);
+    active_geometry_bank = status[GEOMETRY_BANK];
+    active_obstacle_bank = status[OBSTACLE_BANK];
+    configure(CONFIG_SMALL_A);
+    repeat (COMMIT_SETUP + 4) begin
+      clk_edge();
+    end
+    servo_cycle(0);
+    wait_commit_done();
+  endtask
+
+  // We read only capsules whose word 0 is not zero, so that a read of
+  // zeros always shows.
+  function automatic int nonzero_capsule(input int index, input int from);
+    for (int step = 0; step < 64; step++) begin
+      if (expect_capsule(index, (from + step) % 64) [31:0] != 32'd0) begin
+        return (from + step) % 64;
+      end
+    end
+    return from % 64;
+  endfunction
+
+  function automatic string response_name(input logic error, input logic first_error);
+    if (error !== 1'b1) begin
+      return "OKAY";
+    end
+    return (first_error === 1'b1) ? string'("ERROR") : string'("ERROR in one cycle");
+  endfunction
+
+  // Words 1 to 3 come from the capsule that the last word 0 read kept
+  task automatic check_kept_capsule(input int capsule, input string what);
+    logic [127:0] want;
+    want = expect_capsule(last_expect, capsule);
+    for (int part = 1; part < 4; part++) begin
+      read_expect(READBACK_BASE + 16'(16 * capsule + 4 * part), 32'hFFFF_FFFF, want[32 * part +: 32],
+                  $sformatf("%s, word %0d of capsule %0d", what, part, capsule));
+    end
+  endtask
+
+  // Both banks swap at a commit, then both resets overlap. The banks in
+  // use must come through, and the next servo cycle must run on them.
+  task automatic test_banks_through_resets();
+    logic [31:0] swapped_from;
+    logic [31:0] status;
+    int number;
+    for (int order = 0; order < 6; order++) begin
+      number = (order % 2 == 0) ? CONFIG_SMALL_B : CONFIG_SMALL_A;
+      read_status(swapped_from);
+      write_registers(number);
+      write_geometry(number);
+      write_obstacles(number, 0, 3);
+      commit(1'b1, 1'b1);
+      repeat (COMMIT_SETUP + 4) begin
+        clk_edge();
+      end
+      servo_cycle(order);
+      wait_commit_done();
+      read_status(status);
+      if (status[GEOMETRY_BANK] === swapped_from[GEOMETRY_BANK]
+          || status[OBSTACLE_BANK] === swapped_from[OBSTACLE_BANK]) begin
+        fail($sformatf("COMMIT 3 left the banks at %b%b", status[OBSTACLE_BANK], status[GEOMETRY_BANK]));
+      end
+      check_status("after the swap");
+
+      // a new clock phase for each order
+      #(real'(order) * 3.7);
+      overlapping_resets(order);
+      wait_ready();
+      check_status($sformatf("both resets, %s", overlap_name(order)));
+
+      // the former inactive banks hold the other set, so the outputs tell
+      // the banks apart
+      write_registers(number);
+      commit(1'b0, 1'b0);
+      repeat (COMMIT_SETUP + 4) begin
+        clk_edge();
+      end
+      servo_cycle((order + 1) % 8);
+      wait_commit_done();
+      check_status($sformatf("servo cycle after both resets, %s", overlap_name(order)));
+
+      // after a failed order the next one starts from the banks as they are
+      read_status(status);
+      active_geometry_bank = status[GEOMETRY_BANK];
+      active_obstacle_bank = status[OBSTACLE_BANK];
+    end
+  endtask
+
+  // A fabric reset in the wait states of a word 0 read: that read ends with
+  // ERROR, and the next word 0 read is served as usual.
+  task automatic test_word0_after_fabric_reset();
+    logic [31:0] data;
+    logic error;
+    int capsule;
+    int depth;
+    int idle;
+    servo_cycle(0);
+    capsule = 0;
+    for (int index = 0; index < 6; index++) begin
+      depth = 2 + index % 3;
+      idle = (index < 3) ? 0 : 2000;
+      capsule = nonzero_capsule(last_expect, capsule + 7);
+      fork
+        ahb_read(READBACK_BASE + 16'(16 * capsule), data, error);
+        begin
+          // the address phase starts at the next edge
+          @(posedge hclk);
+          #(HCLK_PERIOD * real'(depth + 1) + 9.0);
+          fabric_reset_pulse(HRESETN_MINIMUM + 10.0 * real'(depth - 2));
+        end
+      join
+      if (error !== 1'b1 || sampled_first_error !== 1'b1) begin
+        fail($sformatf("word 0 read, hresetn low %0d cycles into its wait states: %s with %h, ERROR expected",
+                       depth, response_name(error, sampled_first_error), data));
+      end
+      repeat (3) begin
+        hclk_edge();
+      end
+      wait_ready();
+      repeat (idle) begin
+        hclk_edge();
+      end
+
+      capsule = nonzero_capsule(last_expect, capsule + 7);
+      ahb_read(READBACK_BASE + 16'(16 * capsule), data, error);
+      if (sampled_cycles > AHB_WAIT_LIMIT) begin
+        fail($sformatf("word 0 read of capsule %0d hung, %0d cycles after hresetn fell %0d cycles into a word 0 read",
+                       capsule, idle, depth));
+        recover_with_both_resets();
+        continue;
+      end
+      if (error !== 1'b0 || sampled_cycles < 8 || sampled_cycles > 11
+          || data !== expect_capsule(last_expect, capsule) [31:0]) begin
+        fail($sformatf("word 0 read of capsule %0d, %0d cycles after a fabric reset: %s, %0d wait states, %s",
+                       capsule, idle, response_name(error, sampled_first_error), sampled_cycles - 1,
+                       $sformatf("data %h, expected OKAY in 7 to 10 with %h", data,
+                                 expect_capsule(last_expect, capsule) [31:0])));
+      end else begin
+        check_kept_capsule(capsule, "read after a fabric reset");
+      end
+    end
+    check_status("after word 0 reads across fabric resets");
+  endtask
+
+  // hresetn falls at swept points of one transfer, from its address phase
+  // to its end: a staged register read, a CYCLE_COUNT read, a geometry
+  // write and a word 0 read
+  localparam logic [31:0] SLOW_PROBE = 32'h0000_A5C3;
+
+  task automatic test_fabric_reset_in_transfer();
+    logic [31:0] data;
+    logic [31:0] want;
+    logic [15:0] address;
+    logic error;
+    logic [31:0] geometry_data;
+    int geometry_word;
+    int capsule;
+    int cycles;
+    int points;
+    int failures;
+    int refused;
+    bit has_wait_states;
+    bit waiting;
+    string what;
+    servo_cycle(1);
+    // B's geometry waits in the inactive bank; the swept write puts B's
+    // own word back, at a word where A differs
+    geometry_word = 0;
+    while (geometry_word < 127
+           && config_word(CONFIG_SMALL_A, geometry_word) == config_word(CONFIG_SMALL_B, geometry_word)) begin
+      geometry_word++;
+    end
+    geometry_data = config_word(CONFIG_SMALL_B, geometry_word);
+    write_geometry(CONFIG_SMALL_B);
+    capsule = 0;
+
+    for (int kind = 0; kind < 4; kind++) begin
+      has_wait_states = kind != 0;
+      case (kind)
+        0: what = "BASE_SLOW read";
+        1: what = "CYCLE_COUNT read";
+        2: what = "geometry write";
+        default: what = "word 0 read";
+      endcase
+
+      // reference transfer, for the length of the data phase
+      capsule = nonzero_capsule(last_expect, capsule + 5);
+      case (kind)
+        0: begin
+          write_ok(BASE_SLOW, SLOW_PROBE);
+          ahb_read(BASE_SLOW, data, error);
+        end
+        1: ahb_read(CYCLE_COUNT, data, error);
+        2: ahb_write(GEOMETRY_BASE + 16'(4 * geometry_word), geometry_data, error);
+        default: ahb_read(READBACK_BASE + 16'(16 * capsule), data, error);
+      endcase
+      cycles = sampled_cycles;
+      if (error !== 1'b0) begin
+        fail($sformatf("%s without a reset got ERROR", what));
+      end
+
+      points = 0;
+      failures = 0;
+      refused = 0;
+      for (real offset = 1.5; offset < HCLK_PERIOD * real'(cycles + 1) + 3.0; offset += 3.0) begin
+        capsule = nonzero_capsule(last_expect, capsule + 5);
+        case (kind)
+          0: begin
+            write_ok(BASE_SLOW, SLOW_PROBE);
+            address = BASE_SLOW;
+            want = SLOW_PROBE;
+          end
+          1: begin
+            address = CYCLE_COUNT;
+            want = 32'(16'(cycles_since_reset));
+          end
+          2: begin
+            address = GEOMETRY_BASE + 16'(4 * geometry_word);
+            want = geometry_data;
+          end
+          default: begin
+            address = READBACK_BASE + 16'(16 * capsule);
+            want = expect_capsule(last_expect, capsule) [31:0];
+          end
+        endcase
+        fork
+          if (kind == 2) begin
+            ahb_write(address, geometry_data, error);
+          end else begin
+            ahb_read(address, data, error);
+          end
+          begin
+            // offset from the edge before the address phase
+            @(posedge hclk);
+            #(offset);
+            fabric_reset_pulse(HRESETN_MINIMUM + 5.0 * real'(points % 5), 1'b1);
+          end
+        join
+        points++;
+        refused += error === 1'b1;
+        // sampled in the reset, or caught in its wait states
+        waiting = has_wait_states && (offset < HCLK_PERIOD || hreadyout_at_fall === 1'b0);
+        if (sampled_cycles > AHB_WAIT_LIMIT) begin
+          fail($sformatf("%s, hresetn falling %0.1f ns after the edge before its address phase: hung", what, offset));
+          return;
+        end
+        if ((error === 1'b1 && sampled_first_error !== 1'b1) || (waiting && error !== 1'b1)
+            || (kind != 2 && error === 1'b0 && data !== want)) begin
+          failures++;
+          if (failures == 1) begin
+            fail($sformatf("%s, hresetn falling %0.1f ns after the edge before its address phase: %s with %h, expected %s",
+                           what, offset, response_name(error, sampled_first_error), data,
+                           waiting ? string'("the two-cycle ERROR") : $sformatf("ERROR or OKAY with %h", want)));
+          end
+        end
+        repeat (3) begin
+          hclk_edge();
+        end
+        wait_ready();
+      end
+      $display("tb: %s, %0d fabric resets from its address phase to its end: %0d ERROR, %0d failed",
+               what, points, refused, failures);
+
+      if (kind == 2) begin
+        // the active bank kept A, and B's copy holds only its own words
+        servo_cycle(2);
+        write_registers(CONFIG_SMALL_B);
+        commit(1'b1, 1'b0);
+        repeat (COMMIT_SETUP + 4) begin
+          clk_edge();
+        end
+        servo_cycle(3);
+        wait_commit_done();
+      end
+    end
+    check_status("after fabric resets in transfers");
+  endtask
+
+  // a commit and one servo cycle, so that CYCLE_COUNT reads 1
+  task automatic count_one_cycle(input int joint_set);
+    commit(1'b0, 1'b0);
+    repeat (COMMIT_SETUP + 4) begin
+      clk_edge();
+    end
+    servo_cycle(joint_set);
+    wait_commit_done();
+  endtask
+
+  // rst_n falls at swept points of a word 0 or CYCLE_COUNT read, with
+  // CYCLE_COUNT at 1 before each
+  task automatic test_compute_reset_in_read();
+    logic [31:0] data;
+    logic [31:0] want;
+    logic [15:0] address;
+    logic error;
+    int capsule;
+    int cycles;
+    int points;
+    int failures;
+    int refused;
+    string what;
+    write_registers(CONFIG_SMALL_A);
+    compute_reset_pulse(RST_N_MINIMUM + 1.0);
+    wait_ready();
+    count_one_cycle(5);
+    capsule = 0;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      what = (kind == 0) ? "word 0 read" : "CYCLE_COUNT read";
+      capsule = nonzero_capsule(last_expect, capsule + 3);
+      ahb_read((kind == 0) ? READBACK_BASE + 16'(16 * capsule) : CYCLE_COUNT, data, error);
+      cycles = sampled_cycles;
+      if (error !== 1'b0) begin
+        fail($sformatf("%s without a reset got ERROR", what));
+      end
+
+      points = 0;
+      failures = 0;
+      refused = 0;
+      // Every point needs a servo cycle of its own, so the two seeds share
+      // one 2 ns grid, 4 ns apart each.
+      for (real offset = 1.0 + 2.0 * real'(seed % 2); offset < HCLK_PERIOD * real'(cycles);
+           offset += 4.0) begin
+        capsule = nonzero_capsule(last_expect, capsule + 3);
+        address = (kind == 0) ? READBACK_BASE + 16'(16 * capsule) : CYCLE_COUNT;
+        want = (kind == 0) ? expect_capsule(last_expect, capsule) [31:0] : 32'd1;
+        fork
+          ahb_read(address, data, error);
+          begin
+            // offset from the edge that samples the address
+            @(posedge hclk);
+            #(HCLK_PERIOD + offset);
+            compute_reset_pulse(RST_N_MINIMUM + 1.0 + real'((points * 7) % 21));
+          end
+        join
+        points++;
+        refused += error === 1'b1;
+        if (sampled_cycles > AHB_WAIT_LIMIT) begin
+          fail($sformatf("%s, rst_n falling %0.1f ns into its data phase: hung", what, offset));
+          return;
+        end
+        if ((error === 1'b1 && sampled_first_error !== 1'b1) || (error === 1'b0 && data !== want)) begin
+          failures++;
+          if (failures == 1) begin
+            fail($sformatf("%s, rst_n falling %0.1f ns into %0d data cycles: %s with %h, expected ERROR or OKAY with %h",
+                           what, offset, cycles, response_name(error, sampled_first_error), data, want));
+          end
+        end else if (kind == 0 && error === 1'b0) begin
+          check_kept_capsule(capsule, "word 0 read across a compute reset");
+        end
+        wait_ready();
+        count_one_cycle(5);
+      end
+      $display("tb: %s, %0d compute resets in its data phase of %0d cycles: %0d ERROR, %0d failed",
+               what, points, cycles, refused, failures);
+    end
+    check_status("after compute resets in reads");
+  endtask
+
   // a servo cycle in which the range fault takes a new value
   task automatic range_cycle(input int joint_set, input bit range, input int allowed_cycles);
     send_joint_words(joint_set, 11);
@@ -1906,9 +2333,19 @@ module cdm_top_tb;
       "workload":      test_workload();
       "traffic":       test_traffic();
       "commit":        test_commit();
-      "reset_compute": test_reset_compute();
-      "reset_fabric":  test_reset_fabric();
-      "reset_both":    test_reset_both();
+      "reset_compute": begin
+        test_reset_compute();
+        test_compute_reset_in_read();
+      end
+      "reset_fabric": begin
+        test_reset_fabric();
+        test_word0_after_fabric_reset();
+        test_fabric_reset_in_transfer();
+      end
+      "reset_both": begin
+        test_reset_both();
+        test_banks_through_resets();
+      end
       "faults":        test_faults();
       "obstacles":     test_obstacles();
       default:         fail($sformatf("unknown test %s", test_name));
