@@ -1960,6 +1960,7 @@ module cdm_top_tb;
     bit has_wait_states;
     bit waiting;
     string what;
+    string outcome;
     servo_cycle(1);
     // B's geometry waits in the inactive bank; the swept write puts B's
     // own word back, at a word where A differs
@@ -2046,8 +2047,12 @@ module cdm_top_tb;
             || (kind != 2 && error === 1'b0 && data !== want)) begin
           failures++;
           if (failures == 1) begin
-            fail($sformatf("%s, hresetn falling %0.1f ns after the edge before its address phase: %s with %h, expected %s",
-                           what, offset, response_name(error, sampled_first_error), data,
+            outcome = response_name(error, sampled_first_error);
+            if (kind != 2) begin
+              outcome = $sformatf("%s with %h", outcome, data);
+            end
+            fail($sformatf("%s, hresetn falling %0.1f ns after the edge before its address phase: %s, expected %s",
+                           what, offset, outcome,
                            waiting ? string'("the two-cycle ERROR") : $sformatf("ERROR or OKAY with %h", want)));
           end
         end
