@@ -159,21 +159,17 @@ eco_parasitics
 # inside the window and not before the mean.
 
 # Registers on port paths in the functional mode, the clock, reset and test
-# ports aside
+# control ports aside. The scan ports count, because sign-off gives them
+# budgets in the functional mode and holds the chains' first and last
+# registers to the port skew limit.
 proc port_registers {} {
     set inputs {}
     foreach port [all_inputs -no_clocks] {
-        set name [get_full_name $port]
-        if {$name ni {rst_n hresetn test_mode scan_en} && ![string match scan_in* $name]} {
+        if {[get_full_name $port] ni {rst_n hresetn test_mode scan_en}} {
             lappend inputs $port
         }
     }
-    set outputs {}
-    foreach port [all_outputs] {
-        if {![string match scan_out* [get_full_name $port]]} {
-            lappend outputs $port
-        }
-    }
+    set outputs [all_outputs]
     set registers [dict create]
     foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
