@@ -269,3 +269,15 @@ Each change to the RTL after its freeze is listed here with the failing test or 
    * - Each multiplier of the tile selects its operands with its own one-hot copy of the window phase (``cdm_tile``, multiplier pool).
      - The phase counter's bits drove every operand select of the pool and set the tile's worst setup path, -0.398 ns from ``phase[0]`` into ``g_mul[2].u_mul/op_b_reg[4]`` (run r29).
      - The tile bench (15 of 15), the four-state run and the tile's slack item of run r30.
+   * - The active-bank bits of both sides take no reset. After a compute reset the compute side loads them from the fabric side only while the fabric side is ready, and the fabric side loads its copy from the compute side when it realigns (``cdm_control``, ``cdm_ahb_slave``).
+     - With both resets overlapping, each side reloaded the other side's cleared copy, so STATUS read banks 0/0 and the next servo cycle ran on the former inactive banks in five of six orders of the two resets.
+     - Top bench ``test=reset_both`` (six orders, then a registers-only commit and a servo cycle checked against the set in use before the resets), which fails on the RTL before the change.
+   * - The readback's issued flag clears when its request is withdrawn (``cdm_geom_bridge``).
+     - A fabric reset between the readback grant and the finish left the flag set, so the next word 0 read was never issued and held the bus in wait states.
+     - Top bench ``test=reset_fabric`` (hresetn 2 to 4 cycles into a word 0 read, then another word 0 read after 0 or 2,000 idle cycles), which fails on the RTL before the change.
+   * - The compute side's readback and count hold registers take no reset and their gate opens on a finish only (``cdm_geom_bridge``).
+     - A compute reset after the acknowledge cleared them before the fabric side copied them, so a word 0 or CYCLE_COUNT read ended OKAY with zeros.
+     - Top bench ``test=reset_compute`` (rst_n swept over the wait states of both reads), which fails on the RTL before the change.
+   * - The fabric side ends a transfer in its wait states with ERROR when it takes hresetn, and its readback and count copies, staged registers and FAULT_SEEN take the clocked reset (``cdm_ahb_slave``).
+     - A fabric reset ended a waiting read OKAY with zeros and a waiting geometry write OKAY without the write, and cleared the copies and staged registers under a read in its last data cycle.
+     - Top bench ``test=reset_fabric`` (hresetn swept in 3 ns steps over a BASE_SLOW read, a CYCLE_COUNT read, a geometry write and a word 0 read), which fails on the RTL before the change.

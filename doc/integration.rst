@@ -9,25 +9,23 @@ the block belongs to the chip. The function and the clocking are given in
 the Magdalena-CDM specification, and every port and register in the
 Magdalena-CDM interface document.
 
-Run r36 is the top rebuilt from global placement on the unchanged tile of
-r31 (flow of commits 8987bdc to f6bc4b7, runs/r36_row_b_clock.rst): soft
-blockages over the space above row B, clock gates wider than 600 um cloned
-before the tree, and a buffer beside an SRAM clock pin that comes before the
-top's earliest register. Its outline, macros, supply straps and
-floorplan are those of r32 and r34, since the floorplan and grid stages did
-not change; its pins, cells, wires and fill are new. Run r37, ``make
-signoff`` on a clean checkout of commit c84c60f (release 1.1), built the
-same databases and hand-off set. Release 1.0 (commit 3670b24, runs r34 and
-r35) has the same outline, macros and straps. Figures
-marked r36 come from r36's final database, its hand-off set (commit
-bd1a622) and its sign-off run; the tile's are from run r31. The timing,
-clock, drop and power figures come from the sign-off runs, from flat timing
-over both levels and from our shift simulation, and each names its run.
+Run r40 is the top laid out again from synthesis with the reset repairs of
+commit 051a11c, on the unchanged tile of run r31 and with the flow of run
+r39 (runs/r40_top_resets.rst). The repaired logic is slightly
+larger, and the core is sized from the cell area, so the outline is one
+0.48 um step wider than in releases 1.0 and 1.1 and the link SRAM
+``u_link3`` stands 0.48 um further east. The other macros, the tiles and the
+supply straps are where they were in runs r32 to r39, and the pins, cells,
+wires and fill are new. Figures marked r40 come from r40's final database,
+its hand-off set (commit 88090f9) and its sign-off run, and the tile's are
+from run r31. The timing, clock, drop and power figures come from the
+sign-off runs, from flat timing over both levels and from our shift
+simulation, and each names its run.
 
 Outline and placement
 ---------------------
 
-The outline is 4313.28 x 2158.38 um (9.310 mm2, r32), a whole number of
+The outline is 4313.76 x 2158.38 um (9.311 mm2, r40), a whole number of
 0.48 um steps across and 0.42 um steps up, with its origin at the lower left
 corner. The core lies 9.60 um inside the west and east edges and 11.34 um
 inside the south and north edges. The block is built in orientation R0, with
@@ -38,18 +36,19 @@ two cross in R0 and in any mirror or half turn. A quarter turn would lay the
 straps parallel to the chip's TopMetal2. We have built and checked the
 block in R0 only.
 
-The abstract obstructs Metal1 to Metal5 over the outline (x = 0 to 4313.28
-um, y = 10.71 to 2147.67 um, r32). On TopMetal1 it obstructs the whole
+The abstract obstructs Metal1 to Metal5 over the outline (x = 0 to 4313.76
+um, y = 10.71 to 2147.67 um, r40). On TopMetal1 it obstructs the whole
 outline except each supply strap and its spacing, so the chip's router sees
 only the straps there. TopMetal2 is free. The abstract carries no halo, so
 the chip keeps its own spacing around hard blocks. The pins sit on Metal3 at
 the die edge, so the chip must leave Metal3 access to the west edge at
 y = 1079.40 um (``clk``) and between y = 1637 and 2017 um, and to the east
-edge between y = 1637 and 1951 um (r36).
+edge between y = 1637 and 1951 um (r40).
 
 The block's own keep-outs matter only inside it. Every SRAM keeps at least
 5 um free of rows (5.12 to 7.56 um to the nearest row in r32), and the three
-spaces of 231.20 um between the link SRAMs are hard placement blockages. The
+spaces between the link SRAMs (231.20, 231.20 and 231.68 um in r40) are hard
+placement blockages. The
 tiles stand in a row along the south edge with channels of 19.68 to 20.16 um
 between them. Channel 1, between the obstacle SRAMs of row A and the link
 SRAMs of row B, is set to 50 um and measures 49.04 um between the SRAM edges
@@ -57,7 +56,7 @@ after the rows are snapped to the site grid. Channel 2, between row B and the
 tiles, is 257.04 um high. The reasons are given in the physical design notes,
 section Top floorplan.
 
-.. list-table:: Hard macros of run r32, all in R0 and fixed
+.. list-table:: Hard macros of run r40, all in R0 and fixed
    :header-rows: 1
 
    * - Instances
@@ -72,7 +71,7 @@ section Top floorplan.
      - 1003.68 x 1625.40
    * - ``u_link0.u_sram`` to ``u_link3.u_sram`` (row B)
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
-     - 240.96, 1256.64, 2272.32, 3288.00
+     - 240.96, 1256.64, 2272.32, 3288.48
      - 1893.78
      - 784.48 x 64.36
    * - ``u_geom.u_sram`` (row A)
@@ -106,7 +105,7 @@ the north end of the edge, except ``clk``. The scan ports of tiles 0 and 1
 are on the west edge and those of tiles 2 and 3 on the east edge, next to
 the tiles that they serve.
 
-.. list-table:: Signal pins of run r36
+.. list-table:: Signal pins of run r40
    :header-rows: 1
 
    * - Edge
@@ -126,69 +125,69 @@ the tiles that they serve.
      - Metal3
      - 0.84 um grid
      - 2
-     - 1670.76 to 1679.16
+     - 1890.84 to 1916.88
    * - West
      - ``test_mode``, ``scan_en``
      - Metal3
      - 0.84 um grid
      - 2
-     - 1680.00 to 1713.60
+     - 1714.44 to 1717.80
    * - West
      - ``joint_valid``, ``joint_data[31:0]``, ``joint_tick``, ``joint_ready``
      - Metal3
      - 0.84 um grid
      - 35
-     - 1671.60 to 1977.36
+     - 1665.72 to 1829.52
    * - West
      - ``ahb_*`` (63 inputs, 34 outputs)
      - Metal3
      - 0.84 um grid
      - 97
-     - 1753.92 to 2011.80
+     - 1722.00 to 2013.48
    * - West
      - ``hclk``
      - Metal3
      -
      - 1
-     - 1984.08
+     - 2007.60
    * - West
      - ``scan_in[39:0]``, ``scan_out[39:0]`` (tiles 0 and 1)
      - Metal3
      - 0.84 um grid
      - 80
-     - 1637.16 to 1714.44
+     - 1637.16 to 1716.12
    * - West
      - ``scan_in[95:80]``, ``scan_out[95:80]`` (the top's own chains)
      - Metal3
      - 0.84 um grid
      - 32
-     - 1957.20 to 2016.00
+     - 1967.28 to 2016.00
    * - East
      - ``east_cur_*``
      - Metal3
      - 0.84 um grid
      - 145
-     - 1649.76 to 1947.96
+     - 1641.36 to 1947.12
    * - East
      - ``east_all_*``
      - Metal3
      - 0.84 um grid
      - 145
-     - 1647.24 to 1950.48
+     - 1637.16 to 1950.48
    * - East
      - ``east_fault[3:0]``
      - Metal3
      - 0.84 um grid
      - 4
-     - 1755.60 to 1821.96
+     - 1795.92 to 1837.92
    * - East
      - ``scan_in[79:40]``, ``scan_out[79:40]`` (tiles 2 and 3)
      - Metal3
      - 0.84 um grid
      - 80
-     - 1637.16 to 1949.64
+     - 1639.68 to 1947.96
 
-That is 250 pins on the west edge and 374 on the east edge (r36).
+That is 250 pins on the west edge and 374 on the east edge (r40).
 
 Power
 -----
@@ -199,7 +198,7 @@ outline (flow/pdn_top.tcl). The TopMetal1 straps are the block's supply
 pins, and they also land directly on the tiles' Metal5 straps, which are the
 tiles' supply pins (the physical design notes, section Tile floorplan).
 
-.. list-table:: TopMetal1 supply straps of run r32
+.. list-table:: TopMetal1 supply straps of run r40
    :header-rows: 1
 
    * - Net
@@ -560,7 +559,7 @@ and the tester drives ``scan_in`` and samples ``scan_out`` 10 ns after the
 edge of the chain's clock. In the functional mode both controls must be held
 low.
 
-.. list-table:: Scan chains of run r32
+.. list-table:: Scan chains of run r40
    :header-rows: 1
 
    * - Chains
@@ -584,13 +583,13 @@ low.
      - ``hclk``
      - 292 to 293
 
-The longest chain holds 383 flip-flops (r32), so a load takes 383 shift
+The longest chain holds 383 flip-flops (r40), so a load takes 383 shift
 cycles, or 19.2 us at 50 ns. The chains are stitched by location in every
 build, so their order changes with the layout. build/cdm_top/scan_chains.csv
 and build/cdm_tile/scan_chains.csv give each chain's clock, length and first
 and last flip-flop, and the netlist gives the order. Our shift simulation
-of the routed levels passes all 96 chains of the top (run r32) and all 20
-chains of the tile (run r31).
+of the routed levels passes all 96 chains of the top and all 20 chains of
+the tile (run r40).
 
 A high ``test_mode`` also opens every clock gate and bypasses both reset
 synchronizers, so that scan controls the resets (the interface document,

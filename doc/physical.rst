@@ -85,7 +85,7 @@ Sign-off extracts the routed wires once and times the slow corner with 1.12 time
 
 The final stage of both levels reads the routed ECO (flow/eco.tcl). It repairs on the extracted wires, and the nets that a repair changes are estimated from placement, because without an estimate they counted as having no wire at all and two resized gates on r30's routed top seemed to mend 0.46 ns of setup. Setup is repaired with the level's margin (``cdm_tile_SETUP_MARGIN``, 0.4 ns), because legalization and routing lengthen the repaired paths: a first trial on r30's routed tile ended its repair at +0.033 ns with no margin, and the same database read -0.342 ns both in the flow's final report and at sign-off once routed. The top repairs timing only (``cdm_top_ECO_REPAIR_DESIGN = 0``): with slew repair too, a trial on r30's top routed 2,280 nets again and the detailed router still had 973 violations after eight passes, while the top's sign-off electrical item passes without it. Sliced registers keep their cells, since the legalizer does not move them: in that trial 12 of them were upsized in place and overlapped their neighbours. The changed nets are routed in the router's incremental mode, which counts the wires that stay: a whole global route of the routed tile stopped on congestion (GRT-0116), and one of the routed top gave guides that the detailed router could not meet (300 violations, 260 of them Metal4 shorts, after ten passes). Nets left over the antenna ratio get the antenna pass of flow/detail_route.tcl in a session of its own: on the tile the one or two nets that the ECO's route breaks, on the top also the first route's, since the route stage's own pass is off there. On r31's top the pass took 121 antenna nets to 2 in five minutes with no router violation, where on r30's first route it had stalled.
 
-The top's ECO runs twice (``make eco-top``). Its first round left hold 13 ps short at the fast corner on run r31, where its own estimate had read +0.080 ns: a buffer that it put beside distant clock pins clocked a kinematics register 0.08 ns later once its wire was routed. The second round reads the first round's result, extracted in the same way, so only its own few new nets are estimated, and it repairs hold with a margin of 0.03 ns (``cdm_top_ECO2_HOLD_MARGIN``). It also holds the port registers of each clock to a window after their mean clock arrival (``cdm_top_PORT_SKEW_TARGET``, 0.5 ns for hclk in the flow's timing, which reads about 0.04 ns more than sign-off, whose limit is 0.6 ns). The branch of a later port register takes its clock from an earlier net of its own tree: its leaf or one of the three tree buffers above it moves to a net of tree buffers with room for a load, within ``cdm_top_PORT_SKEW_REACH`` (650 um), by the smallest shift that brings it within the window and not before the mean; no branch leaves or joins a clock gate's subtree, and a tree buffer left without loads is removed. The tree builder had split hclk's sinks by count, so the AHB read-back registers at x = 2400 to 2800 um hung on the west half of the tree, 700 um of wire and a repeater from their branch point, 0.65 ns later than the east half's nets beside them. On r32's first-round database the step moved that branch one level up, and the top's hclk port skew at sign-off went from 0.6068 ns to 0.446 ns (run r34); stronger leaf buffers, the earlier form of the step, had gained 1.7 ps, since the delay sits in the wires. The round also left no antenna net, since its antenna pass took the first round's last two.
+The top's ECO runs twice (``make eco-top``). Its first round left hold 13 ps short at the fast corner on run r31, where its own estimate had read +0.080 ns: a buffer that it put beside distant clock pins clocked a kinematics register 0.08 ns later once its wire was routed. The second round reads the first round's result, extracted in the same way, so only its own few new nets are estimated, and it repairs hold with a margin of 0.03 ns (``cdm_top_ECO2_HOLD_MARGIN``). It also holds the port registers of each clock, the scan chains' first and last registers among them, to a window after their mean clock arrival (``cdm_top_PORT_SKEW_TARGET``, 0.5 ns for hclk in the flow's timing, which reads about 0.04 ns more than sign-off, whose limit is 0.6 ns). The branch of a later port register takes its clock from an earlier net of its own tree: its leaf or one of the three tree buffers above it moves to a net of tree buffers with room for a load, within ``cdm_top_PORT_SKEW_REACH`` (650 um), by the smallest shift that brings it within the window and not before the mean; no branch leaves or joins a clock gate's subtree, and a tree buffer left without loads is removed. The tree builder had split hclk's sinks by count, so the AHB read-back registers at x = 2400 to 2800 um hung on the west half of the tree, 700 um of wire and a repeater from their branch point, 0.65 ns later than the east half's nets beside them. On r32's first-round database the step moved that branch one level up, and the top's hclk port skew at sign-off went from 0.6068 ns to 0.446 ns (run r34); stronger leaf buffers, the earlier form of the step, had gained 1.7 ps, since the delay sits in the wires. The round also left no antenna net, since its antenna pass took the first round's last two. The scan chains' end registers were left out of the window until run r40, where the head of chain 80 came 0.539 ns after the mean of the clk port registers at sign-off, over the limit of 0.5 ns; with them in the window the round moved its branch of the tree, by 0.397 ns in its own estimate.
 
 Outlines
 --------

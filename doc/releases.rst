@@ -86,20 +86,24 @@ was not found. The Liberty check, which compares the setup, hold and
 clock-to-output arcs, passes. The commits after the release (13fc596 and
 5402107) change only a sentence of the integration notes and the README.
 
-Release 1.2 (in preparation)
-----------------------------
+Changes after release 1.1
+-------------------------
 
-Release 1.2 is not declared yet. Its changes are on the main line after
-commit 5402107, and the release waits for ``make signoff`` on a clean
-checkout of its commit, compared with run r36, and for the release bars on
-that build. Run r38, ``make signoff`` of commit 5402107 on a clean checkout
-on a slower machine, is the reference for it: it made the databases of run
-r36 again (runs/r38_views_and_run_time.rst). Run r39, ``make signoff
-RUN=r39`` on a clean checkout of commit 4ee7348, built both levels and the
-hand-off set with every database of run r36 byte for byte, and both
-levels end ``SIGNOFF PASS`` under the release bars on that build (tile 30
-checks passed, top 32); its own sign-off steps are still to run
-(runs/r39_release_1_2.rst).
+Release 1.2 was not declared. Run r39, ``make signoff RUN=r39`` on a clean
+checkout of commit 4ee7348, built both levels and the hand-off set with
+every database of run r36 byte for byte, and both levels end ``SIGNOFF
+PASS`` under the release bars on that build (tile 30 checks passed, top 32),
+but its build folder was lost before its own sign-off steps had run
+(runs/r39_release_1_2.rst). The changes below are on the main line, and the
+next release carries them with the top of run r40.
+
+The top's resets are repaired (run r40, runs/r40_top_resets.rst). The
+active-bank bits survive both resets in any order and overlap, a fabric
+reset during a word 0 read no longer hangs the next one, a read ends OKAY
+only with its data when either reset falls during it, and a transfer in its
+wait states ends with ERROR when ``hresetn`` falls. The top is laid out
+again from synthesis on the unchanged tile, and its views, pins, cells and
+wires are new.
 
 The top's hand-off Liberty gets correct clock-tree arcs. In release 1.1 the
 slow view's minimum clock-tree path for the falling edge of ``clk`` was

@@ -478,7 +478,7 @@ Each row is one run of the flow or of a check that decided something. Figures ar
      - as r36
    * - r39
      - both
-     - ``make signoff`` on a clean checkout of commit 4ee7348 (release 1.2's flow): both levels and the hand-off set in 3 h 50 min, every database of r36 byte for byte from synthesis on with the reworked scripts; both levels pass the release bars; its own sign-off steps still running when the run had to stop
+     - ``make signoff`` on a clean checkout of commit 4ee7348 (release 1.2's flow): both levels and the hand-off set in 3 h 50 min, every database of r36 byte for byte from synthesis on with the reworked scripts; both levels pass the release bars; stopped in its sign-off steps, and its build folder was lost before they could run again
      -
      -
      -

@@ -1,5 +1,5 @@
-Release 1.2 built on a clean checkout (in progress)
-===================================================
+Release 1.2 built on a clean checkout (stopped)
+===============================================
 
 Run r39 is ``make signoff RUN=r39`` on a fresh clone of commit 4ee7348
 with an empty build folder of its own, on a machine of 15 cores and 48 GB,
@@ -9,8 +9,8 @@ release 1.2 to the flow, the views and the checks. It started at 19:25 UTC
 and built both levels, their flow views and the hand-off set by 23:16,
 3 h 50 min. Its sign-off steps were still running when the run had to
 stop, so this record gives the build, the comparison with run r36 and the
-release bars of both levels; the steps are run again on the same build
-folder, where ``make signoff`` finds every stage up to date.
+release bars of both levels. The build folder was lost with the machine
+before the steps could run again, so release 1.2 was not declared.
 
 Two things were done beside the target, on the same build: the tile's
 hand-off LEF and Liberty were made at 21:11 by a second ``make`` of those
@@ -107,5 +107,4 @@ sign-off run at 8 cores, was in the kit's extra DRC rules, which the
 release bars leave out on a level of over 10,000 cells, when the run had to
 stop at 00:30, so neither it nor the project's own checks after it
 (layout, scan shift, four-state, flat timing, clock tree, IR sum, Liberty)
-ran in r39. They are run by ``make signoff RUN=r39`` again on the same
-build folder.
+ran in r39.
