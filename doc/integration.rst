@@ -234,7 +234,7 @@ specification, section Floorplan). The sign-off command solves each level at
 the workload's power at the typical corner, with ideal supplies on the
 level's pins, and ``make ir-sum`` adds the two levels.
 
-.. list-table:: Static drop, run r36
+.. list-table:: Static drop, run r40
    :header-rows: 1
 
    * - Rail
@@ -244,8 +244,8 @@ level's pins, and ``make ir-sum`` adds the two levels.
      - Limit
    * - VDD
      - 0.165%
-     - 0.151%
-     - 0.316%
+     - 0.122%
+     - 0.287%
      - 3%
    * - VSS
      - 0.136%
@@ -254,14 +254,14 @@ level's pins, and ``make ir-sum`` adds the two levels.
      - 3%
 
 Each level's figure is its worst point, 1.98 mV (VDD) and 1.64 mV (VSS) in
-the tile and 1.81 mV and 1.44 mV at the top, so the sums are 3.79 mV and
-3.08 mV of the 1.2 V supply (run r36). The top's run counts each tile with
+the tile and 1.47 mV and 1.44 mV at the top, so the sums are 3.45 mV and
+3.08 mV of the 1.2 V supply (run r40). The top's run counts each tile with
 the power of the tile's own run, 54.80 mW in the workload at the typical
-corner, and the block takes 250.47 mW (run r36). The drop in the chip's grid
+corner, and the block takes 250.6 mW (run r40). The drop in the chip's grid
 down to the straps, and along a strap between the chip's vias, is outside
 these figures. On these figures a chip that holds the whole path from its
-supply to the cells to 3% a rail could give its own grid up to 2.68% on VDD
-and 2.74% on VSS (run r36).
+supply to the cells to 3% a rail could give its own grid up to 2.71% on VDD
+and 2.74% on VSS (run r40).
 
 The top fills only Metal1 to Metal5 (``cdm_top_FILL_LAYERS``), and takes its
 fill off the tiles' outlines, where each tile brings its own. The final
@@ -272,7 +272,7 @@ fill datatype carries the top's shapes plus four times the tile's (Metal2 to
 Metal5, the tile has no Metal1 fill), and it holds no fill on TopMetal1 and
 no shape at all on TopMetal2. TopMetal1 between the straps and TopMetal2
 over the block are therefore left empty for the chip, whose own fill must
-bring both layers to their density. The fill of r36 was not counted; its
+bring both layers to their density. The fill of r40 was not counted; its
 stage and settings are those of r32.
 
 Clocks
@@ -280,8 +280,8 @@ Clocks
 
 ``clk`` (136 MHz, 7.3529 ns) enters at the middle of the west edge. A
 balanced trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 takes it to the four
-tiles' pins, which it reaches at 2.041 to 2.088 ns at the slow corner
-(flat timing, run r36), and the top's own tree is balanced against the
+tiles' pins, which it reaches at 1.995 to 2.019 ns at the slow corner
+(flat timing, run r40), and the top's own tree is balanced against the
 tiles' registers (the physical design notes, section Clock tree). Inside the
 tile of r31 the registers are clocked at a median of 2.065 ns after the
 tile's pin at the slow corner, measured without a driving cell (``make
@@ -289,7 +289,7 @@ tile-clock-latency``).
 Flat timing over both routed levels with the sign-off parasitics (``make
 flat-timing``) gives the clock arrival after the pin below.
 
-.. list-table:: Arrival of ``clk`` after the pin, flat timing of run r36 (ns)
+.. list-table:: Arrival of ``clk`` after the pin, flat timing of run r40 (ns)
    :header-rows: 1
 
    * - Corner
@@ -299,47 +299,48 @@ flat-timing``) gives the clock arrival after the pin below.
      - Mean, all registers
      - Skew, registers and SRAM pins
    * - Slow
-     - 3.809 to 4.450
-     - 3.814 to 4.306
-     - 3.803 to 4.011
-     - 4.054
-     - 0.646
+     - 3.686 to 4.865
+     - 3.770 to 4.236
+     - 3.757 to 3.978
+     - 3.993
+     - 1.179
    * - Typical
-     - 2.436 to 2.886
-     - 2.474 to 2.784
-     - 2.430 to 2.585
-     - 2.624
-     - 0.456
+     - 2.368 to 3.200
+     - 2.437 to 2.738
+     - 2.413 to 2.558
+     - 2.583
+     - 0.832
    * - Fast
-     - 1.666 to 1.990
-     - 1.689 to 1.902
-     - 1.661 to 1.782
-     - 1.796
-     - 0.329
+     - 1.616 to 2.241
+     - 1.666 to 1.871
+     - 1.657 to 1.758
+     - 1.769
+     - 0.625
 
-The insertion through both levels is 4.450 ns at the slow corner (run
-r36), against its limit of 4.6 ns, and the skew over both levels is
-0.641 ns over the registers and 0.646 ns with the SRAM clock pins (run
-r36), against 0.7 ns; in release 1.0 (runs r32 to r35) they were 4.516 ns
-and 1.116 ns. The latest register is the top's own, the earliest clock pin
-the SRAM ``u_link1``'s. These figures include the ``sg13g2_buf_2`` that
-the constraints put on every input, ``clk`` included, and the chip's own
-driver at the pin takes its place.
+The insertion through both levels is 4.865 ns at the slow corner (run
+r40), over its limit of 4.6 ns, and the skew over both levels is 1.179 ns
+(run r40), over 0.7 ns. Both are open (section Open items). The latest
+registers are the kinematics' geometry word registers, whose clock gates
+the tree stage placed behind four delay buffers (run r40 record). The
+previous top of releases 1.0 and 1.1 met both, at 4.450 ns and 0.646 ns
+(run r36). These figures include the ``sg13g2_buf_2`` that the
+constraints put on every input, ``clk`` included, and the chip's own driver
+at the pin takes its place.
 
 The 4.6 ns limit therefore assumes an ``sg13g2_buf_2`` driving the ``clk``
-pin, whose load is 0.193 pF at the slow corner, 0.177 pF at the typical
-and 0.162 pF at the fast corner (the pin capacitance of the hand-off
-views). The pin feeds an unbuffered net of about 1.1 mm: up the west edge
+pin, whose load is 0.184 pF at the slow corner, 0.168 pF at the typical
+and 0.154 pF at the fast corner (the pin capacitance of the hand-off
+views of r40). The pin feeds an unbuffered net of about 1.1 mm: up the west edge
 from the pin at y = 1079 um to the trunk's first ``sg13g2_buf_16`` at
 (11, 1648) um, and on to the ``sg13g2_buf_16`` at the root of the top's own
-tree at (517, 1644) um. Driving that load, the ``sg13g2_buf_2`` gives the
-pin a transition of 0.613 ns at the slow corner, and the clock edge reaches
-the two buffers' inputs 0.432 and 0.458 ns after it starts. From an ideal
-edge at the pin, with no driving cell, the same inputs see it after 0.037
-and 0.056 ns with 0.075 and 0.112 ns of transition. The table gives the
-insertion over both levels both ways (flat timing of run r38's final top
-over the routed tile, ``make clock-tree FLAT_FROM=flow`` with and without
-``FLAT_NO_DRIVER=1``).
+tree at (517, 1644) um in r36. Driving that load in r40, the
+``sg13g2_buf_2`` gives the pin a transition of 0.582 ns at the slow corner,
+and the clock edge reaches the inputs of the trunk's and the root's first
+buffers 0.413 and 0.435 ns after it starts. From an ideal edge at the pin,
+with no driving cell, the same inputs see it after 0.035 and 0.050 ns with
+0.071 and 0.101 ns of transition. The table gives the insertion over both
+levels both ways (flat timing of run r40's final top over the routed tile,
+``make clock-tree FLAT_FROM=flow`` with and without ``FLAT_NO_DRIVER=1``).
 
 .. list-table:: ``clk`` entry and insertion over both levels (ns)
    :header-rows: 1
@@ -350,26 +351,26 @@ over the routed tile, ``make clock-tree FLAT_FROM=flow`` with and without
      - Insertion from an ideal edge at the pin
      - Share of the driving cell
    * - Slow
-     - 0.613
-     - 4.450
-     - 3.887
-     - 0.563
+     - 0.582
+     - 4.865
+     - 4.324
+     - 0.541
    * - Typical
-     - 0.367
-     - 2.886
-     - 2.583
-     - 0.303
+     - 0.349
+     - 3.200
+     - 2.907
+     - 0.293
    * - Fast
-     - 0.212
-     - 1.990
-     - 1.832
-     - 0.158
+     - 0.203
+     - 2.241
+     - 2.086
+     - 0.155
 
 A chip that drives ``clk`` harder than an ``sg13g2_buf_2`` gets a smaller
-insertion than 4.450 ns, and the hand-off Liberty gives it as a function of
+insertion than 4.865 ns, and the hand-off Liberty gives it as a function of
 the transition at the pin (section Views). We think a buffer at the pin belongs in the block. It would hide the
 1.1 mm net from the chip's driver, so that the insertion no longer depends
-on that driver by up to 0.56 ns at the slow corner and the pin presents one
+on that driver by up to 0.54 ns at the slow corner and the pin presents one
 buffer's input instead of 0.19 pF. Against it stand one buffer's delay,
 about 0.1 to 0.15 ns at the slow corner on top of the ideal-edge figure,
 and the change to the tree: the top must be built again from the tree
@@ -378,12 +379,13 @@ made yet (section Open items).
 
 The port budgets count from the mean clock arrival at the block's
 registers. The sign-off command takes that mean over the top's own
-registers, and it is 4.074, 2.620 and 1.796 ns at the slow, typical and
-fast corners (run r36). Every port register lies within 0.319 ns of it at
-the slow corner (limit 0.5 ns, run r36). The hand-off SDC files write the
+registers, and it is 3.997, 2.578 and 1.769 ns at the slow, typical and
+fast corners (run r40). Every port register lies within 0.205 ns of it at
+the slow corner (limit 0.5 ns, run r40), the scan chains' first and last
+registers included. The hand-off SDC files write the
 arrival at a register near that mean into their port delays. At the slow
-corner of r36 that register is ``u_kin.g_set[0].g_row[0].rotation_q[24]``,
-clocked 3.915 ns early and 4.327 ns late after the ``clk`` pin with the
+corner of r40 that register is ``u_kin.g_set[1].g_row[1].origin_q[8]``,
+clocked 3.845 ns early and 4.249 ns late after the ``clk`` pin with the
 input's driving cell and the 5% derates. The limit of 4.6 ns is the insertion that the
 safety MCU and the encoder interface are matched to (the specification,
 section Clocking and resets). The chip balances the MCU against the block by
@@ -393,7 +395,7 @@ offset between the two moves into the budgets. An MCU clocked late takes it
 from the joint inputs' 2.9 ns and from hold at the east outputs, which have
 at least 0.082 ns of output hold slack at the fast corner against a smallest
 external delay of 0 ns (``east_cur_dist[29]``, the flow's final timing of
-run r36 in the functional mode, the block's worst output in that mode;
+run r36 in the functional mode, not measured again on r40, the block's worst output in that mode;
 these notes gave 0.402 ns for r32, from a measurement whose setup was not
 recorded, so the two are not compared). An MCU
 clocked early takes it from the outputs' 3.7 ns and from hold at the joint
@@ -401,24 +403,24 @@ inputs.
 
 The Liberty views carry the insertion in their arcs, so the chip's timing
 with propagated clocks shows any offset directly. For example, in the slow
-hand-off view of r36 ``joint_tick`` may arrive up to 2.151 ns after the
-capturing edge at the ``clk`` pin and must be held 2.276 ns after it, and
-``east_cur_valid`` switches 3.920 ns after the edge into 1 fF (1.808,
-1.916 and 4.653 ns in r32), because the registers behind both pins are
-clocked that much after the pin.
+hand-off view of r40 ``joint_tick`` may arrive up to 2.143 ns after the
+capturing edge at the ``clk`` pin and must be held 2.264 ns after it, and
+``east_cur_valid`` switches 4.391 ns after the edge into 1 fF (2.151, 2.276
+and 3.920 ns in r36), because the registers behind both pins are clocked
+that much after the pin.
 
 ``hclk`` (50 MHz, 20 ns) enters on the west edge and clocks only the AHB
 slave, the fabric side of the crossings and port A of the four obstacle
 SRAMs. It is asynchronous to ``clk``, and every crossing is synchronized
 inside the block, so the chip needs no phase relation between the two. Its
-mean arrival at the block's port registers is 2.334, 1.518 and 1.051 ns at
-the slow, typical and fast corners (run r36), and the AHB budgets count from
+mean arrival at the block's port registers is 1.988, 1.287 and 0.890 ns at
+the slow, typical and fast corners (run r40), and the AHB budgets count from
 it, so the fabric's AHB master is balanced against that mean in the same
-way. The slow hand-off SDC of r36 counts them from
-``u_ahb.data_address[3]``, clocked 2.248 ns early and 2.485 ns late after
-the ``hclk`` pin. Its port registers lie within 0.401 ns of that mean at
-the slow corner (run r36, limit 0.6 ns). The farthest is
-``u_ahb.fabric_bank[1]``, clocked at 2.735 ns; in run r32 the AHB
+way. The slow hand-off SDC of r40 counts them from
+``u_ahb.data_address[2]``, clocked 1.923 ns early and 2.126 ns late after
+the ``hclk`` pin. Its port registers lie within 0.419 ns of that mean at
+the slow corner (run r40, limit 0.6 ns). The farthest is
+``u_ahb.ahb_hresp``, clocked at 2.407 ns; in run r32 the AHB
 read-back registers came at 2.881 ns and missed the limit by 6.8 ps, until
 the ECO's second round moved their branch of the tree one level up (run
 r34).
@@ -610,7 +612,7 @@ Views
 from their final databases, with OpenROAD at 4 threads
 (``HANDOFF_THREADS``), and lists every file in handoff/MANIFEST.csv with its
 size, SHA-256, run and commit. The run is named on the command line (``make
-handoff RUN=r36``), and the commit is the checkout's. The tile's views serve
+handoff RUN=r40``), and the commit is the checkout's. The tile's views serve
 a chip flow that reads the top's netlist, which instantiates ``u_tile0`` to
 ``u_tile3`` and the SRAM macros. The SRAMs' views come from the PDK.
 
@@ -678,8 +680,7 @@ driving cell, which the model would otherwise add to every arc. The top's
 sessions read the SRAMs' Liberty at the PDK's corners, whose fast corner is
 1.32 V at -55 C, and the tile's hand-off Liberty of the same corner.
 ``make check-liberty`` holds each view to its level's flat timing at its
-corner. It compares the setup, hold and clock-to-output arcs (332 of the
-tile and 805 of the top at each corner in runs r32 and r36) and both
+corner. It compares the setup, hold and clock-to-output arcs and both
 clock-tree arcs of every clock pin at each edge. For the clock-tree arcs the
 flat timing runs through both levels, with each tile read as its netlist
 and its own hand-off SPEF. It starts at the clock pin with no driving cell
@@ -708,28 +709,28 @@ register comes 0.029 ns later with 0.05 ns at its pin, 0.057 ns later with
 the tile's latency at the transition that the top's tree gives each tile
 pin, and a chip reads the top's latency at its own driver's transition.
 
-.. list-table:: ``clk`` clock-tree arcs at an ideal edge, rising / falling edge, earliest to latest sink (ns): hand-off views of run r38, whose databases are run r36's
+.. list-table:: ``clk`` clock-tree arcs at an ideal edge, rising / falling edge, earliest to latest sink (ns): hand-off views of run r40 (the tile's are those of run r38, whose databases are run r36's)
    :header-rows: 1
 
    * - Corner
      - ``cdm_top``
      - ``cdm_tile``
    * - Slow
-     - 3.283 / 3.292 to 3.945 / 3.977
+     - 3.195 / 3.242 to 4.419 / 4.451
      - 1.770 / 1.747 to 2.216 / 2.222
    * - Typical
-     - 2.127 / 2.158 to 2.583 / 2.626
+     - 2.074 / 2.127 to 2.907 / 2.954
      - 1.128 / 1.121 to 1.402 / 1.429
    * - Fast
-     - 1.467 / 1.464 to 1.787 / 1.814
+     - 1.427 / 1.451 to 2.018 / 2.046
      - 0.756 / 0.752 to 0.937 / 0.966
 
 The clock-tree arcs are held to the same 1% or 5 ps as the other arcs. What
 remains between a view and flat timing is the linear reading of each tile's
 table between its points, at most 0.6 ps in run r38, so the rule leaves
 room for rounding, while a sink counted without its own tree fails it by
-far more. Run r38's views of the top pass at every corner, 813 arcs each,
-while release 1.1's views fail on the falling edge's minimum by 1.764 ns at
+far more. The views of run r40 pass at every corner, 336 arcs of the tile
+and 813 of the top each, as run r38's did, while release 1.1's views fail on the falling edge's minimum by 1.764 ns at
 the slow corner and 1.131 ns at the typical, and on both edges' minimum by
 0.758 and 0.762 ns at the fast corner. The tile's views of run r38 pass
 with every clock-tree arc equal to flat timing to 0.1 ps. The views leave
@@ -752,7 +753,7 @@ make. build/ may be a link to a folder outside the checkout.
 
    make final-tile views-tile    # tile to GDS, then its LEF and Liberty
    make final-top views-top      # top to GDS on the tile's views
-   make handoff RUN=r36          # hand-off set of both levels into build/handoff/
+   make handoff RUN=r40          # hand-off set of both levels into build/handoff/
    make handoff-views            # LEF and Liberty into views/cdm_tile and views/cdm_top
    make signoff                  # both levels, the sign-off command and our own checks
 
@@ -765,7 +766,7 @@ section Stages). The top's global and detailed route take most of its run
 time. The route stage's own antenna pass stays off at the top
 (``cdm_top_ANTENNA_PASS`` is 0), because on r30 its second route stalled
 at 141 violations. The routed ECO runs that pass on its result instead
-(flow/eco.tcl). The top's ECO runs twice, and in r32, r34 and r36 its second round left
+(flow/eco.tcl). The top's ECO runs twice, and in r32, r34, r36 and r40 its second round left
 no antenna net.
 ``make signoff`` takes hours, and its flow stages alone took 5 h 2 min on
 run r38's machine of 15 cores. Every stage writes its time to logs/times.txt, and the stages
@@ -777,23 +778,18 @@ both levels and the tile's flow through placement.
 Open items
 ----------
 
-The sign-off command ends ``SIGNOFF PASS`` on both levels in run r37,
-``make signoff`` on a clean checkout of commit c84c60f (release 1.1, tile
-30 checks passed, top 32), with every project check passing, and under the
-release bars (``signoff run --release``, runs r35 and r36). Release 1.1
-meets the project's own target for the clock skew over both levels, which
-release 1.0 (run r35, commit 3670b24) missed at 1.116 ns. What
-stays open are the surviving mutants, which both levels' mutant bars
-allow. Each mutant is listed below and in signoff/pending.
-
-Since release 1.1 the views' generator writes the clock-tree arcs with the
-whole latency of their sinks, as tables over the clock pin's transition,
-and ``make check-liberty`` holds them to flat timing (section Views). Both
-levels' committed Liberty views are rewritten from run r38, whose databases
-are run r36's, and pass. Run r39, ``make signoff`` on a clean checkout of
-commit 4ee7348, made the same views and wrote the hand-off manifest, whose
-rows now name run r39. The buffer at the ``clk`` pin (section Clocks) is
-open as well.
+The top of these notes is that of run r40, laid out again with the reset
+repairs. On its build the sign-off command ends ``SIGNOFF PASS`` under the release bars with 32 checks passed, once
+r40's figures were recorded, and its whole run with the kit's extra DRC
+rules passed every check but that record, and the
+tile, whose databases are those of release 1.1, ends ``SIGNOFF PASS`` with
+30 checks passed. Flat timing over both levels meets setup and hold at
+every corner, but the top misses the project's own clock targets at the
+slow corner: the insertion through both levels is 4.865 ns against 4.6 ns
+and the skew over both levels 1.179 ns against 0.7 ns (section Clocks).
+Release 1.1's top met both (run r36). The surviving mutants stay open
+within both levels' mutant bars, each listed below and in signoff/pending,
+and the buffer at the ``clk`` pin (section Clocks) is open as well.
 
 .. list-table::
    :header-rows: 1
@@ -809,28 +805,28 @@ open as well.
        ``u_ahb.bridge_kind``, which every bridge transfer loads anew before
        reading it
      - 26 of 30, 14 of 20
-     - r36
+     - r36, r40
    * - Top mutant (``mutant:top:97``)
      - The feeder's ``srst_n`` stuck at 1 survives in the control draw
        (rtl/top/cdm_feeder.sv line 202). The stale ``feed_valid`` can only
        come on the edge that releases the reset, while the tiles are still
        held in their own reset
      - 26 of 30, 14 of 20
-     - r36
+     - r36, r40
    * - Top mutant (``mutant:top:102``)
      - ``result_fire`` stuck at 0 for ``res_pose_q`` survives in the control
        draw (rtl/tile/cdm_tile.sv line 258). The top uses the pose index
        only to pick the current-pose minimum, which it takes before any
        later pose's result reaches the min tree
      - 26 of 30, 14 of 20
-     - r36
+     - r36, r40
    * - Top mutant (``mutant:top:103``)
      - A tile's ``busy`` stuck at 1 survives in the control draw
        (rtl/tile/cdm_tile.sv line 456). It only holds the datapath and phase
        clock gates open, and every step register is written before it is
        read
      - 26 of 30, 14 of 20
-     - r36
+     - r36, r40
    * - Tile mutant (``mutant:tile:108``)
      - ``ctrl_valid[3]`` without its reset survives in the control draw
        (rtl/tile/cdm_tile.sv line 431). The first clock edge in any reset
@@ -839,6 +835,7 @@ open as well.
      - 26 of 30, 14 of 20
      - r32
 
-The top's drc check passes in runs r32 to r36 with density not checked. The
-top of r32, and so of r34, carries no fill on TopMetal1 or TopMetal2
-(section Power); r36's fill comes from the same stage and settings.
+The top's drc check passes in runs r32 to r36 and r40 with density not
+checked. The top of r32, and so of r34, carries no fill on TopMetal1 or
+TopMetal2 (section Power), and the fill of r36 and r40 comes from the same
+stage and settings.

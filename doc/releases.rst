@@ -103,7 +103,9 @@ reset during a word 0 read no longer hangs the next one, a read ends OKAY
 only with its data when either reset falls during it, and a transfer in its
 wait states ends with ERROR when ``hresetn`` falls. The top is laid out
 again from synthesis on the unchanged tile, and its views, pins, cells and
-wires are new.
+wires are new. It ends ``SIGNOFF PASS`` under the release bars, and it
+misses the ``clk`` insertion and skew through both levels (4.865 ns and
+1.179 ns against 4.6 ns and 0.7 ns), which the top of release 1.1 met.
 
 The top's hand-off Liberty gets correct clock-tree arcs. In release 1.1 the
 slow view's minimum clock-tree path for the falling edge of ``clk`` was
