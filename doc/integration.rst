@@ -17,7 +17,7 @@ larger, and the core is sized from the cell area, so the outline is one
 ``u_link3`` stands 0.48 um further east. The other macros, the tiles and the
 supply straps are where they were in runs r32 to r39, and the pins, cells,
 wires and fill are new. Figures marked r40 come from r40's final database,
-its hand-off set (commit 88090f9) and its sign-off run, and the tile's are
+its hand-off set (commit f3af40a) and its sign-off run, and the tile's are
 from run r31. The timing, clock, drop and power figures come from the
 sign-off runs, from flat timing over both levels and from our shift
 simulation, and each names its run.
