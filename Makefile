@@ -83,7 +83,7 @@ $(foreach level,cdm_tile cdm_top, \
 	$(call stamp,$(level),place,$($(level)_SIGNAL_LAYERS) $($(level)_PLACE_DENSITY) $($(level)_SCAN_INPUT_CELL) $($(level)_TIE_FANOUT)) \
 	$(call stamp,$(level),route,$($(level)_DRT_ITERATIONS) $($(level)_ANTENNA_PASS)) \
 	$(call stamp,$(level),eco,$($(level)_CLOCK_SLEW_SLOW) $($(level)_ECO_REPAIR_DESIGN)) \
-	$(call stamp,$(level),eco2,$($(level)_ECO2_HOLD_MARGIN) $($(level)_PORT_SKEW_TARGET) $($(level)_PORT_SKEW_REACH) $($(level)_SRAM_CLOCK_FLOOR)) \
+	$(call stamp,$(level),eco2,$($(level)_ECO2_HOLD_MARGIN) $($(level)_PORT_SKEW_TARGET) $($(level)_PORT_SKEW_REACH) $($(level)_CLOCK_SKEW_TARGET) $($(level)_CLOCK_SKEW_REACH) $($(level)_SRAM_CLOCK_FLOOR)) \
 	$(call stamp,$(level),final,$($(level)_FILL_LAYERS)) \
 	$(call stamp,$(level),cts,$($(level)_CTS_DIAMETER) $($(level)_CTS_DISTANCE) $($(level)_SETUP_MARGIN) $($(level)_HOLD_MARGIN) $($(level)_REPAIR_UTILIZATION) $($(level)_CLOCK_LAYERS) $($(level)_TILE_CLOCK_LATENCY) $($(level)_GRT_ADJUSTMENTS) $($(level)_GRT_ALLOW_CONGESTION) $($(level)_MAX_TRANSITION) $($(level)_CLOCK_MAX_WIRE) $($(level)_BALANCE_GATES) $($(level)_REPAIR_FUNCTIONAL_SETUP) $($(level)_LAYER_CAP) $($(level)_GATE_SPAN)))
 
@@ -239,13 +239,14 @@ build/%/12_eco.odb: build/%/11_route.odb build/%/11_route.spef flow/eco.tcl flow
 
 # A second round of the routed ECO, on the first round's extracted wires,
 # with its own hold margin (<level>_ECO2_HOLD_MARGIN), the port skew
-# repair (<level>_PORT_SKEW_TARGET and _PORT_SKEW_REACH) and the SRAM clock
-# floor (<level>_SRAM_CLOCK_FLOOR)
+# repair (<level>_PORT_SKEW_TARGET and _PORT_SKEW_REACH), the clock skew
+# repair (<level>_CLOCK_SKEW_TARGET and _CLOCK_SKEW_REACH) and the SRAM
+# clock floor (<level>_SRAM_CLOCK_FLOOR)
 build/%/12_eco.spef: build/%/12_eco.odb flow/extract.tcl flow/spef_corner.tcl flow/platform.tcl
 	$(call run_openroad,flow/extract.tcl,12_extract,$*,EXTRACT_INPUT=12_eco)
 
 build/%/13_eco.odb: build/%/12_eco.odb build/%/12_eco.spef flow/eco.tcl flow/detail_route.tcl flow/sram_routing.tcl flow/rc.tcl flow/platform.tcl build/%/cts.settings build/%/route.settings build/%/eco.settings build/%/eco2.settings $$($$*_SDC)
-	$(call run_openroad,flow/eco.tcl,13_eco,$*,ECO_INPUT=12_eco ECO_OUTPUT=13_eco HOLD_MARGIN=$($*_ECO2_HOLD_MARGIN) PORT_SKEW_TARGET="$($*_PORT_SKEW_TARGET)" PORT_SKEW_REACH=$($*_PORT_SKEW_REACH) SRAM_CLOCK_FLOOR="$($*_SRAM_CLOCK_FLOOR)")
+	$(call run_openroad,flow/eco.tcl,13_eco,$*,ECO_INPUT=12_eco ECO_OUTPUT=13_eco HOLD_MARGIN=$($*_ECO2_HOLD_MARGIN) PORT_SKEW_TARGET="$($*_PORT_SKEW_TARGET)" PORT_SKEW_REACH=$($*_PORT_SKEW_REACH) CLOCK_SKEW_TARGET="$($*_CLOCK_SKEW_TARGET)" CLOCK_SKEW_REACH=$($*_CLOCK_SKEW_REACH) SRAM_CLOCK_FLOOR="$($*_SRAM_CLOCK_FLOOR)")
 
 # A second routed ECO, also on trial, routes again only the nets at the
 # router's last violations (route-eco-top).

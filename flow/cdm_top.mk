@@ -84,6 +84,15 @@ cdm_top_PORT_SKEW_TARGET = hclk 0.5 clk 0.4
 # the AHB read-back registers lie, runs about 600 um from the west half's
 # branch that serves them.
 cdm_top_PORT_SKEW_REACH = 650
+# Window after the earliest register clock arrival of a clock that the
+# routed ECO's second round holds the level's registers to (ns), by moving
+# late branches of the tree, clock gates among them, to earlier tree nets
+# within CLOCK_SKEW_REACH (um). Against the project's skew limit of 0.7 ns
+# over both levels at the slow corner: the flow's arrivals read about
+# 0.05 ns more skew than the flat timing, and the tiles' registers lie
+# inside the top's spread there (see Clock tree in the physical notes).
+cdm_top_CLOCK_SKEW_TARGET = clk 0.6
+cdm_top_CLOCK_SKEW_REACH = 300
 # Clocks whose SRAM clock pins the routed ECO's second round holds no more
 # than 0.02 ns before the top's earliest register of the clock, by a buffer
 # beside an earlier pin

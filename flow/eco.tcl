@@ -27,16 +27,72 @@ set_propagated_clock [all_clocks]
 set_max_transition $::env(MAX_TRANSITION) [current_design]
 
 # parasitics of changed nets
-# Nets that the repairs change lose their extracted parasitics and are
-# estimated from placement, because without an estimate they count as
-# having no wire at all. The extracted files, read after the estimate, stand
-# for every other net. The estimate must follow every edit before a repair,
-# or the repair stops (EST-0104).
+# New nets that the repairs make are estimated from placement, because
+# without an estimate they count as having no wire at all. The extracted
+# files, read after the estimate, stand for every other net. A net that
+# keeps its name but gains a load keeps its extracted wires, in which the new
+# load has no wire, so the nets whose loads the clock moves below change
+# (eco_reestimated) are taken out of the extracted files and estimated
+# too. The estimate must follow every edit before a repair, or the repair
+# stops (EST-0104).
+set eco_reestimated {}
 proc eco_parasitics {} {
     estimate_parasitics -placement
     foreach corner $::corners {
-        read_spef -corner $corner $::out/${::eco_input}_$corner.spef
+        set spef $::out/${::eco_input}_$corner.spef
+        if {[llength $::eco_reestimated] > 0} {
+            set spef [spef_without $spef $::reports/${::eco_output}_${corner}_reestimated.spef $::eco_reestimated]
+        }
+        read_spef -corner $corner $spef
     }
+}
+# Copy of an SPEF file without the named nets, as its path
+proc spef_without {source target names} {
+    set skip [dict create]
+    foreach name $names {
+        dict set skip $name 1
+        dict set skip [string map {\\ ""} $name] 1
+    }
+    set input [open $source]
+    set output [open $target w]
+    set index [dict create]
+    set section ""
+    set dropping 0
+    set found [dict create]
+    while {[gets $input line] >= 0} {
+        if {[string index $line 0] eq "*"} {
+            set word [lindex [split $line] 0]
+            if {$word eq "*NAME_MAP"} {
+                set section map
+            } elseif {$word eq "*D_NET"} {
+                set section nets
+                set name [lindex [split $line] 1]
+                if {[dict exists $index $name]} {
+                    set name [dict get $index $name]
+                }
+                set dropping [expr {[dict exists $skip $name] || [dict exists $skip [string map {\\ ""} $name]]}]
+                if {$dropping} {
+                    dict set found [string map {\\ ""} $name] 1
+                }
+            } elseif {$section eq "map" && [regexp {^(\*[0-9]+) (.*)$} $line -> key value]} {
+                dict set index $key $value
+            } elseif {$section eq "map"} {
+                set section ""
+            }
+        }
+        if {!$dropping} {
+            puts $output $line
+        }
+        if {$dropping && [string match {\*END*} $line]} {
+            set dropping 0
+        }
+    }
+    close $input
+    close $output
+    # a net that the round made has no extracted wires to take out
+    set missing [lmap name $names {expr {[dict exists $found [string map {\\ ""} $name]] ? [continue] : $name}}]
+    puts "eco: [dict size $found] nets taken out of [file tail $source] to be estimated, not in it: [expr {[llength $missing] ? $missing : "none"}]"
+    return $target
 }
 eco_parasitics
 
@@ -376,6 +432,262 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
     unset_case_analysis [get_ports scan_en]
 }
 puts "eco: $moved clock tree branches of late port registers moved"
+
+# late registers of a clock
+# Where CLOCK_SKEW_TARGET gives a clock's window after its earliest register
+# clock pin at the slow corner, the branch of each later register takes its
+# clock from an earlier net of its own tree. The tree builder balances a
+# clock gate as one sink and can hang gates behind a chain of its delay
+# buffers, so the branch that moves may be the leaf, a tree buffer above
+# it, the clock gate over it, or a tree buffer above the gate, up to eight
+# levels. A branch moves only from an ungated net to another ungated tree
+# net that drives tree buffers and clock gates alone, has fewer than 8
+# loads and whose driver lies within CLOCK_SKEW_REACH of the branch, since
+# a long new wire slows the net's other loads too. Of the shifts that put
+# all of the branch's registers inside the window, 0.05 ns from its end,
+# and not before the mean register arrival of the clock, the one that lands
+# the branch nearest the middle of that range is taken. The moves go in up
+# to four passes, one move in each chain a pass, and the changed nets are
+# estimated again after each pass (eco_reestimated). The tiles' registers,
+# which the level sees through their views only, are left to the flat
+# timing over both levels.
+
+# Instances above a register clock pin, leaf first, through tree buffers
+# and clock gates
+proc branch_chain {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set chain {}
+    for {set level 0} {$level < 8} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [branch_input $inst]
+        if {$input eq ""} {
+            break
+        }
+        lappend chain $inst
+        set net [$input getNet]
+    }
+    return $chain
+}
+# Clock input of a tree buffer or a clock gate, or ""
+proc branch_input {inst} {
+    if {[is_tree_buffer $inst]} {
+        return [$inst findITerm A]
+    }
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    return ""
+}
+# Register clock pins and nets below a tree buffer or a clock gate, as
+# {pins nets}
+proc branch_below {inst} {
+    set output [$inst findITerm [expr {[is_tree_buffer $inst] ? "X" : "GCLK"}]]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        return [list {} {}]
+    }
+    set pins {}
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[branch_input $load] ne "" && [[branch_input $load] getNet] eq $net} {
+            lassign [branch_below $load] load_pins load_nets
+            lappend pins {*}$load_pins
+            lappend nets {*}$load_nets
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [get_pins [$load getName]/CLK]
+        }
+    }
+    return [list $pins $nets]
+}
+# Ungated tree nets that drive only tree buffers and clock gates, with
+# driver, output arrival and load count
+proc branch_targets {ungated} {
+    set targets {}
+    foreach net $ungated {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+            continue
+        }
+        set loads 0
+        set other 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {!([is_tree_buffer $inst] || [string match *lgcp* [[$inst getMaster] getName]])} {
+                incr other
+            }
+        }
+        if {$loads > 0 && $other == 0} {
+            set inst [$driver getInst]
+            lappend targets [list $net $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise] $loads]
+        }
+    }
+    return $targets
+}
+proc clock_register_arrivals {clock} {
+    set arrivals {}
+    foreach {pin pin_clock} [register_clock_pins] {
+        if {$pin_clock eq $clock} {
+            lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+        }
+    }
+    return [lsort -real -index 0 $arrivals]
+}
+proc clock_register_report {label clock arrivals} {
+    set sum 0
+    foreach entry $arrivals {
+        set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    puts [format "eco: %s, %s registers %d, earliest %.3f ns, mean %.3f ns, latest %.3f ns (%s), skew %.3f ns" \
+        $label $clock [llength $arrivals] [lindex $arrivals 0 0] $mean {*}[lindex $arrivals end] \
+        [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+    return $mean
+}
+set late_moved 0
+if {[info exists ::env(CLOCK_SKEW_TARGET)] && $::env(CLOCK_SKEW_TARGET) ne ""} {
+    if {![info exists ::env(CLOCK_SKEW_REACH)] || $::env(CLOCK_SKEW_REACH) eq ""} {
+        error "eco: CLOCK_SKEW_TARGET is set without CLOCK_SKEW_REACH"
+    }
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set pass_moved 0
+        foreach {clock window} $::env(CLOCK_SKEW_TARGET) {
+            set arrivals [clock_register_arrivals $clock]
+            if {[llength $arrivals] == 0} {
+                error "eco: no register of $clock for CLOCK_SKEW_TARGET"
+            }
+            set mean [clock_register_report "pass $pass" $clock $arrivals]
+            set bound [expr {[lindex $arrivals 0 0] + $window}]
+            set high [expr {$bound - 0.05}]
+            set middle [expr {($mean + $high) / 2}]
+            lassign [ungated_nets $clock] ungated
+            set targets [branch_targets $ungated]
+            set moved_roots {}
+            set below_cache [dict create]
+            set unmoved [dict create]
+            foreach entry [lsort -real -index 0 -decreasing $arrivals] {
+                lassign $entry late name
+                if {$late <= $bound} {
+                    break
+                }
+                set chain [branch_chain [get_pins $name]]
+                set above [lmap inst $chain {expr {$inst in $moved_roots ? [$inst getName] : [continue]}}]
+                if {[llength $above] > 0} {
+                    continue
+                }
+                set best ""
+                foreach root $chain {
+                    set input [branch_input $root]
+                    set root_net [$input getNet]
+                    # gated branches stay gated
+                    if {$root_net ni $ungated} {
+                        continue
+                    }
+                    if {![dict exists $below_cache $root]} {
+                        lassign [branch_below $root] pins below
+                        set values [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+                        dict set below_cache $root [list $values $below]
+                    }
+                    lassign [dict get $below_cache $root] values below
+                    if {[llength $values] == 0} {
+                        continue
+                    }
+                    set first [lindex $values 0]
+                    set last [lindex $values end]
+                    set root_in [get_property [get_pins [$root getName]/[[$input getMTerm] getName]] arrival_max_rise]
+                    for {set k 0} {$k < [llength $targets]} {incr k} {
+                        lassign [lindex $targets $k] net driver driver_out loads
+                        if {$net eq $root_net || $loads >= 8 || $driver in $chain || $net in $below} {
+                            continue
+                        }
+                        set distance [distance_um $driver $root]
+                        if {$distance > $::env(CLOCK_SKEW_REACH)} {
+                            continue
+                        }
+                        # the new driver's arrival and 0.1 ns a millimetre,
+                        # against the moved branch's input
+                        set shift [expr {$driver_out + 0.1e-3 * $distance - $root_in}]
+                        if {$last + $shift > $high || $first + $shift < $mean} {
+                            continue
+                        }
+                        set cost [expr {abs(($first + $last) / 2 + $shift - $middle)}]
+                        if {$best eq "" || $cost < [lindex $best 4]} {
+                            set best [list $root $k $shift $distance $cost $first $last]
+                        }
+                    }
+                }
+                if {$best eq ""} {
+                    set leaf [lindex $chain 0]
+                    if {![dict exists $unmoved $leaf]} {
+                        dict set unmoved $leaf 1
+                        puts [format "eco: %s register %s at %.3f ns: no branch above it fits an earlier tree net within %s um" \
+                            $clock $name $late $::env(CLOCK_SKEW_REACH)]
+                    }
+                    continue
+                }
+                lassign $best root k shift distance cost first last
+                lassign [lindex $targets $k] net driver driver_out loads
+                set input [branch_input $root]
+                set old_net [$input getNet]
+                puts [format "eco: %s register %s at %.3f ns: %s (registers %.3f to %.3f ns) moved from %s to %s (driven by %s, %.0f um away), %.3f ns estimated" \
+                    $clock $name $late [$root getName] $first $last [$old_net getName] [$net getName] [$driver getName] $distance $shift]
+                $input disconnect
+                $input connect $net
+                lset targets $k 3 [expr {$loads + 1}]
+                lappend moved_roots $root
+                lappend ::eco_reestimated [$old_net getName] [$net getName]
+                incr late_moved
+                incr pass_moved
+                # tree buffers left without loads
+                while {[llength [$old_net getITerms]] == 1 && [[lindex [$old_net getITerms] 0] isOutputSignal]} {
+                    set old_driver [[lindex [$old_net getITerms] 0] getInst]
+                    if {![is_tree_buffer $old_driver]} {
+                        break
+                    }
+                    set upper [[$old_driver findITerm A] getNet]
+                    puts "eco: $clock tree buffer [$old_driver getName] removed, without loads"
+                    set targets [lmap target $targets {expr {[lindex $target 0] eq $old_net ? [continue] : $target}}]
+                    set gone [$old_net getName]
+                    set ::eco_reestimated [lmap name $::eco_reestimated {expr {$name eq $gone ? [continue] : $name}}]
+                    odb::dbInst_destroy $old_driver
+                    odb::dbNet_destroy $old_net
+                    set old_net $upper
+                    lappend ::eco_reestimated [$upper getName]
+                    # the upper net has one load less
+                    for {set k 0} {$k < [llength $targets]} {incr k} {
+                        if {[lindex $targets $k 0] eq $upper} {
+                            lset targets $k 3 [expr {[lindex $targets $k 3] - 1}]
+                        }
+                    }
+                }
+            }
+        }
+        set ::eco_reestimated [lsort -unique $::eco_reestimated]
+        if {$pass_moved == 0} {
+            break
+        }
+        eco_parasitics
+    }
+    foreach {clock window} $::env(CLOCK_SKEW_TARGET) {
+        clock_register_report "after the moves" $clock [clock_register_arrivals $clock]
+    }
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+}
+puts "eco: $late_moved clock tree branches of late registers moved"
 
 # SRAM clock pins on the ungated nets of a clock's tree, as INSTANCE/PIN
 proc sram_clock_pins {clock} {
