@@ -98,9 +98,13 @@ cdm_top_CLOCK_SKEW_REACH = 300
 # beside an earlier pin
 cdm_top_SRAM_CLOCK_FLOOR = clk
 # Hold margin of the ECO's second round (ns). It repairs on the first
-# round's extracted wires, where only its own few new nets are estimated,
-# so its margin is small.
-cdm_top_ECO2_HOLD_MARGIN = 0.03
+# round's extracted wires, where only its own new nets and the clock nets
+# that its moves change are estimated. With 0.03 ns, the moved clock nets
+# of run r41's first trial came out of routing up to 0.053 ns later at
+# capture than estimated, and ten scan paths between the geometry word
+# registers missed hold at the fast corner by up to 0.022 ns, so the round
+# takes the first round's margin.
+cdm_top_ECO2_HOLD_MARGIN = 0.08
 # repair margins over the sign-off uncertainty (ns)
 cdm_top_SETUP_MARGIN = 0.05
 cdm_top_HOLD_MARGIN = 0.08
