@@ -315,6 +315,31 @@ proc distance_um {a b} {
     lassign [$b getLocation] bx by
     return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
 }
+# Moves a branch's clock input to another net and removes the tree
+# buffers that the move leaves without loads. Returns the removed nets, as
+# handles and as names, and the net that lost the load, as
+# {handles names last}.
+proc move_branch {clock input net} {
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $net
+    set handles {}
+    set names {}
+    while {[llength [$old_net getITerms]] == 1 && [[lindex [$old_net getITerms] 0] isOutputSignal]} {
+        set old_driver [[lindex [$old_net getITerms] 0] getInst]
+        if {![is_tree_buffer $old_driver]} {
+            break
+        }
+        set upper [[$old_driver findITerm A] getNet]
+        puts "eco: $clock tree buffer [$old_driver getName] removed, without loads"
+        lappend handles $old_net
+        lappend names [$old_net getName]
+        odb::dbInst_destroy $old_driver
+        odb::dbNet_destroy $old_net
+        set old_net $upper
+    }
+    return [list $handles $names $old_net]
+}
 set moved 0
 if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
     set_case_analysis 0 [get_ports test_mode]
@@ -405,23 +430,10 @@ if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
             set old_net [$input getNet]
             puts [format "eco: %s leaf %s (registers up to %.3f ns): %s moved from %s to %s (driven by %s, %.0f um away), %.3f ns estimated" \
                 $clock [$leaf getName] $late [$root getName] [$old_net getName] [$net getName] [$driver getName] $distance $shift]
-            $input disconnect
-            $input connect $net
+            move_branch $clock $input $net
             lset nets $k 3 [expr {$loads + 1}]
             lappend moved_roots $root
             incr moved
-            # tree buffers left without loads
-            while {[llength [$old_net getITerms]] == 1 && [[lindex [$old_net getITerms] 0] isOutputSignal]} {
-                set old_driver [[lindex [$old_net getITerms] 0] getInst]
-                if {![is_tree_buffer $old_driver]} {
-                    break
-                }
-                set upper [[$old_driver findITerm A] getNet]
-                puts "eco: $clock tree buffer [$old_driver getName] removed, without loads"
-                odb::dbInst_destroy $old_driver
-                odb::dbNet_destroy $old_net
-                set old_net $upper
-            }
         }
     }
     if {$moved > 0} {
@@ -644,31 +656,20 @@ if {[info exists ::env(CLOCK_SKEW_TARGET)] && $::env(CLOCK_SKEW_TARGET) ne ""} {
                 set old_net [$input getNet]
                 puts [format "eco: %s register %s at %.3f ns: %s (registers %.3f to %.3f ns) moved from %s to %s (driven by %s, %.0f um away), %.3f ns estimated" \
                     $clock $name $late [$root getName] $first $last [$old_net getName] [$net getName] [$driver getName] $distance $shift]
-                $input disconnect
-                $input connect $net
+                lappend ::eco_reestimated [$old_net getName] [$net getName]
+                lassign [move_branch $clock $input $net] handles names last
                 lset targets $k 3 [expr {$loads + 1}]
                 lappend moved_roots $root
-                lappend ::eco_reestimated [$old_net getName] [$net getName]
                 incr late_moved
                 incr pass_moved
-                # tree buffers left without loads
-                while {[llength [$old_net getITerms]] == 1 && [[lindex [$old_net getITerms] 0] isOutputSignal]} {
-                    set old_driver [[lindex [$old_net getITerms] 0] getInst]
-                    if {![is_tree_buffer $old_driver]} {
-                        break
-                    }
-                    set upper [[$old_driver findITerm A] getNet]
-                    puts "eco: $clock tree buffer [$old_driver getName] removed, without loads"
-                    set targets [lmap target $targets {expr {[lindex $target 0] eq $old_net ? [continue] : $target}}]
-                    set gone [$old_net getName]
-                    set ::eco_reestimated [lmap name $::eco_reestimated {expr {$name eq $gone ? [continue] : $name}}]
-                    odb::dbInst_destroy $old_driver
-                    odb::dbNet_destroy $old_net
-                    set old_net $upper
-                    lappend ::eco_reestimated [$upper getName]
-                    # the upper net has one load less
+                # removed nets leave the targets, and the net above them
+                # has one load less
+                if {[llength $handles] > 0} {
+                    set targets [lmap target $targets {expr {[lindex $target 0] in $handles ? [continue] : $target}}]
+                    set ::eco_reestimated [lmap name $::eco_reestimated {expr {$name in $names ? [continue] : $name}}]
+                    lappend ::eco_reestimated [$last getName]
                     for {set k 0} {$k < [llength $targets]} {incr k} {
-                        if {[lindex $targets $k 0] eq $upper} {
+                        if {[lindex $targets $k 0] eq $last} {
                             lset targets $k 3 [expr {[lindex $targets $k 3] - 1}]
                         }
                     }
