@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it. They were given the requirements and the plan only, and reported the faults that they could show with a concrete failing case. A second reading of the plan later added the cases R2-1 to R2-5, and a review of the top's second floorplan (two SRAM rows, after run r11) the cases R3-1 to R3-11, again from the requirements and the plan only. A review of the routed top of run r28 added the cases R4-1 to R4-4, each shown by that run's reports, and the reports of run r30 the cases R5-1 to R5-3. The later cases come from the runs that they name, and R8-1 to R8-5 from the hand-off and flow of release 1.1. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A bench run is named as it appears in the sign-off report (``test=NAME``).
+The plan was reviewed before any design work by engineers who had no part in it. They were given the requirements and the plan only, and reported the faults that they could show with a concrete failing case. A second reading of the plan later added the cases R2-1 to R2-5, and a review of the top's second floorplan (two SRAM rows, after run r11) the cases R3-1 to R3-11, again from the requirements and the plan only. A review of the routed top of run r28 added the cases R4-1 to R4-4, each shown by that run's reports, and the reports of run r30 the cases R5-1 to R5-3. The later cases come from the runs that they name, and R8-1 to R8-5 from the hand-off and flow of release 1.1, and R9-1 from the top of run r40. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A bench run is named as it appears in the sign-off report (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ The plan was reviewed before any design work by engineers who had no part in it.
    * - R6-1
      - The routed ECO put a buffer beside distant clock pins of the kinematics and repaired hold on the estimate of its new wire. Once routed, the wire clocked ``u_kin.u_round_a.whole[9]`` 0.08 ns later, and hold missed by 13 ps at the fast corner on its scan data input (run r31).
      - medium
-     - The top's ECO runs a second round on the first round's extracted wires, with a hold margin of 0.03 ns (physical design notes, Timing repair).
+     - The top's ECO runs a second round on the first round's extracted wires, with a hold margin of its own (physical design notes, Timing repair; 0.03 ns until run r41, 0.08 ns since, see R9-1).
      - The top's slack item of run r32 (hold +0.030 ns in the flow's final report).
    * - R6-2
      - Seven AHB read-back registers of the top's hclk port paths were clocked 0.6085 ns after the mean of the 524 port registers, against 0.6 ns, at the end of a branch of four long-wire stages (run r31).
@@ -232,6 +232,11 @@ The plan was reviewed before any design work by engineers who had no part in it.
      - low
      - Rules with an empty recipe tie both levels' final.gds and final.v to their final.odb (Makefile).
      - ``make -n -j3 signoff`` on a clean checkout of commit 4ee7348 lists every step; the same on commit 109634e stops as above.
+   * - R9-1
+     - The top of run r40, laid out again with the reset repairs, clocked its latest registers 4.865 ns after the ``clk`` pin at the slow corner, against 4.6 ns through both levels, and spread its registers and SRAM pins over 1.179 ns, against 0.7 ns. The tree stage had hung the kinematics' geometry word, capsule and row gates behind a chain of four of its delay buffers, and its gate balancing stopped where the nets above them had no room for another load.
+     - high
+     - The routed ECO's second round holds every ``clk`` register to a window of 0.6 ns after the level's earliest register, by moving the late branches, clock gates among them, to earlier tree nets within 300 um; the nets that a move changes are estimated again without their extracted wires. The round's hold margin is 0.08 ns, since with 0.03 ns ten scan paths between the moved registers missed hold by up to 0.022 ns at the fast corner (physical design notes, Clock tree and Timing repair).
+     - ``make clock-tree`` and ``make flat-timing`` on run r41 (insertion 4.320 ns and skew 0.632 ns at the slow corner; every corner and mode meets setup and hold) and the top's sign-off run of r41.
 
 Changes after RTL freeze
 ------------------------

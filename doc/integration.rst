@@ -15,12 +15,16 @@ r39 (runs/r40_top_resets.rst). The repaired logic is slightly
 larger, and the core is sized from the cell area, so the outline is one
 0.48 um step wider than in releases 1.0 and 1.1 and the link SRAM
 ``u_link3`` stands 0.48 um further east. The other macros, the tiles and the
-supply straps are where they were in runs r32 to r39, and the pins, cells,
-wires and fill are new. Figures marked r40 come from r40's final database,
-its hand-off set (commit f3af40a) and its sign-off run, and the tile's are
-from run r31. The timing, clock, drop and power figures come from the
-sign-off runs, from flat timing over both levels and from our shift
-simulation, and each names its run.
+supply straps are where they were in runs r32 to r39. Run r41 takes r40's
+top from its first ECO round on and runs the second round again, which now
+moves the branches of late ``clk`` registers to earlier nets of their tree
+(runs/r41_clock_skew.rst). Its outline, macros, pins, straps and scan chains
+are r40's, and its clock tree, hold buffers and wires are new. Figures
+marked r40 describe that shared floorplan; figures marked r41 come from
+r41's final database, its hand-off set (commit 8b9c3d1) and its sign-off
+run, and the tile's are from run r31. The timing, clock, drop and power
+figures come from the sign-off runs, from flat timing over both levels and
+from our shift simulation, and each names its run.
 
 Outline and placement
 ---------------------
@@ -234,7 +238,7 @@ specification, section Floorplan). The sign-off command solves each level at
 the workload's power at the typical corner, with ideal supplies on the
 level's pins, and ``make ir-sum`` adds the two levels.
 
-.. list-table:: Static drop, run r40
+.. list-table:: Static drop, run r41
    :header-rows: 1
 
    * - Rail
@@ -255,13 +259,13 @@ level's pins, and ``make ir-sum`` adds the two levels.
 
 Each level's figure is its worst point, 1.98 mV (VDD) and 1.64 mV (VSS) in
 the tile and 1.47 mV and 1.44 mV at the top, so the sums are 3.45 mV and
-3.08 mV of the 1.2 V supply (run r40). The top's run counts each tile with
+3.08 mV of the 1.2 V supply (run r41, as in r40). The top's run counts each tile with
 the power of the tile's own run, 54.80 mW in the workload at the typical
-corner, and the block takes 250.6 mW (run r40). The drop in the chip's grid
+corner, and the block takes 250.6 mW (run r41). The drop in the chip's grid
 down to the straps, and along a strap between the chip's vias, is outside
 these figures. On these figures a chip that holds the whole path from its
 supply to the cells to 3% a rail could give its own grid up to 2.71% on VDD
-and 2.74% on VSS (run r40).
+and 2.74% on VSS (run r41).
 
 The top fills only Metal1 to Metal5 (``cdm_top_FILL_LAYERS``), and takes its
 fill off the tiles' outlines, where each tile brings its own. The final
@@ -272,7 +276,7 @@ fill datatype carries the top's shapes plus four times the tile's (Metal2 to
 Metal5, the tile has no Metal1 fill), and it holds no fill on TopMetal1 and
 no shape at all on TopMetal2. TopMetal1 between the straps and TopMetal2
 over the block are therefore left empty for the chip, whose own fill must
-bring both layers to their density. The fill of r40 was not counted; its
+bring both layers to their density. The fill of r40 and r41 was not counted; its
 stage and settings are those of r32.
 
 Clocks
@@ -281,7 +285,7 @@ Clocks
 ``clk`` (136 MHz, 7.3529 ns) enters at the middle of the west edge. A
 balanced trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 takes it to the four
 tiles' pins, which it reaches at 1.995 to 2.019 ns at the slow corner
-(flat timing, run r40), and the top's own tree is balanced against the
+(flat timing, run r41), and the top's own tree is balanced against the
 tiles' registers (the physical design notes, section Clock tree). Inside the
 tile of r31 the registers are clocked at a median of 2.065 ns after the
 tile's pin at the slow corner, measured without a driving cell (``make
@@ -289,7 +293,7 @@ tile-clock-latency``).
 Flat timing over both routed levels with the sign-off parasitics (``make
 flat-timing``) gives the clock arrival after the pin below.
 
-.. list-table:: Arrival of ``clk`` after the pin, flat timing of run r40 (ns)
+.. list-table:: Arrival of ``clk`` after the pin, flat timing of run r41 (ns)
    :header-rows: 1
 
    * - Corner
@@ -299,47 +303,49 @@ flat-timing``) gives the clock arrival after the pin below.
      - Mean, all registers
      - Skew, registers and SRAM pins
    * - Slow
-     - 3.686 to 4.865
+     - 3.688 to 4.320
      - 3.770 to 4.236
-     - 3.757 to 3.978
-     - 3.993
-     - 1.179
+     - 3.758 to 3.987
+     - 3.989
+     - 0.632
    * - Typical
-     - 2.368 to 3.200
+     - 2.369 to 2.792
      - 2.437 to 2.738
-     - 2.413 to 2.558
-     - 2.583
-     - 0.832
+     - 2.414 to 2.570
+     - 2.580
+     - 0.423
    * - Fast
-     - 1.616 to 2.241
+     - 1.616 to 1.922
      - 1.666 to 1.871
-     - 1.657 to 1.758
-     - 1.769
-     - 0.625
+     - 1.657 to 1.771
+     - 1.767
+     - 0.306
 
-The insertion through both levels is 4.865 ns at the slow corner (run
-r40), over its limit of 4.6 ns, and the skew over both levels is 1.179 ns
-(run r40), over 0.7 ns. Both are open (section Open items). The latest
-registers are the kinematics' geometry word registers, whose clock gates
-the tree stage placed behind four delay buffers (run r40 record). The
-previous top of releases 1.0 and 1.1 met both, at 4.450 ns and 0.646 ns
-(run r36). These figures include the ``sg13g2_buf_2`` that the
+The insertion through both levels is 4.320 ns at the slow corner (run
+r41), within its limit of 4.6 ns, and the skew over both levels is
+0.632 ns (run r41), within 0.7 ns. The top's latest registers are the
+pin and read registers of the link SRAM ``u_link1`` and
+``u_bridge.kind[1]`` (the flow's final timing of r41). The kinematics'
+gates, which the tree stage had hung behind a chain of delay buffers, came
+latest in run r40, which read 4.865 ns and 1.179 ns; the routed ECO's
+second round now moves such branches to earlier nets of the tree (run r41
+record). These figures include the ``sg13g2_buf_2`` that the
 constraints put on every input, ``clk`` included, and the chip's own driver
 at the pin takes its place.
 
 The 4.6 ns limit therefore assumes an ``sg13g2_buf_2`` driving the ``clk``
 pin, whose load is 0.184 pF at the slow corner, 0.168 pF at the typical
 and 0.154 pF at the fast corner (the pin capacitance of the hand-off
-views of r40). The pin feeds an unbuffered net of about 1.1 mm: up the west edge
+views of r40 and r41). The pin feeds an unbuffered net of about 1.1 mm: up the west edge
 from the pin at y = 1079 um to the trunk's first ``sg13g2_buf_16`` at
 (11, 1648) um, and on to the ``sg13g2_buf_16`` at the root of the top's own
-tree at (517, 1644) um in r36. Driving that load in r40, the
+tree at (517, 1644) um in r36. Driving that load in r41, the
 ``sg13g2_buf_2`` gives the pin a transition of 0.582 ns at the slow corner,
 and the clock edge reaches the inputs of the trunk's and the root's first
 buffers 0.413 and 0.435 ns after it starts. From an ideal edge at the pin,
 with no driving cell, the same inputs see it after 0.035 and 0.050 ns with
 0.071 and 0.101 ns of transition. The table gives the insertion over both
-levels both ways (flat timing of run r40's final top over the routed tile,
+levels both ways (flat timing of run r41's final top over the routed tile,
 ``make clock-tree FLAT_FROM=flow`` with and without ``FLAT_NO_DRIVER=1``).
 
 .. list-table:: ``clk`` entry and insertion over both levels (ns)
@@ -352,22 +358,22 @@ levels both ways (flat timing of run r40's final top over the routed tile,
      - Share of the driving cell
    * - Slow
      - 0.582
-     - 4.865
-     - 4.324
-     - 0.541
+     - 4.320
+     - 3.778
+     - 0.542
    * - Typical
      - 0.349
-     - 3.200
-     - 2.907
-     - 0.293
+     - 2.792
+     - 2.498
+     - 0.294
    * - Fast
      - 0.203
-     - 2.241
-     - 2.086
-     - 0.155
+     - 1.922
+     - 1.768
+     - 0.154
 
 A chip that drives ``clk`` harder than an ``sg13g2_buf_2`` gets a smaller
-insertion than 4.865 ns, and the hand-off Liberty gives it as a function of
+insertion than 4.320 ns, and the hand-off Liberty gives it as a function of
 the transition at the pin (section Views). We think a buffer at the pin belongs in the block. It would hide the
 1.1 mm net from the chip's driver, so that the insertion no longer depends
 on that driver by up to 0.54 ns at the slow corner and the pin presents one
@@ -379,13 +385,13 @@ made yet (section Open items).
 
 The port budgets count from the mean clock arrival at the block's
 registers. The sign-off command takes that mean over the top's own
-registers, and it is 3.997, 2.578 and 1.769 ns at the slow, typical and
-fast corners (run r40). Every port register lies within 0.205 ns of it at
-the slow corner (limit 0.5 ns, run r40), the scan chains' first and last
+registers, and it is 3.974, 2.561 and 1.756 ns at the slow, typical and
+fast corners (run r41). Every port register lies within 0.227 ns of it at
+the slow corner (limit 0.5 ns, run r41), the scan chains' first and last
 registers included. The hand-off SDC files write the
 arrival at a register near that mean into their port delays. At the slow
-corner of r40 that register is ``u_kin.g_set[1].g_row[1].origin_q[8]``,
-clocked 3.845 ns early and 4.249 ns late after the ``clk`` pin with the
+corner of r41 that register is ``u_geom.data_pin[18]``,
+clocked 3.822 ns early and 4.224 ns late after the ``clk`` pin with the
 input's driving cell and the 5% derates. The limit of 4.6 ns is the insertion that the
 safety MCU and the encoder interface are matched to (the specification,
 section Clocking and resets). The chip balances the MCU against the block by
@@ -395,7 +401,7 @@ offset between the two moves into the budgets. An MCU clocked late takes it
 from the joint inputs' 2.9 ns and from hold at the east outputs, which have
 at least 0.082 ns of output hold slack at the fast corner against a smallest
 external delay of 0 ns (``east_cur_dist[29]``, the flow's final timing of
-run r36 in the functional mode, not measured again on r40, the block's worst output in that mode;
+run r36 in the functional mode, not measured again on r40 or r41, the block's worst output in that mode;
 these notes gave 0.402 ns for r32, from a measurement whose setup was not
 recorded, so the two are not compared). An MCU
 clocked early takes it from the outputs' 3.7 ns and from hold at the joint
@@ -403,9 +409,9 @@ inputs.
 
 The Liberty views carry the insertion in their arcs, so the chip's timing
 with propagated clocks shows any offset directly. For example, in the slow
-hand-off view of r40 ``joint_tick`` may arrive up to 2.143 ns after the
-capturing edge at the ``clk`` pin and must be held 2.264 ns after it, and
-``east_cur_valid`` switches 4.391 ns after the edge into 1 fF (2.151, 2.276
+hand-off view of r41 ``joint_tick`` may arrive up to 2.138 ns after the
+capturing edge at the ``clk`` pin and must be held 2.259 ns after it, and
+``east_cur_valid`` switches 4.392 ns after the edge into 1 fF (2.151, 2.276
 and 3.920 ns in r36), because the registers behind both pins are clocked
 that much after the pin.
 
@@ -413,14 +419,14 @@ that much after the pin.
 slave, the fabric side of the crossings and port A of the four obstacle
 SRAMs. It is asynchronous to ``clk``, and every crossing is synchronized
 inside the block, so the chip needs no phase relation between the two. Its
-mean arrival at the block's port registers is 1.988, 1.287 and 0.890 ns at
-the slow, typical and fast corners (run r40), and the AHB budgets count from
+mean arrival at the block's port registers is 1.989, 1.288 and 0.890 ns at
+the slow, typical and fast corners (run r41), and the AHB budgets count from
 it, so the fabric's AHB master is balanced against that mean in the same
-way. The slow hand-off SDC of r40 counts them from
-``u_ahb.data_address[2]``, clocked 1.923 ns early and 2.126 ns late after
-the ``hclk`` pin. Its port registers lie within 0.419 ns of that mean at
-the slow corner (run r40, limit 0.6 ns). The farthest is
-``u_ahb.ahb_hresp``, clocked at 2.407 ns; in run r32 the AHB
+way. The slow hand-off SDC of r41 counts them from
+``u_ahb.data_address[2]``, clocked 1.926 ns early and 2.129 ns late after
+the ``hclk`` pin. Its port registers lie within 0.389 ns of that mean at
+the slow corner (run r41, limit 0.6 ns). The farthest is
+``u_ahb.ahb_hresp``, clocked at 2.379 ns; in run r32 the AHB
 read-back registers came at 2.881 ns and missed the limit by 6.8 ps, until
 the ECO's second round moved their branch of the tree one level up (run
 r34).
@@ -590,8 +596,8 @@ cycles, or 19.2 us at 50 ns. The chains are stitched by location in every
 build, so their order changes with the layout. build/cdm_top/scan_chains.csv
 and build/cdm_tile/scan_chains.csv give each chain's clock, length and first
 and last flip-flop, and the netlist gives the order. Our shift simulation
-of the routed levels passes all 96 chains of the top and all 20 chains of
-the tile (run r40).
+of the routed levels passes all 96 chains of the top (run r41) and all 20
+chains of the tile (run r40).
 
 A high ``test_mode`` also opens every clock gate and bypasses both reset
 synchronizers, so that scan controls the resets (the interface document,
@@ -612,7 +618,7 @@ Views
 from their final databases, with OpenROAD at 4 threads
 (``HANDOFF_THREADS``), and lists every file in handoff/MANIFEST.csv with its
 size, SHA-256, run and commit. The run is named on the command line (``make
-handoff RUN=r40``), and the commit is the checkout's. The tile's views serve
+handoff RUN=r41``), and the commit is the checkout's. The tile's views serve
 a chip flow that reads the top's netlist, which instantiates ``u_tile0`` to
 ``u_tile3`` and the SRAM macros. The SRAMs' views come from the PDK.
 
@@ -709,28 +715,28 @@ register comes 0.029 ns later with 0.05 ns at its pin, 0.057 ns later with
 the tile's latency at the transition that the top's tree gives each tile
 pin, and a chip reads the top's latency at its own driver's transition.
 
-.. list-table:: ``clk`` clock-tree arcs at an ideal edge, rising / falling edge, earliest to latest sink (ns): hand-off views of run r40 (the tile's are those of run r38, whose databases are run r36's)
+.. list-table:: ``clk`` clock-tree arcs at an ideal edge, rising / falling edge, earliest to latest sink (ns): hand-off views of run r41 (the tile's are those of run r38, whose databases are run r36's)
    :header-rows: 1
 
    * - Corner
      - ``cdm_top``
      - ``cdm_tile``
    * - Slow
-     - 3.195 / 3.242 to 4.419 / 4.451
+     - 3.196 / 3.243 to 3.833 / 3.924
      - 1.770 / 1.747 to 2.216 / 2.222
    * - Typical
-     - 2.074 / 2.127 to 2.907 / 2.954
+     - 2.075 / 2.128 to 2.498 / 2.591
      - 1.128 / 1.121 to 1.402 / 1.429
    * - Fast
-     - 1.427 / 1.451 to 2.018 / 2.046
+     - 1.428 / 1.451 to 1.726 / 1.778
      - 0.756 / 0.752 to 0.937 / 0.966
 
 The clock-tree arcs are held to the same 1% or 5 ps as the other arcs. What
 remains between a view and flat timing is the linear reading of each tile's
 table between its points, at most 0.6 ps in run r38, so the rule leaves
 room for rounding, while a sink counted without its own tree fails it by
-far more. The views of run r40 pass at every corner, 336 arcs of the tile
-and 813 of the top each, as run r38's did, while release 1.1's views fail on the falling edge's minimum by 1.764 ns at
+far more. The views of run r41 pass at every corner, 336 arcs of the tile
+and 813 of the top each, as run r38's and r40's did, while release 1.1's views fail on the falling edge's minimum by 1.764 ns at
 the slow corner and 1.131 ns at the typical, and on both edges' minimum by
 0.758 and 0.762 ns at the fast corner. The tile's views of run r38 pass
 with every clock-tree arc equal to flat timing to 0.1 ps. The views leave
@@ -753,7 +759,7 @@ make. build/ may be a link to a folder outside the checkout.
 
    make final-tile views-tile    # tile to GDS, then its LEF and Liberty
    make final-top views-top      # top to GDS on the tile's views
-   make handoff RUN=r40          # hand-off set of both levels into build/handoff/
+   make handoff RUN=r41          # hand-off set of both levels into build/handoff/
    make handoff-views            # LEF and Liberty into views/cdm_tile and views/cdm_top
    make signoff                  # both levels, the sign-off command and our own checks
 
@@ -766,7 +772,7 @@ section Stages). The top's global and detailed route take most of its run
 time. The route stage's own antenna pass stays off at the top
 (``cdm_top_ANTENNA_PASS`` is 0), because on r30 its second route stalled
 at 141 violations. The routed ECO runs that pass on its result instead
-(flow/eco.tcl). The top's ECO runs twice, and in r32, r34, r36 and r40 its second round left
+(flow/eco.tcl). The top's ECO runs twice, and in r32, r34, r36, r40 and r41 its second round left
 no antenna net.
 ``make signoff`` takes hours, and its flow stages alone took 5 h 2 min on
 run r38's machine of 15 cores. Every stage writes its time to logs/times.txt, and the stages
@@ -778,18 +784,20 @@ both levels and the tile's flow through placement.
 Open items
 ----------
 
-The top of these notes is that of run r40, laid out again with the reset
-repairs. On its build the sign-off command ends ``SIGNOFF PASS`` under the release bars with 32 checks passed, once
-r40's figures were recorded, and its whole run with the kit's extra DRC
-rules passed every check but that record, and the
+The top of these notes is that of run r41: run r40's layout with the reset
+repairs, whose second ECO round moved the branches of late ``clk``
+registers. On its build the sign-off command ends ``SIGNOFF PASS`` with 32
+checks passed in its whole run, the kit's extra DRC rules included, and the
 tile, whose databases are those of release 1.1, ends ``SIGNOFF PASS`` with
 30 checks passed. Flat timing over both levels meets setup and hold at
-every corner, but the top misses the project's own clock targets at the
-slow corner: the insertion through both levels is 4.865 ns against 4.6 ns
-and the skew over both levels 1.179 ns against 0.7 ns (section Clocks).
-Release 1.1's top met both (run r36). The surviving mutants stay open
-within both levels' mutant bars, each listed below and in signoff/pending,
-and the buffer at the ``clk`` pin (section Clocks) is open as well.
+every corner and mode, and the insertion and skew through both levels are
+4.320 ns and 0.632 ns at the slow corner, within 4.6 ns and 0.7 ns (section
+Clocks). The top's hold slack at the fast corner is +0.0003 ns at
+sign-off, on a scan path from ``u_kin.g_geometry_word[0].word_q[16]`` to
+``u_bridge.kind[1]``, both of whose clock branches the second round moved;
+it passes, with no margin left. The surviving mutants stay open within both
+levels' mutant bars, each listed below and in signoff/pending, and the
+buffer at the ``clk`` pin (section Clocks) is open as well.
 
 .. list-table::
    :header-rows: 1
@@ -805,28 +813,28 @@ and the buffer at the ``clk`` pin (section Clocks) is open as well.
        ``u_ahb.bridge_kind``, which every bridge transfer loads anew before
        reading it
      - 26 of 30, 14 of 20
-     - r36, r40
+     - r36, r40, r41
    * - Top mutant (``mutant:top:97``)
      - The feeder's ``srst_n`` stuck at 1 survives in the control draw
        (rtl/top/cdm_feeder.sv line 202). The stale ``feed_valid`` can only
        come on the edge that releases the reset, while the tiles are still
        held in their own reset
      - 26 of 30, 14 of 20
-     - r36, r40
+     - r36, r40, r41
    * - Top mutant (``mutant:top:102``)
      - ``result_fire`` stuck at 0 for ``res_pose_q`` survives in the control
        draw (rtl/tile/cdm_tile.sv line 258). The top uses the pose index
        only to pick the current-pose minimum, which it takes before any
        later pose's result reaches the min tree
      - 26 of 30, 14 of 20
-     - r36, r40
+     - r36, r40, r41
    * - Top mutant (``mutant:top:103``)
      - A tile's ``busy`` stuck at 1 survives in the control draw
        (rtl/tile/cdm_tile.sv line 456). It only holds the datapath and phase
        clock gates open, and every step register is written before it is
        read
      - 26 of 30, 14 of 20
-     - r36, r40
+     - r36, r40, r41
    * - Tile mutant (``mutant:tile:108``)
      - ``ctrl_valid[3]`` without its reset survives in the control draw
        (rtl/tile/cdm_tile.sv line 431). The first clock edge in any reset
@@ -835,7 +843,7 @@ and the buffer at the ``clk`` pin (section Clocks) is open as well.
      - 26 of 30, 14 of 20
      - r32
 
-The top's drc check passes in runs r32 to r36 and r40 with density not
+The top's drc check passes in runs r32 to r36, r40 and r41 with density not
 checked. The top of r32, and so of r34, carries no fill on TopMetal1 or
-TopMetal2 (section Power), and the fill of r36 and r40 comes from the same
+TopMetal2 (section Power), and the fill of r36, r40 and r41 comes from the same
 stage and settings.

@@ -72,6 +72,8 @@ The top's own tree is then moved later by buffers at its root until the median c
 
 Two causes kept the top's routed tree spread over 1.116 ns until run r35 (run r36 record). Global routing has no Metal4 over an SRAM and Metal5 runs along the row, so a clock net with sinks above and below row B runs round a link SRAM's end: in r34 the placer had put 134 registers besides the SRAM pin registers above the link SRAMs, and the registers behind such nets came up to 0.53 ns later than the tree stage estimated, while all others came 0.12 to 0.46 ns earlier. Soft blockages over each link SRAM's width, from its top edge to the core's, now keep global placement out of that space; the SRAM pin registers stand there from the stage before, and legalization and repair, which do not read soft blockages, may still use it. And the gates of the kinematics, its capsules and ``u_control`` clocked registers spread over 1 to 3 mm of the band, behind deep trees that the tree stage itself estimated 0.827 ns apart. A gate whose registers spread wider than 600 um (``cdm_top_GATE_SPAN``) is cloned before the tree is built: its registers are split by x into groups of equal count, one for each 600 um of the span, and each group after the first gets a copy of the gate at its centre, on the same clock, enable and test enable (11 copies in r36). Cloning alone (trial r34e) had cut the tree stage's estimate of the spread to 0.411 ns, but the routed top read 1.111 ns behind the nets round row B; with both, the first route of r36 reads 0.646 ns over both levels' registers and an insertion of 4.450 ns.
 
+The tree stage's gate balancing stops where the net above a gate has no room for another load, and the builder's delay buffers can then leave gates late. On the netlist of run r40 the kinematics' geometry word, capsule and row gates hung behind a chain of four delay buffers (``delaybuf_21``, ``_19``, ``_20`` and ``_17``, about 1.0 ns at the slow corner), and their registers came up to 1.18 ns after the top's earliest over both levels. The routed ECO's second round therefore holds every register of ``clk`` to a window of 0.6 ns after the level's earliest register at the slow corner (``cdm_top_CLOCK_SKEW_TARGET``), against the limit of 0.7 ns over both levels: the flow's arrivals read about 0.05 ns more skew than flat timing, and the tiles' registers lie inside the top's spread. The branch of each later register, which may be its leaf, a tree buffer above it, its clock gate or a tree buffer above the gate, moves to an ungated tree net that drives only tree buffers and gates, has fewer than 8 loads and whose driver stands within 300 um (``cdm_top_CLOCK_SKEW_REACH``), at the net that lands the branch's registers nearest the middle between the clock's mean arrival and 0.05 ns inside the window. Gated branches stay gated, and a tree buffer left without loads is removed. A longer reach joined long new wires to trunk nets of the register tree, which slowed those nets' other loads (two SRAM clock pins by 0.28 ns in a trial with 650 um). The nets that a move changes keep their names, and their extracted wires have no wire to the new load, so after each of up to four passes they are taken out of the extracted files and estimated (run r41 record).
+
 The SRAM clock pins join the input net of the leaf buffer nearest to them, one buffer before the registers there, for the hold of their inputs. With the registers this close, two of them came first: ``u_link3`` and ``u_obs3`` 0.077 and 0.050 ns before the top's earliest register of r36, which made the skew with the SRAM pins 0.718 ns. In the ECO's second round an SRAM clock pin of clk that comes more than 0.02 ns before the top's earliest register of clk gets a buffer of its own beside it, fed from its net (``cdm_top_SRAM_CLOCK_FLOOR``); moving such a pin to a later net of its tree instead found no free leaf net near two of the pins. Their read paths kept more than 1.0 ns of setup slack and their inputs more than 0.2 ns of hold slack.
 
 The builder also gathers registers that stand under distant SRAM pins into one leaf. In run r16 one hclk leaf spanned 1.4 mm, and 39 register clock pins had up to 604 ps of transition at the typical corner, where sign-off allows 150 ps. The routed ECO therefore gives such pins a buffer beside them, fed from the same net, one for the pins within 100 um of each other. The flow times this at the slow corner only, whose clock transitions ran about 1.3 times the typical ones in r16, so the bound there is 0.18 ns (``cdm_tile_CLOCK_SLEW_SLOW``, ``cdm_top_CLOCK_SLEW_SLOW``).
@@ -85,7 +87,7 @@ Sign-off extracts the routed wires once and times the slow corner with 1.12 time
 
 The final stage of both levels reads the routed ECO (flow/eco.tcl). It repairs on the extracted wires, and the nets that a repair changes are estimated from placement, because without an estimate they counted as having no wire at all and two resized gates on r30's routed top seemed to mend 0.46 ns of setup. Setup is repaired with the level's margin (``cdm_tile_SETUP_MARGIN``, 0.4 ns), because legalization and routing lengthen the repaired paths: a first trial on r30's routed tile ended its repair at +0.033 ns with no margin, and the same database read -0.342 ns both in the flow's final report and at sign-off once routed. The top repairs timing only (``cdm_top_ECO_REPAIR_DESIGN = 0``): with slew repair too, a trial on r30's top routed 2,280 nets again and the detailed router still had 973 violations after eight passes, while the top's sign-off electrical item passes without it. Sliced registers keep their cells, since the legalizer does not move them: in that trial 12 of them were upsized in place and overlapped their neighbours. The changed nets are routed in the router's incremental mode, which counts the wires that stay: a whole global route of the routed tile stopped on congestion (GRT-0116), and one of the routed top gave guides that the detailed router could not meet (300 violations, 260 of them Metal4 shorts, after ten passes). Nets left over the antenna ratio get the antenna pass of flow/detail_route.tcl in a session of its own: on the tile the one or two nets that the ECO's route breaks, on the top also the first route's, since the route stage's own pass is off there. On r31's top the pass took 121 antenna nets to 2 in five minutes with no router violation, where on r30's first route it had stalled.
 
-The top's ECO runs twice (``make eco-top``). Its first round left hold 13 ps short at the fast corner on run r31, where its own estimate had read +0.080 ns: a buffer that it put beside distant clock pins clocked a kinematics register 0.08 ns later once its wire was routed. The second round reads the first round's result, extracted in the same way, so only its own few new nets are estimated, and it repairs hold with a margin of 0.03 ns (``cdm_top_ECO2_HOLD_MARGIN``). It also holds the port registers of each clock, the scan chains' first and last registers among them, to a window after their mean clock arrival (``cdm_top_PORT_SKEW_TARGET``, 0.5 ns for hclk in the flow's timing, which reads about 0.04 ns more than sign-off, whose limit is 0.6 ns). The branch of a later port register takes its clock from an earlier net of its own tree: its leaf or one of the three tree buffers above it moves to a net of tree buffers with room for a load, within ``cdm_top_PORT_SKEW_REACH`` (650 um), by the smallest shift that brings it within the window and not before the mean; no branch leaves or joins a clock gate's subtree, and a tree buffer left without loads is removed. The tree builder had split hclk's sinks by count, so the AHB read-back registers at x = 2400 to 2800 um hung on the west half of the tree, 700 um of wire and a repeater from their branch point, 0.65 ns later than the east half's nets beside them. On r32's first-round database the step moved that branch one level up, and the top's hclk port skew at sign-off went from 0.6068 ns to 0.446 ns (run r34); stronger leaf buffers, the earlier form of the step, had gained 1.7 ps, since the delay sits in the wires. The round also left no antenna net, since its antenna pass took the first round's last two. The scan chains' end registers were left out of the window until run r40, where the head of chain 80 came 0.539 ns after the mean of the clk port registers at sign-off, over the limit of 0.5 ns; with them in the window the round moved its branch of the tree, by 0.397 ns in its own estimate.
+The top's ECO runs twice (``make eco-top``). Its first round left hold 13 ps short at the fast corner on run r31, where its own estimate had read +0.080 ns: a buffer that it put beside distant clock pins clocked a kinematics register 0.08 ns later once its wire was routed. The second round reads the first round's result, extracted in the same way, so only its own new nets and the clock nets that it changes are estimated. It repairs hold with the first round's margin of 0.08 ns (``cdm_top_ECO2_HOLD_MARGIN``), because with 0.03 ns the clock nets that its moves change (section Clock tree) came out of routing up to 0.053 ns off their estimate, and ten scan paths between the kinematics' geometry word registers missed hold at the fast corner by up to 0.022 ns at sign-off (run r41 record). It also holds the port registers of each clock, the scan chains' first and last registers among them, to a window after their mean clock arrival (``cdm_top_PORT_SKEW_TARGET``, 0.5 ns for hclk in the flow's timing, which reads about 0.04 ns more than sign-off, whose limit is 0.6 ns). The branch of a later port register takes its clock from an earlier net of its own tree: its leaf or one of the three tree buffers above it moves to a net of tree buffers with room for a load, within ``cdm_top_PORT_SKEW_REACH`` (650 um), by the smallest shift that brings it within the window and not before the mean; no branch leaves or joins a clock gate's subtree, and a tree buffer left without loads is removed. The tree builder had split hclk's sinks by count, so the AHB read-back registers at x = 2400 to 2800 um hung on the west half of the tree, 700 um of wire and a repeater from their branch point, 0.65 ns later than the east half's nets beside them. On r32's first-round database the step moved that branch one level up, and the top's hclk port skew at sign-off went from 0.6068 ns to 0.446 ns (run r34); stronger leaf buffers, the earlier form of the step, had gained 1.7 ps, since the delay sits in the wires. The round also left no antenna net, since its antenna pass took the first round's last two. The scan chains' end registers were left out of the window until run r40, where the head of chain 80 came 0.539 ns after the mean of the clk port registers at sign-off, over the limit of 0.5 ns; with them in the window the round moved its branch of the tree, by 0.397 ns in its own estimate.
 
 Outlines
 --------

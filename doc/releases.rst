@@ -95,17 +95,23 @@ every database of run r36 byte for byte, and both levels end ``SIGNOFF
 PASS`` under the release bars on that build (tile 30 checks passed, top 32),
 but its build folder was lost before its own sign-off steps had run
 (runs/r39_release_1_2.rst). The changes below are on the main line, and the
-next release carries them with the top of run r40.
+next release carries them with the top of run r41.
 
 The top's resets are repaired (run r40, runs/r40_top_resets.rst). The
 active-bank bits survive both resets in any order and overlap, a fabric
 reset during a word 0 read no longer hangs the next one, a read ends OKAY
 only with its data when either reset falls during it, and a transfer in its
 wait states ends with ERROR when ``hresetn`` falls. The top is laid out
-again from synthesis on the unchanged tile, and its views, pins, cells and
-wires are new. It ends ``SIGNOFF PASS`` under the release bars, and it
-misses the ``clk`` insertion and skew through both levels (4.865 ns and
-1.179 ns against 4.6 ns and 0.7 ns), which the top of release 1.1 met.
+again from synthesis on the unchanged tile (run r40), and its views, pins,
+cells and wires are new. That layout missed the ``clk`` insertion and skew
+through both levels (4.865 ns and 1.179 ns against 4.6 ns and 0.7 ns),
+because the tree stage had hung kinematics gates behind a chain of delay
+buffers. The routed ECO's second round now moves the branches of late
+``clk`` registers, clock gates among them, to earlier nets of their tree,
+and repairs hold with a margin of 0.08 ns (run r41,
+runs/r41_clock_skew.rst): the top meets 4.320 ns and 0.632 ns at the slow
+corner, its whole sign-off run ends ``SIGNOFF PASS`` (32 checks passed), and
+its pins and outline are those of run r40.
 
 The top's hand-off Liberty gets correct clock-tree arcs. In release 1.1 the
 slow view's minimum clock-tree path for the falling edge of ``clk`` was

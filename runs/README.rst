@@ -494,5 +494,14 @@ Each row is one run of the flow or of a check that decided something. Figures ar
      - 0
      - release bars ``SIGNOFF PASS`` (32 passed); the whole run 31 passed, record of r36's figures failed; flat setup and hold pass, flat clock insertion 4.865 ns and skew 1.179 ns miss; 0 router violations, 0 antenna nets
      - 737,975 standard cells (layout check), with 636,512 of SRAMs
+   * - r41
+     - ``cdm_top``
+     - r40's top from its first ECO round on, the second round run again with the moves of late ``clk`` branches (commit e644992) and a hold margin of 0.08 ns (commit 8b9c3d1); trials with a reach of 650 um (flat skew 0.870 ns) and with the margin of 0.03 ns (fast hold -0.022 ns at sign-off) not kept
+     - +0.119
+     - 0
+     - +0.0003
+     - 0
+     - whole run ``SIGNOFF PASS`` (32 passed); flat setup and hold pass, flat clock insertion 4.320 ns and skew 0.632 ns pass; 0 router violations, 0 antenna nets
+     - 739,314 standard cells (layout check), with 636,512 of SRAMs
 
-Records: r01_first_synthesis, r02_first_placement, r03_tile_throughput, r04_first_mutants, r05_floorplan_check, r06_placement, r08_adders, r09_first_routed_tile, r10_tile_margin, r11_top_route, r12_tile_transition, r13_top_two_rows for runs r13 to r16, r17_top_reset_fill_eco, r18_top_clock_wires, r19_tile_read_copies (with r21), r20_top_on_new_tile, r22_top_row_b (with r24), r23_tile_scan_ports, r25_top_routed, r26_top_layer_cap, r28_clock_tree, r30_closure (with r29), r31_corner_capacitance, r32_second_eco_round (with r32b and r32c), r33_clean_checkout, r34_hclk_branch (with r34a to r34e), r35_clean_checkout, r36_row_b_clock (with r36a and r36b), r37_clean_checkout, r38_views_and_run_time, r39_release_1_2 and r40_top_resets (all .rst in this folder). From r09 on, WNS, TNS and hold are the sign-off command's, on extracted parasitics (hold at the fast corner), and DRC is the kit deck's count in that run. The pictures cdm_tile_placed.png and cdm_tile_routed.png are the placed tile of r30 (which r31 kept) and the routed tile of r31, cdm_top_placed.png the placed top of r40 and cdm_top_routed.png the routed top of r40 (r36's are in commit c84c60f, r34's placed top of r31 and routed top are in commit 8476a57, r32's routed top is in commit 15bda61, r31's in commit e648ff0; r30's are in commit b2efdab, r28's are in commit 4ca3e6f, r23's routed tile and r25's top are in the commits that record them, r21's tile in 81323a7, r12's in 8b94a01; r16's placed top was committed in 3e50bb2, r17's routed top in the commit that records r17). Run r07 is the tile's placement by .ci/run on a clean clone of commit c98f402, with the corrected growth: utilization 57.8% and 0 failures of the floorplan check, and all 7 CI steps passed in 24 minutes.
+Records: r01_first_synthesis, r02_first_placement, r03_tile_throughput, r04_first_mutants, r05_floorplan_check, r06_placement, r08_adders, r09_first_routed_tile, r10_tile_margin, r11_top_route, r12_tile_transition, r13_top_two_rows for runs r13 to r16, r17_top_reset_fill_eco, r18_top_clock_wires, r19_tile_read_copies (with r21), r20_top_on_new_tile, r22_top_row_b (with r24), r23_tile_scan_ports, r25_top_routed, r26_top_layer_cap, r28_clock_tree, r30_closure (with r29), r31_corner_capacitance, r32_second_eco_round (with r32b and r32c), r33_clean_checkout, r34_hclk_branch (with r34a to r34e), r35_clean_checkout, r36_row_b_clock (with r36a and r36b), r37_clean_checkout, r38_views_and_run_time, r39_release_1_2, r40_top_resets and r41_clock_skew (all .rst in this folder). From r09 on, WNS, TNS and hold are the sign-off command's, on extracted parasitics (hold at the fast corner), and DRC is the kit deck's count in that run. The pictures cdm_tile_placed.png and cdm_tile_routed.png are the placed tile of r30 (which r31 kept) and the routed tile of r31, cdm_top_placed.png the placed top of r40 and cdm_top_routed.png the routed top of r41 (r40's routed top is in commit 942fce0, r36's are in commit c84c60f, r34's placed top of r31 and routed top are in commit 8476a57, r32's routed top is in commit 15bda61, r31's in commit e648ff0; r30's are in commit b2efdab, r28's are in commit 4ca3e6f, r23's routed tile and r25's top are in the commits that record them, r21's tile in 81323a7, r12's in 8b94a01; r16's placed top was committed in 3e50bb2, r17's routed top in the commit that records r17). Run r07 is the tile's placement by .ci/run on a clean clone of commit c98f402, with the corrected growth: utilization 57.8% and 0 failures of the floorplan check, and all 7 CI steps passed in 24 minutes.

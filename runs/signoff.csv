@@ -15,16 +15,16 @@ cdm_tile,wire_length_um,3.05136e+06
 cdm_top,bench_all_flags_cycles,10624
 cdm_top,bench_current_flags_cycles,1557
 cdm_top,bench_cycles,42529
-cdm_top,cell_area_um2,738105
+cdm_top,cell_area_um2,739314
 cdm_top,core_area_um2,9.17189e+06
 cdm_top,die_area_um2,9.31073e+06
 cdm_top,excepted_endpoints,1524
 cdm_top,exceptions,14
-cdm_top,hold_slack_ns,0.023115
+cdm_top,hold_slack_ns,0.000304
 cdm_top,max_delays_ns,7.3529
 cdm_top,period_ns,7.3529
-cdm_top,power_mw,250.596
-cdm_top,setup_slack_ns,0.148354
+cdm_top,power_mw,250.633
+cdm_top,setup_slack_ns,0.119301
 cdm_top,synth_cells,23460
 cdm_top,timed_endpoints,30152
-cdm_top,wire_length_um,3.79484e+06
+cdm_top,wire_length_um,3.79909e+06
