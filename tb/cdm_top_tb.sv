@@ -1940,6 +1940,21 @@ module cdm_top_tb;
     check_status("after word 0 reads across fabric resets");
   endtask
 
+  // Start of a reset sweep over one kind of transfer: the reference
+  // transfer that has just ended without a reset must end OKAY, its data
+  // phase gives the sweep's length in hclk cycles, and the counts start at
+  // zero
+  task automatic start_sweep(input string what, input logic error, output int cycles,
+                             output int points, output int failures, output int refused);
+    cycles = sampled_cycles;
+    if (error !== 1'b0) begin
+      fail($sformatf("%s without a reset got ERROR", what));
+    end
+    points = 0;
+    failures = 0;
+    refused = 0;
+  endtask
+
   // hresetn falls at swept points of one transfer, from its address phase
   // to its end: a staged register read, a CYCLE_COUNT read, a geometry
   // write and a word 0 read
@@ -1993,14 +2008,7 @@ module cdm_top_tb;
         2: ahb_write(GEOMETRY_BASE + 16'(4 * geometry_word), geometry_data, error);
         default: ahb_read(READBACK_BASE + 16'(16 * capsule), data, error);
       endcase
-      cycles = sampled_cycles;
-      if (error !== 1'b0) begin
-        fail($sformatf("%s without a reset got ERROR", what));
-      end
-
-      points = 0;
-      failures = 0;
-      refused = 0;
+      start_sweep(what, error, cycles, points, failures, refused);
       for (real offset = 1.5; offset < HCLK_PERIOD * real'(cycles + 1) + 3.0; offset += 3.0) begin
         capsule = nonzero_capsule(last_expect, capsule + 5);
         case (kind)
@@ -2112,14 +2120,7 @@ module cdm_top_tb;
       what = (kind == 0) ? "word 0 read" : "CYCLE_COUNT read";
       capsule = nonzero_capsule(last_expect, capsule + 3);
       ahb_read((kind == 0) ? READBACK_BASE + 16'(16 * capsule) : CYCLE_COUNT, data, error);
-      cycles = sampled_cycles;
-      if (error !== 1'b0) begin
-        fail($sformatf("%s without a reset got ERROR", what));
-      end
-
-      points = 0;
-      failures = 0;
-      refused = 0;
+      start_sweep(what, error, cycles, points, failures, refused);
       // Every point needs a servo cycle of its own, so the two seeds share
       // one 2 ns grid, 4 ns apart each.
       for (real offset = 1.0 + 2.0 * real'(seed % 2); offset < HCLK_PERIOD * real'(cycles);
