@@ -224,6 +224,16 @@ same build (``make build/cdm_top/13_eco.odb``, 667 s) gave the database of
 the layout above byte for byte (13_eco 9b9878b7), so the final stage and
 every figure above stand for that commit too.
 
+Bench
+-----
+
+Commit 0dcd53b puts the opening lines of the top bench's two reset sweeps
+into one task and changes nothing else. The sign-off command's function
+checks on it (``--only lock,design,bench,coverage,mutants``, 555 s) pass
+with the figures of the whole run above: bench 16 of 16 (1,557 and 10,624
+cycles), mutants 29 of 30 and 17 of 20 with the same four survivors. The
+whole run above used the bench of commit 8b9c3d1.
+
 Not run
 -------
 
